@@ -1,0 +1,420 @@
+// Per-element start phases and weights for one sector.
+//
+// A pass extrapolates roll and pitch to the target tick, rotates the steering
+// vector with two CORDICs and then walks the elements four cycles apart, one
+// shared two-stage multiplier doing the three dot-product terms and the phase
+// product of each element. The whole pass runs on a fixed schedule counted
+// from pass_start, so it always takes the same number of cycles. Results go
+// into a shadow set that is copied to the committed set in one cycle at the
+// end, and play_ctrl only ever sees the committed set.
+module delay_engine
+  import txbf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                   [15:0] tick,
+
+  input  logic                          att_wr_en,
+  input  logic                   [15:0] att_roll,
+  input  logic                   [15:0] att_pitch,
+  input  logic                   [15:0] att_roll_rate,
+  input  logic                   [15:0] att_pitch_rate,
+
+  input  logic                   [15:0] delay_offset,
+  input  logic                   [15:0] max_delay,
+
+  input  logic                          pass_start,
+  input  logic                          pass_cancel,
+  input  logic                    [2:0] pass_sector,
+  input  logic                   [15:0] pass_target,
+  input  logic                   [15:0] pass_angle,
+  input  logic                   [15:0] pass_step,
+  output logic                          pass_done,
+  output logic                   [15:0] delay_set_cycles,
+  output logic                          ev_delay_clamped,
+
+  output logic                          table_rd_en,
+  output logic           [TABLE_AW-1:0] table_rd_addr,
+  input  logic           [TABLE_DW-1:0] table_rd_data,
+
+  output logic [NUM_ELEM*PHASE_W-1:0]   set_phase,
+  output logic [NUM_ELEM*WEIGHT_W-1:0]  set_weight
+);
+
+  localparam int PRODUCT_W = 35;
+
+  // pass schedule, in cycles after pass_start
+  localparam int PITCH_ISSUE = 1;
+  localparam int ROLL_EXTEND = 3;
+  localparam int PITCH_EXTEND = 4;
+  localparam int ROTATE_START = 5;
+  localparam int UY_ISSUE = 23;
+  localparam int UZ_ISSUE = 24;
+  localparam int UY_STORE = 26;
+  localparam int UZ_STORE = 27;
+
+  // Element e occupies the four cycles of group 7 + e (cycle 28 + 4e) for its
+  // dot product; its table reads run one group earlier and its phase product
+  // one group later. The groups are aligned to multiples of four so that the
+  // slot is simply the low two bits of the cycle count.
+  localparam int READ_GROUP = 6;
+  localparam int DOT_GROUP = 7;
+  localparam int SUM_GROUP = 8;
+  localparam int PHASE_GROUP = 9;
+  localparam int COMMIT_CYCLE = 4 * (PHASE_GROUP + NUM_ELEM - 1) + 3;
+
+  // element timing offsets t_e in Q8.8 element periods
+  logic [7:0] element_time [NUM_ELEM];
+
+  for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_element_time
+    assign element_time[e] = 8'((e * 256) / NUM_ELEM);
+  end
+
+  // attitude registers
+  logic [15:0] roll_q;
+  logic [15:0] pitch_q;
+  logic [15:0] roll_rate_q;
+  logic [15:0] pitch_rate_q;
+  logic [15:0] stamp_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      roll_q <= '0;
+      pitch_q <= '0;
+      roll_rate_q <= '0;
+      pitch_rate_q <= '0;
+      stamp_q <= '0;
+    end else if (att_wr_en) begin
+      roll_q <= att_roll;
+      pitch_q <= att_pitch;
+      roll_rate_q <= att_roll_rate;
+      pitch_rate_q <= att_pitch_rate;
+      stamp_q <= tick;
+    end
+  end
+
+  // pass counter
+  logic       running_q;
+  logic [6:0] cycle_q;
+  logic [4:0] group;
+  logic [1:0] slot;
+  logic       rotation_wait;
+
+  assign group = cycle_q[6:2];
+  assign slot = cycle_q[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      cycle_q <= '0;
+    end else if (pass_start) begin
+      running_q <= 1'b1;
+      cycle_q <= 7'd1;
+    end else if (pass_cancel || (running_q && cycle_q == 7'(COMMIT_CYCLE))) begin
+      running_q <= 1'b0;
+      cycle_q <= '0;
+    end else if (running_q && !rotation_wait) begin
+      cycle_q <= cycle_q + 7'd1;
+    end
+  end
+
+  // element index of each group kind
+  logic [4:0] read_element;
+  logic [4:0] dot_element;
+  logic [4:0] sum_element;
+  logic [4:0] phase_element;
+  logic       read_active;
+  logic       dot_active;
+  logic       sum_active;
+  logic       phase_active;
+
+  assign read_element = group - 5'(READ_GROUP);
+  assign dot_element = group - 5'(DOT_GROUP);
+  assign sum_element = group - 5'(SUM_GROUP);
+  assign phase_element = group - 5'(PHASE_GROUP);
+  assign read_active = running_q && group >= 5'(READ_GROUP) && read_element < 5'(NUM_ELEM);
+  assign dot_active = running_q && group >= 5'(DOT_GROUP) && dot_element < 5'(NUM_ELEM);
+  assign sum_active = running_q && group >= 5'(SUM_GROUP) && sum_element < 5'(NUM_ELEM);
+  assign phase_active = running_q && group >= 5'(PHASE_GROUP) && phase_element < 5'(NUM_ELEM);
+
+  // pass inputs and attitude snapshot
+  logic [2:0]  sector_q;
+  logic [15:0] angle_q;
+  logic [15:0] step_q;
+  logic [15:0] elapsed_q;
+  logic [15:0] roll_snap_q;
+  logic [15:0] pitch_snap_q;
+  logic [15:0] pitch_rate_snap_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sector_q <= '0;
+      angle_q <= '0;
+      step_q <= '0;
+      elapsed_q <= '0;
+      roll_snap_q <= '0;
+      pitch_snap_q <= '0;
+      pitch_rate_snap_q <= '0;
+    end else if (pass_start) begin
+      sector_q <= pass_sector;
+      angle_q <= pass_angle;
+      step_q <= pass_step;
+      elapsed_q <= pass_target - stamp_q;
+      roll_snap_q <= roll_q;
+      pitch_snap_q <= pitch_q;
+      pitch_rate_snap_q <= pitch_rate_q;
+    end
+  end
+
+  // element table reads, registered one cycle ahead of the wrapper
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rd_en <= 1'b0;
+      table_rd_addr <= '0;
+    end else begin
+      table_rd_en <= 1'b0;
+      if (read_active && slot == 2'd1) begin
+        table_rd_en <= 1'b1;
+        table_rd_addr <= {4'd0, read_element[3:0]};
+      end
+      if (read_active && slot == 2'd2) begin
+        table_rd_en <= 1'b1;
+        table_rd_addr <= {4'(sector_q) + 4'd1, read_element[3:0]};
+      end
+    end
+  end
+
+  // shared multiplier, operands then two product stages
+  logic signed [17:0]          mul_a_q;
+  logic signed [16:0]          mul_b_q;
+  logic signed [26:0]          part_high_q;
+  logic signed [26:0]          part_low_q;
+  logic signed [PRODUCT_W-1:0] product_q;
+  logic signed [8:0]           mul_b_high;
+  logic signed [8:0]           mul_b_low;
+
+  assign mul_b_high = mul_b_q[16:8];
+  assign mul_b_low = {1'b0, mul_b_q[7:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_high_q <= '0;
+      part_low_q <= '0;
+      product_q <= '0;
+    end else begin
+      part_high_q <= 27'(mul_a_q) * 27'(mul_b_high);
+      part_low_q <= 27'(mul_a_q) * 27'(mul_b_low);
+      product_q <= (PRODUCT_W'(part_high_q) <<< 8) + PRODUCT_W'(part_low_q);
+    end
+  end
+
+  // rotation results
+  logic               rotate_start_q;
+  logic               pitch_done;
+  logic               roll_done;
+  logic signed [15:0] cos_a;
+  logic signed [15:0] sin_a;
+  logic signed [15:0] cos_r;
+  logic signed [15:0] sin_r;
+  logic [15:0]        roll_ext_q;
+  logic [15:0]        steer_q;
+
+  cordic u_cordic_steer (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (rotate_start_q),
+    .angle   (steer_q),
+    .done    (pitch_done),
+    .cos_out (cos_a),
+    .sin_out (sin_a)
+  );
+
+  cordic u_cordic_roll (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (rotate_start_q),
+    .angle   (roll_ext_q),
+    .done    (roll_done),
+    .cos_out (cos_r),
+    .sin_out (sin_r)
+  );
+
+  // The count holds at UY_ISSUE until both rotations report done. With the
+  // fixed CORDIC latency it never waits, but a pass restarted after a cancel
+  // then can't pick up the results of the abandoned rotation.
+  assign rotation_wait = cycle_q == 7'(UY_ISSUE) && !(pitch_done && roll_done);
+
+  // element registers
+  logic [31:0]        position_q;
+  logic signed [16:0] trim_offset_q;
+  logic signed [16:0] uy_q;
+  logic signed [16:0] uz_q;
+  logic signed [PRODUCT_W-1:0] sum_q;
+  logic [15:0]        delay_q;
+  logic               clamped_q;
+
+  logic signed [19:0] delay_raw;
+  logic signed [19:0] uy_floor;
+  logic signed [17:0] phase_offset;
+  logic [15:0]        extension;
+
+  assign delay_raw = sum_q[PRODUCT_W-1:15];
+  assign uy_floor = product_q[PRODUCT_W-1:15];
+  assign phase_offset = signed'({10'd0, element_time[sum_element[3:0]]}) - signed'({2'd0, delay_q});
+  assign extension = product_q[31:16];
+
+  // shadow and committed sets
+  logic [PHASE_W-1:0]  phase_shadow [NUM_ELEM];
+  logic [WEIGHT_W-1:0] weight_shadow [NUM_ELEM];
+  logic [PHASE_W-1:0]  phase_set [NUM_ELEM];
+  logic [WEIGHT_W-1:0] weight_set [NUM_ELEM];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_a_q <= '0;
+      mul_b_q <= '0;
+      rotate_start_q <= 1'b0;
+      roll_ext_q <= '0;
+      steer_q <= '0;
+      position_q <= '0;
+      trim_offset_q <= '0;
+      uy_q <= '0;
+      uz_q <= '0;
+      sum_q <= '0;
+      delay_q <= '0;
+      clamped_q <= 1'b0;
+    end else begin
+      rotate_start_q <= running_q && cycle_q == 7'(ROTATE_START - 1);
+
+      // extrapolation products, rate times elapsed ticks
+      if (pass_start) begin
+        mul_a_q <= 18'(signed'(roll_rate_q));
+        mul_b_q <= signed'({1'b0, pass_target - stamp_q});
+        clamped_q <= 1'b0;
+      end
+      if (running_q && cycle_q == 7'(PITCH_ISSUE)) begin
+        mul_a_q <= 18'(signed'(pitch_rate_snap_q));
+        mul_b_q <= signed'({1'b0, elapsed_q});
+      end
+      if (running_q && cycle_q == 7'(ROLL_EXTEND)) begin
+        roll_ext_q <= roll_snap_q + extension;
+      end
+      if (running_q && cycle_q == 7'(PITCH_EXTEND)) begin
+        steer_q <= angle_q - pitch_snap_q - extension;
+      end
+
+      // steering vector cross terms
+      if (running_q && cycle_q == 7'(UY_ISSUE) && !rotation_wait) begin
+        mul_a_q <= 18'(cos_a);
+        mul_b_q <= 17'(sin_r);
+      end
+      if (running_q && cycle_q == 7'(UZ_ISSUE)) begin
+        mul_a_q <= 18'(cos_a);
+        mul_b_q <= 17'(cos_r);
+      end
+      if (running_q && cycle_q == 7'(UY_STORE)) begin
+        uy_q <= 17'(-uy_floor);
+      end
+      if (running_q && cycle_q == 7'(UZ_STORE)) begin
+        uz_q <= product_q[31:15];
+      end
+
+      // dot product terms
+      if (dot_active && slot == 2'd0) begin
+        mul_a_q <= 18'(signed'(table_rd_data[47:32]));
+        mul_b_q <= 17'(sin_a);
+        position_q <= table_rd_data[31:0];
+      end
+      if (dot_active && slot == 2'd1) begin
+        mul_a_q <= 18'(signed'(position_q[31:16]));
+        mul_b_q <= uy_q;
+        trim_offset_q <= 17'(signed'(table_rd_data[31:16])) + 17'(signed'(delay_offset));
+      end
+      if (dot_active && slot == 2'd2) begin
+        mul_a_q <= 18'(signed'(position_q[15:0]));
+        mul_b_q <= uz_q;
+      end
+
+      // The trim and offset enter the sum scaled by 2^15, which gives the same
+      // result as adding them after the floor shift.
+      if (dot_active && slot == 2'd3) begin
+        sum_q <= product_q + (PRODUCT_W'(trim_offset_q) <<< 15);
+      end
+      if (sum_active && (slot == 2'd0 || slot == 2'd1)) begin
+        sum_q <= sum_q + product_q;
+      end
+
+      // clamp to [0, MAX_DELAY]
+      if (sum_active && slot == 2'd2) begin
+        if (delay_raw < 20'sd0) begin
+          delay_q <= '0;
+          clamped_q <= 1'b1;
+        end else if (delay_raw > signed'({4'd0, max_delay})) begin
+          delay_q <= max_delay;
+          clamped_q <= 1'b1;
+        end else begin
+          delay_q <= delay_raw[15:0];
+        end
+      end
+
+      // phase product (t_e - d) * STEP
+      if (sum_active && slot == 2'd3) begin
+        mul_a_q <= phase_offset;
+        mul_b_q <= signed'({1'b0, step_q});
+      end
+    end
+  end
+
+  // shadow writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < NUM_ELEM; e++) begin
+        phase_shadow[e] <= '0;
+        weight_shadow[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < NUM_ELEM; e++) begin
+        if (dot_active && slot == 2'd1 && dot_element[3:0] == 4'(e)) begin
+          weight_shadow[e] <= table_rd_data[47:32];
+        end
+        if (phase_active && slot == 2'd2 && phase_element[3:0] == 4'(e)) begin
+          phase_shadow[e] <= product_q[PHASE_W+7:8];
+        end
+      end
+    end
+  end
+
+  // commit
+  logic commit;
+
+  assign commit = running_q && !pass_start && !pass_cancel && cycle_q == 7'(COMMIT_CYCLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < NUM_ELEM; e++) begin
+        phase_set[e] <= '0;
+        weight_set[e] <= '0;
+      end
+      pass_done <= 1'b0;
+      ev_delay_clamped <= 1'b0;
+      delay_set_cycles <= '0;
+    end else begin
+      pass_done <= commit;
+      ev_delay_clamped <= commit && clamped_q;
+      if (commit) begin
+        for (int e = 0; e < NUM_ELEM; e++) begin
+          phase_set[e] <= phase_shadow[e];
+          weight_set[e] <= weight_shadow[e];
+        end
+        delay_set_cycles <= 16'(cycle_q) + 16'd1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_set_bus
+    assign set_phase[e*PHASE_W +: PHASE_W] = phase_set[e];
+    assign set_weight[e*WEIGHT_W +: WEIGHT_W] = weight_set[e];
+  end
+
+endmodule

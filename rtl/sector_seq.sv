@@ -1,0 +1,511 @@
+// Sector table, write permission and ping sequencing.
+//
+// The sequencer holds the eight sector entries and decides which host writes
+// may land. ARM starts a sequential check of the ping's sectors; once armed,
+// the delay engine recomputes sector 0 back to back until the trigger. After
+// the trigger each sector fires on its own element period, and every fire
+// starts the engine and the start-register load for the sector after it.
+module sector_seq
+  import txbf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   trig,
+
+  input  logic                   sector_wr_en,
+  input  logic             [2:0] sector_wr_idx,
+  input  logic            [15:0] sector_wr_fire,
+  input  logic            [15:0] sector_wr_angle,
+  input  logic            [15:0] sector_wr_step,
+  input  logic            [15:0] sector_wr_length,
+  input  logic             [4:0] sector_rd_addr,
+  output logic            [15:0] sector_rd_data,
+
+  input  logic                   mem_wr_en,
+  input  logic             [3:0] mem_wr_sel,
+  output logic [NUM_SECTORS-1:0] bank_wr_en,
+  output logic                   table_wr_en,
+
+  input  logic                   arm_req,
+  input  logic                   abort_req,
+  input  logic                   mbist_start_req,
+  input  logic             [3:0] ping_sectors,
+  input  logic            [15:0] max_delay,
+
+  output logic                   mbist_start,
+  input  logic                   mbist_running,
+  input  logic                   mbist_done,
+
+  output logic            [15:0] tick,
+  output logic                   pass_start,
+  output logic                   pass_cancel,
+  output logic             [2:0] pass_sector,
+  output logic            [15:0] pass_target,
+  output logic            [15:0] pass_angle,
+  output logic            [15:0] pass_step,
+  input  logic                   pass_done,
+
+  output logic                   fire,
+  output logic             [2:0] fire_sector,
+  output logic            [15:0] fire_step,
+  output logic            [15:0] fire_length,
+  output logic                   phase_restart,
+  output logic                   ping_abort,
+  output logic                   start_load,
+  output logic             [2:0] start_load_sector,
+  input  logic                   start_ready,
+  input  logic                   sector_done,
+
+  output logic                   armed,
+  output logic                   ready,
+  output logic                   playing,
+  output logic             [2:0] playing_sector,
+  output logic                   ping_locked,
+  output logic             [8:0] loaded,
+  output logic                   ev_write_refused,
+  output logic                   ev_arm_refused,
+  output logic                   ev_trigger_ignored,
+  output logic                   ev_mbist_refused
+);
+
+  localparam logic [3:0] PERIOD_LAST = 4'(NUM_ELEM - 1);
+
+  typedef enum logic [1:0] {
+    PING_IDLE,
+    PING_CHECK,
+    PING_ARMED,
+    PING_PLAYING
+  } ping_state_t;
+
+  typedef enum logic [1:0] {
+    CHECK_LOAD,
+    CHECK_TEST,
+    CHECK_MULTIPLY,
+    CHECK_COMPARE
+  } check_step_t;
+
+  ping_state_t state_q;
+  logic  [3:0] ping_count_q;
+  logic        mbist_busy_q;
+  logic        mbist_active;
+
+  assign mbist_active = mbist_busy_q || mbist_running;
+
+  // trigger registers and rising edge
+  logic trig_meta_q;
+  logic trig_sync_q;
+  logic trig_last_q;
+  logic trig_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_meta_q <= 1'b0;
+      trig_sync_q <= 1'b0;
+      trig_last_q <= 1'b0;
+    end else begin
+      trig_meta_q <= trig;
+      trig_sync_q <= trig_meta_q;
+      trig_last_q <= trig_sync_q;
+    end
+  end
+
+  assign trig_event = trig_sync_q && !trig_last_q;
+
+  // element period tick
+  logic [3:0]  tick_phase_q;
+  logic [15:0] tick_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_phase_q <= '0;
+      tick_q <= '0;
+    end else if (tick_phase_q == PERIOD_LAST) begin
+      tick_phase_q <= '0;
+      tick_q <= tick_q + 16'd1;
+    end else begin
+      tick_phase_q <= tick_phase_q + 4'd1;
+    end
+  end
+
+  assign tick = tick_q;
+
+  // write permission
+  logic [NUM_SECTORS-1:0] sector_locked;
+  logic                   sector_write_ok;
+  logic                   bank_write;
+  logic                   table_write;
+  logic                   bank_write_ok;
+  logic                   table_write_ok;
+
+  for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_lock
+    assign sector_locked[s] = (state_q != PING_IDLE) && (4'(s) < ping_count_q);
+  end
+
+  assign sector_write_ok = !mbist_active && !sector_locked[sector_wr_idx];
+  assign bank_write = mem_wr_en && mem_wr_sel < 4'(NUM_SECTORS);
+  assign table_write = mem_wr_en && mem_wr_sel == 4'(NUM_SECTORS);
+  assign bank_write_ok = !mbist_active && !sector_locked[mem_wr_sel[2:0]];
+  assign table_write_ok = !mbist_active && state_q == PING_IDLE;
+
+  for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_bank_write
+    assign bank_wr_en[s] = bank_write && bank_write_ok && mem_wr_sel[2:0] == 3'(s);
+  end
+
+  assign table_wr_en = table_write && table_write_ok;
+
+  // sector table
+  logic [15:0] entry_fire [NUM_SECTORS];
+  logic [15:0] entry_angle [NUM_SECTORS];
+  logic [15:0] entry_step [NUM_SECTORS];
+  logic [15:0] entry_length [NUM_SECTORS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < NUM_SECTORS; s++) begin
+        entry_fire[s] <= '0;
+        entry_angle[s] <= '0;
+        entry_step[s] <= '0;
+        entry_length[s] <= '0;
+      end
+    end else if (sector_wr_en && sector_write_ok) begin
+      entry_fire[sector_wr_idx] <= sector_wr_fire;
+      entry_angle[sector_wr_idx] <= sector_wr_angle;
+      entry_step[sector_wr_idx] <= sector_wr_step;
+      entry_length[sector_wr_idx] <= sector_wr_length;
+    end
+  end
+
+  always_comb begin
+    case (sector_rd_addr[1:0])
+      2'd0:    sector_rd_data = entry_fire[sector_rd_addr[4:2]];
+      2'd1:    sector_rd_data = entry_angle[sector_rd_addr[4:2]];
+      2'd2:    sector_rd_data = entry_step[sector_rd_addr[4:2]];
+      default: sector_rd_data = entry_length[sector_rd_addr[4:2]];
+    endcase
+  end
+
+  // loaded memories
+  logic [8:0] loaded_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded_q <= '0;
+    end else if (mbist_done) begin
+      loaded_q <= '0;
+    end else begin
+      loaded_q <= loaded_q | {table_wr_en, bank_wr_en};
+    end
+  end
+
+  assign loaded = loaded_q;
+
+  // firing countdown
+  logic        set_valid_q;
+  logic        start_loaded_q;
+  logic        pass_busy_q;
+  logic        last_fired_q;
+  logic [2:0]  next_sector_q;
+  logic [2:0]  following_sector;
+  logic        more_sectors;
+  logic [3:0]  period_phase_q;
+  logic [15:0] remaining_q;
+  logic [15:0] trig_tick_q;
+  logic        fire_due;
+
+  assign following_sector = next_sector_q + 3'd1;
+  assign more_sectors = 4'(next_sector_q) + 4'd1 < ping_count_q;
+  assign fire_due = state_q == PING_PLAYING && !last_fired_q && remaining_q == 16'd1 && period_phase_q == PERIOD_LAST;
+
+  // requests and their permission
+  logic       mbist_accept;
+  logic       abort_accept;
+  logic [7:0] needed_banks;
+  logic       arm_prereq;
+  logic       arm_begin;
+  logic       ready_now;
+  logic       trigger_accept;
+
+  for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_needed
+    assign needed_banks[s] = 4'(s) < ping_sectors;
+  end
+
+  assign mbist_accept = mbist_start_req && state_q == PING_IDLE && !mbist_active;
+  assign abort_accept = abort_req && state_q != PING_IDLE;
+  assign arm_prereq = ping_sectors != 4'd0 && ping_sectors <= 4'(NUM_SECTORS) && loaded_q[8] && (needed_banks & ~loaded_q[7:0]) == 8'd0;
+  assign arm_begin = arm_req && state_q == PING_IDLE && !mbist_active && !mbist_start_req && arm_prereq;
+  assign ready_now = state_q == PING_ARMED && set_valid_q && start_loaded_q;
+  assign trigger_accept = trig_event && ready_now && !mbist_active && !abort_req;
+
+  // arm check datapath
+  check_step_t        check_step_q;
+  logic         [2:0] check_index_q;
+  logic        [15:0] current_fire_q;
+  logic        [15:0] current_step_q;
+  logic        [15:0] current_length_q;
+  logic        [15:0] previous_fire_q;
+  logic        [15:0] previous_step_q;
+  logic        [15:0] previous_length_q;
+  logic         [8:0] delay_ceiling_q;
+  logic        [31:0] multiplicand_q;
+  logic        [15:0] multiplier_q;
+  logic        [31:0] product_q;
+  logic         [3:0] bit_count_q;
+
+  logic               entry_ok;
+  logic signed [16:0] spacing;
+  logic signed [17:0] margin;
+  logic        [31:0] required;
+  logic               check_last;
+
+  assign entry_ok = current_step_q != 16'd0 && current_step_q <= 16'h8000 && current_length_q != 16'd0 && current_length_q <= 16'd1024;
+  assign spacing = signed'({1'b0, current_fire_q}) - signed'({1'b0, previous_fire_q});
+  assign margin = 18'(spacing) - signed'({9'd0, delay_ceiling_q});
+  assign required = 32'(previous_length_q + 16'd2) << 15;
+  assign check_last = 4'(check_index_q) + 4'd1 == ping_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= PING_IDLE;
+      ping_count_q <= '0;
+      mbist_busy_q <= 1'b0;
+      check_step_q <= CHECK_LOAD;
+      check_index_q <= '0;
+      current_fire_q <= '0;
+      current_step_q <= '0;
+      current_length_q <= '0;
+      previous_fire_q <= '0;
+      previous_step_q <= '0;
+      previous_length_q <= '0;
+      delay_ceiling_q <= '0;
+      multiplicand_q <= '0;
+      multiplier_q <= '0;
+      product_q <= '0;
+      bit_count_q <= '0;
+      set_valid_q <= 1'b0;
+      start_loaded_q <= 1'b0;
+      pass_busy_q <= 1'b0;
+      last_fired_q <= 1'b0;
+      next_sector_q <= '0;
+      playing_sector <= '0;
+      period_phase_q <= '0;
+      remaining_q <= '0;
+      trig_tick_q <= '0;
+      fire <= 1'b0;
+      phase_restart <= 1'b0;
+      ping_abort <= 1'b0;
+      start_load <= 1'b0;
+      start_load_sector <= '0;
+      pass_start <= 1'b0;
+      pass_cancel <= 1'b0;
+      pass_sector <= '0;
+      pass_target <= '0;
+      pass_angle <= '0;
+      pass_step <= '0;
+      fire_step <= '0;
+      fire_length <= '0;
+      mbist_start <= 1'b0;
+      ev_write_refused <= 1'b0;
+      ev_arm_refused <= 1'b0;
+      ev_trigger_ignored <= 1'b0;
+      ev_mbist_refused <= 1'b0;
+    end else begin
+      fire <= 1'b0;
+      phase_restart <= 1'b0;
+      ping_abort <= 1'b0;
+      start_load <= 1'b0;
+      pass_start <= 1'b0;
+      pass_cancel <= 1'b0;
+
+      // events
+      mbist_start <= mbist_accept;
+      ev_mbist_refused <= mbist_start_req && !mbist_accept;
+      ev_write_refused <= (sector_wr_en && !sector_write_ok) || (bank_write && !bank_write_ok) || (table_write && !table_write_ok);
+      ev_trigger_ignored <= trig_event && !trigger_accept;
+      ev_arm_refused <= arm_req && !arm_begin;
+
+      if (mbist_accept) begin
+        mbist_busy_q <= 1'b1;
+      end else if (mbist_done) begin
+        mbist_busy_q <= 1'b0;
+      end
+
+      // stable fire parameters of the next sector
+      fire_step <= entry_step[next_sector_q];
+      fire_length <= entry_length[next_sector_q];
+
+      // engine bookkeeping
+      if (pass_done) begin
+        pass_busy_q <= 1'b0;
+        if (state_q == PING_ARMED) begin
+          set_valid_q <= 1'b1;
+        end
+      end
+      if (start_ready && state_q == PING_ARMED) begin
+        start_loaded_q <= 1'b1;
+      end
+
+      // element period count after the trigger
+      if (period_phase_q == PERIOD_LAST) begin
+        period_phase_q <= '0;
+        if (remaining_q != 16'd0) begin
+          remaining_q <= remaining_q - 16'd1;
+        end
+      end else begin
+        period_phase_q <= period_phase_q + 4'd1;
+      end
+
+      case (state_q)
+        PING_IDLE: begin
+          if (arm_begin) begin
+            state_q <= PING_CHECK;
+            ping_count_q <= ping_sectors;
+            check_step_q <= CHECK_LOAD;
+            check_index_q <= '0;
+            delay_ceiling_q <= 9'((17'(max_delay) + 17'd255) >> 8);
+          end
+        end
+
+        // Arm check: sector validity, then spacing A and the playout bound B
+        // of each sector against the one before it. B is a 16-cycle
+        // shift-and-add multiply because the check may take 256 cycles.
+        PING_CHECK: begin
+          case (check_step_q)
+            CHECK_LOAD: begin
+              current_fire_q <= entry_fire[check_index_q];
+              current_step_q <= entry_step[check_index_q];
+              current_length_q <= entry_length[check_index_q];
+              check_step_q <= CHECK_TEST;
+            end
+
+            CHECK_TEST: begin
+              if (!entry_ok) begin
+                state_q <= PING_IDLE;
+                ev_arm_refused <= 1'b1;
+              end else if (check_index_q != 3'd0 && (spacing < 17'sd16 || margin <= 18'sd0)) begin
+                state_q <= PING_IDLE;
+                ev_arm_refused <= 1'b1;
+              end else if (check_index_q != 3'd0) begin
+                multiplicand_q <= {16'd0, margin[15:0]};
+                multiplier_q <= previous_step_q;
+                product_q <= '0;
+                bit_count_q <= '0;
+                check_step_q <= CHECK_MULTIPLY;
+              end else begin
+                check_step_q <= CHECK_COMPARE;
+              end
+            end
+
+            CHECK_MULTIPLY: begin
+              if (multiplier_q[0]) begin
+                product_q <= product_q + multiplicand_q;
+              end
+              multiplicand_q <= multiplicand_q << 1;
+              multiplier_q <= multiplier_q >> 1;
+              bit_count_q <= bit_count_q + 4'd1;
+              if (bit_count_q == 4'd15) begin
+                check_step_q <= CHECK_COMPARE;
+              end
+            end
+
+            default: begin
+              if (check_index_q != 3'd0 && product_q < required) begin
+                state_q <= PING_IDLE;
+                ev_arm_refused <= 1'b1;
+              end else if (check_last) begin
+                state_q <= PING_ARMED;
+                set_valid_q <= 1'b0;
+                start_loaded_q <= 1'b0;
+                last_fired_q <= 1'b0;
+                next_sector_q <= '0;
+                playing_sector <= '0;
+                start_load <= 1'b1;
+                start_load_sector <= '0;
+              end else begin
+                previous_fire_q <= current_fire_q;
+                previous_step_q <= current_step_q;
+                previous_length_q <= current_length_q;
+                check_index_q <= check_index_q + 3'd1;
+                check_step_q <= CHECK_LOAD;
+              end
+            end
+          endcase
+        end
+
+        // sector 0 back to back until the trigger
+        PING_ARMED: begin
+          if (trigger_accept) begin
+            state_q <= PING_PLAYING;
+            trig_tick_q <= tick_q;
+            period_phase_q <= '0;
+            remaining_q <= entry_fire[0];
+            pass_cancel <= 1'b1;
+            pass_busy_q <= 1'b0;
+            if (entry_fire[0] == 16'd0) begin
+              fire <= 1'b1;
+              phase_restart <= 1'b1;
+            end
+          end else if (!pass_busy_q || pass_done) begin
+            pass_start <= 1'b1;
+            pass_busy_q <= 1'b1;
+            pass_sector <= '0;
+            pass_target <= tick_q + entry_fire[0];
+            pass_angle <= entry_angle[0];
+            pass_step <= entry_step[0];
+          end
+        end
+
+        default: begin
+          if (fire_due) begin
+            fire <= 1'b1;
+            phase_restart <= next_sector_q == 3'd0;
+          end
+
+          // after each fire: the next sector's pass, start load and countdown
+          if (fire) begin
+            playing_sector <= next_sector_q;
+            if (more_sectors) begin
+              next_sector_q <= following_sector;
+              remaining_q <= entry_fire[following_sector] - entry_fire[next_sector_q];
+              pass_start <= 1'b1;
+              pass_busy_q <= 1'b1;
+              pass_sector <= following_sector;
+              pass_target <= trig_tick_q + entry_fire[following_sector];
+              pass_angle <= entry_angle[following_sector];
+              pass_step <= entry_step[following_sector];
+              start_load <= 1'b1;
+              start_load_sector <= following_sector;
+            end else begin
+              last_fired_q <= 1'b1;
+            end
+          end
+
+          if (last_fired_q && sector_done) begin
+            state_q <= PING_IDLE;
+          end
+        end
+      endcase
+
+      // abort ends any ping at once
+      if (abort_accept) begin
+        state_q <= PING_IDLE;
+        ping_abort <= 1'b1;
+        pass_cancel <= 1'b1;
+        pass_start <= 1'b0;
+        pass_busy_q <= 1'b0;
+        fire <= 1'b0;
+        phase_restart <= 1'b0;
+        start_load <= 1'b0;
+        set_valid_q <= 1'b0;
+        start_loaded_q <= 1'b0;
+      end
+    end
+  end
+
+  assign armed = state_q == PING_ARMED || state_q == PING_PLAYING;
+  assign playing = state_q == PING_PLAYING;
+  assign ready = ready_now;
+  assign ping_locked = state_q != PING_IDLE;
+  assign fire_sector = next_sector_q;
+
+endmodule
