@@ -1,0 +1,141 @@
+// Clock gates, dividers, link test clock mux and reset synchronizers
+//
+// The modulator clock (mod_clk) is core_clk gated on every second cycle, and the
+// forwarded elem_clk is that gate enable sampled on the falling edge, so elem_clk
+// rises half a core cycle before each mod_clk edge. A phase restart makes the cycle
+// after it a pulse cycle and suppresses a pulse that would fall in the restart cycle
+// itself, so a period can be lengthened by one core cycle but never shortened. The
+// readback clock rb_clk is core_clk / 8 and the readback output clock rb_gclk pulses
+// two core cycles after each rb_clk rising edge.
+module clk_rst (
+  input  logic core_clk,
+  input  logic link_clk_pad,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic phase_restart,
+
+  output logic core_rst_n,
+  output logic link_rst_n,
+  output logic link_clk,
+
+  output logic mod_clk,
+  output logic mod_pulse,
+  output logic elem_clk,
+
+  output logic rb_gclk,
+  output logic rb_tick,
+  output logic rb_clk
+);
+
+  // link domain runs on core_clk in test mode
+  clk_mux u_link_clk_mux (
+    .clk_0   (link_clk_pad),
+    .clk_1   (core_clk),
+    .select  (test_mode),
+    .clk_out (link_clk)
+  );
+
+  // reset synchronizers
+  reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  reset_sync u_link_reset_sync (
+    .clk       (link_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_rst_n)
+  );
+
+  // half-rate modulator phase
+  logic mod_phase_q;
+  logic mod_enable;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mod_phase_q <= 1'b1;
+    end else if (phase_restart) begin
+      mod_phase_q <= 1'b1;
+    end else begin
+      mod_phase_q <= ~mod_phase_q;
+    end
+  end
+
+  assign mod_enable = mod_phase_q & ~phase_restart;
+  assign mod_pulse  = mod_enable;
+
+  clk_gate u_mod_gate (
+    .clk         (core_clk),
+    .enable      (mod_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mod_clk)
+  );
+
+  // elem_clk divider on the falling edge
+  logic elem_clk_q;
+
+  always_ff @(negedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      elem_clk_q <= 1'b0;
+    end else begin
+      elem_clk_q <= mod_enable;
+    end
+  end
+
+  assign elem_clk = elem_clk_q;
+
+  // rb_clk divider, high for counts 4 to 7
+  logic [2:0] rb_count_q;
+  logic       rb_enable_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rb_count_q  <= 3'd0;
+      rb_enable_q <= 1'b0;
+    end else begin
+      rb_count_q  <= rb_count_q + 3'd1;
+      rb_enable_q <= (rb_count_q == 3'd4);
+    end
+  end
+
+  assign rb_clk  = rb_count_q[2];
+  assign rb_tick = rb_enable_q;
+
+  clk_gate u_rb_gate (
+    .clk         (core_clk),
+    .enable      (rb_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (rb_gclk)
+  );
+
+  // gate enables against the dividers
+  mod_never_shortened : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    mod_enable |=> !mod_enable
+  );
+
+  mod_lengthened_only_at_restart : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    (!mod_enable && !$past(mod_enable)) |-> phase_restart
+  );
+
+  mod_pulse_inside_elem_clk_high : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    mod_enable == elem_clk_q
+  );
+
+  rb_pulse_two_cycles_after_rise : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    rb_enable_q |-> (rb_clk && $past(rb_clk) && !$past(rb_clk, 2))
+  );
+
+  rb_pulse_once_per_period : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    rb_enable_q == (rb_count_q == 3'd5)
+  );
+
+endmodule

@@ -1,0 +1,129 @@
+// Readback frame sender on the 4-bit port
+//
+// A frame is eight nibbles (sync, type, address, data) held in a shift register that
+// moves up one nibble on every rb_tick, the core cycle that ends with an rb_gclk edge.
+// The output register on rb_gclk always takes the top nibble, and zeros shift in
+// behind the frame, so the port idles at 0 and at least one idle nibble separates
+// frames. One reply can wait while a frame is sent; a third request is refused. The
+// MBIST status frame waits for the frame in progress and for a reply that was already
+// waiting when the MBIST run ended. The read address is held for three cycles before
+// the data is taken, which covers the register file and the sector table read ports.
+module readback (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rb_gclk,
+  input  logic        rb_tick,
+
+  input  logic        rb_req_en,
+  input  logic [7:0]  rb_req_addr,
+  input  logic        mbist_frame_req,
+  output logic        ev_readback_refused,
+
+  output logic [7:0]  rd_addr,
+  input  logic [15:0] rd_data,
+
+  output logic [3:0]  rb_data
+);
+
+  localparam logic [3:0] NIBBLE_SYNC       = 4'hA;
+  localparam logic [3:0] TYPE_REPLY        = 4'h1;
+  localparam logic [3:0] TYPE_MBIST        = 4'h2;
+  localparam logic [7:0] ADDR_MBIST_RESULT = 8'h09;
+
+  // frame in progress
+  logic [31:0] frame_q;
+  logic [3:0]  nibbles_left_q;
+  logic        gap_q;
+  logic        port_free;
+
+  assign port_free = (nibbles_left_q == 4'd0) & ~gap_q & ~rb_tick;
+
+  // waiting requests
+  logic       reply_waiting_q;
+  logic [7:0] reply_addr_q;
+  logic       mbist_waiting_q;
+  logic       mbist_next_q;
+  logic       pick_mbist;
+  logic       candidate;
+  logic [7:0] candidate_addr;
+  logic [1:0] settle_q;
+  logic       launch;
+
+  assign pick_mbist     = mbist_waiting_q & (mbist_next_q | ~reply_waiting_q);
+  assign candidate      = reply_waiting_q | mbist_waiting_q;
+  assign candidate_addr = pick_mbist ? ADDR_MBIST_RESULT : reply_addr_q;
+  assign launch         = port_free & candidate & (settle_q == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_waiting_q     <= 1'b0;
+      reply_addr_q        <= '0;
+      mbist_waiting_q     <= 1'b0;
+      mbist_next_q        <= 1'b0;
+      ev_readback_refused <= 1'b0;
+    end else begin
+      ev_readback_refused <= rb_req_en & reply_waiting_q & ~(launch & ~pick_mbist);
+
+      if (launch && !pick_mbist) begin
+        reply_waiting_q <= rb_req_en;
+        mbist_next_q    <= 1'b1;
+      end else if (rb_req_en && !reply_waiting_q) begin
+        reply_waiting_q <= 1'b1;
+      end
+
+      if (rb_req_en && (!reply_waiting_q || (launch && !pick_mbist))) begin
+        reply_addr_q <= rb_req_addr;
+      end
+
+      if (mbist_frame_req) begin
+        mbist_waiting_q <= 1'b1;
+        mbist_next_q    <= ~reply_waiting_q | (launch & ~pick_mbist);
+      end else if (launch && pick_mbist) begin
+        mbist_waiting_q <= 1'b0;
+      end
+    end
+  end
+
+  // read address, held steady before the data is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr  <= ADDR_MBIST_RESULT;
+      settle_q <= '0;
+    end else begin
+      rd_addr <= candidate_addr;
+      if (launch || rb_req_en || mbist_frame_req || candidate_addr != rd_addr) begin
+        settle_q <= 2'd0;
+      end else if (settle_q != 2'd3) begin
+        settle_q <= settle_q + 2'd1;
+      end
+    end
+  end
+
+  // frame shift register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_q        <= '0;
+      nibbles_left_q <= '0;
+      gap_q          <= 1'b0;
+    end else if (launch) begin
+      frame_q        <= {NIBBLE_SYNC, pick_mbist ? TYPE_MBIST : TYPE_REPLY, rd_addr, rd_data};
+      nibbles_left_q <= 4'd8;
+    end else if (rb_tick) begin
+      frame_q <= {frame_q[27:0], 4'h0};
+      if (nibbles_left_q != 4'd0) begin
+        nibbles_left_q <= nibbles_left_q - 4'd1;
+      end
+      gap_q <= (nibbles_left_q == 4'd1);
+    end
+  end
+
+  // output register
+  always_ff @(posedge rb_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_data <= 4'h0;
+    end else begin
+      rb_data <= frame_q[31:28];
+    end
+  end
+
+endmodule

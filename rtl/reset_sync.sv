@@ -1,0 +1,25 @@
+// Reset synchronizer, asynchronous assertion and synchronous release
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage_1_q;
+  logic stage_2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_1_q <= 1'b0;
+      stage_2_q <= 1'b0;
+    end else begin
+      stage_1_q <= 1'b1;
+      stage_2_q <= stage_1_q;
+    end
+  end
+
+  // the pad drives the reset directly in test mode, so scan controls it
+  assign rst_n_out = test_mode ? rst_n : stage_2_q;
+
+endmodule

@@ -1,0 +1,183 @@
+// Wrapper of one 512x32 waveform bank macro
+//
+// Every functional input pin group of the macro is driven by its own access register
+// and A_DOUT goes straight into a read register, so read data appears three cycles
+// after rd_en (access register, macro, read register). A write in the same cycle as a
+// read wins. BIST runs only through the A_BIST_* pins; around every change of
+// A_BIST_EN both memory enables are held low for the cycle before and the cycle
+// after, and the read register is compared with the expected pattern three cycles
+// after each BIST read. Entering BIST clears the sticky fail bit.
+module wave_bank
+  import txbf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                wr_en,
+  input  logic [BANK_AW-1:0]  wr_addr,
+  input  logic [BANK_DW-1:0]  wr_data,
+  input  logic                rd_en,
+  input  logic [BANK_AW-1:0]  rd_addr,
+  output logic [BANK_DW-1:0]  rd_data,
+
+  input  logic                bist_en,
+  input  logic                bist_wen,
+  input  logic                bist_ren,
+  input  logic [8:0]          bist_addr,
+  input  logic                bist_data_even,
+  input  logic                bist_data_odd,
+  output logic                fail
+);
+
+  // BIST enable change guard
+  logic       bist_request_q;
+  logic       bist_enable_q;
+  logic [1:0] guard_q;
+  logic       switching;
+  logic       hold_off;
+
+  assign switching = (bist_request_q != bist_enable_q) & (guard_q == 2'd0);
+  assign hold_off  = switching | (guard_q != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request_q <= 1'b0;
+      bist_enable_q  <= 1'b0;
+      guard_q        <= 2'd0;
+    end else begin
+      bist_request_q <= bist_en;
+      case (guard_q)
+        2'd0: guard_q <= switching ? 2'd1 : 2'd0;
+        2'd1: begin
+          bist_enable_q <= bist_request_q;
+          guard_q       <= 2'd2;
+        end
+        default: guard_q <= 2'd0;
+      endcase
+    end
+  end
+
+  // functional access registers
+  logic               men_q;
+  logic               wen_q;
+  logic               ren_q;
+  logic [BANK_AW-1:0] addr_q;
+  logic [BANK_DW-1:0] din_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+      ren_q <= 1'b0;
+    end else begin
+      men_q <= (wr_en | rd_en) & ~hold_off;
+      wen_q <= wr_en;
+      ren_q <= rd_en & ~wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_en || rd_en) begin
+      addr_q <= wr_en ? wr_addr : rd_addr;
+    end
+    if (wr_en) begin
+      din_q <= wr_data;
+    end
+  end
+
+  // BIST access registers
+  logic               bist_men_q;
+  logic               bist_wen_q;
+  logic               bist_ren_q;
+  logic [BANK_AW-1:0] bist_addr_q;
+  logic               bist_even_q;
+  logic               bist_odd_q;
+  logic [BANK_DW-1:0] bist_din;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_men_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+    end else begin
+      bist_men_q <= (bist_wen | bist_ren) & ~hold_off;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_q <= bist_addr[BANK_AW-1:0];
+    bist_even_q <= bist_data_even;
+    bist_odd_q  <= bist_data_odd;
+  end
+
+  for (genvar bit_index = 0; bit_index < BANK_DW; bit_index++) begin : gen_bist_din
+    assign bist_din[bit_index] = (bit_index % 2 == 0) ? bist_even_q : bist_odd_q;
+  end
+
+  // macro
+  logic [BANK_DW-1:0] dout;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (men_q),
+    .A_WEN       (wen_q),
+    .A_REN       (ren_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({BANK_DW{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable_q),
+    .A_BIST_MEN  (bist_men_q),
+    .A_BIST_WEN  (bist_wen_q),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({BANK_DW{1'b1}})
+  );
+
+  // read register
+  logic [BANK_DW-1:0] read_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= dout;
+  end
+
+  assign rd_data = read_q;
+
+  // BIST compare, aligned with the read register
+  logic [2:0] compare_pipe_q;
+  logic [1:0] expect_even_q;
+  logic [1:0] expect_odd_q;
+  logic [BANK_DW-1:0] expected;
+  logic       mismatch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_pipe_q <= '0;
+      fail           <= 1'b0;
+    end else begin
+      compare_pipe_q <= {compare_pipe_q[1:0], bist_ren & ~hold_off};
+      if (switching && bist_request_q) begin
+        fail <= 1'b0;
+      end else if (compare_pipe_q[2] && mismatch) begin
+        fail <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expect_even_q <= {expect_even_q[0], bist_even_q};
+    expect_odd_q  <= {expect_odd_q[0], bist_odd_q};
+  end
+
+  for (genvar bit_index = 0; bit_index < BANK_DW; bit_index++) begin : gen_expected
+    assign expected[bit_index] = (bit_index % 2 == 0) ? expect_even_q[1] : expect_odd_q[1];
+  end
+
+  assign mismatch = |(read_q ^ expected);
+
+endmodule
