@@ -1,0 +1,190 @@
+=========================
+Sovite-TXBF design review
+=========================
+
+The plan was checked before design work by working concrete cases through it: area
+and pad counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Only faults shown with a
+failing case were kept. Rows D1 to D11 come from the review of the plan, and rows
+R1 to R5 from a second review of the fixed plan. Every fix below is written
+into the Sovite-TXBF specification, and where it shows at the pins, into the
+Sovite-TXBF port interface.
+
+The first review also recomputed these budgets and found them sound: the core size
+(2.66 mm\ :sup:`2`, 1,430 by 1,860 um), the bank block (1,133 by 965 um), the 23 east
+pads in 1,840 um, the slow-corner SRAM read path, the element output, readback and
+link input budgets, and the March C- count of 10,240 cycles.
+
+A test is named as a testbench run and its case. A run is a check of the sign-off
+command or one of the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The sample step scales every delay. Element 1 at 4.19 periods with step 0.5
+       reaches sample 0 after 8.37 element periods, so a 20 degree sector is steered
+       to 43 degrees.
+     - serious
+     - The engine forms each start phase as (t\ :sub:`e` - delay) x step.
+     - workload: sectors at steps 1.0, 0.5 and 0.25 against the model's bitstreams
+   * - D2
+     - The window lacks the taps ahead of the phase. A four-tap interpolator at
+       n + f needs x[n-1] to x[n+2]. With older taps every element lags 2/step
+       periods, and element 0's first sample reaches the pin at cycle 46, or 78 at
+       step 0.5.
+     - serious
+     - The window holds x[n-1] to x[n+2], and x[n+3] is read on each integer step.
+       A start register loads every window at the fire (widened by R4).
+     - review: delays of 0, 0.5, 1.5 and 2.5 periods against the model, latency at
+       steps 1.0 and 0.5
+   * - D3
+     - The round-robin slot skews the elements, and a free-running slot counter
+       breaks the latency. Element 15 is served 0.94 of an element period after
+       element 0, a sawtooth that raises grating lobes. A trigger with the counter
+       at element 1 serves element 0 fifteen cycles late (29 cycles).
+     - serious
+     - The fire restarts the round robin and the half-rate phase on one edge, and
+       t\ :sub:`e` enters each start phase.
+     - review: latency for all 16 trigger phases and both divider phases, equal
+       delays giving equal bitstreams on every element
+   * - D4
+     - A sector can fire with a stale or partial delay set. A trigger 50 cycles after
+       arming takes the previous ping's sector 7 set. Sector 1 firing 100 cycles
+       after a short sector 0 plays before its set is done at cycle 128.
+     - serious
+     - Arming clears every set's valid bit, the ping is ready after the first pass,
+       and an early trigger is ignored and counted. The run-time skip first chosen
+       for the second case was replaced by arm check A (R3).
+     - review: triggers one cycle before and after ready. review2: sectors 15 and 16
+       element periods apart, refused and accepted
+   * - D5
+     - Negative delays cut the start of the waveform. Element 15 at 2 degrees pitch
+       gets -6.4 periods and never plays samples 0 to 6.
+     - minor
+     - The array-wide DELAY_OFFSET is added to every delay, and a delay still
+       negative is clamped to 0 and flagged.
+     - review: a pitched sector that gives a negative delay, with and without the
+       offset
+   * - D6
+     - Bank and sector writes hit a playing sector. With a bank field per sector, a
+       write to bank 6 is accepted while sector 1 plays it, and rewriting sector 2's
+       entry while sector 1 plays gives new bank, old steering.
+     - serious
+     - Sector s always plays bank s. Bank s and entry s are writable only while
+       sector s is outside the armed ping, the element table only with no ping.
+       Other writes are dropped and flagged.
+     - review: writes to a playing bank, an armed sector entry and an idle bank
+       during a ping
+   * - D7
+     - MBIST started during a ping overwrites every memory. A start 20 us into a
+       139 us sector switches ``A_BIST_EN`` under live reads, plays checkerboard data
+       at two thirds of full scale and leaves March patterns in every macro.
+     - serious
+     - MBIST starts only with no ping armed or playing. While it runs, ARM, writes
+       and the trigger are refused and flagged. ``A_MEN`` and ``A_BIST_MEN`` are low
+       one cycle either side of an ``A_BIST_EN`` change. Afterwards every memory is
+       unloaded until written.
+     - mbist: start during a ping, trigger and write during MBIST, ping after MBIST
+       without reloading
+   * - D8
+     - The element table fails MBIST on every good die. The broadcast address runs to
+       511 and the table's 8-bit address wraps, so word 0 reads 1 where 0 is expected
+       near cycle 1,030. A separate pass would take 15,360 cycles.
+     - serious
+     - The table wrapper holds ``A_BIST_MEN`` low and masks its compare while
+       address bit 8 is set.
+     - mbist: fault-free run passes all nine, one stuck bit in each macro fails only
+       that macro, at most 12,000 cycles
+   * - D9
+     - A packet is not closed when the link clock stops after it. The end of an arm
+       packet would be seen only at a later edge, so a host that stops its clock
+       leaves a chip unarmed. A reset released with the link clock stopped drops the
+       first bytes of the next packet.
+     - serious
+     - The length follows from the header, so the CRC is checked on the last byte's
+       own edge. ``link_valid`` low only marks truncation. A run whose start was
+       missed during reset is discarded, and the first packet follows three idle
+       link clock cycles.
+     - link_errors: link clock stopped right after a packet, truncated and corrupted
+       packets. resets: link reset released mid-packet
+   * - D10
+     - Hold fails at the fast corner on the SRAM input pins, where nothing may be
+       added. Hold on ``A_DIN`` and ``A_BM`` is 0.33 to 0.36 ns against 0.14 ns
+       clock-to-output, -0.27 ns of slack on 688 pins.
+     - serious
+     - Each macro's clocks arrive at least 0.35 ns ahead of its access and BIST
+       registers at the fast corner, by the clock tree plan and not by buffers on
+       the pins (0.45 ns for the element table).
+     - runs: fast-corner hold in func and mbist, and the SRAM pin check on the
+       final netlist (no cell allowed)
+   * - D11
+     - The output pads' Liberty limits are below the board loads. The 30 mA pad
+       allows 2.63 pF and 1.2 ns at the slow corner against 8 pF and 10 pF, so the
+       capacitance and slew checks fail on all 22 outputs.
+     - serious
+     - The SDC keeps the full loads, and each output pad's outside pin is listed as
+       a macro pin in the sign-off configuration, which holds it to its delay tables
+       (up to 30 pF).
+     - run: the electrical check in every mode at both corners
+   * - R1
+     - Firing times in core cycles put later sectors at any round-robin slot.
+       Sector 1 at 1,001 cycles fires at slot 9, while the start phases assume
+       slot 0, so all its elements are off by 9/16 of a period, and an odd time
+       starts it on the other half-rate phase.
+     - serious
+     - Firing times are whole element periods after the synchronized trigger, so
+       every sector fires at slot 0. The engine's tick counter uses the same unit.
+     - review2: sectors firing 16 and 17 periods after sector 0 against the model's
+       bitstreams. workload: multi-sector pings
+   * - R2
+     - A sector with step 0 never ends, so the ping stays playing and every lock
+       holds until a chip reset. A step above 1.0 needs two new samples in one
+       element period, and a length above 1,024 runs past the bank.
+     - serious
+     - ARM is refused for step 0, step above 1.0, length 0 or length above 1,024.
+       CTRL.ABORT ends an armed or playing ping at once, clears the modulators,
+       stops the accumulators, releases the locks and clears ready and armed.
+     - review2: ARM with step 0, step 0x8001, length 0 and length 1,025, each refused
+       and flagged. ABORT while armed and while playing, then a new ARM
+   * - R3
+     - A run-time skip decided on each chip splits the array. Sector 1 fires 1,030
+       periods after a 1,024-sample sector 0 at step 1.0. Chips whose delays stay
+       under about 4 periods play it, and a chip with an element at 8 periods skips
+       it, so a sixteenth of the array is silent and the host is not told which.
+     - serious
+     - No run-time skip. ARM checks A and B from array-wide values only, and every
+       delay is clamped to 0 to MAX_DELAY and flagged, so no element on any chip
+       still plays sector s-1 when sector s fires.
+     - review2: gap one period short of check B and exactly at it, with an element
+       clamped at MAX_DELAY, refused and then accepted with no overlap. A delay past
+       MAX_DELAY clamped and flagged
+   * - R4
+     - The start register held word 0 only. Element 0 at zero delay starts at
+       phase 0 and needs x[-1] to x[2] at the fire, so x[2] would come from a bank
+       read on the latency path.
+     - serious
+     - The start register holds words 0 and 1 (x[0] to x[3]), loaded for sector 0
+       while armed and for later sectors while the previous one plays.
+     - review: delays of 0, 0.5, 1.5 and 2.5 periods against the model, latency
+       at steps 1.0 and 0.5
+   * - R5
+     - Readback requests can outrun the port. A frame with its idle nibble takes
+       613 ns and a request 100 ns, so later requests either stall ``pkt_rx`` until
+       the 16-entry link FIFO overflows, or overwrite each other. An MBIST status
+       frame at the end of a test collides with a reply, and nothing tells the two
+       apart.
+     - serious
+     - One reply in progress and one pending. A further request is refused and
+       counted, and ``pkt_rx`` never stalls. The MBIST status frame waits for the
+       port, after the current frame and a pending reply. Every frame carries a type
+       nibble.
+     - review2: three requests back to back, two answered in order and the third
+       refused and counted. mbist: test ending during a reply, status frame after it
+       and the pending reply, typed
