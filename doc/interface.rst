@@ -1,6 +1,6 @@
-=========================
+==========================
 Sovite-TXBF port interface
-=========================
+==========================
 
 Sovite-TXBF is a 16-element sonar transmit beamformer. A host configures it
 over a byte-wide link: waveforms, a table of up to eight sectors, the element
@@ -265,10 +265,14 @@ The readback unit holds one frame in progress and one pending reply.
   after that frame.
 - A request while a reply is pending is refused and raises readback_refused.
   The link is never stalled.
-- When MBIST ends, its status frame waits until the frame in progress and a
-  pending reply have gone out. It does not take the pending slot, so it is
-  never refused.
-- After a frame ends, a pending reply goes before a waiting status frame.
+- When MBIST ends, its status frame waits for the frame in progress and for a
+  reply that was already pending at that moment. A reply requested later
+  goes out after the status frame. The status frame does not take the pending
+  slot, so it is never refused and cannot be starved.
+
+A request is in progress from the moment it is accepted, even before its
+sync nibble appears. For example, three requests sent back to back give two
+frames and one readback_refused.
 
 Sectors and pings
 =================
@@ -546,3 +550,130 @@ pulse comes 2 * ceil(e / 2) cycles after element 0's. An odd element is
 therefore emitted one core cycle (8.5 ns) later than its start phase assumes.
 The arithmetic keeps t_e as defined above, so every chip of an array shows
 the same small error and the elements of one chip stay consistent.
+
+Write permissions and collisions
+================================
+
+Playback reads bank s and the engine reads the element table only while a
+ping is armed or playing. The locks below keep host writes away from both, so
+a sector never plays half-old data and no SRAM sees a host write and a read
+of the same ping. A refused write is dropped whole (all four words of a WAVE
+packet) and raises write_refused. An accepted write to a memory sets its
+LOADED bit.
+
+============================================== ==============================
+Request                                        Outcome
+============================================== ==============================
+WAVE to bank s, s < PING_CFG, ping armed or    refused
+playing
+WAVE to bank s, s >= PING_CFG, during a ping   accepted; the ping never reads
+                                               bank s
+WAVE to the element table during a ping        refused
+SECTOR entry s, s < PING_CFG, during a ping    refused
+SECTOR entry s, s >= PING_CFG, during a ping   accepted
+PING_CFG, DELAY_OFFSET, MAX_DELAY during a     refused
+ping
+WAVE or SECTOR while MBIST runs                refused
+REG_WRITE of a setting while MBIST runs        accepted
+ATTITUDE at any time                           accepted; a pass already
+                                               running keeps its sample
+READBACK at any time                           accepted, or refused only
+                                               when the queue is full
+ARM during a ping or while MBIST runs          refused (arm_refused)
+MBIST_START during a ping or while MBIST runs  refused (mbist_refused)
+trigger while idle, armed but not ready,       ignored (trigger_ignored)
+playing, or while MBIST runs
+trigger in the same cycle as ARM takes effect  ignored, as the ping is not
+                                               yet armed
+trigger in the same cycle as ready rises       either fires or is ignored;
+                                               the order is free
+trigger in the same cycle as ABORT             ignored; ABORT wins
+event in the same cycle as CLEAR               kept, counter at 1
+============================================== ==============================
+
+Two hazards of a plain sequencer cannot occur. A sector cannot fire before
+its delay set is complete, because check A leaves at least 256 core cycles
+for a pass of at most 128. An element cannot still play sector s - 1 when
+sector s fires, because of check B. A ping that would break either is refused
+at ARM, so there is no run-time skip, and every chip of an array plays the
+same sectors.
+
+MBIST
+=====
+
+A CTRL write with MBIST_START, accepted only with no ping armed or playing and
+MBIST not running, starts the self-test of all nine SRAMs at once through
+their BIST ports. At the start LOADED is cleared, MBIST_RESULT is cleared,
+and mbist_running is set.
+
+Each background runs March C-, one operation per core cycle:
+
+======= =========== ==================
+Element Order       Operations
+======= =========== ==================
+1       up          write D
+2       up          read D, write ~D
+3       up          read ~D, write D
+4       down        read D, write ~D
+5       down        read ~D, write D
+6       up          read D
+======= =========== ==================
+
+The first background is solid (D all 0), the second checkerboard (D =
+0x5555... at even addresses and 0xAAAA... at odd ones). Addresses run over
+512 words and are broadcast to all macros. The element table has 256 words
+and ignores the upper half. Ten operations per address give
+2 x 10 x 512 = 10,240 cycles plus a few of overhead, and MBIST_CYCLES must be
+at most 12,000.
+
+At the end, mbist_running clears and mbist_done sets, MBIST_RESULT holds one
+fail bit per macro and bit 15 set, every memory is marked unloaded, and an
+MBIST status frame is sent on the readback port. A fault-free chip gives
+MBIST_RESULT = 0x8000, so the status frame reads ``A 2 0 9 8 0 0 0``. The
+memories must be loaded again before the next ARM. ABORT does not stop
+MBIST.
+
+Resets
+======
+
+``rst_n`` is asserted asynchronously and must be held low for at least
+200 ns. The core and link domains are each released through their own reset
+synchronizer, on the second edge of their own clock after ``rst_n`` rises.
+Reset clears the ping state, all registers, flags and counters, the attitude
+sample and the tick, and marks every memory unloaded. SRAM contents are kept.
+While the core domain is in reset, ``elem_out`` is 0, ``rb_data`` is 0x0 and
+``trig`` has no effect.
+
+One domain can stay in reset while the other runs:
+
+- If ``link_clk`` is stopped, the link domain stays in reset after ``rst_n``
+  rises. The core sees an empty link and works normally, and the link
+  resumes once ``link_clk`` runs.
+- If the core domain is in reset, the link receiver accepts no byte. It
+  waits until it has seen, through a synchronizer, that the core domain is
+  out of reset.
+
+A run already in progress at the first ``link_clk`` edge after reset is
+discarded, and the first packet after a reset must follow at least three
+idle ``link_clk`` cycles. A reset in the middle of a ping ends it at once,
+as ABORT does, and a packet cut by a reset has no effect.
+
+Points to note
+==============
+
+A few consequences of the rules above are easy to miss:
+
+- The first pulse of element e follows element 0's by 2 * ceil(e / 2) core
+  cycles, since all modulators share one clock while t_e assumes e cycles.
+- ``uz`` can reach +32768 and is carried in 17 bits without saturation.
+- delay_clamped counts once per fired sector whose set had a clamped delay,
+  not once per pass, so the count is independent of the wait before the
+  trigger.
+- A CTRL write with several strobes is resolved as given under Writable
+  registers.
+- Address bits of a WAVE packet beyond the memory's depth are ignored.
+- ``NUM_ELEM`` must be even, so that an element period holds a whole number
+  of modulator pulses.
+- "Equal delays give equal bitstreams" holds for equal start phases. Equal
+  delays give streams that differ by each element's round-robin time t_e,
+  and delays of d + t_e give identical streams on all elements.
