@@ -135,9 +135,11 @@ class Case:
                 current = sample
         return current
 
-    def check_attitude_margin(self, time):
+    def check_attitude_margin(self, start, end=None):
+        end = start if end is None else end
+        guard = (TICK_MARGIN + 1) * TICK
         for effect, _ in self.attitudes[1:]:
-            if abs(effect - time) < (TICK_MARGIN + 1) * TICK:
+            if start - guard < effect < end + guard:
                 raise CaseError(f"{self.name}: attitude sample too close to a pass start")
 
     def fire_and_expect(self, during=()):
@@ -174,9 +176,7 @@ class Case:
             else:
                 pass_time = edge + sectors[s - 1].fire * TICK
                 lead = 0
-            self.check_attitude_margin(pass_time)
-            if s == 0:
-                self.check_attitude_margin(edge)
+            self.check_attitude_margin(pass_time, edge if s == 0 else pass_time)
             sample = self.attitude_at(pass_time)
             base = trig_tick + sectors[s].fire - self.stamp_tick(sample)
             low = int(math.floor(base - lead - TICK_MARGIN))
