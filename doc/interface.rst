@@ -235,10 +235,9 @@ Bit  Flag             Raised by
 ==== ================ ======================================================
 
 Each flag stays set until CLEAR. Each counter is 8 bits wide and saturates at
-255. The counter of ``[15:8]`` in COUNT_READBACK counts bad_header and
-overlong events together. fifo_overflow, mbist_refused and the flags have no
-other counter. An event in the same cycle as CLEAR is kept, with its counter
-at 1.
+255. The counter in ``[15:8]`` of COUNT_READBACK counts bad_header and
+overlong events together. fifo_overflow and mbist_refused have a flag but no
+counter. An event in the same cycle as CLEAR is kept, with its counter at 1.
 
 delay_clamped is raised once for each sector that fires with a delay set in
 which the engine clamped any element's delay. It is not raised for the passes
