@@ -1,0 +1,93 @@
+// Element modulators, their input registers and the element output registers.
+//
+// The interpolator output crosses from the spine into one bus register here and
+// is then written into the input register of its element on core_clk. Each
+// modulator steps on mod_clk from its own input register, so it takes every
+// input for eight pulses at 16 elements. An input written with active low clears
+// the modulator at its next pulse, and its output register then holds 0.
+module sdm_array
+  import txbf_pkg::*;
+(
+  input  logic                        core_clk,
+  input  logic                        mod_clk,
+  input  logic                        rst_n,
+  input  logic                        clear,
+
+  input  logic                        in_active,
+  input  logic [$clog2(NUM_ELEM)-1:0] in_elem,
+  input  logic signed [SAMPLE_W-1:0]  in_sample,
+
+  output logic         [NUM_ELEM-1:0] elem_out
+);
+
+  localparam int ELEM_W = $clog2(NUM_ELEM);
+
+  // bus register
+  logic                       bus_active_q;
+  logic          [ELEM_W-1:0] bus_elem_q;
+  logic signed [SAMPLE_W-1:0] bus_sample_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_active_q <= 1'b0;
+      bus_elem_q <= '0;
+    end else begin
+      bus_active_q <= in_active & ~clear;
+      bus_elem_q <= in_elem;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bus_sample_q <= in_sample;
+  end
+
+  // modulator input registers
+  logic        [NUM_ELEM-1:0] mod_active_q;
+  logic signed [SAMPLE_W-1:0] mod_sample_q [NUM_ELEM];
+
+  for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_input
+    logic selected;
+
+    assign selected = bus_elem_q == ELEM_W'(e);
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mod_active_q[e] <= 1'b0;
+      end else if (clear) begin
+        mod_active_q[e] <= 1'b0;
+      end else if (selected) begin
+        mod_active_q[e] <= bus_active_q;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (selected) begin
+        mod_sample_q[e] <= bus_sample_q;
+      end
+    end
+  end
+
+  // modulators and output registers
+  logic [NUM_ELEM-1:0] decision;
+  logic [NUM_ELEM-1:0] elem_out_q;
+
+  for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_elem
+    sdm_modulator u_modulator (
+      .mod_clk  (mod_clk),
+      .active   (mod_active_q[e]),
+      .sample   (mod_sample_q[e]),
+      .decision (decision[e])
+    );
+
+    always_ff @(posedge mod_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        elem_out_q[e] <= 1'b0;
+      end else begin
+        elem_out_q[e] <= mod_active_q[e] & decision[e];
+      end
+    end
+  end
+
+  assign elem_out = elem_out_q;
+
+endmodule
