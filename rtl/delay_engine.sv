@@ -100,6 +100,7 @@ module delay_engine
   logic [4:0] group;
   logic [1:0] slot;
   logic       rotation_wait;
+  logic       stepping;
 
   assign group = cycle_q[6:2];
   assign slot = cycle_q[1:0];
@@ -119,6 +120,10 @@ module delay_engine
     end
   end
 
+  // A pass_start during a pass restarts it, and the old schedule must not
+  // act in that cycle.
+  assign stepping = running_q && !pass_start;
+
   // element index of each group kind
   logic [4:0] read_element;
   logic [4:0] dot_element;
@@ -133,10 +138,10 @@ module delay_engine
   assign dot_element = group - 5'(DOT_GROUP);
   assign sum_element = group - 5'(SUM_GROUP);
   assign phase_element = group - 5'(PHASE_GROUP);
-  assign read_active = running_q && group >= 5'(READ_GROUP) && read_element < 5'(NUM_ELEM);
-  assign dot_active = running_q && group >= 5'(DOT_GROUP) && dot_element < 5'(NUM_ELEM);
-  assign sum_active = running_q && group >= 5'(SUM_GROUP) && sum_element < 5'(NUM_ELEM);
-  assign phase_active = running_q && group >= 5'(PHASE_GROUP) && phase_element < 5'(NUM_ELEM);
+  assign read_active = stepping && group >= 5'(READ_GROUP) && read_element < 5'(NUM_ELEM);
+  assign dot_active = stepping && group >= 5'(DOT_GROUP) && dot_element < 5'(NUM_ELEM);
+  assign sum_active = stepping && group >= 5'(SUM_GROUP) && sum_element < 5'(NUM_ELEM);
+  assign phase_active = stepping && group >= 5'(PHASE_GROUP) && phase_element < 5'(NUM_ELEM);
 
   // pass inputs and attitude snapshot
   logic [2:0]  sector_q;
@@ -285,7 +290,7 @@ module delay_engine
       delay_q <= '0;
       clamped_q <= 1'b0;
     end else begin
-      rotate_start_q <= running_q && cycle_q == 7'(ROTATE_START - 1);
+      rotate_start_q <= stepping && cycle_q == 7'(ROTATE_START - 1);
 
       // extrapolation products, rate times elapsed ticks
       if (pass_start) begin
@@ -293,30 +298,30 @@ module delay_engine
         mul_b_q <= signed'({1'b0, pass_target - stamp_q});
         clamped_q <= 1'b0;
       end
-      if (running_q && cycle_q == 7'(PITCH_ISSUE)) begin
+      if (stepping && cycle_q == 7'(PITCH_ISSUE)) begin
         mul_a_q <= 18'(signed'(pitch_rate_snap_q));
         mul_b_q <= signed'({1'b0, elapsed_q});
       end
-      if (running_q && cycle_q == 7'(ROLL_EXTEND)) begin
+      if (stepping && cycle_q == 7'(ROLL_EXTEND)) begin
         roll_ext_q <= roll_snap_q + extension;
       end
-      if (running_q && cycle_q == 7'(PITCH_EXTEND)) begin
+      if (stepping && cycle_q == 7'(PITCH_EXTEND)) begin
         steer_q <= angle_q - pitch_snap_q - extension;
       end
 
       // steering vector cross terms
-      if (running_q && cycle_q == 7'(UY_ISSUE) && !rotation_wait) begin
+      if (stepping && cycle_q == 7'(UY_ISSUE) && !rotation_wait) begin
         mul_a_q <= 18'(cos_a);
         mul_b_q <= 17'(sin_r);
       end
-      if (running_q && cycle_q == 7'(UZ_ISSUE)) begin
+      if (stepping && cycle_q == 7'(UZ_ISSUE)) begin
         mul_a_q <= 18'(cos_a);
         mul_b_q <= 17'(cos_r);
       end
-      if (running_q && cycle_q == 7'(UY_STORE)) begin
+      if (stepping && cycle_q == 7'(UY_STORE)) begin
         uy_q <= 17'(-uy_floor);
       end
-      if (running_q && cycle_q == 7'(UZ_STORE)) begin
+      if (stepping && cycle_q == 7'(UZ_STORE)) begin
         uz_q <= product_q[31:15];
       end
 
@@ -388,7 +393,7 @@ module delay_engine
   // commit
   logic commit;
 
-  assign commit = running_q && !pass_start && !pass_cancel && cycle_q == 7'(COMMIT_CYCLE);
+  assign commit = stepping && !pass_cancel && cycle_q == 7'(COMMIT_CYCLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

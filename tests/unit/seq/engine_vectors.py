@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+"""Expected CORDIC outputs and delay-engine passes for the unit testbenches."""
+
+import argparse
+import random
+from pathlib import Path
+
+NUM_ELEM = 16
+ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+
+
+def wrap16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def cordic(z):
+    z = wrap16(z)
+    negate = z > 16384 or z < -16384
+    if negate:
+        z = wrap16(z + 32768)
+    x, y = 19898, 0
+    for i in range(16):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+    if negate:
+        x, y = -x, -y
+    return sat16(x), sat16(y)
+
+
+def delay_pass(case, table):
+    elapsed = (case["target"] - case["stamp"]) & 0xFFFF
+    roll = wrap16(case["roll"] + ((wrap16(case["roll_rate"]) * elapsed) >> 16))
+    pitch = wrap16(case["pitch"] + ((wrap16(case["pitch_rate"]) * elapsed) >> 16))
+    steer = wrap16(case["angle"] - pitch)
+    cos_a, sin_a = cordic(steer)
+    cos_r, sin_r = cordic(roll)
+    ux = sin_a
+    uy = -((cos_a * sin_r) >> 15)
+    uz = (cos_a * cos_r) >> 15
+    phases, weights, clamped = [], [], False
+    for e in range(NUM_ELEM):
+        word = table[e]
+        px, py, pz = wrap16(word >> 32), wrap16(word >> 16), wrap16(word)
+        shading = table[16 + 16 * case["sector"] + e]
+        weight, trim = shading >> 32, wrap16(shading >> 16)
+        dot = px * ux + py * uy + pz * uz
+        delay = (dot >> 15) + trim + wrap16(case["offset"])
+        if delay < 0:
+            delay, clamped = 0, True
+        elif delay > case["max_delay"]:
+            delay, clamped = case["max_delay"], True
+        element_time = e * 256 // NUM_ELEM
+        phases.append(((element_time - delay) * case["step"]) >> 8)
+        weights.append(weight)
+    return phases, weights, clamped
+
+
+def random_table(rng, spread):
+    table = [0] * 256
+    for e in range(NUM_ELEM):
+        coords = [rng.randint(-spread, spread) & 0xFFFF for _ in range(3)]
+        table[e] = (coords[0] << 32) | (coords[1] << 16) | coords[2]
+    for s in range(8):
+        for e in range(NUM_ELEM):
+            weight = rng.randint(0, 0xFFFF)
+            trim = rng.randint(-512, 512) & 0xFFFF
+            table[16 + 16 * s + e] = (weight << 32) | (trim << 16)
+    return table
+
+
+def extreme_table():
+    table = [0] * 256
+    corners = [0x7FFF, 0x8000, 0x0000, 0x7FFF]
+    for e in range(NUM_ELEM):
+        px = corners[e % 4]
+        py = corners[(e + 1) % 4]
+        pz = corners[(e + 2) % 4]
+        table[e] = (px << 32) | (py << 16) | pz
+    for s in range(8):
+        for e in range(NUM_ELEM):
+            trim = 0x7FFF if e % 2 else 0x8000
+            table[16 + 16 * s + e] = ((0xFFFF - e) << 32) | (trim << 16)
+    return table
+
+
+def make_cases(rng, count):
+    cases = []
+    for index in range(count):
+        spread = [0x7FFF, 2000, 300][index % 3]
+        case = {
+            "roll": rng.randint(0, 0xFFFF),
+            "pitch": rng.randint(0, 0xFFFF),
+            "roll_rate": rng.randint(0, 0xFFFF),
+            "pitch_rate": rng.randint(0, 0xFFFF),
+            "stamp": rng.randint(0, 0xFFFF),
+            "target": rng.randint(0, 0xFFFF),
+            "angle": rng.randint(0, 0xFFFF),
+            "step": rng.choice([0x8000, 0x4000, 0x2000, 1, rng.randint(1, 0x8000)]),
+            "sector": rng.randint(0, 7),
+            "offset": rng.choice([0, rng.randint(0, 0xFFFF), 0x2000]),
+            "max_delay": rng.choice([0xFFFF, 0x4000, 0, rng.randint(0, 0xFFFF)]),
+        }
+        table = random_table(rng, spread)
+        cases.append((case, table))
+
+    # level array, zero attitude: every delay is trim plus offset
+    flat = dict(roll=0, pitch=0, roll_rate=0, pitch_rate=0, stamp=0, target=0,
+                angle=0, step=0x8000, sector=3, offset=0x0100, max_delay=0xFFFF)
+    cases.append((flat, random_table(rng, 0)))
+
+    # largest products and both clamp bounds
+    for angle in (0x0000, 0x4000, 0x8000, 0xC000, 0x2000):
+        extreme = dict(roll=0x8000, pitch=0x4000, roll_rate=0x7FFF, pitch_rate=0x8000,
+                       stamp=1, target=0, angle=angle, step=0x8000, sector=7,
+                       offset=0x7FFF, max_delay=0xFFFF)
+        cases.append((extreme, extreme_table()))
+
+    # cos(a) = cos(r) = -32768 gives uz = +32768, sin(r) = -32768 gives uy = -32768
+    for roll in (0x7F5E, 0xBF65):
+        full_scale = dict(roll=roll, pitch=0, roll_rate=0, pitch_rate=0, stamp=0,
+                          target=0, angle=0x7F5E, step=0x8000, sector=0,
+                          offset=0, max_delay=0xFFFF)
+        cases.append((full_scale, extreme_table()))
+    return cases
+
+
+CASE_WORDS = 12 + 2 * NUM_ELEM + 2 * NUM_ELEM
+FIELDS = ["roll", "pitch", "roll_rate", "pitch_rate", "stamp", "target",
+          "angle", "step", "sector", "offset", "max_delay"]
+
+
+def write_engine(path, cases):
+    lines = [f"{len(cases):016x}"]
+    for case, table in cases:
+        phases, weights, clamped = delay_pass(case, table)
+        words = [case[name] for name in FIELDS] + [int(clamped)]
+        words += table[:NUM_ELEM]
+        words += table[16 + 16 * case["sector"]:16 + 16 * case["sector"] + NUM_ELEM]
+        words += [phase & ((1 << 27) - 1) for phase in phases]
+        words += weights
+        assert len(words) == CASE_WORDS
+        lines += [f"{word:016x}" for word in words]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_cordic(path):
+    lines = []
+    for angle in range(65536):
+        cos_value, sin_value = cordic(angle)
+        lines.append(f"{cos_value & 0xFFFF:04x}{sin_value & 0xFFFF:04x}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--cases", type=int, default=200)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_cordic(out / "cordic_expected.hex")
+    write_engine(out / "engine_cases.hex", make_cases(random.Random(args.seed), args.cases))
+
+
+if __name__ == "__main__":
+    main()
