@@ -1,0 +1,25 @@
+# Board drivers and loads, on-chip variation and the chip reset, for every mode
+
+# board drivers
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# board loads
+set_load 8.0 [get_ports {elem_out[*] elem_clk}]
+set_load 10.0 [get_ports {rb_data[*] rb_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# clock uncertainty
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# chip reset
+# rst_n is asserted asynchronously and is released through the reset synchronizers,
+# or straight to the registers in test mode. Its recovery paths are bounded to the
+# crossing limit, and removal is left to the synchronizers.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

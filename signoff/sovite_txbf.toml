@@ -1,0 +1,100 @@
+# Sovite-TXBF chip sign-off
+include = "signoff/sovite_txbf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/sovite_txbf.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# Kit corners, with the pad ring's Liberty beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sovite_txbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sovite_txbf_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sovite_txbf_mbist.sdc"]
+
+# Waveform banks and element table
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Forwarded clock pads while scanning
+[[timing.port]]
+name = ["elem_clk", "rb_clk"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# Output pads against the board loads
+[[timing.macro_pin]]
+name = ["u_pad_elem_out*/pad", "u_pad_elem_clk/pad", "u_pad_rb_data*/pad", "u_pad_rb_clk/pad"]
+reason = "the 8 pF and 10 pF board loads exceed the pads' own Liberty limits, while their delay tables reach 30 pF"
+
+# Link crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.wr_gray_q*", "u_core.u_link_rx.rd_gray_q*"]
+reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_rx.storage_q*"]
+reason = "FIFO words, read on core_clk only after the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.core_alive_q"]
+reason = "core-ready level, so the link accepts no byte while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.overflow_toggle_q"]
+reason = "FIFO overflow toggle, turned into a core pulse after its synchronizer"
+
+# Chip reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously, released through one synchronizer for each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every register's reset from the pad"
+
+# Trigger
+[[crossing]]
+scheme = "synchroniser"
+from = ["trig"]
+modes = ["func", "mbist"]
+reason = "board trigger, timed against core_clk and sampled twice in case a board misses the window"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops, their chains and the chain ends at the element output muxes are added by the layout flow"
