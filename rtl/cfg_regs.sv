@@ -1,7 +1,8 @@
 // Control and status registers, event flags and counters
 //
 // Host writes arrive as REG_WRITE pulses from the packet receiver. CTRL bits become
-// request pulses, the three configuration registers are refused while a ping is
+// request pulses (the sequencer decides on ARM and MBIST_START), the three
+// configuration registers are refused while a ping is
 // armed or playing, and every event pulse sets its sticky flag and bumps its 8-bit
 // saturating counter. The read port serves the readback unit with one cycle of
 // latency; sector entries are fetched through the sequencer's own read port.
@@ -27,7 +28,6 @@ module cfg_regs
   input  logic        playing,
   input  logic [2:0]  playing_sector,
   input  logic [8:0]  loaded,
-  input  logic        mbist_permit,
   input  logic        mbist_running,
   input  logic        mbist_done,
   input  logic [8:0]  mbist_fail,
@@ -44,9 +44,9 @@ module cfg_regs
   input  logic        ev_trigger_ignored,
   input  logic        ev_delay_clamped,
   input  logic        ev_readback_refused,
+  input  logic        ev_mbist_refused,
 
-  output logic [2:0]  sector_rd_idx,
-  output logic [1:0]  sector_rd_field,
+  output logic [4:0]  sector_rd_addr,
   input  logic [15:0] sector_rd_data,
 
   input  logic [7:0]  rd_addr,
@@ -80,8 +80,6 @@ module cfg_regs
   logic config_locked;
   logic config_accept;
   logic write_refused;
-  logic mbist_allowed;
-  logic mbist_refused;
   logic clear;
 
   assign ctrl_write    = reg_wr_en & (reg_wr_addr == ADDR_CTRL);
@@ -91,8 +89,6 @@ module cfg_regs
   assign config_locked = armed | playing;
   assign config_accept = config_write & ~config_locked;
   assign write_refused = config_write & config_locked;
-  assign mbist_allowed = mbist_permit & ~mbist_running;
-  assign mbist_refused = ctrl_write & reg_wr_data[2] & ~mbist_allowed;
   assign clear         = ctrl_write & reg_wr_data[3];
 
   // request strobes
@@ -104,7 +100,7 @@ module cfg_regs
     end else begin
       arm_req         <= ctrl_write & reg_wr_data[0];
       abort_req       <= ctrl_write & reg_wr_data[1];
-      mbist_start_req <= ctrl_write & reg_wr_data[2] & mbist_allowed;
+      mbist_start_req <= ctrl_write & reg_wr_data[2];
     end
   end
 
@@ -134,7 +130,7 @@ module cfg_regs
   assign flag_events = {ev_fifo_overflow,
                         ev_readback_refused,
                         ev_delay_clamped,
-                        mbist_refused,
+                        ev_mbist_refused,
                         ev_trigger_ignored,
                         ev_arm_refused,
                         write_refused | ev_write_refused,
@@ -184,8 +180,7 @@ module cfg_regs
   end
 
   // sector entry fetch
-  assign sector_rd_idx   = rd_addr[4:2];
-  assign sector_rd_field = rd_addr[1:0];
+  assign sector_rd_addr = rd_addr[4:0];
 
   // read port
   logic [15:0] read_value;

@@ -11,14 +11,13 @@ module mbist (
   input  logic       rst_n,
 
   input  logic       start,
-  input  logic       permit,
   input  logic [8:0] macro_fail,
 
   output logic       running,
   output logic       done,
   output logic [8:0] fail,
   output logic [15:0] cycles,
-  output logic       frame_req,
+  output logic       finished,
 
   output logic       bist_en,
   output logic       bist_wen,
@@ -76,7 +75,7 @@ module mbist (
     end else begin
       case (state_q)
         IDLE: begin
-          if (start && permit) begin
+          if (start) begin
             state_q      <= ENTER;
             wait_q       <= WAIT_CYCLES;
             background_q <= 1'b0;
@@ -167,10 +166,10 @@ module mbist (
       done      <= 1'b0;
       fail      <= '0;
       cycles    <= '0;
-      frame_req <= 1'b0;
+      finished  <= 1'b0;
     end else begin
-      frame_req <= (state_q == FINISH);
-      if (state_q == IDLE && start && permit) begin
+      finished  <= (state_q == FINISH);
+      if (state_q == IDLE && start) begin
         running <= 1'b1;
         done    <= 1'b0;
         fail    <= '0;
