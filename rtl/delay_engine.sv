@@ -9,7 +9,10 @@
 // end, and play_ctrl only ever sees the committed set.
 module delay_engine
   import txbf_pkg::*;
-(
+#(
+  // cycles from table_rd_en to table_rd_data, 2 or 3
+  parameter int TABLE_LATENCY = 3
+) (
   input  logic                          clk,
   input  logic                          rst_n,
 
@@ -32,6 +35,8 @@ module delay_engine
   input  logic                   [15:0] pass_step,
   output logic                          pass_done,
   output logic                   [15:0] delay_set_cycles,
+
+  input  logic                          fire,
   output logic                          ev_delay_clamped,
 
   output logic                          table_rd_en,
@@ -172,18 +177,22 @@ module delay_engine
     end
   end
 
-  // element table reads, registered one cycle ahead of the wrapper
+  // Element table reads are registered here, one cycle ahead, so the position
+  // word arrives in slot 0 and the shading word in slot 1 of the dot group.
+  localparam logic [1:0] POSITION_READ_SLOT = 2'(3 - TABLE_LATENCY);
+  localparam logic [1:0] SHADING_READ_SLOT = 2'(4 - TABLE_LATENCY);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_rd_en <= 1'b0;
       table_rd_addr <= '0;
     end else begin
       table_rd_en <= 1'b0;
-      if (read_active && slot == 2'd1) begin
+      if (read_active && slot == POSITION_READ_SLOT) begin
         table_rd_en <= 1'b1;
         table_rd_addr <= {4'd0, read_element[3:0]};
       end
-      if (read_active && slot == 2'd2) begin
+      if (read_active && slot == SHADING_READ_SLOT) begin
         table_rd_en <= 1'b1;
         table_rd_addr <= {4'(sector_q) + 4'd1, read_element[3:0]};
       end
@@ -392,6 +401,7 @@ module delay_engine
 
   // commit
   logic commit;
+  logic set_clamped_q;
 
   assign commit = stepping && !pass_cancel && cycle_q == 7'(COMMIT_CYCLE);
 
@@ -402,12 +412,17 @@ module delay_engine
         weight_set[e] <= '0;
       end
       pass_done <= 1'b0;
+      set_clamped_q <= 1'b0;
       ev_delay_clamped <= 1'b0;
       delay_set_cycles <= '0;
     end else begin
       pass_done <= commit;
-      ev_delay_clamped <= commit && clamped_q;
+
+      // counted per fired set, not per pass
+      ev_delay_clamped <= fire && set_clamped_q;
+
       if (commit) begin
+        set_clamped_q <= clamped_q;
         for (int e = 0; e < NUM_ELEM; e++) begin
           phase_set[e] <= phase_shadow[e];
           weight_set[e] <= weight_shadow[e];

@@ -1,10 +1,11 @@
 // Sector table, write permission and ping sequencing.
 //
 // The sequencer holds the eight sector entries and decides which host writes
-// may land. ARM starts a sequential check of the ping's sectors; once armed,
-// the delay engine recomputes sector 0 back to back until the trigger. After
-// the trigger each sector fires on its own element period, and every fire
-// starts the engine and the start-register load for the sector after it.
+// may land. ARM runs the sector checks through a short pipeline, one sector a
+// cycle, while the engine already computes sector 0; once armed, the engine
+// recomputes sector 0 back to back until the trigger. After the trigger each
+// sector fires on its own element period, and every fire starts the engine and
+// the start-register load for the sector after it.
 module sector_seq
   import txbf_pkg::*;
 (
@@ -78,13 +79,6 @@ module sector_seq
     PING_PLAYING
   } ping_state_t;
 
-  typedef enum logic [1:0] {
-    CHECK_LOAD,
-    CHECK_TEST,
-    CHECK_MULTIPLY,
-    CHECK_COMPARE
-  } check_step_t;
-
   ping_state_t state_q;
   logic  [3:0] ping_count_q;
   logic        mbist_busy_q;
@@ -135,8 +129,11 @@ module sector_seq
   logic                   sector_write_ok;
   logic                   bank_write;
   logic                   table_write;
-  logic                   bank_write_ok;
-  logic                   table_write_ok;
+  logic                   memory_write_ok;
+  logic                   memory_burst_q;
+  logic                   memory_burst_ok_q;
+  logic                   memory_first;
+  logic                   memory_permit;
 
   for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_lock
     assign sector_locked[s] = (state_q != PING_IDLE) && (4'(s) < ping_count_q);
@@ -145,14 +142,28 @@ module sector_seq
   assign sector_write_ok = !mbist_active && !sector_locked[sector_wr_idx];
   assign bank_write = mem_wr_en && mem_wr_sel < 4'(NUM_SECTORS);
   assign table_write = mem_wr_en && mem_wr_sel == 4'(NUM_SECTORS);
-  assign bank_write_ok = !mbist_active && !sector_locked[mem_wr_sel[2:0]];
-  assign table_write_ok = !mbist_active && state_q == PING_IDLE;
 
-  for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_bank_write
-    assign bank_wr_en[s] = bank_write && bank_write_ok && mem_wr_sel[2:0] == 3'(s);
+  // A WAVE packet arrives as four write pulses in a row. The first one decides
+  // for all four, so a packet is never split by a lock that changes under it.
+  assign memory_write_ok = !mbist_active && (table_write ? state_q == PING_IDLE : !sector_locked[mem_wr_sel[2:0]]);
+  assign memory_first = mem_wr_en && !memory_burst_q;
+  assign memory_permit = memory_first ? memory_write_ok : memory_burst_ok_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_burst_q <= 1'b0;
+      memory_burst_ok_q <= 1'b0;
+    end else begin
+      memory_burst_q <= mem_wr_en;
+      memory_burst_ok_q <= memory_permit;
+    end
   end
 
-  assign table_wr_en = table_write && table_write_ok;
+  for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_bank_write
+    assign bank_wr_en[s] = bank_write && memory_permit && mem_wr_sel[2:0] == 3'(s);
+  end
+
+  assign table_wr_en = table_write && memory_permit;
 
   // sector table
   logic [15:0] entry_fire [NUM_SECTORS];
@@ -185,39 +196,9 @@ module sector_seq
     endcase
   end
 
-  // loaded memories
-  logic [8:0] loaded_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      loaded_q <= '0;
-    end else if (mbist_done) begin
-      loaded_q <= '0;
-    end else begin
-      loaded_q <= loaded_q | {table_wr_en, bank_wr_en};
-    end
-  end
-
-  assign loaded = loaded_q;
-
-  // firing countdown
-  logic        set_valid_q;
-  logic        start_loaded_q;
-  logic        pass_busy_q;
-  logic        last_fired_q;
-  logic [2:0]  next_sector_q;
-  logic [2:0]  following_sector;
-  logic        more_sectors;
-  logic [3:0]  period_phase_q;
-  logic [15:0] remaining_q;
-  logic [15:0] trig_tick_q;
-  logic        fire_due;
-
-  assign following_sector = next_sector_q + 3'd1;
-  assign more_sectors = 4'(next_sector_q) + 4'd1 < ping_count_q;
-  assign fire_due = state_q == PING_PLAYING && !last_fired_q && remaining_q == 16'd1 && period_phase_q == PERIOD_LAST;
-
   // requests and their permission
+  logic       set_valid_q;
+  logic       start_loaded_q;
   logic       mbist_accept;
   logic       abort_accept;
   logic [7:0] needed_banks;
@@ -230,64 +211,214 @@ module sector_seq
     assign needed_banks[s] = 4'(s) < ping_sectors;
   end
 
-  assign mbist_accept = mbist_start_req && state_q == PING_IDLE && !mbist_active;
+  // One CTRL write can carry several strobes. ABORT drops ARM and MBIST_START
+  // without an event, and ARM beside MBIST_START refuses the MBIST start.
+  assign mbist_accept = mbist_start_req && !abort_req && !arm_req && state_q == PING_IDLE && !mbist_active;
   assign abort_accept = abort_req && state_q != PING_IDLE;
   assign arm_prereq = ping_sectors != 4'd0 && ping_sectors <= 4'(NUM_SECTORS) && loaded_q[8] && (needed_banks & ~loaded_q[7:0]) == 8'd0;
-  assign arm_begin = arm_req && state_q == PING_IDLE && !mbist_active && !mbist_start_req && arm_prereq;
+  assign arm_begin = arm_req && !abort_req && state_q == PING_IDLE && !mbist_active && arm_prereq;
   assign ready_now = state_q == PING_ARMED && set_valid_q && start_loaded_q;
   assign trigger_accept = trig_event && ready_now && !mbist_active && !abort_req;
 
-  // arm check datapath
-  check_step_t        check_step_q;
-  logic         [2:0] check_index_q;
-  logic        [15:0] current_fire_q;
-  logic        [15:0] current_step_q;
-  logic        [15:0] current_length_q;
-  logic        [15:0] previous_fire_q;
-  logic        [15:0] previous_step_q;
-  logic        [15:0] previous_length_q;
-  logic         [8:0] delay_ceiling_q;
-  logic        [31:0] multiplicand_q;
-  logic        [15:0] multiplier_q;
-  logic        [31:0] product_q;
-  logic         [3:0] bit_count_q;
+  // loaded memories
+  logic [8:0] loaded_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded_q <= '0;
+    end else if (mbist_accept || mbist_done) begin
+      loaded_q <= '0;
+    end else begin
+      loaded_q <= loaded_q | {table_wr_en, bank_wr_en};
+    end
+  end
+
+  assign loaded = loaded_q;
+
+  // Arm check pipeline. Sector i enters in check cycle i, then go validity and
+  // spacing, two product stages and the comparison of bound B, so eight
+  // sectors are decided twelve cycles after the ARM.
+  logic  [2:0] check_index_q;
+  logic        check_issue_q;
+  logic  [8:0] delay_ceiling_q;
+  logic        check_failed_q;
+
+  logic        stage0_valid_q;
+  logic        stage0_pair_q;
+  logic        stage0_last_q;
+  logic [15:0] current_fire_q;
+  logic [15:0] current_step_q;
+  logic [15:0] current_length_q;
+  logic [15:0] previous_fire_q;
+  logic [15:0] previous_step_q;
+  logic [15:0] previous_length_q;
+
+  logic        stage1_valid_q;
+  logic        stage1_pair_q;
+  logic        stage1_last_q;
+  logic        stage1_ok_q;
+  logic [15:0] stage1_margin_q;
+  logic [15:0] stage1_step_q;
+  logic [31:0] stage1_required_q;
+
+  logic        stage2_valid_q;
+  logic        stage2_pair_q;
+  logic        stage2_last_q;
+  logic        stage2_ok_q;
+  logic [23:0] stage2_low_q;
+  logic [23:0] stage2_high_q;
+  logic [31:0] stage2_required_q;
+
+  logic        stage3_valid_q;
+  logic        stage3_pair_q;
+  logic        stage3_last_q;
+  logic        stage3_ok_q;
+  logic [31:0] stage3_product_q;
+  logic [31:0] stage3_required_q;
 
   logic               entry_ok;
   logic signed [16:0] spacing;
   logic signed [17:0] margin;
-  logic        [31:0] required;
-  logic               check_last;
+  logic               spacing_ok;
+  logic               sector_fails;
+  logic               check_done;
 
   assign entry_ok = current_step_q != 16'd0 && current_step_q <= 16'h8000 && current_length_q != 16'd0 && current_length_q <= 16'd1024;
   assign spacing = signed'({1'b0, current_fire_q}) - signed'({1'b0, previous_fire_q});
   assign margin = 18'(spacing) - signed'({9'd0, delay_ceiling_q});
-  assign required = 32'(previous_length_q + 16'd2) << 15;
-  assign check_last = 4'(check_index_q) + 4'd1 == ping_count_q;
+  assign spacing_ok = spacing >= 17'sd16 && margin > 18'sd0;
+  assign sector_fails = !stage3_ok_q || (stage3_pair_q && stage3_product_q < stage3_required_q);
+  assign check_done = state_q == PING_CHECK && stage3_valid_q && stage3_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= PING_IDLE;
-      ping_count_q <= '0;
-      mbist_busy_q <= 1'b0;
-      check_step_q <= CHECK_LOAD;
       check_index_q <= '0;
+      check_issue_q <= 1'b0;
+      delay_ceiling_q <= '0;
+      check_failed_q <= 1'b0;
+      stage0_valid_q <= 1'b0;
+      stage0_pair_q <= 1'b0;
+      stage0_last_q <= 1'b0;
       current_fire_q <= '0;
       current_step_q <= '0;
       current_length_q <= '0;
       previous_fire_q <= '0;
       previous_step_q <= '0;
       previous_length_q <= '0;
-      delay_ceiling_q <= '0;
-      multiplicand_q <= '0;
-      multiplier_q <= '0;
-      product_q <= '0;
-      bit_count_q <= '0;
+      stage1_valid_q <= 1'b0;
+      stage1_pair_q <= 1'b0;
+      stage1_last_q <= 1'b0;
+      stage1_ok_q <= 1'b0;
+      stage1_margin_q <= '0;
+      stage1_step_q <= '0;
+      stage1_required_q <= '0;
+      stage2_valid_q <= 1'b0;
+      stage2_pair_q <= 1'b0;
+      stage2_last_q <= 1'b0;
+      stage2_ok_q <= 1'b0;
+      stage2_low_q <= '0;
+      stage2_high_q <= '0;
+      stage2_required_q <= '0;
+      stage3_valid_q <= 1'b0;
+      stage3_pair_q <= 1'b0;
+      stage3_last_q <= 1'b0;
+      stage3_ok_q <= 1'b0;
+      stage3_product_q <= '0;
+      stage3_required_q <= '0;
+    end else begin
+      // issue
+      if (arm_begin) begin
+        check_index_q <= '0;
+        check_issue_q <= 1'b1;
+        check_failed_q <= 1'b0;
+        delay_ceiling_q <= 9'((17'(max_delay) + 17'd255) >> 8);
+      end else if (check_issue_q) begin
+        check_index_q <= check_index_q + 3'd1;
+        if (4'(check_index_q) + 4'd1 == ping_count_q) begin
+          check_issue_q <= 1'b0;
+        end
+      end
+
+      // entry read
+      stage0_valid_q <= check_issue_q;
+      if (check_issue_q) begin
+        stage0_pair_q <= check_index_q != 3'd0;
+        stage0_last_q <= 4'(check_index_q) + 4'd1 == ping_count_q;
+        current_fire_q <= entry_fire[check_index_q];
+        current_step_q <= entry_step[check_index_q];
+        current_length_q <= entry_length[check_index_q];
+        previous_fire_q <= current_fire_q;
+        previous_step_q <= current_step_q;
+        previous_length_q <= current_length_q;
+      end
+
+      // validity, check A and the margin of check B
+      stage1_valid_q <= stage0_valid_q;
+      stage1_pair_q <= stage0_pair_q;
+      stage1_last_q <= stage0_last_q;
+      stage1_ok_q <= entry_ok && (!stage0_pair_q || spacing_ok);
+      stage1_margin_q <= margin[15:0];
+      stage1_step_q <= previous_step_q;
+      stage1_required_q <= 32'(17'(previous_length_q) + 17'd2) << 15;
+
+      // margin times the previous step, in two halves
+      stage2_valid_q <= stage1_valid_q;
+      stage2_pair_q <= stage1_pair_q;
+      stage2_last_q <= stage1_last_q;
+      stage2_ok_q <= stage1_ok_q;
+      stage2_low_q <= 24'(stage1_margin_q) * 24'(stage1_step_q[7:0]);
+      stage2_high_q <= 24'(stage1_margin_q) * 24'(stage1_step_q[15:8]);
+      stage2_required_q <= stage1_required_q;
+
+      stage3_valid_q <= stage2_valid_q;
+      stage3_pair_q <= stage2_pair_q;
+      stage3_last_q <= stage2_last_q;
+      stage3_ok_q <= stage2_ok_q;
+      stage3_product_q <= 32'(stage2_low_q) + (32'(stage2_high_q) << 8);
+      stage3_required_q <= stage2_required_q;
+
+      // bound B
+      if (stage3_valid_q && sector_fails) begin
+        check_failed_q <= 1'b1;
+      end
+
+      if (abort_accept) begin
+        check_issue_q <= 1'b0;
+        stage0_valid_q <= 1'b0;
+        stage1_valid_q <= 1'b0;
+        stage2_valid_q <= 1'b0;
+        stage3_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // firing countdown
+  logic        pass_busy_q;
+  logic        last_fired_q;
+  logic [2:0]  next_sector_q;
+  logic [2:0]  following_sector;
+  logic        more_sectors;
+  logic [3:0]  period_phase_q;
+  logic [15:0] remaining_q;
+  logic [15:0] trig_tick_q;
+  logic        fire_due;
+  logic [2:0]  playing_sector_q;
+
+  assign following_sector = next_sector_q + 3'd1;
+  assign more_sectors = 4'(next_sector_q) + 4'd1 < ping_count_q;
+  assign fire_due = state_q == PING_PLAYING && !last_fired_q && remaining_q == 16'd1 && period_phase_q == PERIOD_LAST;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= PING_IDLE;
+      ping_count_q <= '0;
+      mbist_busy_q <= 1'b0;
       set_valid_q <= 1'b0;
       start_loaded_q <= 1'b0;
       pass_busy_q <= 1'b0;
       last_fired_q <= 1'b0;
       next_sector_q <= '0;
-      playing_sector <= '0;
+      playing_sector_q <= '0;
       period_phase_q <= '0;
       remaining_q <= '0;
       trig_tick_q <= '0;
@@ -319,10 +450,10 @@ module sector_seq
 
       // events
       mbist_start <= mbist_accept;
-      ev_mbist_refused <= mbist_start_req && !mbist_accept;
-      ev_write_refused <= (sector_wr_en && !sector_write_ok) || (bank_write && !bank_write_ok) || (table_write && !table_write_ok);
+      ev_mbist_refused <= mbist_start_req && !abort_req && !mbist_accept;
+      ev_write_refused <= (sector_wr_en && !sector_write_ok) || (memory_first && !memory_write_ok);
       ev_trigger_ignored <= trig_event && !trigger_accept;
-      ev_arm_refused <= arm_req && !arm_begin;
+      ev_arm_refused <= arm_req && !abort_req && !arm_begin;
 
       if (mbist_accept) begin
         mbist_busy_q <= 1'b1;
@@ -334,14 +465,14 @@ module sector_seq
       fire_step <= entry_step[next_sector_q];
       fire_length <= entry_length[next_sector_q];
 
-      // engine bookkeeping
+      // engine and start register
       if (pass_done) begin
         pass_busy_q <= 1'b0;
-        if (state_q == PING_ARMED) begin
+        if (state_q == PING_CHECK || state_q == PING_ARMED) begin
           set_valid_q <= 1'b1;
         end
       end
-      if (start_ready && state_q == PING_ARMED) begin
+      if (start_ready && (state_q == PING_CHECK || state_q == PING_ARMED)) begin
         start_loaded_q <= 1'b1;
       end
 
@@ -356,80 +487,40 @@ module sector_seq
       end
 
       case (state_q)
+        // The first pass of sector 0 and its start-register load begin with
+        // the check, which only reads locked entries and memories. A refused
+        // ARM cancels the pass.
         PING_IDLE: begin
           if (arm_begin) begin
             state_q <= PING_CHECK;
             ping_count_q <= ping_sectors;
-            check_step_q <= CHECK_LOAD;
-            check_index_q <= '0;
-            delay_ceiling_q <= 9'((17'(max_delay) + 17'd255) >> 8);
+            set_valid_q <= 1'b0;
+            start_loaded_q <= 1'b0;
+            last_fired_q <= 1'b0;
+            next_sector_q <= '0;
+            playing_sector_q <= '0;
+            start_load <= 1'b1;
+            start_load_sector <= '0;
+            pass_start <= 1'b1;
+            pass_busy_q <= 1'b1;
+            pass_sector <= '0;
+            pass_target <= tick_q + entry_fire[0];
+            pass_angle <= entry_angle[0];
+            pass_step <= entry_step[0];
           end
         end
 
-        // Arm check: sector validity, then spacing A and the playout bound B
-        // of each sector against the one before it. B is a 16-cycle
-        // shift-and-add multiply because the check may take 256 cycles.
         PING_CHECK: begin
-          case (check_step_q)
-            CHECK_LOAD: begin
-              current_fire_q <= entry_fire[check_index_q];
-              current_step_q <= entry_step[check_index_q];
-              current_length_q <= entry_length[check_index_q];
-              check_step_q <= CHECK_TEST;
+          if (check_done) begin
+            if (check_failed_q || sector_fails) begin
+              state_q <= PING_IDLE;
+              ev_arm_refused <= 1'b1;
+              pass_cancel <= 1'b1;
+              pass_busy_q <= 1'b0;
+            end else begin
+              state_q <= PING_ARMED;
             end
-
-            CHECK_TEST: begin
-              if (!entry_ok) begin
-                state_q <= PING_IDLE;
-                ev_arm_refused <= 1'b1;
-              end else if (check_index_q != 3'd0 && (spacing < 17'sd16 || margin <= 18'sd0)) begin
-                state_q <= PING_IDLE;
-                ev_arm_refused <= 1'b1;
-              end else if (check_index_q != 3'd0) begin
-                multiplicand_q <= {16'd0, margin[15:0]};
-                multiplier_q <= previous_step_q;
-                product_q <= '0;
-                bit_count_q <= '0;
-                check_step_q <= CHECK_MULTIPLY;
-              end else begin
-                check_step_q <= CHECK_COMPARE;
-              end
-            end
-
-            CHECK_MULTIPLY: begin
-              if (multiplier_q[0]) begin
-                product_q <= product_q + multiplicand_q;
-              end
-              multiplicand_q <= multiplicand_q << 1;
-              multiplier_q <= multiplier_q >> 1;
-              bit_count_q <= bit_count_q + 4'd1;
-              if (bit_count_q == 4'd15) begin
-                check_step_q <= CHECK_COMPARE;
-              end
-            end
-
-            default: begin
-              if (check_index_q != 3'd0 && product_q < required) begin
-                state_q <= PING_IDLE;
-                ev_arm_refused <= 1'b1;
-              end else if (check_last) begin
-                state_q <= PING_ARMED;
-                set_valid_q <= 1'b0;
-                start_loaded_q <= 1'b0;
-                last_fired_q <= 1'b0;
-                next_sector_q <= '0;
-                playing_sector <= '0;
-                start_load <= 1'b1;
-                start_load_sector <= '0;
-              end else begin
-                previous_fire_q <= current_fire_q;
-                previous_step_q <= current_step_q;
-                previous_length_q <= current_length_q;
-                check_index_q <= check_index_q + 3'd1;
-                check_step_q <= CHECK_LOAD;
-              end
-            end
-          endcase
+          end
         end
 
         // sector 0 back to back until the trigger
@@ -463,7 +554,7 @@ module sector_seq
 
           // after each fire: the next sector's pass, start load and countdown
           if (fire) begin
-            playing_sector <= next_sector_q;
+            playing_sector_q <= next_sector_q;
             if (more_sectors) begin
               next_sector_q <= following_sector;
               remaining_q <= entry_fire[following_sector] - entry_fire[next_sector_q];
@@ -486,7 +577,7 @@ module sector_seq
         end
       endcase
 
-      // abort ends any ping at once
+      // abort ends a ping at once, and a check in progress without an event
       if (abort_accept) begin
         state_q <= PING_IDLE;
         ping_abort <= 1'b1;
@@ -498,12 +589,14 @@ module sector_seq
         start_load <= 1'b0;
         set_valid_q <= 1'b0;
         start_loaded_q <= 1'b0;
+        ev_arm_refused <= 1'b0;
       end
     end
   end
 
   assign armed = state_q == PING_ARMED || state_q == PING_PLAYING;
   assign playing = state_q == PING_PLAYING;
+  assign playing_sector = playing ? playing_sector_q : 3'd0;
   assign ready = ready_now;
   assign ping_locked = state_q != PING_IDLE;
   assign fire_sector = next_sector_q;

@@ -23,6 +23,7 @@ module engine_tb;
   logic                   [15:0] pass_step = '0;
   logic                          pass_done;
   logic                   [15:0] delay_set_cycles;
+  logic                          fire = 1'b0;
   logic                          ev_delay_clamped;
   logic                          table_rd_en;
   logic           [TABLE_AW-1:0] table_rd_addr;
@@ -44,15 +45,20 @@ module engine_tb;
 
   delay_engine dut (.*);
 
-  // element table wrapper: access register, macro, read register
+  // element table wrapper: access register, macro, read register, so the data
+  // is valid three cycles after table_rd_en and poisoned otherwise
   logic                read_stage_q = 1'b0;
   logic [TABLE_AW-1:0] address_stage_q = '0;
+  logic                macro_valid_q = 1'b0;
+  logic [TABLE_DW-1:0] macro_data_q = '0;
 
   always_ff @(posedge clk) begin
     read_stage_q <= table_rd_en;
     address_stage_q <= table_rd_addr;
-    if (read_stage_q) begin
-      table_rd_data <= table_memory[address_stage_q];
+    macro_valid_q <= read_stage_q;
+    macro_data_q <= table_memory[address_stage_q];
+    if (macro_valid_q) begin
+      table_rd_data <= macro_data_q;
     end else begin
       table_rd_data <= 48'hdead_beef_dead;
     end
@@ -159,8 +165,16 @@ module engine_tb;
         $error("case %0d: pass of %0d cycles, DELAY_SET_CYCLES %0d", index, pass_cycles, delay_set_cycles);
         errors++;
       end
+      if (clamp_events != clamp_before) begin
+        $error("case %0d: delay_clamped raised by the pass itself", index);
+        errors++;
+      end
+      fire <= 1'b1;
+      @(posedge clk);
+      fire <= 1'b0;
+      repeat (2) @(posedge clk);
       if ((clamp_events - clamp_before) != int'(field(index, 11))) begin
-        $error("case %0d: delay_clamped %0d, expected %0d", index, clamp_events - clamp_before, field(index, 11));
+        $error("case %0d: delay_clamped %0d at the fire, expected %0d", index, clamp_events - clamp_before, field(index, 11));
         errors++;
       end
     end

@@ -1,65 +1,28 @@
 #!/usr/bin/env python3
-"""Expected CORDIC outputs and delay-engine passes for the unit testbenches."""
+"""Expected CORDIC outputs and delay-engine passes from the reference model."""
 
 import argparse
 import random
+import sys
 from pathlib import Path
 
-NUM_ELEM = 16
-ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+REPO = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(REPO / "model"))
+
+import txbf_model as model  # noqa: E402
+
+NUM_ELEM = model.NUM_ELEM
 
 
-def wrap16(value):
-    value &= 0xFFFF
-    return value - 0x10000 if value & 0x8000 else value
-
-
-def sat16(value):
-    return max(-32768, min(32767, value))
-
-
-def cordic(z):
-    z = wrap16(z)
-    negate = z > 16384 or z < -16384
-    if negate:
-        z = wrap16(z + 32768)
-    x, y = 19898, 0
-    for i in range(16):
-        if z >= 0:
-            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
-        else:
-            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
-    if negate:
-        x, y = -x, -y
-    return sat16(x), sat16(y)
+def cordic(angle):
+    return model.cordic(model.wrap(angle, 16))
 
 
 def delay_pass(case, table):
-    elapsed = (case["target"] - case["stamp"]) & 0xFFFF
-    roll = wrap16(case["roll"] + ((wrap16(case["roll_rate"]) * elapsed) >> 16))
-    pitch = wrap16(case["pitch"] + ((wrap16(case["pitch_rate"]) * elapsed) >> 16))
-    steer = wrap16(case["angle"] - pitch)
-    cos_a, sin_a = cordic(steer)
-    cos_r, sin_r = cordic(roll)
-    ux = sin_a
-    uy = -((cos_a * sin_r) >> 15)
-    uz = (cos_a * cos_r) >> 15
-    phases, weights, clamped = [], [], False
-    for e in range(NUM_ELEM):
-        word = table[e]
-        px, py, pz = wrap16(word >> 32), wrap16(word >> 16), wrap16(word)
-        shading = table[16 + 16 * case["sector"] + e]
-        weight, trim = shading >> 32, wrap16(shading >> 16)
-        dot = px * ux + py * uy + pz * uz
-        delay = (dot >> 15) + trim + wrap16(case["offset"])
-        if delay < 0:
-            delay, clamped = 0, True
-        elif delay > case["max_delay"]:
-            delay, clamped = case["max_delay"], True
-        element_time = e * 256 // NUM_ELEM
-        phases.append(((element_time - delay) * case["step"]) >> 8)
-        weights.append(weight)
-    return phases, weights, clamped
+    attitude = model.Attitude(case["roll"], case["pitch"], case["roll_rate"],
+                              case["pitch_rate"], case["stamp"])
+    return model.delay_set(table, case["sector"], case["angle"], case["step"], attitude,
+                           case["target"], case["offset"], case["max_delay"])
 
 
 def random_table(rng, spread):

@@ -183,14 +183,29 @@ module seq_tb;
     sector_wr_en <= 1'b0;
   endtask
 
-  // one memory write pulse, returns whether a wrapper enable was raised
+  // one WAVE packet as pkt_rx gives it: four write pulses in a row, then a gap;
+  // returns whether the wrapper enables were raised, checking that all four agree
   task automatic write_memory(int select, output logic accepted);
-    mem_wr_en <= 1'b1;
+    logic word_accepted;
     mem_wr_sel <= 4'(select);
-    #1;
-    accepted = (bank_wr_en != '0) || table_wr_en;
-    @(posedge clk);
+    for (int word = 0; word < 4; word++) begin
+      mem_wr_en <= 1'b1;
+      #1;
+      word_accepted = (bank_wr_en != '0) || table_wr_en;
+      if (word == 0) begin
+        accepted = word_accepted;
+      end else if (word_accepted !== accepted) begin
+        $error("WAVE packet to memory %0d split", select);
+        errors++;
+      end
+      if (word_accepted && (bank_wr_en | {table_wr_en, 8'd0}) != 9'(1 << select)) begin
+        $error("write to memory %0d raised enables %03h", select, {table_wr_en, bank_wr_en});
+        errors++;
+      end
+      @(posedge clk);
+    end
     mem_wr_en <= 1'b0;
+    @(posedge clk);
   endtask
 
   task automatic pulse_arm();
@@ -328,7 +343,11 @@ module seq_tb;
     // sector checks, sector 1 at exactly the A and B limits
     expect_arm(1'b1, "valid ping");
     write_sector(1, 15, 16'h0200, 16'h8000, 10);
+    count_before = cancel_count;
+    clear_records();
     expect_arm(1'b0, "spacing of 15 periods");
+    clocks(PASS_LENGTH + 10);
+    check(cancel_count == count_before + 1 && pass_cycle.size() == 1 && !ready, "refused ARM left its pass running");
     write_sector(1, 16, 16'h0200, 16'h8000, 10);
     write_sector(0, 0, 16'h0100, 16'h8000, 11);
     expect_arm(1'b0, "playout bound B one sample short");
@@ -374,9 +393,18 @@ module seq_tb;
     write_sector(2, 40, 16'h0300, 16'h4000, 100);
     write_sector(3, 60, 16'h0400, 16'h4000, 100);
     clear_records();
+    count_before = cycle;
     arm_and_wait(accepted, decision_cycles);
     check(accepted, "ping refused");
     check(load_sectors.size() == 1 && load_sectors[0] == 0, "no start load for sector 0");
+    check(pass_cycle.size() == 1 && pass_cycle[0] == count_before + 1, "first pass does not start with the ARM");
+    wait_ready();
+    $display("seq_tb: ready %0d cycles after ARM with %0d-cycle passes", cycle - count_before, PASS_LENGTH);
+    check(cycle - count_before <= 160, "ready later than 160 cycles after ARM");
+    pulse_abort();
+    clocks(2);
+    clear_records();
+    arm_and_wait(accepted, decision_cycles);
     count_before = trigger_ignored_count;
     pulse_trigger(1);
     clocks(4);
@@ -421,7 +449,14 @@ module seq_tb;
     // trigger held for five cycles, FIRE[0] = 0
     fire_times = '{0, 16, 40, 0, 0, 0, 0, 0};
     count_before = trigger_ignored_count;
-    run_ping(3, fire_times, 5);
+    fork
+      run_ping(3, fire_times, 5);
+      begin
+        clocks(3 + 16 * 30);
+        check(playing && playing_sector == 3'd1, $sformatf("STATUS sector %0d between fires 1 and 2", playing_sector));
+      end
+    join
+    check(playing_sector == 3'd0, "STATUS sector not 0 after the ping");
     check(trigger_ignored_count == count_before, "held trigger counted as several");
 
     // FIRE[0] > 0, triggers during the ping ignored, every trigger phase
@@ -468,12 +503,30 @@ module seq_tb;
       check(accepted, "bank 0 still locked after abort");
     end
 
+    // a lock that ends in the middle of a WAVE packet keeps the whole packet out
+    arm_and_wait(accepted, decision_cycles);
+    count_before = write_refused_count;
+    fork
+      write_memory(1, accepted);
+      begin
+        clocks(2);
+        pulse_abort();
+      end
+    join
+    clocks(1);
+    check(!accepted && write_refused_count == count_before + 1, "WAVE packet cut by ABORT");
+
     // MBIST
+    for (int s = 0; s < 3; s++) begin
+      write_memory(s, accepted);
+    end
     count_before = mbist_refused_count;
     mbist_start_req <= 1'b1;
     clocks(1);
     mbist_start_req <= 1'b0;
     check(mbist_start, "MBIST start not passed on");
+    clocks(1);
+    check(loaded == '0, "LOADED not cleared by the MBIST start");
     clocks(2);
     mbist_running <= 1'b1;
     count_before = write_refused_count;
@@ -505,29 +558,32 @@ module seq_tb;
       write_memory(s, accepted);
     end
     count_before = arm_refused_count;
+    passes = mbist_refused_count;
     arm_req <= 1'b1;
     mbist_start_req <= 1'b1;
     clocks(1);
     arm_req <= 1'b0;
     mbist_start_req <= 1'b0;
     clocks(300);
-    check(!armed && arm_refused_count == count_before + 1, "ARM with MBIST_START armed");
-    mbist_done <= 1'b1;
-    clocks(1);
-    mbist_done <= 1'b0;
-    for (int s = 0; s <= 8; s++) begin
-      write_memory(s, accepted);
-    end
-    arm_and_wait(accepted, decision_cycles);
-    check(accepted, "arm after reload refused");
+    check(armed && arm_refused_count == count_before && mbist_refused_count == passes + 1, "ARM with MBIST_START");
     count_before = arm_refused_count;
+    passes = mbist_refused_count;
+    arm_req <= 1'b1;
+    abort_req <= 1'b1;
+    mbist_start_req <= 1'b1;
+    clocks(1);
+    arm_req <= 1'b0;
+    abort_req <= 1'b0;
+    mbist_start_req <= 1'b0;
+    clocks(300);
+    check(!armed && arm_refused_count == count_before && mbist_refused_count == passes && !mbist_start, "ARM and MBIST_START with ABORT while armed");
     arm_req <= 1'b1;
     abort_req <= 1'b1;
     clocks(1);
     arm_req <= 1'b0;
     abort_req <= 1'b0;
     clocks(300);
-    check(!armed && arm_refused_count == count_before + 1, "ARM with ABORT while armed");
+    check(!armed && arm_refused_count == count_before, "ARM with ABORT while idle");
 
     if (errors != 0) begin
       $fatal(1, "seq_tb: %0d errors", errors);
