@@ -197,6 +197,7 @@ module sector_seq
   end
 
   // requests and their permission
+  logic [8:0] loaded_q;
   logic       set_valid_q;
   logic       start_loaded_q;
   logic       mbist_accept;
@@ -221,8 +222,6 @@ module sector_seq
   assign trigger_accept = trig_event && ready_now && !mbist_active && !abort_req;
 
   // loaded memories
-  logic [8:0] loaded_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded_q <= '0;
@@ -396,6 +395,7 @@ module sector_seq
   logic        pass_busy_q;
   logic        last_fired_q;
   logic [2:0]  next_sector_q;
+  logic [15:0] next_fire_q;
   logic [2:0]  following_sector;
   logic        more_sectors;
   logic [3:0]  period_phase_q;
@@ -418,6 +418,7 @@ module sector_seq
       pass_busy_q <= 1'b0;
       last_fired_q <= 1'b0;
       next_sector_q <= '0;
+      next_fire_q <= '0;
       playing_sector_q <= '0;
       period_phase_q <= '0;
       remaining_q <= '0;
@@ -461,10 +462,6 @@ module sector_seq
         mbist_busy_q <= 1'b0;
       end
 
-      // stable fire parameters of the next sector
-      fire_step <= entry_step[next_sector_q];
-      fire_length <= entry_length[next_sector_q];
-
       // engine and start register
       if (pass_done) begin
         pass_busy_q <= 1'b0;
@@ -498,6 +495,9 @@ module sector_seq
             start_loaded_q <= 1'b0;
             last_fired_q <= 1'b0;
             next_sector_q <= '0;
+            next_fire_q <= entry_fire[0];
+            fire_step <= entry_step[0];
+            fire_length <= entry_length[0];
             playing_sector_q <= '0;
             start_load <= 1'b1;
             start_load_sector <= '0;
@@ -557,7 +557,10 @@ module sector_seq
             playing_sector_q <= next_sector_q;
             if (more_sectors) begin
               next_sector_q <= following_sector;
-              remaining_q <= entry_fire[following_sector] - entry_fire[next_sector_q];
+              next_fire_q <= entry_fire[following_sector];
+              fire_step <= entry_step[following_sector];
+              fire_length <= entry_length[following_sector];
+              remaining_q <= entry_fire[following_sector] - next_fire_q;
               pass_start <= 1'b1;
               pass_busy_q <= 1'b1;
               pass_sector <= following_sector;
