@@ -31,18 +31,18 @@ module cordic_tb;
     end
     $readmemh({vector_dir, "/cordic_expected.hex"}, expected);
 
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
 
     for (int value = 0; value < 65536; value++) begin
       angle <= 16'(value);
       start <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       start <= 1'b0;
       latency = 1;
       while (!done) begin
-        @(posedge clk);
+        @(negedge clk);
         latency++;
       end
       if (latency != 18) begin
@@ -60,16 +60,16 @@ module cordic_tb;
     // restart in the middle of a rotation
     angle <= 16'h1234;
     start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     start <= 1'b0;
-    repeat (7) @(posedge clk);
+    repeat (7) @(negedge clk);
     angle <= 16'hc000;
     start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     start <= 1'b0;
     latency = 1;
     while (!done) begin
-      @(posedge clk);
+      @(negedge clk);
       latency++;
     end
     if (latency != 18 || {cos_out, sin_out} !== expected[16'hc000]) begin

@@ -84,7 +84,7 @@ module engine_tb;
     att_pitch_rate <= field(index, 3)[15:0];
     tick <= field(index, 4)[15:0];
     att_wr_en <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     att_wr_en <= 1'b0;
     tick <= tick + 16'd77;
     pass_target <= field(index, 5)[15:0];
@@ -101,11 +101,11 @@ module engine_tb;
 
   task automatic run_pass(output int cycles);
     pass_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     pass_start <= 1'b0;
     cycles = 1;
     while (!pass_done) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
       if (cycles > 200) begin
         $fatal(1, "pass never completed");
@@ -144,18 +144,18 @@ module engine_tb;
       table_memory[a] = '0;
     end
 
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
 
     // every case once
     for (int index = 0; index < case_count; index++) begin
       load_case(index);
-      @(posedge clk);
+      @(negedge clk);
       reads_before = reads;
       clamp_before = clamp_events;
       run_pass(pass_cycles);
-      @(posedge clk);
+      @(negedge clk);
       check_set(index, "pass");
       if (reads - reads_before != 2 * NUM_ELEM) begin
         $error("case %0d: %0d table reads", index, reads - reads_before);
@@ -170,9 +170,9 @@ module engine_tb;
         errors++;
       end
       fire <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       fire <= 1'b0;
-      repeat (2) @(posedge clk);
+      repeat (2) @(negedge clk);
       if ((clamp_events - clamp_before) != int'(field(index, 11))) begin
         $error("case %0d: delay_clamped %0d at the fire, expected %0d", index, clamp_events - clamp_before, field(index, 11));
         errors++;
@@ -186,22 +186,22 @@ module engine_tb;
     load_case(2);
     phase_before = set_phase;
     pass_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     pass_start <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     att_roll <= 16'h1111;
     att_pitch <= 16'h2222;
     att_wr_en <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     att_wr_en <= 1'b0;
     while (!pass_done) begin
       if (set_phase !== phase_before) begin
         $error("committed set changed before the pass completed");
         errors++;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
-    @(posedge clk);
+    @(negedge clk);
     check_set(2, "attitude write during pass");
 
     // cancelled pass leaves the committed set, and a restart after it is clean
@@ -211,13 +211,13 @@ module engine_tb;
     for (int stop = 1; stop < 99; stop += 7) begin
       done_count = 0;
       pass_start <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       pass_start <= 1'b0;
-      repeat (stop - 1) @(posedge clk);
+      repeat (stop - 1) @(negedge clk);
       pass_cancel <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       pass_cancel <= 1'b0;
-      repeat (150) @(posedge clk);
+      repeat (150) @(negedge clk);
       if (done_count != 0) begin
         $error("cancel %0d cycles after the start still completed", stop);
         errors++;
@@ -228,13 +228,13 @@ module engine_tb;
     // a cancel in the commit cycle wins
     done_count = 0;
     pass_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     pass_start <= 1'b0;
-    repeat (pass_cycles - 2) @(posedge clk);
+    repeat (pass_cycles - 2) @(negedge clk);
     pass_cancel <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     pass_cancel <= 1'b0;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     if (done_count != 0) begin
       $error("cancel in the commit cycle still completed");
       errors++;
@@ -244,12 +244,12 @@ module engine_tb;
     for (int stop = 1; stop < 100; stop += 11) begin
       load_case(5);
       pass_start <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       pass_start <= 1'b0;
-      repeat (stop) @(posedge clk);
+      repeat (stop) @(negedge clk);
       load_case(6);
       run_pass(pass_cycles);
-      @(posedge clk);
+      @(negedge clk);
       check_set(6, "restart");
     end
 
@@ -258,7 +258,7 @@ module engine_tb;
     for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
       run_pass(pass_cycles);
     end
-    @(posedge clk);
+    @(negedge clk);
     check_set(7, "back to back");
 
     if (errors != 0) begin

@@ -80,6 +80,8 @@ module seq_tb;
   int abort_count = 0;
   int sync_cycle = -1;
   int sync_tick = 0;
+  int arm_cycle = -1;
+  int mbist_start_count = 0;
 
   // engine stand-in: a pass completes PASS_LENGTH cycles after its start
   int pass_timer = 0;
@@ -96,6 +98,10 @@ module seq_tb;
     trigger_ignored_count <= trigger_ignored_count + int'(ev_trigger_ignored);
     mbist_refused_count <= mbist_refused_count + int'(ev_mbist_refused);
     cancel_count <= cancel_count + int'(pass_cancel);
+    mbist_start_count <= mbist_start_count + int'(mbist_start);
+    if (arm_req) begin
+      arm_cycle <= cycle;
+    end
     abort_count <= abort_count + int'(ping_abort);
 
     if (dut.trigger_accept) begin
@@ -162,7 +168,7 @@ module seq_tb;
   end
 
   task automatic clocks(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic check(logic condition, string message);
@@ -179,7 +185,7 @@ module seq_tb;
     sector_wr_angle <= 16'(angle);
     sector_wr_step <= 16'(step);
     sector_wr_length <= 16'(length);
-    @(posedge clk);
+    @(negedge clk);
     sector_wr_en <= 1'b0;
   endtask
 
@@ -202,21 +208,21 @@ module seq_tb;
         $error("write to memory %0d raised enables %03h", select, {table_wr_en, bank_wr_en});
         errors++;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
     mem_wr_en <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
   endtask
 
   task automatic pulse_arm();
     arm_req <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     arm_req <= 1'b0;
   endtask
 
   task automatic pulse_abort();
     abort_req <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     abort_req <= 1'b0;
   endtask
 
@@ -227,7 +233,7 @@ module seq_tb;
     pulse_arm();
     decision_cycles = 1;
     while (!armed && arm_refused_count == refused_before && decision_cycles < 400) begin
-      @(posedge clk);
+      @(negedge clk);
       decision_cycles++;
     end
     clocks(1);
@@ -261,7 +267,7 @@ module seq_tb;
   task automatic wait_ready();
     int waited = 0;
     while (!ready && waited < 1000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     check(ready, "never ready");
@@ -393,14 +399,13 @@ module seq_tb;
     write_sector(2, 40, 16'h0300, 16'h4000, 100);
     write_sector(3, 60, 16'h0400, 16'h4000, 100);
     clear_records();
-    count_before = cycle;
     arm_and_wait(accepted, decision_cycles);
     check(accepted, "ping refused");
     check(load_sectors.size() == 1 && load_sectors[0] == 0, "no start load for sector 0");
-    check(pass_cycle.size() == 1 && pass_cycle[0] == count_before + 1, "first pass does not start with the ARM");
+    check(pass_cycle.size() == 1 && pass_cycle[0] == arm_cycle + 1, "first pass does not start with the ARM");
     wait_ready();
-    $display("seq_tb: ready %0d cycles after ARM with %0d-cycle passes", cycle - count_before, PASS_LENGTH);
-    check(cycle - count_before <= 160, "ready later than 160 cycles after ARM");
+    $display("seq_tb: ready %0d cycles after ARM with %0d-cycle passes", cycle - arm_cycle, PASS_LENGTH);
+    check(cycle - arm_cycle <= 160, "ready later than 160 cycles after ARM");
     pulse_abort();
     clocks(2);
     clear_records();
@@ -520,12 +525,12 @@ module seq_tb;
     for (int s = 0; s < 3; s++) begin
       write_memory(s, accepted);
     end
-    count_before = mbist_refused_count;
+    count_before = mbist_start_count;
     mbist_start_req <= 1'b1;
     clocks(1);
     mbist_start_req <= 1'b0;
-    check(mbist_start, "MBIST start not passed on");
-    clocks(1);
+    clocks(2);
+    check(mbist_start_count == count_before + 1, "MBIST start not passed on");
     check(loaded == '0, "LOADED not cleared by the MBIST start");
     clocks(2);
     mbist_running <= 1'b1;
@@ -568,6 +573,7 @@ module seq_tb;
     check(armed && arm_refused_count == count_before && mbist_refused_count == passes + 1, "ARM with MBIST_START");
     count_before = arm_refused_count;
     passes = mbist_refused_count;
+    decision_cycles = mbist_start_count;
     arm_req <= 1'b1;
     abort_req <= 1'b1;
     mbist_start_req <= 1'b1;
@@ -576,7 +582,7 @@ module seq_tb;
     abort_req <= 1'b0;
     mbist_start_req <= 1'b0;
     clocks(300);
-    check(!armed && arm_refused_count == count_before && mbist_refused_count == passes && !mbist_start, "ARM and MBIST_START with ABORT while armed");
+    check(!armed && arm_refused_count == count_before && mbist_refused_count == passes && mbist_start_count == decision_cycles, "ARM and MBIST_START with ABORT while armed");
     arm_req <= 1'b1;
     abort_req <= 1'b1;
     clocks(1);
