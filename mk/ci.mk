@@ -1,0 +1,68 @@
+# Continuous integration: make ci runs every step, prints PASS or FAIL for each
+# and ends with the count of both.
+
+CI_DIR          ?= build/ci
+CI_CONFIG       := signoff/sovite_txbf.toml
+CI_GROUPS       ?= lock,design,bench
+PLACED_DEF      ?= build/pnr/3_place.def
+PLACE_REPORTS   ?= build/pnr/reports
+PLACE_LOGS      ?= $(wildcard build/pnr/logs/*.log)
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+
+CI_STEPS := signoff-function model-test flow-reports-selftest synth place flow-reports eqcheck early floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step ($(CI_DIR)/$$step.log)"; tail -25 $(CI_DIR)/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# design description, testbench and locked files
+ci-signoff-function:
+	signoff run $(CI_CONFIG) --only $(CI_GROUPS) --out $(CI_DIR)/signoff-function
+
+ci-model-test:
+	$(MAKE) model-test
+
+# the report check must catch each kind of problem in its bad case
+ci-flow-reports-selftest:
+	mkdir -p $(CI_DIR)
+	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/clean/check_setup.rpt \
+	  --placement tests/cases/flow_reports/clean/check_placement.rpt \
+	  --grid tests/cases/flow_reports/clean/power_grid.rpt tests/cases/flow_reports/clean/place.log
+	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/bad/check_setup.rpt \
+	  --placement tests/cases/flow_reports/bad/check_placement.rpt \
+	  --grid tests/cases/flow_reports/bad/power_grid.rpt tests/cases/flow_reports/bad/place.log \
+	  > $(CI_DIR)/flow-reports-bad.txt; test $$? -eq 1
+	for kind in unconstrained "unmatched constraint" "illegal macro" "unconnected supply"; do \
+	  grep -q "^$$kind:" $(CI_DIR)/flow-reports-bad.txt || exit 1; \
+	done
+
+ci-synth:
+	$(MAKE) synth
+
+ci-place:
+	$(MAKE) place
+
+ci-flow-reports:
+	python3 scripts/check_flow_reports.py --setup $(PLACE_REPORTS)/3_place_check_setup.rpt \
+	  --placement $(PLACE_REPORTS)/3_place_check_placement.rpt \
+	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt $(or $(PLACE_LOGS),build/pnr/logs/missing.log)
+
+ci-eqcheck:
+	$(MAKE) eqcheck
+
+# constraints and limits on the placed layout
+ci-early:
+	signoff run $(CI_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+ci-floorplan:
+	$(FLOORPLAN_CHECK)

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Fails on the problems that the placement stage's own reports show."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PROBLEMS = {
+    "unconstrained": [
+        r"There (?:are [1-9]\d*|is 1) unconstrained endpoints?",
+        r"There (?:are [1-9]\d*|is 1) unclocked register/latch pins?",
+        r"generated clocks? that (?:is|are) not connected to a clock source",
+    ],
+    "unmatched constraint": [
+        r"\[WARNING STA-\d+\] .*not found",
+        r"\[WARNING STA-\d+\] .*no valid objects",
+        r"\[WARNING STA-\d+\] .*does nothing",
+        r"\[WARNING STA-\d+\] .*there is no clock",
+    ],
+    "illegal macro": [
+        r"Design has unplaced macros",
+        r"\[ERROR DPL-\d+\]",
+        r"\[ERROR MPL-\d+\]",
+        r"(?i)macro .*(?:overlap|outside|off grid)",
+    ],
+    "unconnected supply": [
+        r"Check connectivity failed on",
+        r"Unconnected (?:instance|node|shape)",
+        r"is not connected to any (?:net|power/ground nets)",
+        r"\[ERROR PSM-\d+\]",
+    ],
+}
+
+
+def scan(path, found):
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        for kind, patterns in PROBLEMS.items():
+            if any(re.search(pattern, line) for pattern in patterns):
+                found.append(f"{kind}: {path}:{number}: {line.strip()}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--setup", required=True, help="check_setup -verbose of the placed design")
+    parser.add_argument("--placement", required=True, help="check_placement report")
+    parser.add_argument("--grid", required=True, help="check_power_grid report")
+    parser.add_argument("logs", nargs="+", help="logs of the flow's stages up to placement")
+    args = parser.parse_args()
+
+    files = [Path(name) for name in [args.setup, args.placement, args.grid, *args.logs]]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        print("FAIL flow reports: missing " + ", ".join(missing))
+        return 1
+
+    found = []
+    for path in files:
+        scan(path, found)
+    for line in found:
+        print(line)
+    if found:
+        print(f"FAIL flow reports: {len(found)} problems in {len(files)} files")
+        return 1
+    print(f"PASS flow reports: {len(files)} files clean")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
