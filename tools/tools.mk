@@ -9,7 +9,7 @@ SLOW_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
 
 # synthesis
 synth: $(SYNTH_DIR)/sovite_txbf.v
@@ -29,6 +29,8 @@ $(SYNTH_DIR)/sovite_txbf.v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/
 EQCHECK_NETLIST ?= build/pnr/3_place.v
 EQCHECK_DIR     := $(realpath build)/eqcheck
 EQCHECK_WALL    ?= 1800
+
+equivalence: eqcheck
 
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/sovite_txbf.v
 	rm -rf $(EQCHECK_DIR)
