@@ -9,7 +9,7 @@ PLACE_REPORTS   ?= build/pnr/reports
 PLACE_LOGS      ?= $(wildcard build/pnr/logs/*.log)
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
-CI_STEPS := signoff-function model-test flow-reports-selftest synth place flow-reports eqcheck early floorplan
+CI_STEPS := signoff-function model-test flow-reports-selftest synth place flow-reports equivalence early floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -57,8 +57,8 @@ ci-flow-reports:
 	  --placement $(PLACE_REPORTS)/3_place_check_placement.rpt \
 	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt $(or $(PLACE_LOGS),build/pnr/logs/missing.log)
 
-ci-eqcheck:
-	$(MAKE) eqcheck
+ci-equivalence:
+	$(MAKE) equivalence
 
 # constraints and limits on the placed layout
 ci-early:
