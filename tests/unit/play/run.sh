@@ -1,0 +1,36 @@
+#!/bin/sh
+# Unit testbenches of the playback datapath
+set -e
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/rtl-play/unit}
+here=$root/tests/unit/play
+rtl=$root/rtl
+mkdir -p "$out"
+
+python3 "$here/play_vectors.py" --out "$out/vectors"
+
+build() {
+  top=$1
+  shift
+  verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -Wno-IMPLICITSTATIC -Wno-MULTIDRIVEN \
+    --top-module "$top" -Mdir "$out/obj_$top" -o "$top" "$@" >"$out/$top.build.log" 2>&1 || {
+    cat "$out/$top.build.log"
+    exit 1
+  }
+}
+
+clocks="$here/cell_models.sv $rtl/clk_gate.sv $rtl/clk_mux.sv $rtl/reset_sync.sv $rtl/clk_rst.sv"
+
+build interp_tb "$rtl/txbf_pkg.sv" "$rtl/interp.sv" "$here/interp_tb.sv"
+build sdm_tb "$rtl/txbf_pkg.sv" $clocks "$rtl/sdm_modulator.sv" "$rtl/sdm_array.sv" "$here/sdm_tb.sv"
+build play_tb "$rtl/txbf_pkg.sv" $clocks "$root/tb/models/sram_fault_pkg.sv" "$root/tb/models/sram_model.sv" \
+  "$rtl/wave_bank.sv" "$rtl/play_ctrl.sv" "$rtl/sample_window.sv" "$rtl/interp.sv" \
+  "$rtl/sdm_modulator.sv" "$rtl/sdm_array.sv" "$here/play_tb.sv"
+
+status=0
+for top in interp_tb sdm_tb play_tb; do
+  "$out/obj_$top/$top" +vectors="$out/vectors" +verilator+error+limit+100 >"$out/$top.log" 2>&1 || status=1
+  grep -E "PASS|FAIL|Error|Fatal" "$out/$top.log" | head -20
+done
+exit $status
