@@ -1,0 +1,12 @@
+# Layout stages: the router runs the Tcl scripts in flow/
+
+PNR_TOOL    ?= laypnr
+PNR_THREADS ?= 6
+
+# $(call run_pnr_stage,SCRIPT,STAGE)
+# Every stage reads the previous stage's database and writes its own; the log goes
+# to $(PNR_DIR)/logs/STAGE.log, and its tail is shown when the stage fails.
+run_pnr_stage = mkdir -p $(PNR_DIR)/logs && \
+  PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) PNR_THREADS=$(PNR_THREADS) \
+  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(PNR_DIR)/logs/$(2).log 2>&1 || \
+  { tail -30 $(PNR_DIR)/logs/$(2).log; exit 1; }
