@@ -1,0 +1,67 @@
+# Sovite-TXBF build
+
+include tools/*.mk
+-include mk/*.mk
+
+.DEFAULT_GOAL := place
+
+PNR_DIR ?= build/pnr
+NETLIST ?= build/synth/sovite_txbf.v
+
+.PHONY: FORCE floorplan grid place cts route finish gds picture \
+        check-floorplan check-floorplan-fails
+
+# content sums
+# A stage's sum covers its scripts and the sum of the stage before it, and is
+# rewritten only when that content changes. A stage reruns when its sum is newer
+# than its database, so new dates alone rebuild nothing.
+define update_sum
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/common.tcl $(wildcard constraints/*.sdc)
+
+$(PNR_DIR)/2_1_floorplan.sum: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) FORCE
+	$(update_sum)
+$(PNR_DIR)/2_2_scan_swap.sum: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/2_1_floorplan.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/2_3_pdn.sum: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/2_2_scan_swap.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/3_1_place_gp.sum: flow/place_global.tcl $(FLOW_COMMON) $(PNR_DIR)/2_3_pdn.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/3_2_scan_stitch.sum: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/3_1_place_gp.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/3_place.sum: flow/place_detail.tcl $(FLOW_COMMON) $(PNR_DIR)/3_2_scan_stitch.sum FORCE
+	$(update_sum)
+
+# stages
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/2_1_floorplan.sum
+	$(call run_pnr_stage,flow/floorplan.tcl,2_1_floorplan)
+$(PNR_DIR)/2_2_scan_swap.odb: $(PNR_DIR)/2_2_scan_swap.sum $(PNR_DIR)/2_1_floorplan.odb
+	$(call run_pnr_stage,flow/scan_swap.tcl,2_2_scan_swap)
+$(PNR_DIR)/2_3_pdn.odb: $(PNR_DIR)/2_3_pdn.sum $(PNR_DIR)/2_2_scan_swap.odb
+	$(call run_pnr_stage,flow/pdn.tcl,2_3_pdn)
+$(PNR_DIR)/3_1_place_gp.odb: $(PNR_DIR)/3_1_place_gp.sum $(PNR_DIR)/2_3_pdn.odb
+	$(call run_pnr_stage,flow/place_global.tcl,3_1_place_gp)
+$(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_2_scan_stitch.sum $(PNR_DIR)/3_1_place_gp.odb
+	$(call run_pnr_stage,flow/scan_stitch.tcl,3_2_scan_stitch)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sum $(PNR_DIR)/3_2_scan_stitch.odb
+	$(call run_pnr_stage,flow/place_detail.tcl,3_place)
+
+floorplan: $(PNR_DIR)/2_1_floorplan.odb
+grid: $(PNR_DIR)/2_3_pdn.odb
+place: $(PNR_DIR)/3_place.odb
+
+# floorplan check on the placed design, and on a bad case that must fail
+check-floorplan: $(PNR_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py
+
+check-floorplan-fails:
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def \
+	  --scan-chains tests/cases/floorplan/bad_scan_chains.txt; test $$? -eq 1
+
+# pictures
+picture: $(PNR_DIR)/3_place.odb
+	klayout -zz -r flow/picture.py -rd input=$(PNR_DIR)/3_place.def -rd output=$(PNR_DIR)/3_place.png
