@@ -208,7 +208,7 @@ module engine_tb;
     load_case(3);
     run_pass(pass_cycles);
     load_case(4);
-    for (int stop = 1; stop < 99; stop += 7) begin
+    for (int stop = 1; stop < pass_cycles - 1; stop += 7) begin
       done_count = 0;
       pass_start <= 1'b1;
       @(negedge clk);
@@ -241,7 +241,7 @@ module engine_tb;
     end
     check_set(3, "cancel at commit");
 
-    for (int stop = 1; stop < 100; stop += 11) begin
+    for (int stop = 1; stop < pass_cycles; stop += 11) begin
       load_case(5);
       pass_start <= 1'b1;
       @(negedge clk);

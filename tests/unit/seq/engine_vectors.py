@@ -22,7 +22,7 @@ def delay_pass(case, table):
     attitude = model.Attitude(case["roll"], case["pitch"], case["roll_rate"],
                               case["pitch_rate"], case["stamp"])
     return model.delay_set(table, case["sector"], case["angle"], case["step"], attitude,
-                           case["target"], case["offset"], case["max_delay"])
+                           case["target"], case["offset"], case["max_delay"], NUM_ELEM)
 
 
 def random_table(rng, spread):
@@ -94,7 +94,6 @@ def make_cases(rng, count):
     return cases
 
 
-CASE_WORDS = 12 + 2 * NUM_ELEM + 2 * NUM_ELEM
 FIELDS = ["roll", "pitch", "roll_rate", "pitch_rate", "stamp", "target",
           "angle", "step", "sector", "offset", "max_delay"]
 
@@ -108,7 +107,7 @@ def write_engine(path, cases):
         words += table[16 + 16 * case["sector"]:16 + 16 * case["sector"] + NUM_ELEM]
         words += [phase & ((1 << 27) - 1) for phase in phases]
         words += weights
-        assert len(words) == CASE_WORDS
+        assert len(words) == 12 + 4 * NUM_ELEM
         lines += [f"{word:016x}" for word in words]
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -126,7 +125,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--cases", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--elements", type=int, default=model.NUM_ELEM)
     args = parser.parse_args()
+    global NUM_ELEM
+    NUM_ELEM = args.elements
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_cordic(out / "cordic_expected.hex")

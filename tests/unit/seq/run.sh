@@ -8,7 +8,15 @@ here=$root/tests/unit/seq
 rtl=$root/rtl
 mkdir -p "$out"
 
-python3 "$here/engine_vectors.py" --out "$out/vectors"
+# ELEMENTS=12 or 14 builds against a copy of the package with that element count
+package=$rtl/txbf_pkg.sv
+if [ -n "$ELEMENTS" ]; then
+  package=$out/txbf_pkg.sv
+  sed "s/\(localparam int NUM_ELEM *= \)[0-9]*;/\1$ELEMENTS;/" "$rtl/txbf_pkg.sv" >"$package"
+  grep -q "NUM_ELEM *= $ELEMENTS;" "$package" || { echo "cannot set NUM_ELEM to $ELEMENTS"; exit 1; }
+fi
+
+python3 "$here/engine_vectors.py" --out "$out/vectors" ${ELEMENTS:+--elements $ELEMENTS}
 
 build() {
   top=$1
@@ -21,8 +29,8 @@ build() {
 }
 
 build cordic_tb "$rtl/cordic.sv" "$here/cordic_tb.sv"
-build engine_tb "$rtl/txbf_pkg.sv" "$rtl/cordic.sv" "$rtl/delay_engine.sv" "$here/engine_tb.sv"
-build seq_tb "$rtl/txbf_pkg.sv" "$rtl/sector_seq.sv" "$here/seq_tb.sv"
+build engine_tb "$package" "$rtl/cordic.sv" "$rtl/delay_engine.sv" "$here/engine_tb.sv"
+build seq_tb "$package" "$rtl/sector_seq.sv" "$here/seq_tb.sv"
 
 status=0
 for top in cordic_tb engine_tb seq_tb; do
