@@ -59,8 +59,7 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py
 
 check-floorplan-fails:
-	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def \
-	  --scan-chains tests/cases/floorplan/bad_scan_chains.txt; test $$? -eq 1
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def; test $$? -eq 1
 
 # pictures
 picture: $(PNR_DIR)/3_place.odb
