@@ -103,6 +103,53 @@ def playback_cases(rng):
     return cases
 
 
+def link_cycles(packets, idle=3):
+    """Link cycles as {valid, byte}, with idle cycles before and between packets."""
+    cycles = [0] * idle
+    for body in packets:
+        cycles += [0x100 | byte for byte in body]
+        cycles += [0] * idle
+    return cycles
+
+
+def core_case(rng):
+    """A two-sector ping through the link: setup packets, ARM, and the bitstreams it must give."""
+    length = [40, 20]
+    step = [0x8000, 0x4000]
+    fire = [0, 60]
+    angle = [0x0800, -0x0600]
+    max_delay = 0x0800
+    delay_offset = 0x0300
+    banks = [[rng.getrandbits(32) for _ in range(model.BANK_WORDS)] for _ in range(2)]
+    table = [0] * model.TABLE_WORDS
+    for elem in range(NUM_ELEM):
+        table[elem] = model.table_position_word((elem - 8) * 96, rng.randint(-40, 40), 0)
+        for sector in range(2):
+            table[model.shading_address(sector, elem)] = model.table_shading_word(
+                rng.randint(0x4000, 0xFFFF), rng.randint(-64, 64))
+    sectors = [model.Sector(fire[s], angle[s], step[s], length[s]) for s in range(2)]
+    sectors += [model.Sector() for _ in range(model.NUM_SECTORS - 2)]
+    assert model.arm_check(sectors, 2, max_delay)
+
+    setup = [model.reg_write_packet(model.REG_MAX_DELAY, max_delay),
+             model.reg_write_packet(model.REG_DELAY_OFFSET, delay_offset),
+             model.reg_write_packet(model.REG_PING_CFG, 2)]
+    for sector in range(2):
+        for addr in range(0, (length[sector] + 1) // 2, 4):
+            setup.append(model.wave_packet(sector, addr, banks[sector][addr:addr + 4]))
+        setup.append(model.sector_packet(sector, fire[sector], angle[sector], step[sector], length[sector]))
+    for addr in range(0, 16 + 16 * 2, 4):
+        setup.append(model.wave_packet(model.TABLE_SELECT, addr, table[addr:addr + 4]))
+    arm = [model.reg_write_packet(model.REG_CTRL, model.CTRL_ARM)]
+
+    attitudes = [model.Attitude()] * 2
+    streams, _ = model.simulate_ping(banks, table, sectors, 2, delay_offset, max_delay, attitudes,
+                                     [0, 0])
+    counts = [len(streams[s][e]) for s in range(2) for e in range(NUM_ELEM)]
+    bits = [b for s in range(2) for e in range(NUM_ELEM) for b in streams[s][e]]
+    return link_cycles(setup), link_cycles(arm), fire + counts, bits
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=Path)
@@ -137,6 +184,13 @@ def main():
         hex_lines(args.out / f"case{number}_bits.hex", [b for stream in streams for b in stream], 1)
         names.append(name)
     (args.out / "cases.txt").write_text("".join(f"{n}\n" for n in names))
+
+    # whole core, two sectors
+    setup, arm, params, bits = core_case(rng)
+    hex_lines(args.out / "core_setup.hex", setup, 3)
+    hex_lines(args.out / "core_arm.hex", arm, 3)
+    hex_lines(args.out / "core_params.hex", params, 8)
+    hex_lines(args.out / "core_bits.hex", bits, 1)
     print(f"{len(cases)} playback cases in {args.out}")
 
 

@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/rtl-play/unit}
 here=$root/tests/unit/play
-rtl=$root/rtl
+rtl=${RTL:-$root/rtl}
 mkdir -p "$out"
 
 python3 "$here/play_vectors.py" --out "$out/vectors"
@@ -27,10 +27,18 @@ build sdm_tb "$rtl/txbf_pkg.sv" $clocks "$rtl/sdm_modulator.sv" "$rtl/sdm_array.
 build play_tb "$rtl/txbf_pkg.sv" $clocks "$root/tb/models/sram_fault_pkg.sv" "$root/tb/models/sram_model.sv" \
   "$rtl/wave_bank.sv" "$rtl/play_ctrl.sv" "$rtl/sample_window.sv" "$rtl/interp.sv" \
   "$rtl/sdm_modulator.sv" "$rtl/sdm_array.sv" "$here/play_tb.sv"
+build core_tb "$rtl/txbf_pkg.sv" $clocks "$root/tb/models/sram_fault_pkg.sv" "$root/tb/models/sram_model.sv" \
+  "$rtl/sync_2ff.sv" "$rtl/link_rx.sv" "$rtl/pkt_rx.sv" "$rtl/cfg_regs.sv" "$rtl/sector_seq.sv" \
+  "$rtl/cordic.sv" "$rtl/delay_engine.sv" "$rtl/elem_table.sv" "$rtl/wave_bank.sv" "$rtl/mbist.sv" \
+  "$rtl/play_ctrl.sv" "$rtl/sample_window.sv" "$rtl/interp.sv" "$rtl/sdm_modulator.sv" "$rtl/sdm_array.sv" \
+  "$rtl/readback.sv" "$rtl/txbf_core.sv" "$here/core_tb.sv"
 
 status=0
-for top in interp_tb sdm_tb play_tb; do
+for top in interp_tb sdm_tb play_tb core_tb; do
   "$out/obj_$top/$top" +vectors="$out/vectors" +verilator+error+limit+100 >"$out/$top.log" 2>&1 || status=1
-  grep -E "PASS|FAIL|Error|Fatal" "$out/$top.log" | head -20
+  grep -E "Error|Fatal" "$out/$top.log" | head -10
+  # a testbench passes only by saying so
+  grep -E "^(PASS|FAIL)" "$out/$top.log" || echo "FAIL $top: no result"
+  grep -q "^PASS" "$out/$top.log" || status=1
 done
 exit $status
