@@ -80,7 +80,7 @@ def playback_cases(rng):
     # latency reference: every element at delay 0, step 1.0
     cases.append(("zero_delay", 0, 40, 0x8000, [0] * NUM_ELEM, full, sine_bank(rng, 9)))
     # the review's delays of 0, 0.5, 1.5 and 2.5 periods at steps 1.0 and 0.5
-    quarter = [0, 128, 384, 640] * (NUM_ELEM // 4)
+    quarter = [(0, 128, 384, 640)[e % 4] for e in range(NUM_ELEM)]
     cases.append(("half_delays", 3, 33, 0x8000, quarter, full, sine_bank(rng, 21)))
     cases.append(("half_delays_step_half", 5, 30, 0x4000, quarter,
                   [rng.randint(0, 0xFFFF) for _ in range(NUM_ELEM)], random_bank(rng)))
@@ -144,7 +144,7 @@ def core_case(rng):
 
     attitudes = [model.Attitude()] * 2
     streams, _ = model.simulate_ping(banks, table, sectors, 2, delay_offset, max_delay, attitudes,
-                                     [0, 0])
+                                     [0, 0], NUM_ELEM)
     counts = [len(streams[s][e]) for s in range(2) for e in range(NUM_ELEM)]
     bits = [b for s in range(2) for e in range(NUM_ELEM) for b in streams[s][e]]
     return link_cycles(setup), link_cycles(arm), fire + counts, bits
@@ -154,7 +154,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--elements", type=int, default=model.NUM_ELEM)
     args = parser.parse_args()
+    global NUM_ELEM
+    NUM_ELEM = args.elements
     args.out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
 
@@ -172,8 +175,9 @@ def main():
     cases = playback_cases(rng)
     names = []
     for number, (name, sector, length, step, delays, weights, bank) in enumerate(cases):
-        phases = [model.start_phase(model.element_time(e), delays[e], step) for e in range(NUM_ELEM)]
-        streams = [model.element_stream(bank, length, step, phases[e], weights[e])
+        phases = [model.start_phase(model.element_time(e, NUM_ELEM), delays[e], step)
+                  for e in range(NUM_ELEM)]
+        streams = [model.element_stream(bank, length, step, phases[e], weights[e], NUM_ELEM)
                    for e in range(NUM_ELEM)]
         params = [sector, length, step]
         params += [p & PHASE_MASK for p in phases]
