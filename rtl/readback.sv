@@ -4,9 +4,9 @@
 // moves up one nibble on every rb_tick, the core cycle that ends with an rb_gclk edge.
 // The output register on rb_gclk always takes the top nibble, and zeros shift in
 // behind the frame, so the port idles at 0 and at least one idle nibble separates
-// frames. One reply can wait while a frame is sent; a third request is refused. The
-// MBIST status frame waits for the frame in progress and for a reply that was already
-// waiting when the MBIST run ended. The read address is held for three cycles before
+// frames. One reply can wait while a frame is sent (two while none is), and a further
+// request is refused. The MBIST status frame waits for the frame in progress and for
+// the replies that were already waiting when the MBIST run ended. The read address is held for three cycles before
 // the data is taken, which covers the register file and the sector table read ports.
 module readback (
   input  logic        clk,
@@ -34,52 +34,63 @@ module readback (
   logic [31:0] frame_q;
   logic [3:0]  nibbles_left_q;
   logic        gap_q;
+  logic        frame_busy;
   logic        port_free;
 
-  assign port_free = (nibbles_left_q == 4'd0) & ~gap_q & ~rb_tick;
+  assign frame_busy = (nibbles_left_q != 4'd0);
+  assign port_free  = ~frame_busy & ~gap_q & ~rb_tick;
 
-  // waiting requests
-  logic       reply_waiting_q;
-  logic [7:0] reply_addr_q;
+  // waiting requests: up to two replies when no frame is being sent
+  logic [1:0] replies_q;
+  logic [7:0] reply_addr_q [2];
   logic       mbist_waiting_q;
-  logic       mbist_next_q;
+  logic [1:0] mbist_behind_q;
   logic       pick_mbist;
   logic       candidate;
   logic [7:0] candidate_addr;
   logic [1:0] settle_q;
   logic       launch;
+  logic       launch_reply;
+  logic       accept;
+  logic [1:0] replies_left;
 
-  assign pick_mbist     = mbist_waiting_q & (mbist_next_q | ~reply_waiting_q);
-  assign candidate      = reply_waiting_q | mbist_waiting_q;
-  assign candidate_addr = pick_mbist ? ADDR_MBIST_RESULT : reply_addr_q;
+  assign pick_mbist     = mbist_waiting_q & (mbist_behind_q == 2'd0);
+  assign candidate      = (replies_q != 2'd0) | mbist_waiting_q;
+  assign candidate_addr = pick_mbist ? ADDR_MBIST_RESULT : reply_addr_q[0];
   assign launch         = port_free & candidate & (settle_q == 2'd3);
+  assign launch_reply   = launch & ~pick_mbist;
+  assign accept         = rb_req_en & ((replies_q + {1'b0, frame_busy}) < 2'd2);
+  assign replies_left   = replies_q - {1'b0, launch_reply};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reply_waiting_q     <= 1'b0;
-      reply_addr_q        <= '0;
+      replies_q           <= '0;
+      reply_addr_q[0]     <= '0;
+      reply_addr_q[1]     <= '0;
       mbist_waiting_q     <= 1'b0;
-      mbist_next_q        <= 1'b0;
+      mbist_behind_q      <= '0;
       ev_readback_refused <= 1'b0;
     end else begin
-      ev_readback_refused <= rb_req_en & reply_waiting_q & ~(launch & ~pick_mbist);
+      ev_readback_refused <= rb_req_en & ~accept;
+      replies_q           <= replies_left + {1'b0, accept};
 
-      if (launch && !pick_mbist) begin
-        reply_waiting_q <= rb_req_en;
-        mbist_next_q    <= 1'b1;
-      end else if (rb_req_en && !reply_waiting_q) begin
-        reply_waiting_q <= 1'b1;
+      if (launch_reply) begin
+        reply_addr_q[0] <= reply_addr_q[1];
       end
-
-      if (rb_req_en && (!reply_waiting_q || (launch && !pick_mbist))) begin
-        reply_addr_q <= rb_req_addr;
+      if (accept && replies_left == 2'd0) begin
+        reply_addr_q[0] <= rb_req_addr;
+      end
+      if (accept && replies_left == 2'd1) begin
+        reply_addr_q[1] <= rb_req_addr;
       end
 
       if (mbist_frame_req) begin
         mbist_waiting_q <= 1'b1;
-        mbist_next_q    <= ~reply_waiting_q | (launch & ~pick_mbist);
+        mbist_behind_q  <= replies_left;
       end else if (launch && pick_mbist) begin
         mbist_waiting_q <= 1'b0;
+      end else if (launch_reply && mbist_behind_q != 2'd0) begin
+        mbist_behind_q <= mbist_behind_q - 2'd1;
       end
     end
   end
