@@ -1,8 +1,22 @@
 """Bit-exact reference model of Sovite-TXBF (packets, registers, delay engine, playback)."""
 
 import math
+import os
+import re
 
-NUM_ELEM = 16
+
+def package_constant(name, default):
+    """Reads a size from the RTL package, so the model and the chip agree."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txbf_pkg.sv")
+    try:
+        text = open(path).read()
+    except OSError:
+        return default
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)", text)
+    return int(match.group(1)) if match else default
+
+
+NUM_ELEM = package_constant("NUM_ELEM", 16)
 NUM_SECTORS = 8
 BANK_WORDS = 512
 TABLE_WORDS = 256

@@ -2,7 +2,7 @@
 package txbf_pkg;
 
   // element count, 12 to 16
-  localparam int NUM_ELEM    = 16;
+  localparam int NUM_ELEM    = 12;
   localparam int NUM_SECTORS = 8;
 
   // sample, phase and weight formats
