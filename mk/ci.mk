@@ -8,6 +8,7 @@ PLACED_DEF      ?= build/pnr/3_place.def
 PLACE_REPORTS   ?= build/pnr/reports
 PLACE_LOGS      ?= $(wildcard build/pnr/logs/*.log)
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+CI_CORES        ?= 8
 
 CI_STEPS := signoff-function model-test flow-reports-selftest synth place flow-reports equivalence early floorplan
 
@@ -27,7 +28,7 @@ ci:
 
 # design description, testbench and locked files
 ci-signoff-function:
-	signoff run $(CI_CONFIG) --only $(CI_GROUPS) --out $(CI_DIR)/signoff-function
+	signoff run $(CI_CONFIG) -j $(CI_CORES) --only $(CI_GROUPS) --out $(CI_DIR)/signoff-function
 
 ci-model-test:
 	$(MAKE) model-test
@@ -62,7 +63,7 @@ ci-equivalence:
 
 # constraints and limits on the placed layout
 ci-early:
-	signoff run $(CI_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+	signoff run $(CI_CONFIG) -j $(CI_CORES) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
 ci-floorplan:
 	$(FLOORPLAN_CHECK)
