@@ -2,7 +2,7 @@
 
 SYNTH_DIR     := build/synth
 TOOL_THREADS  ?= 3
-RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2> /dev/null)
 KIT           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
