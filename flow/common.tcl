@@ -61,6 +61,25 @@ set scan_twin {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Nothing may be added on an SRAM's functional pins, hold buffers included, so
+# every net on them is kept out of repair. Their hold is met by the clock tree.
+proc protect_sram_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN|DOUT)} [[$iterm getMTerm] getName]]} {
+        $net setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "sram pins: $count functional pins kept out of repair"
+}
+
 proc open_stage {stage} {
   global build_dir platform
   read_db $build_dir/$stage.odb

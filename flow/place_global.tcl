@@ -5,6 +5,7 @@ open_stage 2_3_pdn
 read_func_sdc
 
 set_dont_use $dont_use_cells
+protect_sram_pins
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
