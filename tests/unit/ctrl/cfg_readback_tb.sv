@@ -1,6 +1,9 @@
 // Registers, event counters and readback frames decoded at the rb_clk pins
 `timescale 1ns/10ps
 module cfg_readback_tb;
+  import txbf_pkg::*;
+
+  localparam logic [15:0] CHIP_ID = 16'h5A00 + 16'(NUM_ELEM);
 
   logic        core_clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -211,7 +214,7 @@ module cfg_readback_tb;
     write_reg(8'h02, 16'hFF80);
     write_reg(8'h03, 16'h0A00);
     request(8'h10);
-    expect_q.push_back("1 10 5a10");
+    expect_q.push_back($sformatf("1 10 %04h", CHIP_ID));
     check_frames("id");
     request(8'h15);
     request(8'h13);
@@ -303,7 +306,7 @@ module cfg_readback_tb;
     request(8'h12);
     repeat (12) @(posedge core_clk);
     request(8'h11);
-    expect_q.push_back("1 10 5a10");
+    expect_q.push_back($sformatf("1 10 %04h", CHIP_ID));
     expect_q.push_back("1 12 281e");
     check_frames("refused request");
     if (refused != 1) begin
@@ -327,7 +330,7 @@ module cfg_readback_tb;
     mbist_frame_req <= 1'b0;
     repeat (12) @(posedge core_clk);
     request(8'h12);
-    expect_q.push_back("1 10 5a10");
+    expect_q.push_back($sformatf("1 10 %04h", CHIP_ID));
     expect_q.push_back("1 11 0075");
     expect_q.push_back("2 09 8104");
     check_frames("mbist frame order");
