@@ -1,10 +1,10 @@
 // Catmull-Rom interpolator and shading multiply, shared by all elements.
 //
 // One element sample enters every core cycle with its four taps, its fraction mu
-// and its weight, and leaves eight cycles later as the modulator input u. The
-// Horner form is split so that each stage holds at most one 21x9 product and an
-// add, and the 16x16 shading product is split into two 16x8 halves that are
-// summed in the last stage. The element number and its active flag ride along.
+// and its weight, and leaves ten cycles later as the modulator input u. Each
+// Horner step takes two stages, the 21x9 product and then the add, and the 16x16
+// shading product is split into two 16x8 halves that are summed in the last
+// stage. The element number and its active flag ride along.
 module interp
   import txbf_pkg::*;
 (
@@ -26,7 +26,7 @@ module interp
   output logic signed [SAMPLE_W-1:0] out_sample
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
   localparam int ELEM_W = $clog2(NUM_ELEM);
 
   // element number and active flag
@@ -106,116 +106,146 @@ module interp
     weight_q2 <= weight_q1;
   end
 
-  // stage 3: t2 = d2 + (d3 * mu) >>> 8
+  // stage 3: d3 * mu >>> 8
   logic signed  [8:0] mu_s2;
   logic signed [27:0] p3;
-  logic signed [20:0] t2_sum;
 
   logic signed [16:0] d1_q3;
-  logic signed [20:0] t2_q3;
+  logic signed [19:0] d2_q3;
+  logic signed [18:0] p3_q3;
   logic signed [15:0] x0_q3;
   logic        [7:0]  mu_q3;
   logic       [15:0]  weight_q3;
 
   assign mu_s2 = signed'({1'b0, mu_q2});
   assign p3 = 28'(d3_q2) * 28'(mu_s2);
-  assign t2_sum = 21'(d2_q2) + 21'(p3 >>> 8);
 
   always_ff @(posedge clk) begin
     d1_q3 <= d1_q2;
-    t2_q3 <= t2_sum;
+    d2_q3 <= d2_q2;
+    p3_q3 <= 19'(p3 >>> 8);
     x0_q3 <= x0_q2;
     mu_q3 <= mu_q2;
     weight_q3 <= weight_q2;
   end
 
-  // stage 4: t1 = d1 + (t2 * mu) >>> 8
-  logic signed  [8:0] mu_s3;
-  logic signed [29:0] p2;
-  logic signed [20:0] t1_sum;
-
-  logic signed [20:0] t1_q4;
+  // stage 4: t2 = d2 + p3
+  logic signed [16:0] d1_q4;
+  logic signed [20:0] t2_q4;
   logic signed [15:0] x0_q4;
   logic        [7:0]  mu_q4;
   logic       [15:0]  weight_q4;
 
-  assign mu_s3 = signed'({1'b0, mu_q3});
-  assign p2 = 30'(t2_q3) * 30'(mu_s3);
-  assign t1_sum = 21'(d1_q3) + 21'(p2 >>> 8);
-
   always_ff @(posedge clk) begin
-    t1_q4 <= t1_sum;
+    d1_q4 <= d1_q3;
+    t2_q4 <= 21'(d2_q3) + 21'(p3_q3);
     x0_q4 <= x0_q3;
     mu_q4 <= mu_q3;
     weight_q4 <= weight_q3;
   end
 
-  // stage 5: y2 = 2 x0 + (t1 * mu) >>> 8
+  // stage 5: t2 * mu >>> 8
   logic signed  [8:0] mu_s4;
-  logic signed [29:0] p1;
-  logic signed [20:0] y2_sum;
+  logic signed [29:0] p2;
 
-  logic signed [20:0] y2_q5;
+  logic signed [16:0] d1_q5;
+  logic signed [20:0] p2_q5;
+  logic signed [15:0] x0_q5;
+  logic        [7:0]  mu_q5;
   logic       [15:0]  weight_q5;
 
   assign mu_s4 = signed'({1'b0, mu_q4});
-  assign p1 = 30'(t1_q4) * 30'(mu_s4);
-  assign y2_sum = (21'(x0_q4) <<< 1) + 21'(p1 >>> 8);
+  assign p2 = 30'(t2_q4) * 30'(mu_s4);
 
   always_ff @(posedge clk) begin
-    y2_q5 <= y2_sum;
+    d1_q5 <= d1_q4;
+    p2_q5 <= 21'(p2 >>> 8);
+    x0_q5 <= x0_q4;
+    mu_q5 <= mu_q4;
     weight_q5 <= weight_q4;
   end
 
-  // stage 6: y = sat16(y2 >>> 1)
+  // stage 6: t1 = d1 + p2
+  logic signed [20:0] t1_q6;
+  logic signed [15:0] x0_q6;
+  logic        [7:0]  mu_q6;
+  logic       [15:0]  weight_q6;
+
+  always_ff @(posedge clk) begin
+    t1_q6 <= 21'(d1_q5) + p2_q5;
+    x0_q6 <= x0_q5;
+    mu_q6 <= mu_q5;
+    weight_q6 <= weight_q5;
+  end
+
+  // stage 7: t1 * mu >>> 8
+  logic signed  [8:0] mu_s6;
+  logic signed [29:0] p1;
+
+  logic signed [20:0] p1_q7;
+  logic signed [15:0] x0_q7;
+  logic       [15:0]  weight_q7;
+
+  assign mu_s6 = signed'({1'b0, mu_q6});
+  assign p1 = 30'(t1_q6) * 30'(mu_s6);
+
+  always_ff @(posedge clk) begin
+    p1_q7 <= 21'(p1 >>> 8);
+    x0_q7 <= x0_q6;
+    weight_q7 <= weight_q6;
+  end
+
+  // stage 8: y = sat16((2 x0 + p1) >>> 1)
+  logic signed [20:0] y2_sum;
   logic signed [19:0] y_wide;
   logic               y_high;
   logic               y_low;
   logic signed [15:0] y_sat;
 
-  logic signed [15:0] y_q6;
-  logic       [15:0]  weight_q6;
+  logic signed [15:0] y_q8;
+  logic       [15:0]  weight_q8;
 
-  assign y_wide = 20'(y2_q5 >>> 1);
+  assign y2_sum = (21'(x0_q7) <<< 1) + p1_q7;
+  assign y_wide = 20'(y2_sum >>> 1);
   assign y_high = !y_wide[19] && (y_wide[18:15] != 4'b0000);
   assign y_low = y_wide[19] && (y_wide[18:15] != 4'b1111);
   assign y_sat = y_high ? 16'sh7fff : (y_low ? -16'sh8000 : y_wide[15:0]);
 
   always_ff @(posedge clk) begin
-    y_q6 <= y_sat;
-    weight_q6 <= weight_q5;
+    y_q8 <= y_sat;
+    weight_q8 <= weight_q7;
   end
 
-  // stage 7: shading halves, y * weight[7:0] and y * weight[15:8]
+  // stage 9: shading halves, y * weight[7:0] and y * weight[15:8]
   logic signed  [8:0] weight_low_s;
   logic signed  [8:0] weight_high_s;
   logic signed [23:0] shade_low;
   logic signed [23:0] shade_high;
 
-  logic signed [15:0] shade_low_q7;
-  logic signed [23:0] shade_high_q7;
+  logic signed [15:0] shade_low_q9;
+  logic signed [23:0] shade_high_q9;
 
-  assign weight_low_s = signed'({1'b0, weight_q6[7:0]});
-  assign weight_high_s = signed'({1'b0, weight_q6[15:8]});
-  assign shade_low = 24'(y_q6) * 24'(weight_low_s);
-  assign shade_high = 24'(y_q6) * 24'(weight_high_s);
+  assign weight_low_s = signed'({1'b0, weight_q8[7:0]});
+  assign weight_high_s = signed'({1'b0, weight_q8[15:8]});
+  assign shade_low = 24'(y_q8) * 24'(weight_low_s);
+  assign shade_high = 24'(y_q8) * 24'(weight_high_s);
 
   // The low half's bottom eight bits cannot carry into bit 16 of the sum, so they are dropped here.
   always_ff @(posedge clk) begin
-    shade_low_q7 <= 16'(shade_low >>> 8);
-    shade_high_q7 <= shade_high;
+    shade_low_q9 <= 16'(shade_low >>> 8);
+    shade_high_q9 <= shade_high;
   end
 
-  // stage 8: u = (y * weight) >>> 16
+  // stage 10: u = (y * weight) >>> 16
   logic signed [23:0] shade_sum;
-  logic signed [15:0] sample_q8;
+  logic signed [15:0] sample_q10;
 
-  assign shade_sum = shade_high_q7 + 24'(shade_low_q7);
+  assign shade_sum = shade_high_q9 + 24'(shade_low_q9);
 
   always_ff @(posedge clk) begin
-    sample_q8 <= 16'(shade_sum >>> 8);
+    sample_q10 <= 16'(shade_sum >>> 8);
   end
 
-  assign out_sample = sample_q8;
+  assign out_sample = sample_q10;
 
 endmodule

@@ -12,8 +12,8 @@ module sdm_modulator
 
   localparam int INTEGRATOR_W = 22;
 
-  localparam logic signed [23:0] LIMIT_HIGH = 24'sd2097151;
-  localparam logic signed [23:0] LIMIT_LOW = -24'sd2097152;
+  localparam logic signed [INTEGRATOR_W-1:0] LIMIT_HIGH = {1'b0, {(INTEGRATOR_W-1){1'b1}}};
+  localparam logic signed [INTEGRATOR_W-1:0] LIMIT_LOW = {1'b1, {(INTEGRATOR_W-1){1'b0}}};
 
   logic signed [INTEGRATOR_W-1:0] first_q;
   logic signed [INTEGRATOR_W-1:0] second_q;
@@ -30,23 +30,20 @@ module sdm_modulator
   assign first_sum = 24'(first_q) + 24'(sample) - feedback;
   assign second_sum = 24'(second_q) + 24'(first_q) - (feedback <<< 1);
 
-  // saturate both integrators
+  // Both sums fit in 24 bits, so a sum is out of the 22-bit range exactly when
+  // its top three bits differ, and no comparator is needed.
   always_comb begin
-    if (first_sum > LIMIT_HIGH) begin
-      first_next = LIMIT_HIGH[INTEGRATOR_W-1:0];
-    end else if (first_sum < LIMIT_LOW) begin
-      first_next = LIMIT_LOW[INTEGRATOR_W-1:0];
-    end else begin
-      first_next = first_sum[INTEGRATOR_W-1:0];
-    end
+    case (first_sum[23:21])
+      3'b000, 3'b111: first_next = first_sum[INTEGRATOR_W-1:0];
+      3'b001, 3'b010, 3'b011: first_next = LIMIT_HIGH;
+      default: first_next = LIMIT_LOW;
+    endcase
 
-    if (second_sum > LIMIT_HIGH) begin
-      second_next = LIMIT_HIGH[INTEGRATOR_W-1:0];
-    end else if (second_sum < LIMIT_LOW) begin
-      second_next = LIMIT_LOW[INTEGRATOR_W-1:0];
-    end else begin
-      second_next = second_sum[INTEGRATOR_W-1:0];
-    end
+    case (second_sum[23:21])
+      3'b000, 3'b111: second_next = second_sum[INTEGRATOR_W-1:0];
+      3'b001, 3'b010, 3'b011: second_next = LIMIT_HIGH;
+      default: second_next = LIMIT_LOW;
+    endcase
   end
 
   // held clear while the element is inactive

@@ -3,7 +3,7 @@
 module core_tb;
   import txbf_pkg::*;
 
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 15;
   localparam int SECTORS = 2;
   localparam int PINGS = 6;
   localparam int MAX_BITS = 1 << 16;

@@ -4,7 +4,7 @@ module interp_tb;
   import txbf_pkg::*;
 
   localparam int COUNT = 20000;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 10;
   localparam int ELEM_W = $clog2(NUM_ELEM);
 
   logic                clk = 1'b0;

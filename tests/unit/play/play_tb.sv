@@ -3,7 +3,7 @@
 module play_tb;
   import txbf_pkg::*;
 
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 15;
   localparam int MAX_BITS = 1 << 18;
   localparam int ELEM_W = $clog2(NUM_ELEM);
   localparam int PARAMS = 3 + 3 * NUM_ELEM;

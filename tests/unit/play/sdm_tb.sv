@@ -6,9 +6,9 @@ module sdm_tb;
   localparam int OUTPUTS = 64;
   localparam int PULSES = NUM_ELEM / 2;
   localparam int ELEM_W = $clog2(NUM_ELEM);
-  // bus input of element 0 in the cycle ending on edge 11, as behind the interpolator
-  localparam int FIRST_INPUT_EDGE = 10;
-  localparam int LATENCY = 13;
+  // bus input of element 0 in the cycle ending on edge 13, as behind the interpolator
+  localparam int FIRST_INPUT_EDGE = 12;
+  localparam int LATENCY = 15;
 
   logic                core_clk = 1'b0;
   logic                rst_n = 1'b0;
