@@ -59,6 +59,7 @@ module elem_table
   logic               ren_q;
   logic [TABLE_AW-1:0] addr_q;
   logic [TABLE_DW-1:0] din_q;
+  logic [TABLE_DW-1:0] bm_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,6 +73,7 @@ module elem_table
     end
   end
 
+  // the bit mask has its own register, so no tie cell sits on A_BM
   always_ff @(posedge clk) begin
     if (wr_en || rd_en) begin
       addr_q <= wr_en ? wr_addr : rd_addr;
@@ -79,6 +81,7 @@ module elem_table
     if (wr_en) begin
       din_q <= wr_data;
     end
+    bm_q <= {TABLE_DW{wr_en}};
   end
 
   // BIST access registers
@@ -124,7 +127,7 @@ module elem_table
     .A_DIN       (din_q),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
-    .A_BM        ({TABLE_DW{1'b1}}),
+    .A_BM        (bm_q),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable_q),
     .A_BIST_MEN  (bist_men_q),

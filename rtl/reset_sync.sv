@@ -19,7 +19,13 @@ module reset_sync (
     end
   end
 
-  // the pad drives the reset directly in test mode, so scan controls it
-  assign rst_n_out = test_mode ? rst_n : stage_2_q;
+  // the pad drives the reset directly in test mode, so scan controls it; a kit mux
+  // cell keeps the bypass from glitching on the reset net
+  clk_mux u_bypass (
+    .clk_0   (stage_2_q),
+    .clk_1   (rst_n),
+    .select  (test_mode),
+    .clk_out (rst_n_out)
+  );
 
 endmodule

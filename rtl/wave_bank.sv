@@ -63,6 +63,7 @@ module wave_bank
   logic               ren_q;
   logic [BANK_AW-1:0] addr_q;
   logic [BANK_DW-1:0] din_q;
+  logic [BANK_DW-1:0] bm_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,6 +77,7 @@ module wave_bank
     end
   end
 
+  // the bit mask has its own register, so no tie cell sits on A_BM
   always_ff @(posedge clk) begin
     if (wr_en || rd_en) begin
       addr_q <= wr_en ? wr_addr : rd_addr;
@@ -83,6 +85,7 @@ module wave_bank
     if (wr_en) begin
       din_q <= wr_data;
     end
+    bm_q <= {BANK_DW{wr_en}};
   end
 
   // BIST access registers
@@ -128,7 +131,7 @@ module wave_bank
     .A_DIN       (din_q),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
-    .A_BM        ({BANK_DW{1'b1}}),
+    .A_BM        (bm_q),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable_q),
     .A_BIST_MEN  (bist_men_q),
