@@ -6,8 +6,9 @@
 // behind the frame, so the port idles at 0 and at least one idle nibble separates
 // frames. One reply can wait while a frame is sent (two while none is), and a further
 // request is refused. The MBIST status frame waits for the frame in progress and for
-// the replies that were already waiting when the MBIST run ended. The read address is held for three cycles before
-// the data is taken, which covers the register file and the sector table read ports.
+// the replies that were already waiting when the MBIST run ended. The register value
+// is taken on the tick that sends the sync nibble; the read address is held steady
+// for three cycles before that, which covers the sector table's read port as well.
 module readback (
   input  logic        clk,
   input  logic        rst_n,
@@ -95,14 +96,18 @@ module readback (
     end
   end
 
-  // read address, held steady before the data is taken
+  // read address, held steady before a frame starts and until its data is taken
+  logic capture_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_addr  <= ADDR_MBIST_RESULT;
       settle_q <= '0;
     end else begin
-      rd_addr <= candidate_addr;
-      if (launch || rb_req_en || mbist_frame_req || candidate_addr != rd_addr) begin
+      if (!capture_q) begin
+        rd_addr <= candidate_addr;
+      end
+      if (launch || capture_q || rb_req_en || mbist_frame_req || candidate_addr != rd_addr) begin
         settle_q <= 2'd0;
       end else if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
@@ -110,17 +115,20 @@ module readback (
     end
   end
 
-  // frame shift register
+  // frame shift register; the data goes in on the tick that sends the sync nibble
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q        <= '0;
       nibbles_left_q <= '0;
       gap_q          <= 1'b0;
+      capture_q      <= 1'b0;
     end else if (launch) begin
-      frame_q        <= {NIBBLE_SYNC, pick_mbist ? TYPE_MBIST : TYPE_REPLY, rd_addr, rd_data};
+      frame_q        <= {NIBBLE_SYNC, pick_mbist ? TYPE_MBIST : TYPE_REPLY, rd_addr, 16'h0000};
       nibbles_left_q <= 4'd8;
+      capture_q      <= 1'b1;
     end else if (rb_tick) begin
-      frame_q <= {frame_q[27:0], 4'h0};
+      frame_q   <= {frame_q[27:16], capture_q ? rd_data : frame_q[15:0], 4'h0};
+      capture_q <= 1'b0;
       if (nibbles_left_q != 4'd0) begin
         nibbles_left_q <= nibbles_left_q - 4'd1;
       end
