@@ -91,16 +91,26 @@ module cfg_regs
   assign write_refused = config_write & config_locked;
   assign clear         = ctrl_write & reg_wr_data[3];
 
-  // request strobes
+  // request strobes: ABORT drops ARM and MBIST_START, and ARM wins over MBIST_START
+  logic ctrl_arm;
+  logic ctrl_abort;
+  logic ctrl_mbist;
+  logic mbist_refused;
+
+  assign ctrl_arm      = ctrl_write & reg_wr_data[0];
+  assign ctrl_abort    = ctrl_write & reg_wr_data[1];
+  assign ctrl_mbist    = ctrl_write & reg_wr_data[2];
+  assign mbist_refused = ctrl_mbist & ctrl_arm & ~ctrl_abort;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arm_req         <= 1'b0;
       abort_req       <= 1'b0;
       mbist_start_req <= 1'b0;
     end else begin
-      arm_req         <= ctrl_write & reg_wr_data[0];
-      abort_req       <= ctrl_write & reg_wr_data[1];
-      mbist_start_req <= ctrl_write & reg_wr_data[2];
+      arm_req         <= ctrl_arm & ~ctrl_abort;
+      abort_req       <= ctrl_abort;
+      mbist_start_req <= ctrl_mbist & ~ctrl_abort & ~ctrl_arm;
     end
   end
 
@@ -130,7 +140,7 @@ module cfg_regs
   assign flag_events = {ev_fifo_overflow,
                         ev_readback_refused,
                         ev_delay_clamped,
-                        ev_mbist_refused,
+                        ev_mbist_refused | mbist_refused,
                         ev_trigger_ignored,
                         ev_arm_refused,
                         write_refused | ev_write_refused,

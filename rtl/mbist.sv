@@ -3,9 +3,10 @@
 // One operation a cycle is broadcast to every wrapper: address, read or write, and the
 // data pattern as two bits (value of the even and of the odd data bits), which covers
 // the solid and checkerboard backgrounds and their inverses. Each wrapper compares its
-// own read data and keeps a sticky fail bit; we collect the nine bits at the end. The
-// BIST enable is raised and dropped with idle cycles around it, so the wrappers can hold
-// their memory enables low on each side of the A_BIST_EN change.
+// own read data and keeps a sticky fail bit. We show the nine bits as they stand from
+// the first operation on (the wrappers clear theirs on entering BIST) and take them
+// once more at the end. The BIST enable is raised and dropped with idle cycles around
+// it, so the wrappers can hold their memory enables low on each side of the change.
 module mbist (
   input  logic       clk,
   input  logic       rst_n,
@@ -181,6 +182,9 @@ module mbist (
         cycles  <= cycles + 16'd1;
       end else if (running) begin
         cycles <= cycles + 16'd1;
+        if (state_q != ENTER) begin
+          fail <= macro_fail;
+        end
       end
     end
   end

@@ -241,13 +241,18 @@ module cfg_readback_tb;
     expect_q.push_back("1 0d 0004");
     check_frames("refused writes");
 
-    // CTRL strobes
+    // CTRL strobes: ABORT drops the others, ARM wins over MBIST_START
     write_reg(8'h00, 16'h0007);
+    write_reg(8'h00, 16'h0004);
+    write_reg(8'h00, 16'h0005);
     repeat (3) @(posedge core_clk);
     if (strobes["arm"] != 1 || strobes["abort"] != 1 || strobes["mbist"] != 1) begin
       $error("CTRL strobes arm %0d abort %0d mbist %0d", strobes["arm"], strobes["abort"], strobes["mbist"]);
       errors++;
     end
+    request(8'h0B);
+    expect_q.push_back("1 0b 0090");
+    check_frames("mbist refused for ARM");
 
     // flags and saturating counters
     pulse(CRC, 300);

@@ -127,6 +127,15 @@ module mbist_tb;
     start <= 1'b1;
     @(posedge clk);
     start <= 1'b0;
+
+    // no read before the first march element ends, so nothing may show yet
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    if (fail != 9'h000 || !running) begin
+      $error("fail %03h running %b early in the run", fail, running);
+      errors++;
+    end
+
     fork
       @(posedge finished);
       begin
