@@ -442,11 +442,16 @@ module txbf_core
   logic                       interp_active;
   logic          [ELEM_W-1:0] interp_elem;
   logic signed [SAMPLE_W-1:0] interp_sample;
+  logic                       playback_clear;
+
+  // Every fire also clears the modulators and the interpolator, so a sector always
+  // starts from cleared modulators even if the one before had not ended.
+  assign playback_clear = ping_abort | fire;
 
   interp u_interp (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .clear      (ping_abort),
+    .clear      (playback_clear),
     .in_active  (head_active),
     .in_elem    (head_elem),
     .in_xm1     (head_xm1),
@@ -464,7 +469,7 @@ module txbf_core
     .core_clk  (core_clk),
     .mod_clk   (mod_clk),
     .rst_n     (core_rst_n),
-    .clear     (ping_abort),
+    .clear     (playback_clear),
     .in_active (interp_active),
     .in_elem   (interp_elem),
     .in_sample (interp_sample),

@@ -4,6 +4,7 @@ module play_tb;
   import txbf_pkg::*;
 
   localparam int LATENCY = 15;
+  localparam int OVERLAP_CASE = 9;
   localparam int MAX_BITS = 1 << 18;
   localparam int ELEM_W = $clog2(NUM_ELEM);
   localparam int PARAMS = 3 + 3 * NUM_ELEM;
@@ -159,7 +160,7 @@ module play_tb;
   interp u_interp (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .clear      (ping_abort),
+    .clear      (ping_abort | fire),
     .in_active  (head_active),
     .in_elem    (head_elem),
     .in_xm1     (head_xm1),
@@ -177,7 +178,7 @@ module play_tb;
     .core_clk  (core_clk),
     .mod_clk   (mod_clk),
     .rst_n     (core_rst_n),
-    .clear     (ping_abort),
+    .clear     (ping_abort | fire),
     .in_active (interp_active),
     .in_elem   (interp_elem),
     .in_sample (interp_sample),
@@ -220,9 +221,10 @@ module play_tb;
     end
   end
 
+  // The pulse on edge 1 still belongs to the sector before, which the fire only clears on edge 2.
   always @(posedge mod_clk) begin
     #1;
-    if (checking) begin
+    if (checking && edge_count - trigger_edge >= 2) begin
       for (int e = 0; e < NUM_ELEM; e++) begin
         int offset;
         logic expected;
@@ -379,10 +381,19 @@ module play_tb;
         end
       end
 
-      wait_done(done_before);
-      if (done_pulses != done_before + 1) begin
-        $error("case %0d: %0d sector_done pulses", number, done_pulses - done_before);
-        errors++;
+      // one sector is cut short by the next fire, which must clear its modulators
+      if (number == OVERLAP_CASE) begin
+        repeat (300) @(posedge core_clk);
+        if (done_pulses != done_before) begin
+          $error("case %0d: sector_done while still playing", number);
+          errors++;
+        end
+      end else begin
+        wait_done(done_before);
+        if (done_pulses != done_before + 1) begin
+          $error("case %0d: %0d sector_done pulses", number, done_pulses - done_before);
+          errors++;
+        end
       end
       for (int e = 0; e < NUM_ELEM; e++) begin
         if (first_edge[e] != LATENCY + 2 * ((e + 1) / 2)) begin
