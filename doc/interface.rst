@@ -119,7 +119,8 @@ Run                                           Outcome
 ============================================= =====================================
 exactly one packet, CRC good                  packet takes effect
 exactly one packet, CRC bad                   no effect, crc_error
-shorter than the length given by its header   no effect, truncated
+shorter than the length given by its header   no effect, truncated (counted
+                                              when the next run starts)
 longer than that length                       the packet is handled as above from
                                               its own bytes, then overlong, and the
                                               extra bytes are discarded
@@ -602,8 +603,8 @@ MBIST
 
 A CTRL write with MBIST_START, accepted only with no ping armed or playing and
 MBIST not running, starts the self-test of all nine SRAMs at once through
-their BIST ports. At the start LOADED is cleared, MBIST_RESULT is cleared,
-and mbist_running is set.
+their BIST ports. At the start MBIST_RESULT is cleared and mbist_running is
+set. LOADED keeps its value while the test runs and is cleared at its end.
 
 Each background runs March C-, one operation per core cycle:
 
