@@ -1,10 +1,11 @@
 // Catmull-Rom interpolator and shading multiply, shared by all elements.
 //
-// One element sample enters every core cycle with its four taps, its fraction mu
-// and its weight, and leaves ten cycles later as the modulator input u. Each
-// Horner step takes two stages, the 21x9 product and then the add, and the 16x16
-// shading product is split into two 16x8 halves that are summed in the last
-// stage. The element number and its active flag ride along.
+// One element sample enters every core cycle with its four taps and its fraction
+// mu, and leaves ten cycles later as the modulator input u. Each Horner step takes
+// two stages, the 21x9 product and then the add, and the 16x16 shading product is
+// split into two 16x8 halves that are summed in the last stage. The weight is not
+// carried along: it must arrive eight cycles after the taps, which play_ctrl does
+// by taking it from its element ring eight positions behind the head.
 module interp
   import txbf_pkg::*;
 (
@@ -19,7 +20,7 @@ module interp
   input  logic signed [SAMPLE_W-1:0] in_x1,
   input  logic signed [SAMPLE_W-1:0] in_x2,
   input  logic               [7:0]   in_mu,
-  input  logic      [WEIGHT_W-1:0]   in_weight,
+  input  logic      [WEIGHT_W-1:0]   in_shade_weight,
 
   output logic                       out_active,
   output logic [$clog2(NUM_ELEM)-1:0] out_elem,
@@ -64,7 +65,6 @@ module interp
   logic signed [16:0] f_q1;
   logic signed [15:0] x0_q1;
   logic        [7:0]  mu_q1;
-  logic       [15:0]  weight_q1;
 
   assign diff_a = 17'(in_x1) - 17'(in_xm1);
   assign diff_b = 17'(in_x0) - 17'(in_x1);
@@ -80,7 +80,6 @@ module interp
     f_q1 <= diff_f;
     x0_q1 <= in_x0;
     mu_q1 <= in_mu;
-    weight_q1 <= in_weight;
   end
 
   // stage 2: d2 = 2e - 4b + f, d3 = c + 3b
@@ -92,7 +91,6 @@ module interp
   logic signed [18:0] d3_q2;
   logic signed [15:0] x0_q2;
   logic        [7:0]  mu_q2;
-  logic       [15:0]  weight_q2;
 
   assign d2_sum = (20'(e_q1) <<< 1) - (20'(b_q1) <<< 2) + 20'(f_q1);
   assign d3_sum = 19'(c_q1) + 19'(b_q1) + (19'(b_q1) <<< 1);
@@ -103,7 +101,6 @@ module interp
     d3_q2 <= d3_sum;
     x0_q2 <= x0_q1;
     mu_q2 <= mu_q1;
-    weight_q2 <= weight_q1;
   end
 
   // stage 3: d3 * mu >>> 8
@@ -115,7 +112,6 @@ module interp
   logic signed [18:0] p3_q3;
   logic signed [15:0] x0_q3;
   logic        [7:0]  mu_q3;
-  logic       [15:0]  weight_q3;
 
   assign mu_s2 = signed'({1'b0, mu_q2});
   assign p3 = 28'(d3_q2) * 28'(mu_s2);
@@ -126,7 +122,6 @@ module interp
     p3_q3 <= 19'(p3 >>> 8);
     x0_q3 <= x0_q2;
     mu_q3 <= mu_q2;
-    weight_q3 <= weight_q2;
   end
 
   // stage 4: t2 = d2 + p3
@@ -134,14 +129,12 @@ module interp
   logic signed [20:0] t2_q4;
   logic signed [15:0] x0_q4;
   logic        [7:0]  mu_q4;
-  logic       [15:0]  weight_q4;
 
   always_ff @(posedge clk) begin
     d1_q4 <= d1_q3;
     t2_q4 <= 21'(d2_q3) + 21'(p3_q3);
     x0_q4 <= x0_q3;
     mu_q4 <= mu_q3;
-    weight_q4 <= weight_q3;
   end
 
   // stage 5: t2 * mu >>> 8
@@ -152,7 +145,6 @@ module interp
   logic signed [20:0] p2_q5;
   logic signed [15:0] x0_q5;
   logic        [7:0]  mu_q5;
-  logic       [15:0]  weight_q5;
 
   assign mu_s4 = signed'({1'b0, mu_q4});
   assign p2 = 30'(t2_q4) * 30'(mu_s4);
@@ -162,20 +154,17 @@ module interp
     p2_q5 <= 21'(p2 >>> 8);
     x0_q5 <= x0_q4;
     mu_q5 <= mu_q4;
-    weight_q5 <= weight_q4;
   end
 
   // stage 6: t1 = d1 + p2
   logic signed [20:0] t1_q6;
   logic signed [15:0] x0_q6;
   logic        [7:0]  mu_q6;
-  logic       [15:0]  weight_q6;
 
   always_ff @(posedge clk) begin
     t1_q6 <= 21'(d1_q5) + p2_q5;
     x0_q6 <= x0_q5;
     mu_q6 <= mu_q5;
-    weight_q6 <= weight_q5;
   end
 
   // stage 7: t1 * mu >>> 8
@@ -184,7 +173,6 @@ module interp
 
   logic signed [20:0] p1_q7;
   logic signed [15:0] x0_q7;
-  logic       [15:0]  weight_q7;
 
   assign mu_s6 = signed'({1'b0, mu_q6});
   assign p1 = 30'(t1_q6) * 30'(mu_s6);
@@ -192,7 +180,6 @@ module interp
   always_ff @(posedge clk) begin
     p1_q7 <= 21'(p1 >>> 8);
     x0_q7 <= x0_q6;
-    weight_q7 <= weight_q6;
   end
 
   // stage 8: y = sat16((2 x0 + p1) >>> 1)
@@ -203,7 +190,6 @@ module interp
   logic signed [15:0] y_sat;
 
   logic signed [15:0] y_q8;
-  logic       [15:0]  weight_q8;
 
   assign y2_sum = (21'(x0_q7) <<< 1) + p1_q7;
   assign y_wide = 20'(y2_sum >>> 1);
@@ -213,7 +199,6 @@ module interp
 
   always_ff @(posedge clk) begin
     y_q8 <= y_sat;
-    weight_q8 <= weight_q7;
   end
 
   // stage 9: shading halves, y * weight[7:0] and y * weight[15:8]
@@ -225,8 +210,8 @@ module interp
   logic signed [15:0] shade_low_q9;
   logic signed [23:0] shade_high_q9;
 
-  assign weight_low_s = signed'({1'b0, weight_q8[7:0]});
-  assign weight_high_s = signed'({1'b0, weight_q8[15:8]});
+  assign weight_low_s = signed'({1'b0, in_shade_weight[7:0]});
+  assign weight_high_s = signed'({1'b0, in_shade_weight[15:8]});
   assign shade_low = 24'(y_q8) * 24'(weight_low_s);
   assign shade_high = 24'(y_q8) * 24'(weight_high_s);
 

@@ -3,7 +3,7 @@
 // The element states form a ring that turns once a cycle, so the element at the
 // head (position 0) is the one served, and the fire loads the whole ring so that
 // element 0 is at the head in the first cycle after it. At the head we hand the
-// element's taps, fraction and weight to the interpolator, advance its phase by
+// element's taps and fraction to the interpolator, advance its phase by
 // the step and, when the integer part moves, fetch x[n+3] from the playing bank.
 // The fetched sample reaches the element's window SHIFT_DELAY cycles after the
 // head. Words 0 and 1 of the next sector's bank are read into the start register
@@ -11,7 +11,8 @@
 module play_ctrl
   import txbf_pkg::*;
 #(
-  parameter int BANK_LATENCY = 3
+  parameter int BANK_LATENCY = 3,
+  parameter int SHADE_LAG = 8
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -42,7 +43,7 @@ module play_ctrl
   output logic                               head_active,
   output logic        [$clog2(NUM_ELEM)-1:0] head_elem,
   output logic                         [7:0] head_mu,
-  output logic              [WEIGHT_W-1:0]   head_weight
+  output logic              [WEIGHT_W-1:0]   shade_weight
 );
 
   localparam int ELEM_W = $clog2(NUM_ELEM);
@@ -141,7 +142,10 @@ module play_ctrl
   assign head_active = alive;
   assign head_elem = slot_q;
   assign head_mu = 8'(head_phase >> 7);
-  assign head_weight = weight_q[0];
+
+  // The interpolator takes the weight SHADE_LAG cycles after the taps, when the
+  // element has moved that many places back round the ring.
+  assign shade_weight = weight_q[NUM_ELEM - SHADE_LAG];
 
   // sector run and completion
   logic any_playing;

@@ -22,6 +22,7 @@ module txbf_core
   localparam int ELEM_W = $clog2(NUM_ELEM);
   localparam int BANK_LATENCY = 3;
   localparam int TABLE_LATENCY = 3;
+  localparam int SHADE_LAG = 8;
 
   // clocks and resets
   logic core_rst_n;
@@ -387,14 +388,15 @@ module txbf_core
   logic                  head_active;
   logic     [ELEM_W-1:0] head_elem;
   logic            [7:0] head_mu;
-  logic   [WEIGHT_W-1:0] head_weight;
+  logic   [WEIGHT_W-1:0] shade_weight;
   logic   signed  [SAMPLE_W-1:0] head_xm1;
   logic   signed  [SAMPLE_W-1:0] head_x0;
   logic   signed  [SAMPLE_W-1:0] head_x1;
   logic   signed  [SAMPLE_W-1:0] head_x2;
 
   play_ctrl #(
-    .BANK_LATENCY (BANK_LATENCY)
+    .BANK_LATENCY (BANK_LATENCY),
+    .SHADE_LAG    (SHADE_LAG)
   ) u_play (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -420,7 +422,7 @@ module txbf_core
     .head_active       (head_active),
     .head_elem         (head_elem),
     .head_mu           (head_mu),
-    .head_weight       (head_weight)
+    .shade_weight      (shade_weight)
   );
 
   sample_window #(
@@ -449,20 +451,20 @@ module txbf_core
   assign playback_clear = ping_abort | fire;
 
   interp u_interp (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .clear      (playback_clear),
-    .in_active  (head_active),
-    .in_elem    (head_elem),
-    .in_xm1     (head_xm1),
-    .in_x0      (head_x0),
-    .in_x1      (head_x1),
-    .in_x2      (head_x2),
-    .in_mu      (head_mu),
-    .in_weight  (head_weight),
-    .out_active (interp_active),
-    .out_elem   (interp_elem),
-    .out_sample (interp_sample)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .clear           (playback_clear),
+    .in_active       (head_active),
+    .in_elem         (head_elem),
+    .in_xm1          (head_xm1),
+    .in_x0           (head_x0),
+    .in_x1           (head_x1),
+    .in_x2           (head_x2),
+    .in_mu           (head_mu),
+    .in_shade_weight (shade_weight),
+    .out_active      (interp_active),
+    .out_elem        (interp_elem),
+    .out_sample      (interp_sample)
   );
 
   sdm_array u_sdm (

@@ -5,6 +5,7 @@ module interp_tb;
 
   localparam int COUNT = 20000;
   localparam int LATENCY = 10;
+  localparam int SHADE_LAG = 8;
   localparam int ELEM_W = $clog2(NUM_ELEM);
 
   logic                clk = 1'b0;
@@ -17,7 +18,7 @@ module interp_tb;
   logic signed  [15:0] in_x1 = '0;
   logic signed  [15:0] in_x2 = '0;
   logic          [7:0] in_mu = '0;
-  logic         [15:0] in_weight = '0;
+  logic         [15:0] in_shade_weight = '0;
   logic                out_active;
   logic   [ELEM_W-1:0] out_elem;
   logic signed  [15:0] out_sample;
@@ -47,9 +48,13 @@ module interp_tb;
     for (int cycle = 0; cycle < COUNT + LATENCY; cycle++) begin
       if (cycle < COUNT) begin
         sent_active[cycle] = ($urandom % 8) != 0;
-        {in_xm1, in_x0, in_x1, in_x2, in_mu, in_weight} <= vectors[cycle][103:16];
+        {in_xm1, in_x0, in_x1, in_x2, in_mu} <= vectors[cycle][103:32];
         in_active <= sent_active[cycle];
         in_elem <= ELEM_W'(cycle % NUM_ELEM);
+      end
+      // the weight follows its taps by SHADE_LAG cycles
+      if (cycle >= SHADE_LAG && cycle - SHADE_LAG < COUNT) begin
+        in_shade_weight <= vectors[cycle - SHADE_LAG][31:16];
       end
       clear <= (cycle == 1000);
       @(posedge clk);

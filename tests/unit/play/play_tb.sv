@@ -105,7 +105,7 @@ module play_tb;
   logic                  head_active;
   logic     [ELEM_W-1:0] head_elem;
   logic            [7:0] head_mu;
-  logic   [WEIGHT_W-1:0] head_weight;
+  logic   [WEIGHT_W-1:0] shade_weight;
   logic   signed  [15:0] head_xm1;
   logic   signed  [15:0] head_x0;
   logic   signed  [15:0] head_x1;
@@ -140,7 +140,7 @@ module play_tb;
     .head_active       (head_active),
     .head_elem         (head_elem),
     .head_mu           (head_mu),
-    .head_weight       (head_weight)
+    .shade_weight      (shade_weight)
   );
 
   sample_window u_window (
@@ -158,20 +158,20 @@ module play_tb;
   );
 
   interp u_interp (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .clear      (ping_abort | fire),
-    .in_active  (head_active),
-    .in_elem    (head_elem),
-    .in_xm1     (head_xm1),
-    .in_x0      (head_x0),
-    .in_x1      (head_x1),
-    .in_x2      (head_x2),
-    .in_mu      (head_mu),
-    .in_weight  (head_weight),
-    .out_active (interp_active),
-    .out_elem   (interp_elem),
-    .out_sample (interp_sample)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .clear           (ping_abort | fire),
+    .in_active       (head_active),
+    .in_elem         (head_elem),
+    .in_xm1          (head_xm1),
+    .in_x0           (head_x0),
+    .in_x1           (head_x1),
+    .in_x2           (head_x2),
+    .in_mu           (head_mu),
+    .in_shade_weight (shade_weight),
+    .out_active      (interp_active),
+    .out_elem        (interp_elem),
+    .out_sample      (interp_sample)
   );
 
   sdm_array u_sdm (
