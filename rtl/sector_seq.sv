@@ -225,7 +225,7 @@ module sector_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded_q <= '0;
-    end else if (mbist_accept || mbist_done) begin
+    end else if (mbist_done) begin
       loaded_q <= '0;
     end else begin
       loaded_q <= loaded_q | {table_wr_en, bank_wr_en};

@@ -531,7 +531,7 @@ module seq_tb;
     mbist_start_req <= 1'b0;
     clocks(2);
     check(mbist_start_count == count_before + 1, "MBIST start not passed on");
-    check(loaded == '0, "LOADED not cleared by the MBIST start");
+    check(loaded != '0, "LOADED cleared by the MBIST start");
     clocks(2);
     mbist_running <= 1'b1;
     count_before = write_refused_count;
