@@ -65,7 +65,7 @@ drc: $(GDS_DIR)/$(GDS_TOP).gds
 	rm -rf $(GDS_DIR)/drc
 	$(RUN_DRC) --path=$< --topcell=$(GDS_TOP) --mp=$(GDS_THREADS) --no_density \
 	  $(if $(DRC_EXTRA),,--disable_extra_rules) --run_dir=$(GDS_DIR)/drc > $(GDS_DIR)/drc.log 2>&1 || true
-	python3 flow/finish/drc_summary.py $(GDS_DIR)/drc --top $(GDS_TOP)
+	python3 flow/finish/drc_summary.py $(GDS_DIR)/drc --top $(GDS_TOP) --gds $<
 
 # README picture
 picture: doc/layout.png
