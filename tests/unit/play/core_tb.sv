@@ -197,6 +197,7 @@ module core_tb;
                PINGS, SECTORS, bits_checked, LATENCY);
     end else begin
       $display("FAIL core_tb: %0d errors, %0d bits checked", errors, bits_checked);
+      $fatal(1, "core_tb failed");
     end
     $finish;
   end

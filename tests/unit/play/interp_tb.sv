@@ -100,6 +100,7 @@ module interp_tb;
       $display("PASS interp_tb: %0d samples bit-exact, latency %0d cycles, clear dropped %0d", checked, LATENCY, cleared);
     end else begin
       $display("FAIL interp_tb: %0d errors in %0d samples", errors, checked);
+      $fatal(1, "interp_tb failed");
     end
     $finish;
   end

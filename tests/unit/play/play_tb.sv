@@ -448,6 +448,7 @@ module play_tb;
       $display("PASS play_tb: %0d cases, %0d element bits bit-exact, latency %0d edges", cases, bits_checked, LATENCY);
     end else begin
       $display("FAIL play_tb: %0d errors, %0d bits checked", errors, bits_checked);
+      $fatal(1, "play_tb failed");
     end
     $finish;
   end

@@ -201,6 +201,7 @@ module sdm_tb;
                NUM_ELEM * OUTPUTS * PULSES, NUM_ELEM, first_edge[0]);
     end else begin
       $display("FAIL sdm_tb: %0d errors", errors);
+      $fatal(1, "sdm_tb failed");
     end
     $finish;
   end
