@@ -22,6 +22,13 @@ puts "clock: \[core_clk, link_clk\]"
 puts "control_rule: off"
 puts "constants: {scan_en: 0, test_mode: 0}"
 puts "hints: \['in/stages'\]"
+
+# The pad ring's corners, fillers and bond pads are metal only and have no Liberty.
+set ring_cells {sg13g2_Corner bondpad_70x70}
+foreach width {200 400 1000 2000 4000 10000} {
+  lappend ring_cells sg13g2_Filler$width
+}
+puts "ignored_cells: \[[join $ring_cells {, }]\]"
 puts "threads: $threads"
 puts "budget_wall_s: $wall"
 puts "report_json: report.json"
