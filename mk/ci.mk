@@ -8,6 +8,8 @@ PLACED_DEF      ?= build/pnr/3_place.def
 PLACE_REPORTS   ?= build/pnr/reports
 PLACE_LOGS      ?= $(wildcard build/pnr/logs/*.log)
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+# Forwarded clock ports are clocks, not data, so they have no output delay.
+CLOCK_OUTPUTS   := elem_clk rb_clk
 CI_CORES        ?= 8
 
 CI_STEPS := signoff-function model-test flow-reports-selftest synth place flow-reports equivalence early floorplan
@@ -38,10 +40,10 @@ ci-flow-reports-selftest:
 	mkdir -p $(CI_DIR)
 	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/clean/check_setup.rpt \
 	  --placement tests/cases/flow_reports/clean/check_placement.rpt \
-	  --grid tests/cases/flow_reports/clean/power_grid.rpt tests/cases/flow_reports/clean/place.log
+	  --grid tests/cases/flow_reports/clean/power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) -- tests/cases/flow_reports/clean/place.log
 	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/bad/check_setup.rpt \
 	  --placement tests/cases/flow_reports/bad/check_placement.rpt \
-	  --grid tests/cases/flow_reports/bad/power_grid.rpt tests/cases/flow_reports/bad/place.log \
+	  --grid tests/cases/flow_reports/bad/power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) -- tests/cases/flow_reports/bad/place.log \
 	  > $(CI_DIR)/flow-reports-bad.txt; test $$? -eq 1
 	for kind in unconstrained "unmatched constraint" "illegal macro" "unconnected supply"; do \
 	  grep -q "^$$kind:" $(CI_DIR)/flow-reports-bad.txt || exit 1; \
@@ -56,7 +58,7 @@ ci-place:
 ci-flow-reports:
 	python3 scripts/check_flow_reports.py --setup $(PLACE_REPORTS)/3_place_check_setup.rpt \
 	  --placement $(PLACE_REPORTS)/3_place_check_placement.rpt \
-	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt $(or $(PLACE_LOGS),build/pnr/logs/missing.log)
+	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) -- $(or $(PLACE_LOGS),build/pnr/logs/missing.log)
 
 ci-equivalence:
 	$(MAKE) equivalence

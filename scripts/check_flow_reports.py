@@ -33,11 +33,27 @@ PROBLEMS = {
 }
 
 
-def scan(path, found):
-    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+def listed_after(lines, start):
+    """The indented names that the timer prints below a warning."""
+    names = []
+    for line in lines[start + 1:]:
+        if not line.startswith((" ", "\t")):
+            break
+        names.append(line.strip())
+    return names
+
+
+def scan(path, found, clock_outputs):
+    lines = path.read_text(errors="replace").splitlines()
+    for index, line in enumerate(lines):
         for kind, patterns in PROBLEMS.items():
-            if any(re.search(pattern, line) for pattern in patterns):
-                found.append(f"{kind}: {path}:{number}: {line.strip()}")
+            if not any(re.search(pattern, line) for pattern in patterns):
+                continue
+            # A forwarded clock's port is the clock itself, so it has no output delay.
+            names = listed_after(lines, index)
+            if "unconstrained endpoint" in line and names and set(names) <= clock_outputs:
+                continue
+            found.append(f"{kind}: {path}:{index + 1}: {line.strip()}")
 
 
 def main():
@@ -45,6 +61,7 @@ def main():
     parser.add_argument("--setup", required=True, help="check_setup -verbose of the placed design")
     parser.add_argument("--placement", required=True, help="check_placement report")
     parser.add_argument("--grid", required=True, help="check_power_grid report")
+    parser.add_argument("--clock-outputs", nargs="*", default=[], help="output ports of forwarded clocks")
     parser.add_argument("logs", nargs="+", help="logs of the flow's stages up to placement")
     args = parser.parse_args()
 
@@ -56,7 +73,7 @@ def main():
 
     found = []
     for path in files:
-        scan(path, found)
+        scan(path, found, set(args.clock_outputs))
     for line in found:
         print(line)
     if found:
