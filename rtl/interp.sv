@@ -3,9 +3,9 @@
 // One element sample enters every core cycle with its four taps and its fraction
 // mu, and leaves ten cycles later as the modulator input u. Each Horner step takes
 // two stages, the 21x9 product and then the add, and the 16x16 shading product is
-// split into two 16x8 halves that are summed in the last stage. The weight is not
-// carried along: it must arrive eight cycles after the taps, which play_ctrl does
-// by taking it from its element ring eight positions behind the head.
+// split into two 16x8 halves. The weight must arrive eight cycles after the taps,
+// because it is not carried along, and play_ctrl takes it from its element ring
+// eight places behind the head.
 module interp
   import txbf_pkg::*;
 (

@@ -2,8 +2,8 @@
 //
 // The interpolator output crosses from the spine into one bus register here and
 // is then written into the input register of its element on core_clk. Each
-// modulator steps on mod_clk from its own input register, so it takes every
-// input for eight pulses at 16 elements. An input written with active low clears
+// modulator steps on mod_clk from its own input register, so every input lasts
+// NUM_ELEM / 2 pulses. An input written with active low clears
 // the modulator at its next pulse, and its output register then holds 0.
 module sdm_array
   import txbf_pkg::*;
