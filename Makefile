@@ -8,7 +8,7 @@ include tools/*.mk
 PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/sovite_txbf.v
 
-.PHONY: FORCE floorplan grid place cts route finish gds picture \
+.PHONY: FORCE floorplan grid place cts route final picture \
         check-floorplan check-floorplan-fails
 
 # content sums
@@ -35,6 +35,12 @@ $(PNR_DIR)/3_2_scan_stitch.sum: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/3
 	$(update_sum)
 $(PNR_DIR)/3_place.sum: flow/place_detail.tcl $(FLOW_COMMON) $(PNR_DIR)/3_2_scan_stitch.sum FORCE
 	$(update_sum)
+$(PNR_DIR)/4_cts.sum: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/3_place.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/5_2_route.sum: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_cts.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/6_final.sum: flow/final.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.sum FORCE
+	$(update_sum)
 
 # stages
 $(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/2_1_floorplan.sum
@@ -49,10 +55,19 @@ $(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_2_scan_stitch.sum $(PNR_DIR)/3_1_pl
 	$(call run_pnr_stage,flow/scan_stitch.tcl,3_2_scan_stitch)
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sum $(PNR_DIR)/3_2_scan_stitch.odb
 	$(call run_pnr_stage,flow/place_detail.tcl,3_place)
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sum $(PNR_DIR)/3_place.odb
+	$(call run_pnr_stage,flow/cts.tcl,4_cts)
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.sum $(PNR_DIR)/4_cts.odb
+	$(call run_pnr_stage,flow/route.tcl,5_route)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sum $(PNR_DIR)/5_2_route.odb
+	$(call run_pnr_stage,flow/final.tcl,6_final)
 
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 grid: $(PNR_DIR)/2_3_pdn.odb
 place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_2_route.odb
+final: $(PNR_DIR)/6_final.odb
 
 # floorplan check on the placed design, and on a bad case that must fail
 check-floorplan: $(PNR_DIR)/3_place.odb

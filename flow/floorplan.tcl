@@ -138,6 +138,7 @@ connect_by_abutment
 # and the supply ports on the bond pads of the supply pads.
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 place_io_terminals u_pad_*/pad
+
 remove_io_rows
 
 # SRAM block

@@ -23,6 +23,10 @@ BANK = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 TABLE = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 TOLERANCE_UM = 0.01
 
+# cells that pass a signal on unchanged: buffers, and the delay cells of hold
+# repair and of the SRAM clock lead
+REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
+
 EDGE_PORTS = {
     "west": ["link_clk", "link_data[*]", "link_valid"],
     "east": ["elem_out[*]", "elem_clk"],
@@ -326,7 +330,7 @@ def check_chains(design, lef):
             master = master_of[source[0]]
             if master.startswith("sg13g2_inv_"):
                 inversions += 1
-            elif not master.startswith("sg13g2_buf_"):
+            elif not master.startswith(REPEATERS):
                 return f"{source[0]}/{source[1]}", inversions % 2
             net = pin_net.get((source[0], "A"))
         return None, 0
@@ -346,7 +350,7 @@ def check_chains(design, lef):
                     sinks.append(("latch", inst))
                 elif pin == "A1" and re.fullmatch(r"u_scan_mux\d", inst):
                     sinks.append(("out", inst))
-                elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
+                elif pin == "A" and master.startswith(REPEATERS + ("sg13g2_inv_",)):
                     frontier.append(pin_net.get((inst, "X")) or pin_net.get((inst, "Y")))
         return sinks
 
@@ -418,7 +422,7 @@ def check_chains(design, lef):
             if pin == "SCE":
                 enables += 1
                 inverted += parity
-            elif master.startswith("sg13g2_buf_"):
+            elif master.startswith(REPEATERS):
                 frontier.append((pin_net.get((inst, "X")), parity))
             elif master.startswith("sg13g2_inv_"):
                 frontier.append((pin_net.get((inst, "Y")), 1 - parity))

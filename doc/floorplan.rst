@@ -1,0 +1,184 @@
+=====================
+Sovite-TXBF floorplan
+=====================
+
+The chip is one flat layout: a ring of 57 pads around a core that holds the eight
+waveform banks as a block in the middle, the element table on the south edge and
+about 46,000 standard cells around them. This page derives the sizes from the first
+synthesis of the full design and explains where the layout scripts put things and
+why. The figures come from run p1 in the run table, on the netlist that synthesis
+made from the RTL at its first complete core.
+
+Core size
+=========
+
+The core is sized from the scan netlist: standard cells with every flop counted at
+its scan twin's area, plus the macros, at 53% utilization, with the height 1.3 times
+the width.
+
+===============================  ==================
+Item                             Value
+===============================  ==================
+Cells after synthesis            45,942
+Flops (all become scan flops)    8,321
+Standard cells, scan twins       0.875 mm\ :sup:`2`
+Macros (8 banks, 1 table)        0.709 mm\ :sup:`2`
+Core at 53%                      2.989 mm\ :sup:`2`
+Core width, snapped to 0.48 um   1,516.32 um
+Core height, snapped to 3.78 um  1,973.16 um (522 rows)
+===============================  ==================
+
+So the core is (0.875 + 0.709) / 0.53 = 2.989 mm\ :sup:`2`, and
+sqrt(2.989 / 1.3) = 1,516.2 um wide. The width is rounded up to the site width
+(0.48 um) and the height, 1.3 times that, up to a whole row (3.78 um). The
+specification planned 32,000 cells and 0.70 mm\ :sup:`2`, and the RTL came out at
+0.875 mm\ :sup:`2`, so the core is 6% wider and taller than the plan's 1,430 by
+1,860 um.
+
+Die and pad ring
+================
+
+From each die edge inwards the layout reserves 70 um for the seal ring, 70 um for
+the bond pads, 180 um for the pad cells and 50 um for the core ring and its straps
+to the pads, 370 um in all. The die is therefore 1,516.32 + 740 = 2,257 um wide and
+2,714 um high (rounded up to whole microns, with the core centred).
+
+A pad edge needs 80 um for each pad and at least 5 um beside each for an I/O
+filler. The east edge, with 23 pads, needs 1,960 um, and its pad row is
+2,714 - 2 x 320 = 2,074 um long, so the die is set by the core and not by the pads.
+The script still checks this, and grows the die with the core centred if a smaller
+netlist ever leaves the east edge short.
+
+The pads are spread evenly along each edge in the order of the Sovite-TXBF package
+pin map, with the kit's corner cells and I/O fillers in every gap. No two pads abut,
+which keeps the supply pads clear of the kit's spacing faults between abutting
+pads. A 70 x 70 um bond pad sits on the outer edge of every pad. The signal ports
+are placed on the pads' own pad pins, and the supply ports on the bond pads of the
+supply pads.
+
+Bank block
+==========
+
+The block is 2 x 416.64 + 300 = 1,133.28 um wide and
+4 x 191.34 + 2 x 90 + 20 = 965.36 um high. It is centred across the core (on the
+0.48 um grid, so that the macros' Metal2 pins meet the tracks) and centred up and
+down to the nearest row below.
+
+============  ======  ===========  =======================  ===========
+Bank          Column  Orientation  Faces                    Pair
+============  ======  ===========  =======================  ===========
+u_bank 0      west    R0           channel below it         upper pair
+u_bank 1      west    MX           channel above it         upper pair
+u_bank 2      west    R0           channel below it         lower pair
+u_bank 3      west    MX           channel above it         lower pair
+u_bank 4 - 7  east    as 0 - 3     as 0 - 3                 as 0 - 3
+============  ======  ===========  =======================  ===========
+
+For run p1 the west column stands at x = 562.08 um and the east column at
+1,278.72 um, and the block runs from y = 873.18 um to 1,838.54 um. That leaves
+191.5 um on each side of the block and 503 um below and 505 um above it for the
+bands of logic that the specification lists.
+
+The element table is MX, pins up toward the spine, with its lower edge on the south
+core edge and its middle under the middle of the spine.
+
+Keep-outs
+=========
+
+Every macro has a 10 um halo on all four sides. The rows under the macros and their
+halos are cut, and a hard placement blockage covers each halo so that global
+placement already keeps out. Between the two pairs of a column the 20 um gap is
+entirely halo, so no cell stands there, and each 90 um pin channel keeps 70 um of
+rows for the access and read registers.
+
+Tracks and layers
+=================
+
+Metal1 to Metal5 get tracks on the cells' own grid, 0.48 um across and 0.42 um up,
+starting at the die corner. The core origin sits on both grids, so every cell pin
+lies on a track. Signals are routed on Metal2 to Metal5 and reach cell pins on
+Metal1. TopMetal1 and TopMetal2 carry only the power grid.
+
+Power grid
+==========
+
+==================  ==========  =======  ======  ==================================
+Part                Layer       Width    Pitch   Note
+==================  ==========  =======  ======  ==================================
+Core ring           TopMetal1   10 um            west and east sides
+Core ring           TopMetal2   10 um            north and south sides, 6 um apart
+Mesh                TopMetal1   4 um     75.6    upright, VDD and VSS in each pitch
+Mesh                TopMetal2   4 um     75.6    across
+Rails               Metal1      0.44 um          on every row
+SRAM straps         Metal5      2 um     20      across each macro
+==================  ==========  =======  ======  ==================================
+
+The ring keeps 4 um from the pads on every side, and short straps join it to the
+vdd and vss rails that run through every pad cell. The four core supply pairs, one
+on each edge, therefore feed the ring from all four sides through the pad ring.
+
+The TopMetal2 ring wires are wider than 5 um and run side by side, so they stand
+6 um apart against the kit's 5 um rule for such lines. The mesh straps are 4 um
+wide, under that width, so the rule never applies to them.
+
+The macros bring their supplies up on upright Metal4 pins: VDD! in a 38 um band by
+the signal pins, VDDARRAY! over the array and VSS! over the whole height. Metal5
+straps at a 20 um pitch cross all of them, so at least one VDD strap lands in the
+38 um band whichever way up the macro is, and the straps tie to the TopMetal1 mesh
+above. Metal5 keeps 80% of its tracks over the banks for the signals that cross
+them.
+
+Scan chains
+===========
+
+Every flop is swapped for its scan twin after the floorplan, with its test enable on
+the core side of the ``scan_en`` pad, and the chains are stitched by location after
+global placement.
+
+The flops are cut by height into eight stripes of equal count, and each stripe is
+one chain, given to the chain whose ``link_data[i]`` and ``elem_out[i]`` pads lie
+nearest its height. Inside a stripe each clock domain (the core clock, each clock
+gate and the link clock mux) is walked on its own, in an odd number of lanes about
+36 um high, west to east, back, and west to east again, and the domains follow one
+another from west to east. A chain therefore ends on the east side, next to its
+output mux, and changes domain only a few times. Where it does, a lockup latch that
+is open while the launching clock is low holds the bit for half a period against
+the skew between the two branches.
+
+Falling-edge flops, which here is the ``elem_clk`` divider, head their chain: the
+next flop captures half a period after them, so no latch is needed. If a chain would
+end on the first stage of a synchronizer, that flop moves up one place.
+
+For run p1 the chains hold 1,040 flops each (1,041 in chain 7), 0.1% apart, with ten
+lockup latches. The scan enable gets a buffer tree from the placement repair, with at
+most eight loads on any of its nets.
+
+Clock tree
+==========
+
+The register tree is built with at most eight sinks on a leaf, the fanout limit of
+the kit's Liberty, and at most 0.2 ns of skew. The SRAM clock pins are not part of
+it. Before the tree is built they are taken off the clock net, and afterwards a
+branch of their own feeds them: a strong buffer beside the ``core_clk`` pad, one
+buffer for each column in the spine, and one buffer beside each macro's clock pin,
+which drives ``A_CLK`` and ``A_BIST_CLK`` together.
+
+The hold times of the macros' inputs (0.31 to 0.36 ns at the fast corner) exceed a
+register's clock-to-output, and no buffer may stand on those pins. So each macro's
+clock must reach it at least 0.35 ns before the registers that drive its pins. The
+clock script measures that lead at the fast corner for every macro. Where it falls
+short of 0.40 ns, a delay cell goes in front of the clock pins of those access and
+BIST registers, a round at a time. In run p1 the plain tree gave leads of 0.24 to
+0.39 ns, and one round of delay cells (168 of them) raised them to 0.49 to 0.64 ns.
+
+Checks
+======
+
+The floorplan check reads the placed DEF and the layout scripts' settings. It holds
+them to the numbers on this page: utilization (53% at the start, 52% to 58% once
+placed, which leaves room for repair buffers, ties and latches), the aspect ratio
+within 1%, the 10 um halos and their blockages, the pads and ports on their edges,
+the bank and table positions and orientations to 0.01 um, the eight chains and their
+balance within 2%, the divider at the head of its chain, the scan enable tree, and
+the signal layers. ``make check-floorplan`` runs it on the placed design, and
+``make check-floorplan-fails`` shows it failing on a small bad case.
