@@ -1,9 +1,9 @@
 // Per-element start phases and weights for one sector.
 //
-// A pass extrapolates roll and pitch to the target tick, rotates the steering
-// vector with two CORDICs and then walks the elements four cycles apart, one
-// shared two-stage multiplier doing the three dot-product terms and the phase
-// product of each element. The whole pass runs on a fixed schedule counted
+// A pass extrapolates roll and pitch to the target tick, runs one CORDIC for
+// the roll and then for the steering angle, and then walks the elements four
+// cycles apart, one shared two-stage multiplier doing the three dot-product
+// terms and the phase product of each element. The whole pass runs on a fixed schedule counted
 // from pass_start, so it always takes the same number of cycles. Results go
 // into a shadow set that is copied to the committed set in one cycle at the
 // end, and play_ctrl only ever sees the committed set.
@@ -53,20 +53,21 @@ module delay_engine
   localparam int PITCH_ISSUE = 1;
   localparam int ROLL_EXTEND = 3;
   localparam int PITCH_EXTEND = 4;
-  localparam int ROTATE_START = 5;
-  localparam int UY_ISSUE = 23;
-  localparam int UZ_ISSUE = 24;
-  localparam int UY_STORE = 26;
-  localparam int UZ_STORE = 27;
+  localparam int ROLL_ROTATE = 4;
+  localparam int ROLL_DONE = 22;
+  localparam int STEER_DONE = 41;
+  localparam int UZ_ISSUE = 42;
+  localparam int UY_STORE = 44;
+  localparam int UZ_STORE = 45;
 
-  // Element e occupies the four cycles of group 7 + e (cycle 28 + 4e) for its
+  // Element e occupies the four cycles of group 11 + e (cycle 44 + 4e) for its
   // dot product; its table reads run one group earlier and its phase product
   // one group later. The groups are aligned to multiples of four so that the
   // slot is simply the low two bits of the cycle count.
-  localparam int READ_GROUP = 6;
-  localparam int DOT_GROUP = 7;
-  localparam int SUM_GROUP = 8;
-  localparam int PHASE_GROUP = 9;
+  localparam int READ_GROUP = 10;
+  localparam int DOT_GROUP = 11;
+  localparam int SUM_GROUP = 12;
+  localparam int PHASE_GROUP = 13;
   localparam int COMMIT_CYCLE = 4 * (PHASE_GROUP + NUM_ELEM - 1) + 3;
 
   // element timing offsets t_e in Q8.8 element periods
@@ -223,41 +224,30 @@ module delay_engine
     end
   end
 
-  // rotation results
+  // rotations, roll first, then the steering angle
   logic               rotate_start_q;
-  logic               pitch_done;
-  logic               roll_done;
-  logic signed [15:0] cos_a;
-  logic signed [15:0] sin_a;
-  logic signed [15:0] cos_r;
-  logic signed [15:0] sin_r;
-  logic [15:0]        roll_ext_q;
-  logic [15:0]        steer_q;
+  logic        [15:0] rotate_angle_q;
+  logic        [15:0] steer_q;
+  logic               rotate_done;
+  logic signed [15:0] cos_out;
+  logic signed [15:0] sin_out;
+  logic signed [15:0] cos_r_q;
+  logic signed [15:0] sin_r_q;
 
-  cordic u_cordic_steer (
+  cordic u_cordic (
     .clk     (clk),
     .rst_n   (rst_n),
     .start   (rotate_start_q),
-    .angle   (steer_q),
-    .done    (pitch_done),
-    .cos_out (cos_a),
-    .sin_out (sin_a)
+    .angle   (rotate_angle_q),
+    .done    (rotate_done),
+    .cos_out (cos_out),
+    .sin_out (sin_out)
   );
 
-  cordic u_cordic_roll (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (rotate_start_q),
-    .angle   (roll_ext_q),
-    .done    (roll_done),
-    .cos_out (cos_r),
-    .sin_out (sin_r)
-  );
-
-  // The count holds at UY_ISSUE until both rotations report done. With the
-  // fixed CORDIC latency it never waits, but a pass restarted after a cancel
-  // then can't pick up the results of the abandoned rotation.
-  assign rotation_wait = cycle_q == 7'(UY_ISSUE) && !(pitch_done && roll_done);
+  // The count holds at each rotation's end until the CORDIC reports done. With
+  // its fixed latency it never waits, but a pass restarted after a cancel then
+  // can't pick up the result of the abandoned rotation.
+  assign rotation_wait = (cycle_q == 7'(ROLL_DONE) || cycle_q == 7'(STEER_DONE)) && !rotate_done;
 
   // element registers
   logic [31:0]        position_q;
@@ -289,8 +279,10 @@ module delay_engine
       mul_a_q <= '0;
       mul_b_q <= '0;
       rotate_start_q <= 1'b0;
-      roll_ext_q <= '0;
+      rotate_angle_q <= '0;
       steer_q <= '0;
+      cos_r_q <= '0;
+      sin_r_q <= '0;
       position_q <= '0;
       trim_offset_q <= '0;
       uy_q <= '0;
@@ -299,7 +291,7 @@ module delay_engine
       delay_q <= '0;
       clamped_q <= 1'b0;
     end else begin
-      rotate_start_q <= stepping && cycle_q == 7'(ROTATE_START - 1);
+      rotate_start_q <= stepping && (cycle_q == 7'(ROLL_ROTATE - 1) || (cycle_q == 7'(ROLL_DONE) && !rotation_wait));
 
       // extrapolation products, rate times elapsed ticks
       if (pass_start) begin
@@ -312,20 +304,27 @@ module delay_engine
         mul_b_q <= signed'({1'b0, elapsed_q});
       end
       if (stepping && cycle_q == 7'(ROLL_EXTEND)) begin
-        roll_ext_q <= roll_snap_q + extension;
+        rotate_angle_q <= roll_snap_q + extension;
       end
       if (stepping && cycle_q == 7'(PITCH_EXTEND)) begin
         steer_q <= angle_q - pitch_snap_q - extension;
       end
 
+      // roll result held, steering rotation started
+      if (stepping && cycle_q == 7'(ROLL_DONE) && !rotation_wait) begin
+        cos_r_q <= cos_out;
+        sin_r_q <= sin_out;
+        rotate_angle_q <= steer_q;
+      end
+
       // steering vector cross terms
-      if (stepping && cycle_q == 7'(UY_ISSUE) && !rotation_wait) begin
-        mul_a_q <= 18'(cos_a);
-        mul_b_q <= 17'(sin_r);
+      if (stepping && cycle_q == 7'(STEER_DONE) && !rotation_wait) begin
+        mul_a_q <= 18'(cos_out);
+        mul_b_q <= 17'(sin_r_q);
       end
       if (stepping && cycle_q == 7'(UZ_ISSUE)) begin
-        mul_a_q <= 18'(cos_a);
-        mul_b_q <= 17'(cos_r);
+        mul_a_q <= 18'(cos_out);
+        mul_b_q <= 17'(cos_r_q);
       end
       if (stepping && cycle_q == 7'(UY_STORE)) begin
         uy_q <= 17'(-uy_floor);
@@ -337,7 +336,7 @@ module delay_engine
       // dot product terms
       if (dot_active && slot == 2'd0) begin
         mul_a_q <= 18'(signed'(table_rd_data[47:32]));
-        mul_b_q <= 17'(sin_a);
+        mul_b_q <= 17'(sin_out);
         position_q <= table_rd_data[31:0];
       end
       if (dot_active && slot == 2'd1) begin
