@@ -102,6 +102,22 @@ module core_tb;
     end
   end
 
+  // no unknown element bit once the reset has spread, in a four-state simulator too
+  int edges_out_of_reset = 0;
+
+  always @(posedge core_clk) begin
+    #1;
+    if (rst_n) begin
+      edges_out_of_reset++;
+    end
+    if (edges_out_of_reset > 4 && ($isunknown(elem_out) || $isunknown(elem_clk))) begin
+      if (errors < 30) begin
+        $error("unknown element output %b, clock %b", elem_out, elem_clk);
+      end
+      errors++;
+    end
+  end
+
   task automatic send(input logic [8:0] cycles [2048], input int count);
     for (int i = 0; i < count; i++) begin
       @(posedge link_clk);
