@@ -2,11 +2,11 @@
 //
 // A pass extrapolates roll and pitch to the target tick, runs one CORDIC for
 // the roll and then for the steering angle, and then walks the elements four
-// cycles apart, one shared two-stage multiplier doing the three dot-product
-// terms and the phase product of each element. The whole pass runs on a fixed schedule counted
-// from pass_start, so it always takes the same number of cycles. Results go
-// into a shadow set that is copied to the committed set in one cycle at the
-// end, and play_ctrl only ever sees the committed set.
+// cycles apart. One shared two-stage multiplier does the three dot-product
+// terms and the phase product of each element. The pass runs on a fixed
+// schedule counted from pass_start, so it always takes the same number of
+// cycles. Results go into a shadow set that is copied to the committed set in
+// one cycle at the end, and play_ctrl only ever sees the committed set.
 module delay_engine
   import txbf_pkg::*;
 #(
@@ -60,10 +60,10 @@ module delay_engine
   localparam int UY_STORE = 44;
   localparam int UZ_STORE = 45;
 
-  // Element e occupies the four cycles of group 11 + e (cycle 44 + 4e) for its
-  // dot product; its table reads run one group earlier and its phase product
-  // one group later. The groups are aligned to multiples of four so that the
-  // slot is simply the low two bits of the cycle count.
+  // Element e has the four cycles of group 11 + e (cycle 44 + 4e) for its dot
+  // product. Its table reads run one group earlier and its phase product one
+  // group later. Groups start on multiples of four, so the slot is simply the
+  // low two bits of the cycle count.
   localparam int READ_GROUP = 10;
   localparam int DOT_GROUP = 11;
   localparam int SUM_GROUP = 12;

@@ -2,7 +2,7 @@
 //
 // The sequencer holds the eight sector entries and decides which host writes
 // may land. ARM runs the sector checks through a short pipeline, one sector a
-// cycle, while the engine already computes sector 0; once armed, the engine
+// cycle, while the engine already computes sector 0. Once armed, the engine
 // recomputes sector 0 back to back until the trigger. After the trigger each
 // sector fires on its own element period, and every fire starts the engine and
 // the start-register load for the sector after it.
@@ -234,9 +234,9 @@ module sector_seq
 
   assign loaded = loaded_q;
 
-  // Arm check pipeline. Sector i enters in check cycle i, then go validity and
-  // spacing, two product stages and the comparison of bound B, so eight
-  // sectors are decided twelve cycles after the ARM.
+  // Arm check pipeline. Sector i enters in check cycle i and passes through
+  // validity and spacing, two product stages and the comparison of bound B,
+  // so eight sectors are decided thirteen cycles after the ARM.
   logic  [2:0] check_index_q;
   logic        check_issue_q;
   logic  [8:0] delay_ceiling_q;
