@@ -6,7 +6,7 @@ The chip is one flat layout: a ring of 57 pads around a core that holds the eigh
 waveform banks as a block in the middle, the element table on the south edge and
 about 46,000 standard cells around them. This page derives the sizes from the first
 synthesis of the full design and explains where the layout scripts put things and
-why. The figures come from run p1 in the run table, on the netlist that synthesis
+why. The figures come from run r1 in the run table, on the netlist that synthesis
 made from the RTL at its first complete core.
 
 Core size
@@ -74,7 +74,7 @@ u_bank 3      west    MX           channel above it         lower pair
 u_bank 4 - 7  east    as 0 - 3     as 0 - 3                 as 0 - 3
 ============  ======  ===========  =======================  ===========
 
-For run p1 the west column stands at x = 562.08 um and the east column at
+For run r1 the west column stands at x = 562.08 um and the east column at
 1,278.72 um, and the block runs from y = 873.18 um to 1,838.54 um. That leaves
 191.5 um on each side of the block and 503 um below and 505 um above it for the
 bands of logic that the specification lists.
@@ -149,7 +149,7 @@ Falling-edge flops, which here is the ``elem_clk`` divider, head their chain: th
 next flop captures half a period after them, so no latch is needed. If a chain would
 end on the first stage of a synchronizer, that flop moves up one place.
 
-For run p1 the chains hold 1,040 flops each (1,041 in chain 7), 0.1% apart, with ten
+For run r1 the chains hold 1,040 flops each (1,041 in chain 7), 0.1% apart, with ten
 lockup latches. The scan enable gets a buffer tree from the placement repair, with at
 most eight loads on any of its nets.
 
@@ -168,7 +168,7 @@ register's clock-to-output, and no buffer may stand on those pins. So each macro
 clock must reach it at least 0.35 ns before the registers that drive its pins. The
 clock script measures that lead at the fast corner for every macro. Where it falls
 short of 0.40 ns, a delay cell goes in front of the clock pins of those access and
-BIST registers, a round at a time. In run p1 the plain tree gave leads of 0.24 to
+BIST registers, a round at a time. In run r1 the plain tree gave leads of 0.24 to
 0.39 ns, and one round of delay cells (168 of them) raised them to 0.49 to 0.64 ns.
 
 Checks

@@ -1,0 +1,6 @@
+run,stage,netlist,wns_ns,tns_ns,hold_ns,overflow,drc,core_mm2,cells_mm2,minutes,note
+r1,floorplan,core first commit,,,,,,2.992,0.875,0.01,die 2257 x 2714 um; core 1516.32 x 1973.16 um
+r1,place,core first commit,-0.63,-2.51,-0.65,,,2.992,0.896,0.18,ideal clocks; scan data pins left out; hold miss on SRAM pins before the tree
+r1,cts,core first commit,0.00,0.00,0.00,,,2.992,0.930,0.52,SRAM lead 0.49 to 0.64 ns at fast after 168 delay cells
+r1,route,core first commit,,,,0,0,2.992,0.935,0.47,global route uses 14% of the tracks; timing in the final row
+r1,final,core first commit,-0.05,-0.05,0.00,0,0,2.992,0.935,0.08,extracted; trig input over by 0.05 ns after hold padding
