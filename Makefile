@@ -8,7 +8,7 @@ include tools/*.mk
 PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/sovite_txbf.v
 
-.PHONY: FORCE floorplan grid place cts route final picture \
+.PHONY: FORCE floorplan grid place cts route final place-picture \
         check-floorplan check-floorplan-fails
 
 # content sums
@@ -77,5 +77,5 @@ check-floorplan-fails:
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def; test $$? -eq 1
 
 # pictures
-picture: $(PNR_DIR)/3_place.odb
+place-picture: $(PNR_DIR)/3_place.odb
 	klayout -zz -r flow/picture.py -rd input=$(PNR_DIR)/3_place.def -rd output=$(PNR_DIR)/3_place.png

@@ -18,9 +18,11 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 
+# Setup is repaired to 0.1 ns beyond the target, which detailed routing and
+# extraction then spend.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental
