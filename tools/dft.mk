@@ -6,7 +6,7 @@ FOUR_STATE_THREADS ?= 2
 
 # The kit's models are read where they lie. -nospecify turns their timing checks
 # off, so the notifiers stay quiet and every cell has zero delay.
-four_state_files = scripts/scan/four_state_tb.sv $(1) \
+four_state_files = scripts/scan/four_state_tb.sv scripts/scan/bond_pad.v $(1) \
   -v $(DFT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(DFT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $(DFT_KIT)/sg13g2_io/verilog/sg13g2_io.v \
