@@ -12,8 +12,9 @@ SCAN_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/p
 .PHONY: scan-shift scan-shift-selftest dft-selftest
 
 # cell models from the kit's Liberty
-# The clock gates have no function in Liberty and come from scripts/scan. The SRAMs
-# are empty shells, because no chain passes through them.
+# The clock gates have no function in Liberty, and the pad ring's corner, fillers and
+# bond pads are not in it, so these come from scripts/scan. The SRAMs are empty
+# shells, because no chain passes through them.
 $(DFT_MODELS)/cells.v:
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(DFT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \

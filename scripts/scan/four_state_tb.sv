@@ -48,6 +48,53 @@ module four_state_tb;
     forever #(LINK_PERIOD / 2) link_clk = ~link_clk;
   end
 
+  // readback of the ID register
+  // One request after reset shows that the netlist runs and not only that its
+  // outputs are known: the reply must carry the ID, 0x5A00 plus the element count.
+  localparam logic [7:0] ID_ADDRESS = 8'h10;
+
+  function automatic logic [15:0] crc16(logic [15:0] crc, logic [7:0] data);
+    crc ^= {data, 8'h00};
+    repeat (8)
+      crc = crc[15] ? (crc << 1) ^ 16'h1021 : crc << 1;
+    return crc;
+  endfunction
+
+  task automatic send_readback_request();
+    logic [7:0]  packet [4];
+    logic [15:0] crc = 16'hFFFF;
+    packet[0] = 8'h50;
+    packet[1] = ID_ADDRESS;
+    for (int index = 0; index < 2; index++)
+      crc = crc16(crc, packet[index]);
+    packet[2] = crc[15:8];
+    packet[3] = crc[7:0];
+    foreach (packet[index]) begin
+      @(negedge link_clk);
+      link_valid = 1'b1;
+      link_data = packet[index];
+    end
+    @(negedge link_clk);
+    link_valid = 1'b0;
+    link_data = '0;
+  endtask
+
+  logic [3:0] frame [8];
+  int         frame_nibbles = 0;
+  int         frames = 0;
+
+  always @(posedge rb_clk) begin
+    if (frame_nibbles > 0 || rb_data === 4'hA) begin
+      frame[frame_nibbles] = rb_data;
+      frame_nibbles = (frame_nibbles + 1) % 8;
+      if (frame_nibbles == 0) begin
+        frames++;
+        $display("%t: readback frame %h%h %h%h %h%h%h%h", $realtime, frame[0], frame[1],
+                 frame[2], frame[3], frame[4], frame[5], frame[6], frame[7]);
+      end
+    end
+  end
+
   // output monitor
   wire [21:0] outputs = {elem_out, elem_clk, rb_data, rb_clk};
   bit         checking = 1'b0;
@@ -90,6 +137,12 @@ module four_state_tb;
 
     repeat (KNOWN_AFTER) @(posedge core_clk);
     checking = 1'b1;
+    fork
+      begin
+        repeat (8) @(posedge link_clk);
+        send_readback_request();
+      end
+    join_none
     repeat (CHECK_CYCLES) @(posedge core_clk);
     #2 checking = 1'b0;
 
@@ -100,6 +153,9 @@ module four_state_tb;
       $error("FOUR STATE FAIL: unknown control outputs after reset");
     else if (samples < 2 * CHECK_CYCLES - 2 || elem_clk_rises == 0 || rb_clk_rises == 0)
       $error("FOUR STATE FAIL: forwarded clocks do not run");
+    else if (frames != 1 || frame[1] != 4'h1 || {frame[2], frame[3]} != ID_ADDRESS
+             || {frame[4], frame[5]} != 8'h5A)
+      $error("FOUR STATE FAIL: no ID reply on the readback port");
     else
       $display("FOUR STATE PASS");
     $finish;

@@ -28,8 +28,8 @@ start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique --top-module scan_shift_tb \
   -I"$work" -Mdir "$work/obj" -o scan_shift --output-split 20000 -j "$threads" -CFLAGS -O1 \
-  scripts/scan/scan_shift_tb.sv "$models/cells.v" "$models/srams.v" scripts/scan/clock_gate_cells.v \
-  "$netlist" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+  scripts/scan/scan_shift_tb.sv "$models/cells.v" "$models/srams.v" scripts/scan/shift_cells.v \
+  scripts/scan/bond_pad.v "$netlist" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 echo "build: $(( $(date +%s) - start )) s"
 
 # three random start states

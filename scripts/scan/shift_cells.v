@@ -1,4 +1,4 @@
-// Kit clock gates, which the Liberty models leave out
+// Kit cells that the Liberty models leave out: clock gates, pad ring corner and fillers
 
 module sg13g2_lgcp_1 (GCLK, GATE, CLK);
   output GCLK;
@@ -20,4 +20,25 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
     if (!CLK) enable_latched = GATE | SCE;
 
   assign GCLK = CLK & enable_latched;
+endmodule
+
+module sg13g2_Corner ();
+endmodule
+
+module sg13g2_Filler200 ();
+endmodule
+
+module sg13g2_Filler400 ();
+endmodule
+
+module sg13g2_Filler1000 ();
+endmodule
+
+module sg13g2_Filler2000 ();
+endmodule
+
+module sg13g2_Filler4000 ();
+endmodule
+
+module sg13g2_Filler10000 ();
 endmodule
