@@ -95,6 +95,6 @@ reason = "board trigger, timed against core_clk and sampled twice in case a boar
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_pad_scan_en/p2c" = 0, "u_pad_test_mode/p2c" = 0 }
 stage = "layout"
 reason = "scan flops, their chains and the chain ends at the element output muxes are added by the layout flow"
