@@ -26,6 +26,7 @@ module cfg_regs
   input  logic        armed,
   input  logic        ready,
   input  logic        playing,
+  input  logic        ping_locked,
   input  logic [2:0]  playing_sector,
   input  logic [8:0]  loaded,
   input  logic        mbist_running,
@@ -86,7 +87,7 @@ module cfg_regs
   assign config_write  = reg_wr_en & ((reg_wr_addr == ADDR_PING_CFG)
                                     | (reg_wr_addr == ADDR_DELAY_OFFSET)
                                     | (reg_wr_addr == ADDR_MAX_DELAY));
-  assign config_locked = armed | playing;
+  assign config_locked = armed | playing | ping_locked;
   assign config_accept = config_write & ~config_locked;
   assign write_refused = config_write & config_locked;
   assign clear         = ctrl_write & reg_wr_data[3];

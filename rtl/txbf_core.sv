@@ -142,6 +142,7 @@ module txbf_core
   logic        armed;
   logic        ready;
   logic        playing;
+  logic        ping_locked;
   logic  [2:0] playing_sector;
   logic  [8:0] loaded;
   logic        mbist_running;
@@ -172,6 +173,7 @@ module txbf_core
     .armed               (armed),
     .ready               (ready),
     .playing             (playing),
+    .ping_locked         (ping_locked),
     .playing_sector      (playing_sector),
     .loaded              (loaded),
     .mbist_running       (mbist_running),
@@ -264,7 +266,7 @@ module txbf_core
     .ready              (ready),
     .playing            (playing),
     .playing_sector     (playing_sector),
-    .ping_locked        (),
+    .ping_locked        (ping_locked),
     .loaded             (loaded),
     .ev_write_refused   (ev_write_refused),
     .ev_arm_refused     (ev_arm_refused),

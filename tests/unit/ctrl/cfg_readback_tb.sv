@@ -45,6 +45,7 @@ module cfg_readback_tb;
   logic        armed = 1'b0;
   logic        ready = 1'b0;
   logic        playing = 1'b0;
+  logic        ping_locked = 1'b0;
   logic [2:0]  playing_sector = 3'd5;
   logic [8:0]  loaded = 9'h1A5;
   logic        mbist_running = 1'b0;
@@ -234,11 +235,14 @@ module cfg_readback_tb;
     playing = 1'b1;
     write_reg(8'h01, 16'h0008);
     playing = 1'b0;
+    ping_locked = 1'b1;
+    write_reg(8'h02, 16'h4321);
+    ping_locked = 1'b0;
     pulse(WRITE_REFUSED, 2);
     request(8'h13);
     request(8'h0D);
     expect_q.push_back("1 13 ff80");
-    expect_q.push_back("1 0d 0004");
+    expect_q.push_back("1 0d 0005");
     check_frames("refused writes");
 
     // CTRL strobes: ABORT drops the others, ARM wins over MBIST_START
