@@ -98,3 +98,8 @@ reason = "board trigger, timed against core_clk and sampled twice in case a boar
 hold = { scan_en = 0, test_mode = 0, "u_pad_scan_en/p2c" = 0, "u_pad_test_mode/p2c" = 0 }
 stage = "layout"
 reason = "scan flops, their chains and the chain ends at the element output muxes are added by the layout flow"
+
+# Core supply pads, where the ring meets each pad's straps (scripts/supply_feeds.tcl)
+[power]
+sources.VDD = [["TopMetal1", 1888.0, 1411.0], ["TopMetal1", 329.0, 1387.0], ["TopMetal2", 1270.0, 2332.0], ["TopMetal2", 1270.0, 329.0]]
+sources.VSS = [["TopMetal1", 1872.0, 1237.0], ["TopMetal1", 345.0, 1141.0], ["TopMetal2", 940.0, 2316.0], ["TopMetal2", 940.0, 345.0]]
