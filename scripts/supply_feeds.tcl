@@ -1,6 +1,5 @@
 # [power] sources for sign-off: a point on the core ring in front of each core supply pad
 # openroad -no_init -exit scripts/supply_feeds.tcl, with DEF naming a placed layout
-# openroad -no_init -exit scripts/supply_feeds.tcl (DEF=build/pnr/3_place.def)
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
