@@ -43,17 +43,17 @@ sim: $(SIM_DIR)/obj/txbf_tb $(SIM_DIR)/runs.txt
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$status
 
-# four-state runs; Verilator's own plusargs are dropped
+# four-state runs; Verilator's own plusargs are dropped, and a run that then repeats another is left out
 sim-poppy: $(SIM_DIR)/runs.txt
 	mkdir -p $(SIM_DIR)/poppy
 	printf '%s\n' $(addprefix +incdir+,$(SIM_INC)) $(SIM_SOURCES) > $(SIM_DIR)/poppy/files.f
+	sed 's/ *+verilator+[^ ]*//g' $(SIM_DIR)/runs.txt | awk '!seen[$$0]++' > $(SIM_DIR)/poppy/runs.txt
 	@status=0; \
 	while read -r args; do \
-	  args=$$(echo "$$args" | tr ' ' '\n' | grep -v '^+verilator+' | tr '\n' ' '); \
 	  name=poppy.$$(echo "$$args" | tr -d '+' | sed 's/ *$$//' | tr ' ' ','); \
 	  poppy sim -f $(SIM_DIR)/poppy/files.f --top txbf_tb --timescale 1ns/1ps --seed 1 \
 	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache \
 	    $$args $(SIM_PERIOD) > $(SIM_DIR)/$$name.log 2>&1; code=$$?; \
 	  $(call sim_verdict,$(SIM_DIR)/$$name.log); \
-	done < $(SIM_DIR)/runs.txt; \
+	done < $(SIM_DIR)/poppy/runs.txt; \
 	exit $$status
