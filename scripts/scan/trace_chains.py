@@ -80,19 +80,17 @@ class Netlist:
 
     def trace_back(self, bit, follow_mux):
         """Walk back from a pin to a top port through pass cells, pads, clock
-        gates and test-mode muxes; return (port, inverted, path)."""
+        gates and test-mode muxes; return the port and whether it is inverted."""
         inverted = False
-        path = []
         for _ in range(200):
             if isinstance(bit, str):
-                return f'constant {bit}', inverted, path
+                return f'constant {bit}', inverted
             if bit in self.port_of_bit and bit not in self.drivers:
-                return self.port_of_bit[bit], inverted, path
+                return self.port_of_bit[bit], inverted
             if bit not in self.drivers:
-                return 'undriven', inverted, path
-            cell, pin = self.drivers[bit]
+                return 'undriven', inverted
+            cell, _ = self.drivers[bit]
             kind = self.kind(cell)
-            path.append(cell)
             if kind in PASS_CELLS:
                 inverted ^= PASS_CELLS[kind][2]
                 bit = self.pin_bit(cell, PASS_CELLS[kind][0])
@@ -101,13 +99,13 @@ class Netlist:
             elif kind == 'clock_gate':
                 bit = self.pin_bit(cell, 'CLK')
             elif kind == 'mux' and follow_mux:
-                select, select_inverted, _ = self.trace_back(self.pin_bit(cell, 'S'), False)
+                select, select_inverted = self.trace_back(self.pin_bit(cell, 'S'), False)
                 if select != 'test_mode':
-                    return f'mux {cell} not selected by test_mode', inverted, path
+                    return f'mux {cell} not selected by test_mode', inverted
                 bit = self.pin_bit(cell, 'A0' if select_inverted else 'A1')
             else:
-                return f'cell {cell} ({self.cells[cell]["type"]})', inverted, path
-        return 'loop', inverted, path
+                return f'cell {cell} ({self.cells[cell]["type"]})', inverted
+        return 'loop', inverted
 
     def scan_loads(self, bit, inverted=False, seen=None):
         """Scan successors of a net: SCD pins, latch D pins and the A1 pin of a
@@ -187,18 +185,21 @@ def trace_chain(netlist, chain, errors):
             port = netlist.output_port(cell)
             if port != f'elem_out[{chain}]':
                 errors.append(f'chain {chain}: ends on {port} through {cell}')
+            select = netlist.trace_back(netlist.pin_bit(cell, 'S'), False)
+            if select != ('test_mode', False):
+                errors.append(f'chain {chain}: output mux {cell} is selected by {select[0]}')
             return stages, inverted
 
         clock_pin = 'CLK'
         if kind == 'latch':
             clock_pin = 'GATE_N' if netlist.pin_bit(cell, 'GATE_N') is not None else 'GATE'
-        source, clock_inverted, _ = netlist.trace_back(netlist.pin_bit(cell, clock_pin), True)
+        source, clock_inverted = netlist.trace_back(netlist.pin_bit(cell, clock_pin), True)
         if source != 'core_clk':
             errors.append(f'chain {chain}: {cell} {clock_pin} comes from {source}, not core_clk')
         stage = {'cell': cell, 'kind': kind, 'inverted_clock': clock_inverted,
                  'open_low': clock_pin == 'GATE_N'}
         if kind == 'scan_flop':
-            enable, enable_inverted, _ = netlist.trace_back(netlist.pin_bit(cell, 'SCE'), False)
+            enable, enable_inverted = netlist.trace_back(netlist.pin_bit(cell, 'SCE'), False)
             if enable != 'scan_en' or enable_inverted:
                 errors.append(f'chain {chain}: {cell} SCE comes from {enable}, not scan_en')
         bit = netlist.pin_bit(cell, 'Q')
@@ -265,8 +266,11 @@ def main():
         with open(args.list, 'w') as out:
             for index, chain in enumerate(chains):
                 for stage in chain['stages']:
-                    edge = 'falling' if stage['inverted_clock'] else 'rising'
-                    out.write(f'{index} {stage["kind"]} {edge} {stage["cell"]}\n')
+                    if stage['kind'] == 'latch':
+                        timing = 'open-low' if stage['open_low'] != stage['inverted_clock'] else 'open-high'
+                    else:
+                        timing = 'falling' if stage['inverted_clock'] else 'rising'
+                    out.write(f'{index} {stage["kind"]} {timing} {stage["cell"]}\n')
 
     if args.include:
         with open(args.include, 'w') as out:
