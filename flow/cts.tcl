@@ -87,7 +87,7 @@ foreach inst $srams {
 
 set clock_pad [[$block findInst u_pad_core_clk] findITerm p2c]
 lassign [pin_center $clock_pad] pad_x pad_y
-set branch_root [add_buffer sram_clock_root sg13g2_buf_16 $sram_root]
+set branch_root [add_buffer early_clock_root sg13g2_buf_16 $sram_root]
 place_cell $branch_root $pad_x [expr {[$core yMin] / double($dbu) + 2.0}]
 
 # The column buffers stand in the spine at half the block's height, so that
@@ -117,6 +117,41 @@ foreach inst $srams {
   foreach clock_pin {A_CLK A_BIST_CLK} {
     [$inst findITerm $clock_pin] connect [[$leaf findITerm X] getNet]
   }
+}
+
+# trig capture on the early branch
+# trig is timed from the clock at the pins, and the register tree reaches its
+# first register 1.7 ns late at the fast corner and 3.5 ns at the slow one. Hold
+# padding for that costs three times as much at the slow corner and missed setup.
+# The register that captures trig therefore takes its clock from the branch root
+# beside the clock pad, and the padding moves to the path between the two trig
+# registers, which has a whole period to spare.
+set trig_registers {}
+set frontier [list [[[$block findInst u_pad_trig] findITerm p2c] getNet]]
+while {$frontier ne ""} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      lappend frontier [[$inst findITerm X] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      lappend trig_registers $inst
+    }
+  }
+}
+foreach register $trig_registers {
+  set leaf [add_buffer early_clock_trig sg13g2_buf_4 [[$branch_root findITerm X] getNet]]
+  set box [$register getBBox]
+  place_cell $leaf [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+  set clock_pin [$register findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm X] getNet]
+  puts "cts: [$register getName] clocked from the early branch"
 }
 
 global_connect
@@ -201,6 +236,10 @@ set ::clock_tree_built 1
 read_func_sdc
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+# Hold repair may not use the longest delay cell. Its steps of 0.25 ns at the
+# fast corner cost 0.65 ns each at the slow one, and on the trig input they
+# overshot hold and missed setup by 0.17 ns.
+set_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

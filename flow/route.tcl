@@ -23,6 +23,10 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
+# Hold repair may not use the longest delay cell. Its steps of 0.25 ns at the
+# fast corner cost 0.65 ns each at the slow one, and on the trig input they
+# overshot hold and missed setup by 0.17 ns.
+set_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental
