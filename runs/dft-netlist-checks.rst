@@ -124,6 +124,28 @@ Edit                                              Caught by             Report
 Earlier, the same scan shift passed on the 16-element layout of run r1 (8,321 flops
 in chains of 1,040 and 1,041) before the flow was rebuilt at 12 elements.
 
+Rerun on the next layout
+========================
+
+Synthesis and the layout flow were rerun at commit a893655 (40,232 cells, 7,622
+flops), and every check was repeated on the new netlists. The chains now hold 952
+or 953 flops (0.10% apart). The ``elem_clk`` divider heads chain 4, which therefore
+shifts in 951 cycles, and every chain ends on a modulator register.
+
+=====================  ==============================  ======  ========
+Netlist                Check                           Result  Time (s)
+=====================  ==============================  ======  ========
+sovite_txbf.v (synth)  four-state                      pass    1.1
+3_place.v              scan shift                      pass    63
+3_place.v              four-state                      pass    1.2
+6_final.v              ``dft-selftest`` (both checks,  pass    189
+                       then the three bad netlists)
+=====================  ==============================  ======  ========
+
+The bad netlists failed as before: chain 3 stopped at a bank address register with
+477 flops left over, chain 5 returned 973 of 1,938 bits wrong, and ``rb_clk`` stayed
+unknown in 795 of 801 samples.
+
 Not checked
 ===========
 
