@@ -96,3 +96,27 @@ proc read_func_sdc {} {
   global func_sdc
   read_sdc $func_sdc
 }
+
+# Behind the tree the functional SDC is read again into its own mode, so that
+# port budgets count from the tree's real arrival.
+proc read_func_modes {} {
+  global func_sdc
+  set ::clock_tree_built 1
+  set_mode func
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}
+
+# The final reports add the scan shift mode. Repair does not see it: with
+# shift inputs held from 0 ns against a 2 to 3 ns clock tree, hold padding on
+# the link inputs cost functional setup (-0.46 ns on link_clk).
+proc read_modes {} {
+  global slow_libs fast_libs
+  read_func_modes
+  set_mode shift
+  read_sdc constraints/sovite_txbf_shift.sdc
+  set_propagated_clock [all_clocks]
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  set_scene slow
+}

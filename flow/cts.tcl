@@ -232,8 +232,7 @@ report_clock_skew -corner fast
 # repair behind the tree
 # The SDC is read again with the tree built, so that port budgets count from the
 # tree's real arrival.
-set ::clock_tree_built 1
-read_func_sdc
+read_func_modes
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 # Hold repair may not use the longest delay cell. Its steps of 0.25 ns at the

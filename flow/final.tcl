@@ -2,9 +2,7 @@
 
 source flow/common.tcl
 open_stage 5_2_route
-set ::clock_tree_built 1
-read_func_sdc
-set_propagated_clock [all_clocks]
+read_modes
 
 # checks of the routed layout
 check_placement -verbose
@@ -31,6 +29,10 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
   > $build_dir/reports/6_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
   > $build_dir/reports/6_final_hold.rpt
+report_checks -path_delay max -scene shift_slow -group_path_count 5 -format end \
+  > $build_dir/reports/6_final_shift_setup.rpt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 -format end \
+  > $build_dir/reports/6_final_shift_hold.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -2,9 +2,7 @@
 
 source flow/common.tcl
 open_stage 4_cts
-set ::clock_tree_built 1
-read_func_sdc
-set_propagated_clock [all_clocks]
+read_func_modes
 
 set_dont_use $dont_use_cells
 protect_sram_pins
