@@ -18,7 +18,8 @@
     "data": ["tests/cases"],
     "seconds": 4,
     "plusargs": ["+test=workload", "+test=cases", "+test=trigger_phases", "+test=mbist", "+test=mbist_faults",
-                 "+test=link", "+test=resets", "+test=resets +verilator+rand+reset+2", "+test=sequencing"]
+                 "+test=link", "+test=resets", "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+3", "+test=sequencing"]
   },
   "spec": "doc/spec.rst",
   "model": "model/txbf_model.py",
