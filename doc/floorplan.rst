@@ -4,10 +4,10 @@ Sovite-TXBF floorplan
 
 The chip is one flat layout: a ring of 57 pads around a core that holds the eight
 waveform banks as a block in the middle, the element table on the south edge and
-about 46,000 standard cells around them. This page derives the sizes from the first
+about 40,000 standard cells around them. This page derives the sizes from the first
 synthesis of the full design and explains where the layout scripts put things and
-why. The figures come from run r1 in the run table, on the netlist that synthesis
-made from the RTL at its first complete core.
+why. The figures come from run r2 in the run table, on the netlist of the project's
+synthesis of the complete core.
 
 Core size
 =========
@@ -19,20 +19,20 @@ the width.
 ===============================  ==================
 Item                             Value
 ===============================  ==================
-Cells after synthesis            45,942
-Flops (all become scan flops)    8,321
-Standard cells, scan twins       0.875 mm\ :sup:`2`
+Cells after synthesis            40,232
+Flops (all become scan flops)    7,617
+Standard cells, scan twins       0.782 mm\ :sup:`2`
 Macros (8 banks, 1 table)        0.709 mm\ :sup:`2`
-Core at 53%                      2.989 mm\ :sup:`2`
-Core width, snapped to 0.48 um   1,516.32 um
-Core height, snapped to 3.78 um  1,973.16 um (522 rows)
+Core at 53%                      2.813 mm\ :sup:`2`
+Core width, snapped to 0.48 um   1,471.20 um
+Core height, snapped to 3.78 um  1,912.68 um (506 rows)
 ===============================  ==================
 
-So the core is (0.875 + 0.709) / 0.53 = 2.989 mm\ :sup:`2`, and
-sqrt(2.989 / 1.3) = 1,516.2 um wide. The width is rounded up to the site width
+So the core is (0.782 + 0.709) / 0.53 = 2.813 mm\ :sup:`2`, and
+sqrt(2.813 / 1.3) = 1,471.0 um wide. The width is rounded up to the site width
 (0.48 um) and the height, 1.3 times that, up to a whole row (3.78 um). The
 specification planned 32,000 cells and 0.70 mm\ :sup:`2`, and the RTL came out at
-0.875 mm\ :sup:`2`, so the core is 6% wider and taller than the plan's 1,430 by
+0.782 mm\ :sup:`2`, so the core is 3% wider and taller than the plan's 1,430 by
 1,860 um.
 
 Die and pad ring
@@ -40,12 +40,12 @@ Die and pad ring
 
 From each die edge inwards the layout reserves 70 um for the seal ring, 70 um for
 the bond pads, 180 um for the pad cells and 50 um for the core ring and its straps
-to the pads, 370 um in all. The die is therefore 1,516.32 + 740 = 2,257 um wide and
-2,714 um high (rounded up to whole microns, with the core centred).
+to the pads, 370 um in all. The die is therefore 1,471.20 + 740 = 2,212 um wide and
+2,653 um high (rounded up to whole microns, with the core centred).
 
 A pad edge needs 80 um for each pad and at least 5 um beside each for an I/O
 filler. The east edge, with 23 pads, needs 1,960 um, and its pad row is
-2,714 - 2 x 320 = 2,074 um long, so the die is set by the core and not by the pads.
+2,653 - 2 x 320 = 2,013 um long, so the die is set by the core and not by the pads.
 The script still checks this, and grows the die with the core centred if a smaller
 netlist ever leaves the east edge short.
 
@@ -74,9 +74,9 @@ u_bank 3      west    MX           channel above it         lower pair
 u_bank 4 - 7  east    as 0 - 3     as 0 - 3                 as 0 - 3
 ============  ======  ===========  =======================  ===========
 
-For run r1 the west column stands at x = 562.08 um and the east column at
-1,278.72 um, and the block runs from y = 873.18 um to 1,838.54 um. That leaves
-191.5 um on each side of the block and 503 um below and 505 um above it for the
+For run r2 the west column stands at x = 539.52 um and the east column at
+1,256.16 um, and the block runs from y = 842.94 um to 1,808.30 um. That leaves
+169 um on each side of the block and 472 um below and 475 um above it for the
 bands of logic that the specification lists.
 
 The element table is MX, pins up toward the spine, with its lower edge on the south
@@ -149,7 +149,7 @@ Falling-edge flops, which here is the ``elem_clk`` divider, head their chain: th
 next flop captures half a period after them, so no latch is needed. If a chain would
 end on the first stage of a synchronizer, that flop moves up one place.
 
-For run r1 the chains hold 1,040 flops each (1,041 in chain 7), 0.1% apart, with ten
+For run r2 the chains hold 952 flops each (953 in chain 7), 0.1% apart, with ten
 lockup latches. The scan enable gets a buffer tree from the placement repair, with at
 most eight loads on any of its nets.
 
@@ -168,8 +168,16 @@ register's clock-to-output, and no buffer may stand on those pins. So each macro
 clock must reach it at least 0.35 ns before the registers that drive its pins. The
 clock script measures that lead at the fast corner for every macro. Where it falls
 short of 0.40 ns, a delay cell goes in front of the clock pins of those access and
-BIST registers, a round at a time. In run r1 the plain tree gave leads of 0.24 to
-0.39 ns, and one round of delay cells (168 of them) raised them to 0.49 to 0.64 ns.
+BIST registers, a round at a time. In run r2 the plain tree gave leads of 0.25 to
+0.33 ns, and one round of delay cells (214 of them) raised them to 0.49 to 0.57 ns.
+
+The same early branch clocks the register that captures ``trig``. The board
+launches ``trig`` against the clock at the pin, and the register tree reaches its
+registers 1.7 ns late at the fast corner. Hold padding for that much costs about
+three times as much delay at the slow corner, and with the padding on the trig
+input the routed layout missed setup by 0.17 ns. Clocked from the branch root, the
+first trig register needs no padding, and the hold repair pads the path to the
+second register instead, which has a whole period to spare.
 
 Checks
 ======

@@ -4,3 +4,8 @@ r1,place,core first commit,-0.63,-2.51,-0.65,,,2.992,0.896,0.18,ideal clocks; sc
 r1,cts,core first commit,0.00,0.00,0.00,,,2.992,0.930,0.52,SRAM lead 0.49 to 0.64 ns at fast after 168 delay cells
 r1,route,core first commit,,,,0,0,2.992,0.935,0.47,global route uses 14% of the tracks; timing in the final row
 r1,final,core first commit,-0.05,-0.05,0.00,0,0,2.992,0.935,0.08,extracted; trig input over by 0.05 ns after hold padding
+r2,floorplan,project synthesis,,,,,,2.814,0.782,0.01,die 2212 x 2653 um; core 1471.20 x 1912.68 um
+r2,place,project synthesis,-0.51,-1.87,-0.74,,,2.814,0.815,0.18,ideal clocks; scan data pins left out; core_clk alone +0.07
+r2,cts,project synthesis,0.00,0.00,0.00,,,2.814,0.842,0.55,SRAM lead 0.49 to 0.57 ns at fast after 214 delay cells; trig register on the early branch
+r2,route,project synthesis,,,,0,0,2.814,0.849,0.45,global route uses 14% of the tracks; timing in the final row
+r2,final,project synthesis,0.61,0.00,0.00,0,0,2.814,0.849,0.08,functional met (core_clk +0.62); shift mode 959 hold and 18 setup misses
