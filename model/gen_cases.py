@@ -211,7 +211,7 @@ class Case:
             elapsed = cycles + (self.time - start)
 
         last = sectors[-1]
-        longest = max(len(stream) for stream in streams[-1]) // 8
+        longest = max(len(stream) for stream in streams[-1]) // (model.NUM_ELEM // 2)
         end = 2 + LATENCY_MAX + (last.fire + longest + 2) * TICK + 32
         self.wait(max(end - elapsed, 16))
         for s in range(count):

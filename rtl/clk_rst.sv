@@ -105,36 +105,45 @@ module clk_rst (
   assign rb_clk  = rb_count_q[2];
   assign rb_tick = rb_enable_q;
 
+  // The gate stays open while the core is in reset, so the readback output register
+  // sees clock edges with its reset low and clears even where a simulator misses the
+  // reset's falling edge.
+  logic rb_gate_enable;
+
+  assign rb_gate_enable = rb_enable_q | ~core_rst_n;
+
   clk_gate u_rb_gate (
     .clk         (core_clk),
-    .enable      (rb_enable_q),
+    .enable      (rb_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (rb_gclk)
   );
 
   // gate enables against the dividers
+  // The pad reset also disables them, so a simulation that starts from random flop
+  // values is judged only once the reset has acted.
   mod_never_shortened : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     mod_enable |=> !mod_enable
   );
 
   mod_lengthened_only_at_restart : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     (!mod_enable && !$past(mod_enable)) |-> phase_restart
   );
 
   mod_pulse_inside_elem_clk_high : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     mod_enable == elem_clk_q
   );
 
   rb_pulse_two_cycles_after_rise : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     rb_enable_q |-> (rb_clk && $past(rb_clk) && !$past(rb_clk, 2))
   );
 
   rb_pulse_once_per_period : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     rb_enable_q == (rb_count_q == 3'd5)
   );
 

@@ -24,21 +24,15 @@ module link_rx (
   localparam int PTR_W = 5;
 
   // core reset state seen from the link side
-  logic core_alive_q;
+  // The synchronizer has no reset of its own, so it follows the core reset while the
+  // link domain is still held. It reads 1 by the third link edge after rst_n rises,
+  // and a packet after three idle cycles is taken on the fourth.
   logic core_ready;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_alive_q <= 1'b0;
-    end else begin
-      core_alive_q <= 1'b1;
-    end
-  end
 
   sync_2ff u_core_ready_sync (
     .clk      (link_clk),
-    .rst_n    (link_rst_n),
-    .async_in (core_alive_q),
+    .rst_n    (1'b1),
+    .async_in (core_rst_n),
     .sync_out (core_ready)
   );
 

@@ -65,7 +65,7 @@ reason = "FIFO words, read on core_clk only after the write pointer that covers 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_rx.core_alive_q"]
+from = ["u_core.u_clk_rst.u_core_reset_sync.stage_2_q"]
 reason = "core-ready level, so the link accepts no byte while the core is in reset"
 
 [[crossing]]

@@ -25,6 +25,7 @@ lint_off -rule SPECIFYIGN
 lint_off -file "$kit/*"
 lint_off -rule UNUSEDPARAM -file "*/txbf_pkg.sv"
 lint_off -rule SYNCASYNCNET -file "*/clk_rst.sv"
+lint_off -rule SYNCASYNCNET -file "*/sync_2ff.sv"
 WAIVERS
 
 # lint
