@@ -33,6 +33,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] sovite_txbf_common.sdc]
 
+# scan data pins
+# The scan flops' Liberty checks setup and hold at SCD whatever SCE holds, but scan
+# data is taken only while scan_en is high, and this mode holds it low. The checks
+# are switched off here, so that the chains, which cross clocks and start at the
+# link pads, are timed in the shift mode alone.
+set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbp_1 */sg13g2_sdfrbp_2 */sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
+
 # link inputs
 # Every port sits on a pad, so its budget counts from the clock edge at the clock's
 # own pad, as the board sees it, and the tree latency stays inside the paths.
