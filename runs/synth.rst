@@ -87,6 +87,41 @@ behind the ``reset_sync`` wrapper, as the link clock mux already is. Until then
 the reset recovery paths (46 ns on the unbuffered net) and the sign-off
 crossings check on the reset fail.
 
+Twelve elements
+---------------
+
+The package was then set to NUM_ELEM = 12 and the reset bypass became a kit
+multiplexer. The synthesis of commit dd6ac36, the netlist that the CI places,
+gives:
+
+==============  =========  ===============
+Figure          Count      Against 32,000
+==============  =========  ===============
+Std. cells      40,166
+Logic           37,106     116%
+Registers       7,622
+Buffers         3,050
+==============  =========  ===============
+
+With the bypass kept as a mux, case analysis cuts ``rst_n`` at the synchronizers
+again, and the estimate's worst path is now an element output (missed by 0.07
+ns, because synthesis does not see the forwarded clock's pad delay). The worst
+core_clk paths, timed as above:
+
+====================================================  ===========  =====
+Endpoint (core_clk)                                   Arrival ns   Slack
+====================================================  ===========  =====
+``gen_bank[0].u_bank.read_q`` (SRAM read)             6.70         1.35
+``u_interp.p1_q7[20]``                                6.18         1.88
+``u_interp.p3_q3[18]``                                6.02         2.02
+``u_interp.p2_q5[20]``                                6.01         2.05
+``u_interp.shade_low_q9[15]``                         5.80         2.24
+``u_engine.sum_q[34]``                                5.77         2.27
+====================================================  ===========  =====
+
+After placement with its wires (the layout flow's own report, ideal clocks) the
+interpolator leads with 0.85 ns (``shade_low_q9``) and 0.87 ns (``p3_q3``).
+
 Not checked
 -----------
 
