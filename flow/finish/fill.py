@@ -21,18 +21,20 @@ MEMORY_BLOCKED = ("Metal1", "Metal2", "Metal3", "Metal4")
 
 # metal patterns: (square, pitch) in um, sparse to dense
 # Each tile takes the sparsest pattern that lifts it to its target. A tile
-# that falls short with the densest one gets small squares in what is left.
+# that still falls short gets small squares in what is left, which is how
+# the narrow room between rails and pins gets any fill at all.
 THIN_PATTERNS = [(1.0, 2.4), (1.5, 2.6), (2.0, 2.8), (2.5, 3.1), (3.0, 3.5)]
 THIN_SMALL = (1.0, 1.6)
-THIN_KEEP_OUT = 0.6
+THIN_KEEP_OUT = 0.5
 
 # TopMetal fill keeps a little over its 3 um space (TM1Fil.b), since exactly
 # 3 um between squares has given spurious markers in the kit's deck.
 TOP_PATTERNS = [(5.0, 12.0), (6.0, 10.0), (8.0, 11.5), (9.0, 12.1)]
 
 # targets sit in the middle of the kit's window (25 to 75%) and global limits
-# (35 to 60%, TopMetal 25 to 70%). Metal2 aims higher because the pads hold little of it.
-TARGET = {"Metal1": 0.45, "Metal2": 0.50, "Metal3": 0.45, "Metal4": 0.45, "Metal5": 0.45,
+# (35 to 60%, TopMetal 25 to 70%). Metal1 and Metal2 aim higher, because little of
+# the rows can take Metal1 fill and the pads hold little Metal2.
+TARGET = {"Metal1": 0.55, "Metal2": 0.50, "Metal3": 0.45, "Metal4": 0.45, "Metal5": 0.45,
           "TopMetal1": 0.45, "TopMetal2": 0.45}
 
 # TopMetal2 keeps 5 um from its own lines, as TM2.bR asks beside wide ones.
@@ -45,6 +47,7 @@ FRONT_KEEP_OUT = 1.2
 
 PAD_RING = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
 MEMORY = re.compile(r"^RM_IHPSG13_")
+FILLER = re.compile(r"^sg13g2_fill_\d")
 SEAL = re.compile(r"^sealring")
 
 started = time.time()
@@ -78,8 +81,9 @@ def fill_cell(name, pair, size):
     return cell
 
 
-def place(region, cell, square, pitch, origin, row_step=None, column_step=None, margin=None):
+def place(region, cell, square, pitch, origin, row_step=None, column_step=None, margin=None, into=None):
     """Fill the region with the square on a global grid; with a margin, return what is left at that distance."""
+    into = into or top
     left = pya.Region()
     if region.is_empty():
         return left
@@ -88,9 +92,9 @@ def place(region, cell, square, pitch, origin, row_step=None, column_step=None, 
     row_step = row_step or pya.Vector(units(pitch), 0)
     column_step = column_step or pya.Vector(0, units(pitch))
     if margin is None:
-        top.fill_region(region, cell.cell_index(), box, row_step, column_step, origin, None, pya.Vector(), None)
+        into.fill_region(region, cell.cell_index(), box, row_step, column_step, origin, None, pya.Vector(), None)
     else:
-        top.fill_region(region, cell.cell_index(), box, row_step, column_step, origin, left,
+        into.fill_region(region, cell.cell_index(), box, row_step, column_step, origin, left,
                         pya.Vector(units(margin), units(margin)), None)
     return left
 
@@ -116,8 +120,8 @@ if inside.is_empty():
 # fill cells
 metal_cells = {}
 for name, number in METALS.items():
-    patterns = TOP_PATTERNS if name.startswith("Top") else THIN_PATTERNS + [THIN_SMALL]
-    for square, pitch in patterns:
+    sizes = {square for square, _ in (TOP_PATTERNS if name.startswith("Top") else THIN_PATTERNS + [THIN_SMALL])}
+    for square in sorted(sizes):
         metal_cells[(name, square)] = fill_cell(f"fill_{name}_{square:g}", (number, 22), square)
 activ_cell = fill_cell("fill_Activ", (ACTIV[0], 22), FRONT_SQUARE)
 poly_cell = fill_cell("fill_GatPoly", (GATPOLY[0], 22), FRONT_SQUARE)
@@ -140,12 +144,14 @@ for column in range(columns):
         probe = window.enlarged(border, border)
 
         # instance outlines in and around the tile
-        outlines, pads, memories = pya.Region(), pya.Region(), pya.Region()
+        outlines, logic, pads, memories = pya.Region(), pya.Region(), pya.Region(), pya.Region()
         for instance in top.each_overlapping_inst(probe):
             name = instance.cell.name
             if SEAL.match(name) or name.startswith("fill_"):
                 continue
             outlines.insert(instance.bbox())
+            if not FILLER.match(name):
+                logic.insert(instance.bbox())
             if PAD_RING.match(name):
                 pads.insert(instance.bbox())
             elif MEMORY.match(name):
@@ -164,8 +170,9 @@ for column in range(columns):
             if name in MEMORY_BLOCKED:
                 blocked += memories.sized(units(1.0))
             if name == "Metal1":
-                # Rows are dense on Metal1 already, and fill between pins would only crowd them.
-                blocked += outlines.sized(units(0.5))
+                # Metal1 fill stays out of logic cells, whose pins it would crowd, but may
+                # lie between the rails of filler cells, which hold no other Metal1.
+                blocked += logic.sized(units(0.5))
             keep_out = KEEP_OUT.get(name, THIN_KEEP_OUT)
             room = area - blocked - own.sized(units(keep_out))
             if room.is_empty():
@@ -173,9 +180,14 @@ for column in range(columns):
             patterns = TOP_PATTERNS if name.startswith("Top") else THIN_PATTERNS
             square, pitch = pick(patterns, wanted / room.area())
             chosen[(name, square)] += 1
-            left = place(room, metal_cells[(name, square)], square, pitch, origin, margin=keep_out)
-            if (square, pitch) == patterns[-1] and not name.startswith("Top"):
-                place(left, metal_cells[(name, THIN_SMALL[0])], *THIN_SMALL, origin)
+            scratch = layout.create_cell("fill_tile")
+            left = place(room, metal_cells[(name, square)], square, pitch, origin, margin=keep_out, into=scratch)
+            if not name.startswith("Top"):
+                placed = pya.Region(scratch.begin_shapes_rec(layout.layer(number, 22))).area()
+                if placed < wanted:
+                    place(left, metal_cells[(name, THIN_SMALL[0])], *THIN_SMALL, origin, into=scratch)
+            top.move_instances(scratch)
+            scratch.delete()
 
         # Activ and GatPoly on a checkerboard, outside every cell
         # Cell outlines stand for everything drawn inside the cells, so only
