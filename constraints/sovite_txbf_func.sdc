@@ -36,9 +36,14 @@ source [file join [file dirname [info script]] sovite_txbf_common.sdc]
 # scan data pins
 # The scan flops' Liberty checks setup and hold at SCD whatever SCE holds, but scan
 # data is taken only while scan_en is high, and this mode holds it low. The checks
-# are switched off here, so that the chains, which cross clocks and start at the
-# link pads, are timed in the shift mode alone.
-set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbp_1 */sg13g2_sdfrbp_2 */sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
+# are switched off once the layout has swapped in the scan flops, so that the
+# chains, which cross clocks and start at the link pads, are timed in the shift
+# mode alone.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+if {[llength $scan_flops]} {
+  # scan chains, timed in the shift mode alone
+  set_disable_timing -from CLK -to SCD $scan_flops
+}
 
 # link inputs
 # Every port sits on a pad, so its budget counts from the clock edge at the clock's
