@@ -30,7 +30,10 @@ Fix
 ---
 
 The functional SDC, which the BIST mode sources, disables the CLK to SCD check
-arcs of the four scan flop cells. Scan data is taken only while ``scan_en`` is
+arcs of the placed scan flops. A first version named the library cells, and the
+placement report check of the CI failed on it, because with both corners loaded
+the router's timer warned that the fast library's copies do nothing
+(STA-3526). Scan data is taken only while ``scan_en`` is
 high, and both modes hold it low, so no real path is lost. The shift mode still
 times every chain.
 
