@@ -50,6 +50,10 @@ module play_ctrl
   localparam int INT_W = PHASE_W - FRAC_W;
   localparam int SHIFT_DELAY = BANK_LATENCY + 2;
 
+  // x[n+3] is fetched for n from -3 up to LENGTH - 4
+  localparam logic signed [INT_W-1:0] FIRST_FETCH = -3;
+  localparam logic signed [INT_W-1:0] FETCH_AHEAD = 3;
+
   // sector parameters, latched at the fire
   logic                [2:0] play_bank_q;
   logic               [15:0] step_q;
@@ -67,7 +71,7 @@ module play_ctrl
       play_bank_q <= fire_sector;
       step_q <= fire_step;
       length_q <= fire_length[10:0];
-      fetch_limit_q <= INT_W'(fire_length[10:0]) - INT_W'(3);
+      fetch_limit_q <= {1'b0, fire_length[10:0]} - FETCH_AHEAD;
     end
   end
 
@@ -91,7 +95,7 @@ module play_ctrl
   assign ring_advance = run_q;
 
   assign head_phase = phase_q[0];
-  assign head_index = INT_W'(head_phase >>> FRAC_W);
+  assign head_index = head_phase[PHASE_W-1:FRAC_W];
   assign next_phase = head_phase + PHASE_W'(step_q);
 
   // The step is at most 1.0, so the integer part moves exactly when the
@@ -100,13 +104,20 @@ module play_ctrl
   assign moved = step_q[FRAC_W] | fraction_sum[FRAC_W];
 
   // active while n - 1 < LENGTH
-  assign alive = playing_q[0] & (13'(head_index) <= signed'({2'b00, length_q}));
+  // Both sides are widened by hand, because readers differ on the signedness of a
+  // size cast.
+  logic signed [INT_W:0] index_wide;
+  logic signed [INT_W:0] length_wide;
+
+  assign index_wide = {head_index[INT_W-1], head_index};
+  assign length_wide = {{(INT_W - 10){1'b0}}, length_q};
+  assign alive = playing_q[0] & (index_wide <= length_wide);
 
   // x[n+3] comes from the bank when 0 <= n+3 < LENGTH, else it is zero
-  assign in_bank = (head_index >= -INT_W'(3)) & (head_index < fetch_limit_q);
+  assign in_bank = (head_index >= FIRST_FETCH) & (head_index < fetch_limit_q);
   assign step_move = run_q & alive & moved;
   assign fetch = step_move & in_bank;
-  assign fetch_index = head_index + INT_W'(3);
+  assign fetch_index = head_index + FETCH_AHEAD;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,11 +220,16 @@ module play_ctrl
   end
 
   // playback read-data select
+  logic [BANK_DW-1:0] bank_word [NUM_SECTORS];
   logic [BANK_DW-1:0] play_word_q;
+
+  for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_bank_word
+    assign bank_word[s] = bank_rd_data[s*BANK_DW +: BANK_DW];
+  end
 
   always_ff @(posedge clk) begin
     if (read_pipe_q[SHIFT_DELAY-2]) begin
-      play_word_q <= bank_rd_data[play_bank_q*BANK_DW +: BANK_DW];
+      play_word_q <= bank_word[play_bank_q];
     end
   end
 
@@ -283,8 +299,11 @@ module play_ctrl
 
   // start read-data select, straight into the start register
   always_ff @(posedge clk) begin
-    if (start_tag_q[BANK_LATENCY]) begin
-      start_samples_q[start_tag_word_q[BANK_LATENCY]*BANK_DW +: BANK_DW] <= bank_rd_data[start_bank_q*BANK_DW +: BANK_DW];
+    if (start_tag_q[BANK_LATENCY] && start_tag_word_q[BANK_LATENCY]) begin
+      start_samples_q[2*BANK_DW-1:BANK_DW] <= bank_word[start_bank_q];
+    end
+    if (start_tag_q[BANK_LATENCY] && !start_tag_word_q[BANK_LATENCY]) begin
+      start_samples_q[BANK_DW-1:0] <= bank_word[start_bank_q];
     end
   end
 
