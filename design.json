@@ -25,7 +25,7 @@
   "model": "model/txbf_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/sovite_txbf_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/sovite_txbf_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
