@@ -1,0 +1,35 @@
+# Whole sign-off: every level from a clean checkout to GDS, the sign-off command,
+# then the project's own checks on the same build
+
+SIGNOFF_CONFIG ?= signoff/sovite_txbf.toml
+SIGNOFF_OUT    ?= build/signoff/sovite_txbf
+SIGNOFF_CORES  ?= 8
+OWN_CHECKS     := check-floorplan check-floorplan-fails check-sram-pins check-sram-pins-selftest \
+                  check-tm2 check-tm2-selftest scan-shift scan-shift-selftest \
+                  four-state four-state-selftest em-check em-check-selftest model-test
+
+.PHONY: signoff signoff-run own-checks
+
+# The command and the own checks both run, so that one failure does not hide another.
+signoff: final gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+
+own-checks:
+	@mkdir -p build/checks; passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  case $$check in scan-shift|four-state) netlist="NETLIST=$(PNR_DIR)/6_final.v" ;; *) netlist= ;; esac; \
+	  if $(MAKE) --no-print-directory $$check $$netlist FINAL_GDS=$(GDS_DIR)/$(GDS_TOP).gds \
+	       FINAL_NETLIST=$(PNR_DIR)/6_final.v EM_DIR=$(SIGNOFF_OUT)/ir > build/checks/$$check.log 2>&1; then \
+	    echo "PASS $$check"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$check (build/checks/$$check.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
