@@ -3,10 +3,14 @@ include = "signoff/sovite_txbf.limits.toml"
 design = "design.json"
 patience = 3
 
+# Layout folder, so that another build can be judged with -D layout=DIR
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/sovite_txbf.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Kit corners, with the pad ring's Liberty beside the cells
 [[corner]]
@@ -40,6 +44,26 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Kit views with the pad ring added
+# The kit's lists hold the standard cells alone, so a whole run could not read the
+# pads, corners, pad fillers and bond pads of the routed layout.
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+  "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
+]
 
 # Forwarded clock pads while scanning
 [[timing.port]]
