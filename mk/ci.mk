@@ -3,7 +3,7 @@
 
 CI_DIR          ?= build/ci
 CI_CONFIG       := signoff/sovite_txbf.toml
-CI_GROUPS       ?= lock,design,bench,mutants
+CI_GROUPS       ?= lock,design,bench,mutants,coverage
 PLACED_DEF      ?= build/pnr/3_place.def
 PLACE_REPORTS   ?= build/pnr/reports
 PLACE_LOGS      ?= $(wildcard build/pnr/logs/*.log)
