@@ -16,10 +16,3 @@ set_timing_derate -late 1.05 -net_delay
 # clock uncertainty
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
-
-# chip reset
-# rst_n is asserted asynchronously and is released through the reset synchronizers,
-# or straight to the registers in test mode. Its recovery paths are bounded to the
-# crossing limit, and removal is left to the synchronizers.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -33,6 +33,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] sovite_txbf_common.sdc]
 
+# chip reset
+# rst_n is asserted asynchronously and released through one synchronizer for each
+# clock. Its paths are bounded to the crossing limit, and removal is left to the
+# synchronizers.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # scan data pins
 # The scan flops' Liberty checks setup and hold at SCD whatever SCE holds, but scan
 # data is taken only while scan_en is high, and this mode holds it low. The checks

@@ -16,6 +16,13 @@ source [file join [file dirname [info script]] sovite_txbf_common.sdc]
 set_input_delay -clock core_clk -max 10.0 [get_ports {link_data[*] link_valid trig scan_en}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {link_data[*] link_valid trig scan_en}]
 
+# chip reset
+# Test mode bypasses the reset synchronizers, so the pad drives every register's
+# reset pin. The tester drives rst_n on its input timing like any other pin, which
+# times recovery and removal against core_clk.
+set_input_delay -clock core_clk -max 10.0 [get_ports rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
+
 # scan outputs and the other output pads
 # The forwarded clock pads carry their dividers' scan flops here, so they get the same
 # tester budget as the data pads.

@@ -71,6 +71,14 @@ name = ["elem_clk", "rb_clk"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# Chip reset while scanning
+# Test mode bypasses the reset synchronizers, so the tester times rst_n like its
+# other inputs, within 10 ns of the shift clock edge.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # Output pads against the board loads
 [[timing.macro_pin]]
 name = ["u_pad_elem_out*/pad", "u_pad_elem_clk/pad", "u_pad_rb_data*/pad", "u_pad_rb_clk/pad"]
