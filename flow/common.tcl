@@ -107,16 +107,55 @@ proc read_func_modes {} {
   set_propagated_clock [all_clocks]
 }
 
-# The final reports add the scan shift mode. Repair does not see it: with
-# shift inputs held from 0 ns against a 2 to 3 ns clock tree, hold padding on
-# the link inputs cost functional setup (-0.46 ns on link_clk).
-proc read_modes {} {
+# Repair and the final reports time the other modes as scenes of their own, each
+# at both corners: the scan shift mode at its tester timing, and for the reports
+# the BIST mode as well.
+proc read_modes {modes} {
   global slow_libs fast_libs
   read_func_modes
-  set_mode shift
-  read_sdc constraints/sovite_txbf_shift.sdc
-  set_propagated_clock [all_clocks]
-  define_scene shift_slow -mode shift -liberty $slow_libs
-  define_scene shift_fast -mode shift -liberty $fast_libs
+  foreach mode $modes {
+    set_mode $mode
+    read_sdc constraints/sovite_txbf_$mode.sdc
+    set_propagated_clock [all_clocks]
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  }
   set_scene slow
+}
+
+# Extracted parasitics
+# Sign-off extracts with the kit's nominal rules and scales their capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one, the spread of the kit's other
+# rule sets. The flow reads its own extraction the same way, into every scene.
+# Extraction reads each port net as open, because its bond pad only touches the
+# pad's pin edge to edge and no wire joins them. Those nets lie outside the pads,
+# so faults are kept there and only there. Their load is the board's, given in
+# the SDC, and sign-off gives them no wire, so they stay out of the SPEF too. The
+# 1.6 pF that extraction puts on the bond pad made each port 1.8 ns slower.
+proc read_extraction {name} {
+  global build_dir platform
+  tee -variable log \
+    [list extract_parasitics -allow_connection_faults -ext_model_file $platform/rcx_patterns.rules]
+  set block [ord::get_db_block]
+  foreach {match net_name} [regexp -all -inline {RCX-0570\] Net (\S+) is open} $log] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      error "extraction: net $net_name is open"
+    }
+  }
+  set inner [lmap net [$block getNets] {expr {[llength [$net getBTerms]] ? [continue] : [$net getName]}}]
+  write_spef -nets $inner $build_dir/$name.spef
+
+  set file [open $build_dir/$name.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled
+    set file [open $build_dir/$name.$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    foreach scene [get_scenes *$corner] {
+      read_spef -corner [get_name $scene] $build_dir/$name.$corner.spef
+    }
+  }
 }

@@ -119,41 +119,6 @@ foreach inst $srams {
   }
 }
 
-# trig capture on the early branch
-# trig is timed from the clock at the pins, and the register tree reaches its
-# first register 1.7 ns late at the fast corner and 3.5 ns at the slow one. Hold
-# padding for that costs three times as much at the slow corner and missed setup.
-# The register that captures trig therefore takes its clock from the branch root
-# beside the clock pad, and the padding moves to the path between the two trig
-# registers, which has a whole period to spare.
-set trig_registers {}
-set frontier [list [[[$block findInst u_pad_trig] findITerm p2c] getNet]]
-while {$frontier ne ""} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match sg13g2_buf_* $master]} {
-      lappend frontier [[$inst findITerm X] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
-      lappend trig_registers $inst
-    }
-  }
-}
-foreach register $trig_registers {
-  set leaf [add_buffer early_clock_trig sg13g2_buf_4 [[$branch_root findITerm X] getNet]]
-  set box [$register getBBox]
-  place_cell $leaf [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
-  set clock_pin [$register findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [[$leaf findITerm X] getNet]
-  puts "cts: [$register getName] clocked from the early branch"
-}
-
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -214,10 +179,14 @@ for {set round 1} {$round <= 3} {incr round} {
       set clock_pin [$register findITerm CLK]
       dict lappend groups [[$clock_pin getNet] getName] "[$register getName]/CLK"
     }
+    # A delay cell drives at most four clock pins. With eight, their slew reached
+    # 154 ps at the typical corner, over the 150 ps that sign-off allows.
     dict for {net pins} $groups {
-      incr delay_count
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pins] \
-        -buffer_name sram_lead_delay$delay_count -net_name sram_lead_clock$delay_count
+      for {set first 0} {$first < [llength $pins]} {incr first 4} {
+        incr delay_count
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [lrange $pins $first $first+3]] \
+          -buffer_name sram_lead_delay$delay_count -net_name sram_lead_clock$delay_count
+      }
     }
   }
   detailed_placement
@@ -231,8 +200,37 @@ report_clock_skew -corner fast
 
 # repair behind the tree
 # The SDC is read again with the tree built, so that port budgets count from the
-# tree's real arrival.
-read_func_modes
+# tree's real arrival, and the shift mode joins as scenes of its own.
+read_modes shift
+
+# scan enable delay line
+# scan_en is held from 0 ns at the pin, and its buffer tree reaches the SCE pins
+# up to 1.7 ns (slow) ahead of the clock tree. Delay cells right behind the pad
+# mend that for every scan flop at once, where hold repair would pad each leaf
+# net. Functional timing never sees them, because scan_en is held low there.
+proc scan_en_hold {} {
+  set worst 1e9
+  foreach scene {shift_slow shift_fast} {
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scene $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set scan_en_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set scan_en_delays 0
+estimate_parasitics -placement
+while {[scan_en_hold] < 0.15 && $scan_en_delays < 8} {
+  incr scan_en_delays
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$scan_en_net getName]] \
+    -buffer_name scan_en_delay$scan_en_delays -net_name scan_en_delayed$scan_en_delays
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay cells behind the scan_en pad, worst shift hold from scan_en %.3f ns" \
+  $scan_en_delays [scan_en_hold]]
+detailed_placement
+
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 # Hold repair may not use the longest delay cell. Its steps of 0.25 ns at the

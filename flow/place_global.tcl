@@ -14,6 +14,44 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_placement -density 0.60 -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
+# SRAM access registers beside their pins
+# Nothing may buffer the net from an access register to its macro pin, and global
+# placement left some registers far off (an element table data register 950 um
+# away, with 1.5 ns of slew at its pin). A register more than 40 um from its pin
+# is moved just outside the macro's halo on the pin side, and the detailed
+# placement finds it a legal site.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pins_up [expr {[$macro getOrient] eq "MX"}]
+  set target_y [expr {$pins_up ? [$box yMax] + 14 * $dbu : [$box yMin] - 18 * $dbu}]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach driver [$net getITerms] {
+      set register [$driver getInst]
+      if {![$driver isOutputSignal] || [$register findITerm CLK] eq "NULL"} {
+        continue
+      }
+      lassign [$register getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $target_y) > 40 * $dbu} {
+        $register setLocation $pin_x $target_y
+        incr moved
+      }
+    }
+  }
+}
+puts "place: $moved SRAM access registers moved beside their pins"
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

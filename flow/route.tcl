@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 open_stage 4_cts
-read_func_modes
+read_modes shift
 
 set_dont_use $dont_use_cells
 protect_sram_pins

@@ -180,13 +180,29 @@ set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set latch_count 0
 
-# The Q of an SRAM access register is kept out of repair, which also bars new
-# pins on its net, so the scan pin is joined with the mark lifted for a moment.
+# The Q of an SRAM access register is kept out of repair, so a scan wire joined
+# to it straight could never be buffered, and one such wire put 1.5 ns of slew on
+# an A_DIN pin. The chain therefore leaves these registers through a buffer of its
+# own beside the register, and only the buffer's input joins the protected net.
+set branch_master [$db findMaster sg13g2_buf_1]
+set branch_count 0
+
 proc connect_scan {inst pin net} {
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
+  global block branch_master branch_count
+  if {[$net isDoNotTouch]} {
+    incr branch_count
+    set name "scan_branch_$branch_count"
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set box [[[driver_of $net] getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    $net setDoNotTouch 1
+    set net [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm X] connect $net
+  }
   [$inst findITerm $pin] connect $net
-  $net setDoNotTouch $kept
 }
 
 proc scan_output {inst} {
@@ -252,6 +268,6 @@ dict for {chain order} $orders {
 close $report
 
 global_connect
-puts "scan stitch: $latch_count lockup latches"
+puts "scan stitch: $latch_count lockup latches, $branch_count buffered branches off SRAM pin nets"
 
 save_stage 3_2_scan_stitch
