@@ -121,20 +121,22 @@ module clk_rst (
 
   // gate enables against the dividers
   // The pad reset also disables them, so a simulation that starts from random flop
-  // values is judged only once the reset has acted.
+  // values is judged only once the reset has acted, and each check starts one cycle
+  // after the release, since the edge that releases the reset still samples the
+  // reset values.
   mod_never_shortened : assert property (
     @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
-    mod_enable |=> !mod_enable
+    $past(core_rst_n) && mod_enable |=> !mod_enable
   );
 
   mod_lengthened_only_at_restart : assert property (
     @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
-    (!mod_enable && !$past(mod_enable)) |-> phase_restart
+    $past(core_rst_n) && !mod_enable && !$past(mod_enable) |-> phase_restart
   );
 
   mod_pulse_inside_elem_clk_high : assert property (
     @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
-    mod_enable == elem_clk_q
+    $past(core_rst_n) |-> mod_enable == elem_clk_q
   );
 
   rb_pulse_two_cycles_after_rise : assert property (
