@@ -17,9 +17,10 @@ global_placement -density 0.60 -timing_driven -routability_driven \
 # SRAM access registers beside their pins
 # Nothing may buffer the net from an access register to its macro pin, and global
 # placement left some registers far off (an element table data register 950 um
-# away, with 1.5 ns of slew at its pin). A register more than 40 um from its pin
-# is moved just outside the macro's halo on the pin side, and the detailed
-# placement finds it a legal site.
+# away, with 1.5 ns of slew at its pin). Every cell on such a net, the register
+# and the gate that feeds its output back for the load enable, is moved just
+# outside the macro's halo on the pin side if it lies more than 40 um off. The
+# detailed placement then finds it a legal site.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
@@ -37,20 +38,20 @@ foreach macro [$block getInsts] {
     }
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    foreach driver [$net getITerms] {
-      set register [$driver getInst]
-      if {![$driver isOutputSignal] || [$register findITerm CLK] eq "NULL"} {
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock]} {
         continue
       }
-      lassign [$register getLocation] x y
+      lassign [$cell getLocation] x y
       if {abs($x - $pin_x) + abs($y - $target_y) > 40 * $dbu} {
-        $register setLocation $pin_x $target_y
+        $cell setLocation $pin_x $target_y
         incr moved
       }
     }
   }
 }
-puts "place: $moved SRAM access registers moved beside their pins"
+puts "place: $moved cells on SRAM input pin nets moved beside their pins"
 
 estimate_parasitics -placement
 report_design_area
