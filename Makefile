@@ -8,7 +8,7 @@ include tools/*.mk
 PNR_DIR ?= build/pnr
 NETLIST ?= build/synth/sovite_txbf.v
 
-.PHONY: FORCE floorplan grid place cts route final place-picture \
+.PHONY: FORCE floorplan grid place cts route eco final place-picture \
         check-floorplan check-floorplan-fails
 
 # content sums
@@ -39,7 +39,9 @@ $(PNR_DIR)/4_cts.sum: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/3_place.sum FORCE
 	$(update_sum)
 $(PNR_DIR)/5_2_route.sum: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_cts.sum FORCE
 	$(update_sum)
-$(PNR_DIR)/6_final.sum: flow/final.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.sum FORCE
+$(PNR_DIR)/5_3_eco.sum: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/6_final.sum: flow/final.tcl $(FLOW_COMMON) $(PNR_DIR)/5_3_eco.sum FORCE
 	$(update_sum)
 
 # stages
@@ -59,7 +61,9 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sum $(PNR_DIR)/3_place.odb
 	$(call run_pnr_stage,flow/cts.tcl,4_cts)
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_2_route.sum $(PNR_DIR)/4_cts.odb
 	$(call run_pnr_stage,flow/route.tcl,5_route)
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sum $(PNR_DIR)/5_2_route.odb
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.sum $(PNR_DIR)/5_2_route.odb
+	$(call run_pnr_stage,flow/eco.tcl,5_3_eco)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sum $(PNR_DIR)/5_3_eco.odb
 	$(call run_pnr_stage,flow/final.tcl,6_final)
 
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
@@ -67,6 +71,7 @@ grid: $(PNR_DIR)/2_3_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 final: $(PNR_DIR)/6_final.odb
 
 # floorplan check on the placed design, and on a bad case that must fail

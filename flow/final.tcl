@@ -1,7 +1,7 @@
 # Extraction, routed timing and the hand-off database
 
 source flow/common.tcl
-open_stage 5_2_route
+open_stage 5_3_eco
 read_modes {shift mbist}
 
 # checks of the routed layout
