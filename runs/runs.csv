@@ -9,3 +9,7 @@ r2,place,project synthesis,-0.51,-1.87,-0.74,,,2.814,0.815,0.18,ideal clocks; sc
 r2,cts,project synthesis,0.00,0.00,0.00,,,2.814,0.842,0.55,SRAM lead 0.49 to 0.57 ns at fast after 214 delay cells; trig register on the early branch
 r2,route,project synthesis,,,,0,0,2.814,0.849,0.45,global route uses 14% of the tracks; timing in the final row
 r2,final,project synthesis,0.61,0.00,0.00,0,0,2.814,0.849,0.08,functional met (core_clk +0.62); shift mode 959 hold and 18 setup misses
+r3,final,project synthesis,1.02,0.00,0.085,4,0,2.814,0.860,0.87,sign-off in func shift and mbist at three corners; shift met after two-mode repair and the scan_en delay line; 5 SRAM input pins over the slew limit
+r4,final,project synthesis,1.01,0.00,0.072,5,0,2.814,0.861,1.05,far access registers moved beside their pins; A_DIN[30] still 1.29 ns with its feedback gate left behind
+r5,final,project synthesis,1.09,0.00,0.094,4,0,2.814,0.860,1.00,every cell on an SRAM pin net moved; all eight sign-off timing groups pass
+r6,eco,project synthesis,1.09,0.00,0.122,4,0,2.814,0.863,0.33,hold repaired again on extracted wires to 0.1 ns; 439 buffers and 738 nets routed again

@@ -66,6 +66,8 @@ netlist = [
 ]
 
 # Forwarded clock pads while scanning
+# In test mode each of these pads carries its divider's scan flop, so the tester
+# strobes it like the scan outputs on elem_out, 10 ns before the next shift edge.
 [[timing.port]]
 name = ["elem_clk", "rb_clk"]
 modes = ["shift"]
