@@ -181,9 +181,9 @@ set tie_master [$db findMaster sg13g2_tiehi]
 set latch_count 0
 
 # The Q of an SRAM access register is kept out of repair, so a scan wire joined
-# to it straight could never be buffered, and one such wire put 1.5 ns of slew on
-# an A_DIN pin. The chain therefore leaves these registers through a buffer of its
-# own beside the register, and only the buffer's input joins the protected net.
+# to it straight could never be buffered, however far the next flop of the chain
+# lies. The chain therefore leaves these registers through a buffer of its own
+# beside the register, and only the buffer's input joins the protected net.
 set branch_master [$db findMaster sg13g2_buf_1]
 set branch_count 0
 
