@@ -30,6 +30,8 @@ foreach {scene name} {slow func_slow fast func_fast shift_slow shift_slow shift_
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# The output pads' outside pins show here against their own Liberty limits, which
+# sign-off replaces by the range of their delay tables for the board loads.
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build_dir/reports/6_final_electrical.rpt
 report_clock_skew -corner slow
