@@ -42,6 +42,9 @@ antenna faults              0             0
 The BIST mode gave the same figures as the functional mode in both runs. The flow's
 own final report read +0.123 ns for hold at the fast corner, 1 ps from sign-off.
 
+A fresh clone built with ``make final`` (synthesis included, 75 seconds on six
+threads) gave the same layout, and sign-off read the same figures from it.
+
 Not checked
 ===========
 
