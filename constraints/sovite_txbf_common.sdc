@@ -1,4 +1,4 @@
-# Board drivers and loads, on-chip variation and the chip reset, for every mode
+# Board drivers and loads, on-chip variation and clock uncertainty, for every mode
 
 # board drivers
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
