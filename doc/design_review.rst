@@ -15,8 +15,9 @@ The first review also recomputed these budgets and found them sound: the core si
 pads in 1,840 um, the slow-corner SRAM read path, the element output, readback and
 link input budgets, and the March C- count of 10,240 cycles.
 
-A test is named as a testbench run and its case. A run is a check of the sign-off
-command or one of the project's own scripts.
+A test is named by its testbench run (the ``+test`` name) and, where the run plays
+case files, by its case. A check of the sign-off command or one of the project's own
+scripts is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,9 @@ command or one of the project's own scripts.
        to 43 degrees.
      - serious
      - The engine forms each start phase as (t\ :sub:`e` - delay) x step.
-     - workload: sectors at steps 1.0, 0.5 and 0.25 against the model's bitstreams
+     - workload: eight-sector pings at steps from 0.25 to 1.0. cases, case steps:
+       steps 1.0, 0.5 and 0.25 on a steered array. Both against the model's
+       bitstreams
    * - D2
      - The window lacks the taps ahead of the phase. A four-tap interpolator at
        n + f needs x[n-1] to x[n+2]. With older taps every element lags 2/step
@@ -42,8 +45,9 @@ command or one of the project's own scripts.
      - serious
      - The window holds x[n-1] to x[n+2], and x[n+3] is read on each integer step.
        A start register loads every window at the fire (widened by R4).
-     - review: delays of 0, 0.5, 1.5 and 2.5 periods against the model, latency at
-       steps 1.0 and 0.5
+     - cases, case delays: delays of 0, 0.5, 1.5 and 2.5 periods at steps 1.0 and
+       0.5 against the model. trigger_phases: a ping with sector 0 at step 0.5 held
+       to the latency of the first ping at step 1.0
    * - D3
      - The round-robin slot skews the elements, and a free-running slot counter
        breaks the latency. Element 15 is served 0.94 of an element period after
@@ -52,8 +56,9 @@ command or one of the project's own scripts.
      - serious
      - The fire restarts the round robin and the half-rate phase on one edge, and
        t\ :sub:`e` enters each start phase.
-     - review: latency for all 16 trigger phases and both divider phases, equal
-       delays giving equal bitstreams on every element
+     - trigger_phases, case trigger_phases: latency at 32 trigger phases, which
+       cover every round-robin slot and both divider phases. cases, case
+       equal_delays: equal start phases give equal bitstreams on every element
    * - D4
      - A sector can fire with a stale or partial delay set. A trigger 50 cycles after
        arming takes the previous ping's sector 7 set. Sector 1 firing 100 cycles
@@ -62,16 +67,17 @@ command or one of the project's own scripts.
      - Arming clears every set's valid bit, the ping is ready after the first pass,
        and an early trigger is ignored and counted. The run-time skip first chosen
        for the second case was replaced by arm check A (R3).
-     - review: triggers one cycle before and after ready. review2: sectors 15 and 16
-       element periods apart, refused and accepted
+     - trigger_phases: a trigger in each cycle around ready, either ignored and
+       counted or fired. sequencing: one-sample sectors 15 periods apart refused,
+       16 and 17 periods apart played
    * - D5
      - Negative delays cut the start of the waveform. Element 15 at 2 degrees pitch
        gets -6.4 periods and never plays samples 0 to 6.
      - minor
      - The array-wide DELAY_OFFSET is added to every delay, and a delay still
        negative is clamped to 0 and flagged.
-     - review: a pitched sector that gives a negative delay, with and without the
-       offset
+     - cases, case pitch_clamp: a pitched sector with negative delays, clamped and
+       flagged without the offset and played whole with it
    * - D6
      - Bank and sector writes hit a playing sector. With a bank field per sector, a
        write to bank 6 is accepted while sector 1 plays it, and rewriting sector 2's
@@ -80,8 +86,9 @@ command or one of the project's own scripts.
      - Sector s always plays bank s. Bank s and entry s are writable only while
        sector s is outside the armed ping, the element table only with no ping.
        Other writes are dropped and flagged.
-     - review: writes to a playing bank, an armed sector entry and an idle bank
-       during a ping
+     - cases, case permissions: while armed and playing, writes to the ping's
+       banks, entries and the table refused, and an idle bank and entry written.
+       sequencing: the same during a two-sector ping
    * - D7
      - MBIST started during a ping overwrites every memory. A start 20 us into a
        139 us sector switches ``A_BIST_EN`` under live reads, plays checkerboard data
@@ -91,8 +98,10 @@ command or one of the project's own scripts.
        and the trigger are refused and flagged. ``A_MEN`` and ``A_BIST_MEN`` are low
        one cycle either side of an ``A_BIST_EN`` change. Afterwards every memory is
        unloaded until written.
-     - mbist: start during a ping, trigger and write during MBIST, ping after MBIST
-       without reloading
+     - mbist: MBIST start during a ping refused. mbist, case mbist: trigger, ARM
+       and writes during MBIST refused, and ARM after MBIST refused until the
+       memories are loaded again. In every run the macro models check both memory
+       enables around each change of ``A_BIST_EN``
    * - D8
      - The element table fails MBIST on every good die. The broadcast address runs to
        511 and the table's 8-bit address wraps, so word 0 reads 1 where 0 is expected
@@ -100,8 +109,9 @@ command or one of the project's own scripts.
      - serious
      - The table wrapper holds ``A_BIST_MEN`` low and masks its compare while
        address bit 8 is set.
-     - mbist: fault-free run passes all nine, one stuck bit in each macro fails only
-       that macro, at most 12,000 cycles
+     - mbist: a fault-free run passes all nine in at most 12,000 cycles.
+       mbist_faults: one stuck bit in each macro fails only that macro, while the
+       test runs and at its end
    * - D9
      - A packet is not closed when the link clock stops after it. The end of an arm
        packet would be seen only at a later edge, so a host that stops its clock
@@ -112,8 +122,10 @@ command or one of the project's own scripts.
        own edge. ``link_valid`` low only marks truncation. A run whose start was
        missed during reset is discarded, and the first packet follows three idle
        link clock cycles.
-     - link_errors: link clock stopped right after a packet, truncated and corrupted
-       packets. resets: link reset released mid-packet
+     - link: link clock stopped right after a readback request, a register write
+       and an ARM, truncated, corrupted, overlong and bad-header runs, and rst_n
+       released at each byte of a run. resets: a reset in each cycle of a transfer
+       through the link FIFO
    * - D10
      - Hold fails at the fast corner on the SRAM input pins, where nothing may be
        added. Hold on ``A_DIN`` and ``A_BM`` is 0.33 to 0.36 ns against 0.14 ns
@@ -122,8 +134,9 @@ command or one of the project's own scripts.
      - Each macro's clocks arrive at least 0.35 ns ahead of its access and BIST
        registers at the fast corner, by the clock tree plan and not by buffers on
        the pins (0.45 ns for the element table).
-     - runs: fast-corner hold in func and mbist, and the SRAM pin check on the
-       final netlist (no cell allowed)
+     - sign-off check slack: hold at the fast corner in the func and mbist modes.
+       The SRAM pin check (``make check-sram-pins``) on the final netlist, which
+       allows no cell
    * - D11
      - The output pads' Liberty limits are below the board loads. The 30 mA pad
        allows 2.63 pF and 1.2 ns at the slow corner against 8 pF and 10 pF, so the
@@ -132,7 +145,7 @@ command or one of the project's own scripts.
      - The SDC keeps the full loads, and each output pad's outside pin is listed as
        a macro pin in the sign-off configuration, which holds it to its delay tables
        (up to 30 pF).
-     - run: the electrical check in every mode at both corners
+     - sign-off check electrical in every mode at both corners
    * - R1
      - Firing times in core cycles put later sectors at any round-robin slot.
        Sector 1 at 1,001 cycles fires at slot 9, while the start phases assume
@@ -141,8 +154,9 @@ command or one of the project's own scripts.
      - serious
      - Firing times are whole element periods after the synchronized trigger, so
        every sector fires at slot 0. The engine's tick counter uses the same unit.
-     - review2: sectors firing 16 and 17 periods after sector 0 against the model's
-       bitstreams. workload: multi-sector pings
+     - sequencing: sectors firing 16 and 33 periods after sector 0, and one at 27
+       periods, against the testbench's own bitstreams. workload: eight-sector
+       pings against the model's
    * - R2
      - A sector with step 0 never ends, so the ping stays playing and every lock
        holds until a chip reset. A step above 1.0 needs two new samples in one
@@ -151,8 +165,8 @@ command or one of the project's own scripts.
      - ARM is refused for step 0, step above 1.0, length 0 or length above 1,024.
        CTRL.ABORT ends an armed or playing ping at once, clears the modulators,
        stops the accumulators, releases the locks and clears ready and armed.
-     - review2: ARM with step 0, step 0x8001, length 0 and length 1,025, each refused
-       and flagged. ABORT while armed and while playing, then a new ARM
+     - sequencing: ARM with step 0, step 0x8001, length 0 and length 1,025, each
+       refused and counted. ABORT while armed and while playing, then a new ping
    * - R3
      - A run-time skip decided on each chip splits the array. Sector 1 fires 1,030
        periods after a 1,024-sample sector 0 at step 1.0. Chips whose delays stay
@@ -162,9 +176,10 @@ command or one of the project's own scripts.
      - No run-time skip. ARM checks A and B from array-wide values only, and every
        delay is clamped to 0 to MAX_DELAY and flagged, so no element on any chip
        still plays sector s-1 when sector s fires.
-     - review2: gap one period short of check B and exactly at it, with an element
-       clamped at MAX_DELAY, refused and then accepted with no overlap. A delay past
-       MAX_DELAY clamped and flagged
+     - sequencing: sector 1 one period short of check B refused, then played at the
+       bound with every delay of sector 0 clamped to MAX_DELAY and counted, and the
+       last bits of sector 0 checked. cases, case permissions: a gap one period
+       short of check B refused
    * - R4
      - The start register held word 0 only. Element 0 at zero delay starts at
        phase 0 and needs x[-1] to x[2] at the fire, so x[2] would come from a bank
@@ -172,8 +187,8 @@ command or one of the project's own scripts.
      - serious
      - The start register holds words 0 and 1 (x[0] to x[3]), loaded for sector 0
        while armed and for later sectors while the previous one plays.
-     - review: delays of 0, 0.5, 1.5 and 2.5 periods against the model, latency
-       at steps 1.0 and 0.5
+     - cases, case delays: delays of 0, 0.5, 1.5 and 2.5 periods at steps 1.0 and
+       0.5 against the model. trigger_phases: latency at steps 1.0 and 0.5
    * - R5
      - Readback requests can outrun the port. A frame with its idle nibble takes
        613 ns and a request 100 ns, so later requests either stall ``pkt_rx`` until
@@ -185,6 +200,6 @@ command or one of the project's own scripts.
        counted, and ``pkt_rx`` never stalls. The MBIST status frame waits for the
        port, after the current frame and a pending reply. Every frame carries a type
        nibble.
-     - review2: three requests back to back, two answered in order and the third
-       refused and counted. mbist: test ending during a reply, status frame after it
-       and the pending reply, typed
+     - cases, case link_registers: three requests back to back, two answered in
+       order and the third refused and counted. mbist: a test ending during a reply,
+       its status frame after that reply and the pending one, typed
