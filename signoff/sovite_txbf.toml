@@ -127,9 +127,15 @@ from = ["trig"]
 modes = ["func", "mbist"]
 reason = "board trigger, timed against core_clk and sampled twice in case a board misses the window"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain passes between clock edges or domains; they sit on the scan path only"
+
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_pad_scan_en/p2c" = 0, "u_pad_test_mode/p2c" = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops, their chains and the chain ends at the element output muxes are added by the layout flow"
 
