@@ -3,14 +3,15 @@ include = "signoff/sovite_txbf.limits.toml"
 design = "design.json"
 patience = 3
 
-# Layout folder, so that another build can be judged with -D layout=DIR
+# Layout and GDS folders, so that another build can be judged with -D layout=DIR -D gds=DIR
 [vars]
 layout = "build/pnr"
+gds = "build/gds"
 
 [files]
 synth = "build/synth/sovite_txbf.v"
 def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+gds = "$gds/sovite_txbf.gds"
 
 # Kit corners, with the pad ring's Liberty beside the cells
 [[corner]]
