@@ -171,13 +171,21 @@ short of 0.40 ns, a delay cell goes in front of the clock pins of those access a
 BIST registers, a round at a time. In run r2 the plain tree gave leads of 0.25 to
 0.33 ns, and one round of delay cells (214 of them) raised them to 0.49 to 0.57 ns.
 
-The same early branch clocks the register that captures ``trig``. The board
-launches ``trig`` against the clock at the pin, and the register tree reaches its
-registers 1.7 ns late at the fast corner. Hold padding for that much costs about
-three times as much delay at the slow corner, and with the padding on the trig
-input the routed layout missed setup by 0.17 ns. Clocked from the branch root, the
-first trig register needs no padding, and the hold repair pads the path to the
-second register instead, which has a whole period to spare.
+The register that captures ``trig`` sits on the register tree like every other port
+register, because sign-off holds port registers within 0.5 ns of the tree's mean.
+An early clock for it (run r2) put it 1.2 ns ahead of the mean. Hold repair pads its
+input with short delay cells (ten in run r3), which still leaves 1.16 ns of setup at
+the slow corner.
+
+The nets on the SRAM input pins may not be buffered, so after global placement every
+cell on such a net (the access register and the gate that feeds back its load
+enable) that lies more than 40 um from its pin is moved beside it. In run r4 one
+register had been placed 950 um away and gave 1.5 ns of slew at ``A_DIN[30]``. Scan
+chains leave the access registers through a buffer of their own (``scan_branch_*``),
+and five delay cells behind the ``scan_en`` pad give every scan enable pin its shift
+hold. A timing ECO stage (``make eco``) repairs the last hold misses on extracted
+wires after routing and reroutes only the nets it touched.
+
 
 Checks
 ======

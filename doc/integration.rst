@@ -136,6 +136,9 @@ Pin             In the system   On the tester
                                 the 8 chains and ``elem_out[7:0]`` their outputs, and the
                                 reset synchronizers are bypassed.
 ``scan_en``     tied low        high to shift at 25 MHz on ``core_clk``, low to capture
+``rst_n``       board reset     driven like the other tester inputs, 0 to 10 ns after the
+                                shift clock edge, because test mode bypasses the reset
+                                synchronizers
 ==============  ==============  ==========================================================
 
 The memory test needs no pin. It is started over the link by writing MBIST_START,
