@@ -25,7 +25,9 @@ KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KIT)/libs.tech/klayout klayout 
 SEALRING    := $(GDS_KIT)/libs.tech/klayout/tech/scripts/sealring.py
 RUN_DRC     := python3 $(GDS_KIT)/libs.tech/klayout/tech/drc/run_drc.py
 
-# The kit's extra rules take over an hour at this size; DRC_EXTRA=1 adds them.
+# The kit's script hands its density thread count to every KLayout run, and
+# defaults it to all cores, so it is always given: one thread per DRC part.
+# The extra rules take over an hour at this size; DRC_EXTRA=1 adds them.
 DRC_EXTRA ?=
 
 EM_DEF  ?= $(GDS_DEF)
@@ -63,7 +65,7 @@ density: $(GDS_DIR)/$(GDS_TOP).gds
 
 drc: $(GDS_DIR)/$(GDS_TOP).gds
 	rm -rf $(GDS_DIR)/drc
-	$(RUN_DRC) --path=$< --topcell=$(GDS_TOP) --mp=$(GDS_THREADS) --no_density \
+	$(RUN_DRC) --path=$< --topcell=$(GDS_TOP) --mp=$(GDS_THREADS) --density_thr=1 --no_density \
 	  $(if $(DRC_EXTRA),,--disable_extra_rules) --run_dir=$(GDS_DIR)/drc > $(GDS_DIR)/drc.log 2>&1 || true
 	python3 flow/finish/drc_summary.py $(GDS_DIR)/drc --top $(GDS_TOP) --gds $<
 
@@ -83,7 +85,7 @@ drc-selftest:
 	rm -rf $(GDS_DIR)/selftest
 	python3 flow/finish/make_drc_case.py $(GDS_DIR)/selftest
 	for case in clean m1_space; do \
-	  $(RUN_DRC) --path=$(GDS_DIR)/selftest/$$case.gds --table=metal1 \
+	  $(RUN_DRC) --path=$(GDS_DIR)/selftest/$$case.gds --table=metal1 --density_thr=1 \
 	    --run_dir=$(GDS_DIR)/selftest/$$case > $(GDS_DIR)/selftest/$$case.log 2>&1; \
 	done; true
 	python3 flow/finish/drc_summary.py $(GDS_DIR)/selftest/clean --top drc_case

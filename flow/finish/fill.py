@@ -20,12 +20,16 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "
 MEMORY_BLOCKED = ("Metal1", "Metal2", "Metal3", "Metal4")
 
 # metal patterns: (square, pitch) in um, sparse to dense
+# Every pattern leaves at least 0.25 um around its squares, so with the keep-out
+# below a square stays 0.45 um from metal (MFil.c asks 0.42). The squares are
+# not on a global grid: each piece of free room is filled from its own origin,
+# which fits far more of them between routed wires.
 # Each tile takes the sparsest pattern that lifts it to its target. A tile
 # that still falls short gets small squares in what is left, which is how
 # the narrow room between rails and pins gets any fill at all.
 THIN_PATTERNS = [(1.0, 2.4), (1.5, 2.6), (2.0, 2.8), (2.5, 3.1), (3.0, 3.5)]
-THIN_SMALL = (1.0, 1.6)
-THIN_KEEP_OUT = 0.5
+THIN_SMALL = (1.0, 1.5)
+THIN_KEEP_OUT = 0.2
 
 # TopMetal fill keeps a little over its 3 um space (TM1Fil.b), since exactly
 # 3 um between squares has given spurious markers in the kit's deck.
@@ -34,7 +38,7 @@ TOP_PATTERNS = [(5.0, 12.0), (6.0, 10.0), (8.0, 11.5), (9.0, 12.1)]
 # targets sit in the middle of the kit's window (25 to 75%) and global limits
 # (35 to 60%, TopMetal 25 to 70%). Metal1 and Metal2 aim higher, because little of
 # the rows can take Metal1 fill and the pads hold little Metal2.
-TARGET = {"Metal1": 0.55, "Metal2": 0.50, "Metal3": 0.45, "Metal4": 0.45, "Metal5": 0.45,
+TARGET = {"Metal1": 0.55, "Metal2": 0.55, "Metal3": 0.45, "Metal4": 0.45, "Metal5": 0.45,
           "TopMetal1": 0.45, "TopMetal2": 0.45}
 
 # TopMetal2 keeps 5 um from its own lines, as TM2.bR asks beside wide ones.
@@ -42,10 +46,15 @@ KEEP_OUT = {"TopMetal1": 3.5, "TopMetal2": 5.0}
 
 # Activ and GatPoly squares alternate on one 4.9 um checkerboard, so that
 # neither ever overlaps the other (no dummy gates, no end-cap rule GFil.j).
+# Corner to corner the GatPoly squares are 0.85 um apart (GFil.c asks 0.8).
+# Room that the board leaves is filled with small Activ squares alone, since
+# Activ is the layer closest to its global minimum (AFil.g).
 FRONT_SQUARE, FRONT_PITCH = 4.3, 4.9
-FRONT_KEEP_OUT = 1.2
+FRONT_SMALL = (2.0, 2.6)
+FRONT_KEEP_OUT = 1.15
 
-PAD_RING = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
+PAD_RING = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d)")
+BOND_PAD = re.compile(r"^bondpad")
 MEMORY = re.compile(r"^RM_IHPSG13_")
 FILLER = re.compile(r"^sg13g2_fill_\d")
 SEAL = re.compile(r"^sealring")
@@ -125,6 +134,7 @@ for name, number in METALS.items():
         metal_cells[(name, square)] = fill_cell(f"fill_{name}_{square:g}", (number, 22), square)
 activ_cell = fill_cell("fill_Activ", (ACTIV[0], 22), FRONT_SQUARE)
 poly_cell = fill_cell("fill_GatPoly", (GATPOLY[0], 22), FRONT_SQUARE)
+activ_small_cell = fill_cell("fill_Activ_small", (ACTIV[0], 22), FRONT_SMALL[0])
 
 die = top.bbox()
 origin = die.p1
@@ -144,7 +154,7 @@ for column in range(columns):
         probe = window.enlarged(border, border)
 
         # instance outlines in and around the tile
-        outlines, logic, pads, memories = pya.Region(), pya.Region(), pya.Region(), pya.Region()
+        outlines, logic, pads, bond_pads, memories = (pya.Region() for _ in range(5))
         for instance in top.each_overlapping_inst(probe):
             name = instance.cell.name
             if SEAL.match(name) or name.startswith("fill_"):
@@ -154,6 +164,8 @@ for column in range(columns):
                 logic.insert(instance.bbox())
             if PAD_RING.match(name):
                 pads.insert(instance.bbox())
+            elif BOND_PAD.match(name):
+                bond_pads.insert(instance.bbox())
             elif MEMORY.match(name):
                 memories.insert(instance.bbox())
         passivation = shapes(PASSIV, probe) + shapes(DFPAD, probe)
@@ -166,13 +178,14 @@ for column in range(columns):
             if wanted <= 0:
                 continue
             blocked = shapes((number, 23), probe) + shapes((number, 24), probe) + shapes(NO_METAL_FILL, probe)
-            blocked += pads.sized(units(3.0)) + passivation.sized(units(5.0)) + trans.sized(units(5.0))
+            blocked += bond_pads.sized(units(3.0)) + passivation.sized(units(5.0)) + trans.sized(units(5.0))
             if name in MEMORY_BLOCKED:
                 blocked += memories.sized(units(1.0))
             if name == "Metal1":
-                # Metal1 fill stays out of logic cells, whose pins it would crowd, but may
-                # lie between the rails of filler cells, which hold no other Metal1.
-                blocked += logic.sized(units(0.5))
+                # Metal1 fill stays out of logic cells and pads, whose pins it would crowd,
+                # but may lie between the rails of filler cells, which hold no other Metal1.
+                # The metals above may cross the pads, which hold little Metal2 of their own.
+                blocked += logic.sized(units(0.5)) + pads.sized(units(3.0))
             keep_out = KEEP_OUT.get(name, THIN_KEEP_OUT)
             room = area - blocked - own.sized(units(keep_out))
             if room.is_empty():
@@ -181,11 +194,11 @@ for column in range(columns):
             square, pitch = pick(patterns, wanted / room.area())
             chosen[(name, square)] += 1
             scratch = layout.create_cell("fill_tile")
-            left = place(room, metal_cells[(name, square)], square, pitch, origin, margin=keep_out, into=scratch)
+            left = place(room, metal_cells[(name, square)], square, pitch, None, margin=keep_out, into=scratch)
             if not name.startswith("Top"):
                 placed = pya.Region(scratch.begin_shapes_rec(layout.layer(number, 22))).area()
                 if placed < wanted:
-                    place(left, metal_cells[(name, THIN_SMALL[0])], *THIN_SMALL, origin, into=scratch)
+                    place(left, metal_cells[(name, THIN_SMALL[0])], *THIN_SMALL, None, into=scratch)
             top.move_instances(scratch)
             scratch.delete()
 
@@ -198,8 +211,10 @@ for column in range(columns):
         front -= shapes(PWELL_BLOCK, probe, 0).sized(units(1.6))
         row_step = pya.Vector(2 * units(FRONT_PITCH), 0)
         column_step = pya.Vector(units(FRONT_PITCH), units(FRONT_PITCH))
+        left = front.dup()
         for cell, start in ((activ_cell, origin), (poly_cell, origin + pya.Vector(units(FRONT_PITCH), 0))):
-            place(front, cell, FRONT_SQUARE, FRONT_PITCH, start, row_step, column_step)
+            left &= place(front, cell, FRONT_SQUARE, FRONT_PITCH, start, row_step, column_step, margin=0.2)
+        place(left, activ_small_cell, *FRONT_SMALL, None)
 
 for cell in list(layout.each_cell()):
     if cell.name.startswith("fill_") and cell.parent_cells() == 0:
