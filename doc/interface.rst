@@ -311,17 +311,20 @@ arm_refused:
   MAXD_CEIL = ceil(MAX_DELAY / 256):
 
   - check A: g >= 16,
-  - check B: (g - MAXD_CEIL) * STEP[s-1] >= (LENGTH[s-1] + 2) * 2^15.
+  - check B: (g - MAXD_CEIL - 3) * STEP[s-1] >= (LENGTH[s-1] + 2) * 2^15.
 
 Both checks use array-wide values only, so every chip of an array makes the
 same decision. Check A gives the delay engine at least 256 core cycles to
 finish the next set. Check B makes sure that every element has finished
 sector s - 1 at least one element period before sector s fires. Every delay
 is at most MAX_DELAY, so an element's start phase is at least
--MAXD_CEIL * STEP and it reaches sample LENGTH + 1 within g - 1 periods.
+-MAXD_CEIL * STEP and it reaches sample LENGTH + 1 within g - 4 periods.
+The three periods more let the last output's pulses leave the pipeline (15
+core cycles of latency and one period of pulses, up to 2 * ceil(e / 2) cycles
+later on element e) before the fire of sector s clears the modulators.
 
 For example, with MAX_DELAY = 0x0400 (4 periods), a sector of 64 samples at
-STEP 0x4000 (0.5) needs g - 4 >= 132, so the next sector may fire 136
+STEP 0x4000 (0.5) needs g - 7 >= 132, so the next sector may fire 139
 element periods later at the earliest.
 
 An accepted ARM sets armed and clears every delay set. The delay engine then

@@ -303,7 +303,7 @@ def hann_weights(low=0.3):
 def min_fire_gap(length, step, max_delay, extra=0):
     ceil_delay = model.max_delay_ceil(max_delay)
     needed = -(-((length + 2) << 15) // step)
-    return max(16, needed + ceil_delay) + extra
+    return max(16, needed + ceil_delay + model.DRAIN_PERIODS) + extra
 
 
 def setup(case, ping_cfg, delay_offset, max_delay):

@@ -23,6 +23,9 @@ TABLE_WORDS = 256
 MAX_LENGTH = 1024
 STEP_ONE = 0x8000
 
+# element periods kept clear after a sector's last output before the next fire
+DRAIN_PERIODS = 3
+
 # packet types
 TYPE_REG_WRITE = 0x1
 TYPE_SECTOR = 0x2
@@ -428,7 +431,7 @@ def sector_spacing_ok(previous, current, max_delay):
     gap = current.fire - previous.fire
     if gap < 16:
         return False
-    return (gap - max_delay_ceil(max_delay)) * previous.step >= (previous.length + 2) << 15
+    return (gap - max_delay_ceil(max_delay) - DRAIN_PERIODS) * previous.step >= (previous.length + 2) << 15
 
 
 def arm_check(sectors, ping_sectors, max_delay):

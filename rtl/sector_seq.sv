@@ -284,7 +284,10 @@ module sector_seq
 
   assign entry_ok = current_step_q != 16'd0 && current_step_q <= 16'h8000 && current_length_q != 16'd0 && current_length_q <= 16'd1024;
   assign spacing = signed'({1'b0, current_fire_q}) - signed'({1'b0, previous_fire_q});
-  assign margin = 18'(spacing) - signed'({9'd0, delay_ceiling_q});
+  // Check B keeps three element periods clear after the previous sector's last output, so the
+  // next fire, which clears the modulators, comes after that output's last pulse has
+  // left the pipeline on every element (15 cycles of latency and one period of pulses).
+  assign margin = 18'(spacing) - signed'({9'd0, delay_ceiling_q}) - 18'sd3;
   assign spacing_ok = spacing >= 17'sd16 && margin > 18'sd0;
   assign sector_fails = !stage3_ok_q || (stage3_pair_q && stage3_product_q < stage3_required_q);
   assign check_done = state_q == PING_CHECK && stage3_valid_q && stage3_last_q;

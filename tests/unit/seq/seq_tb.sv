@@ -331,7 +331,7 @@ module seq_tb;
 
     // nothing loaded
     ping_sectors <= 4'd3;
-    max_delay <= 16'h0400;
+    max_delay <= 16'h0100;
     write_sector(0, 0, 16'h0100, 16'h8000, 10);
     write_sector(1, 16, 16'h0200, 16'h8000, 10);
     write_sector(2, 40, 16'h0300, 16'h4000, 100);
@@ -358,9 +358,9 @@ module seq_tb;
     write_sector(0, 0, 16'h0100, 16'h8000, 11);
     expect_arm(1'b0, "playout bound B one sample short");
     write_sector(0, 0, 16'h0100, 16'h8000, 10);
-    max_delay <= 16'h0401;
+    max_delay <= 16'h0101;
     expect_arm(1'b0, "MAX_DELAY ceiling one period more");
-    max_delay <= 16'h0400;
+    max_delay <= 16'h0100;
     write_sector(2, 40, 16'h0300, 16'h8001, 100);
     expect_arm(1'b0, "step above 1.0");
     write_sector(2, 40, 16'h0300, 16'h0000, 100);
