@@ -139,6 +139,31 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 place_io_terminals u_pad_*/pad
 
+# signal ports on Metal5
+# The terminal comes on TopMetal2, above the signal layers. The pad pin has the
+# same rectangle on every layer from Metal2 up, so the port takes it on Metal5.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set shape {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {$shape eq {}} {
+        set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {$shape eq {}} {
+    error "floorplan: port [$bterm getName] has no shape on its pad"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer {*}$shape
+  $bpin setPlacementStatus FIRM
+}
+
 remove_io_rows
 
 # SRAM block
