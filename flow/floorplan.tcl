@@ -45,8 +45,19 @@ foreach inst [$block getInsts] {
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap_up [expr {$core_width * $aspect}] $row_height]
+set derived_width [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
+set derived_height [snap_up [expr {$derived_width * $aspect}] $row_height]
+
+# frozen outline
+# The outline was derived as above from the netlist of the RTL freeze and is kept
+# from then on, so the pads, the ring and the supply feed points stay where the
+# sign-off configuration and the pin map put them. The floorplan check holds the
+# placed utilization to its band.
+set core_width 1471.20
+set core_height 1912.68
+if {abs($derived_width - $core_width) > 0.02 * $core_width} {
+  puts "floorplan: the netlist would now give a core of $derived_width x $derived_height um"
+}
 
 # die
 # From the die edge inwards: 70 um for the seal ring, the 70 um bond pads,
