@@ -126,6 +126,20 @@ proc serpentine {names upward} {
   return $order
 }
 
+proc first_stage_not_last {order} {
+  set last [expr {[llength $order] - 1}]
+  set index $last
+  while {$index > 0 && [string match *stage_1_q* [lindex $order $index]]} {
+    incr index -1
+  }
+  if {$index != $last} {
+    set keep [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $keep
+  }
+  return $order
+}
+
 set orders {}
 dict for {chain names} $members {
   set domains {}
@@ -146,9 +160,11 @@ dict for {chain names} $members {
   set stripe_y [lmap name $names {dict get $flops $name y}]
   set upward [expr {abs($pad_y - [tcl::mathfunc::min {*}$stripe_y]) <= abs($pad_y - [tcl::mathfunc::max {*}$stripe_y])}]
 
+  # A domain's last flop feeds a lockup latch, so it must not be the first stage
+  # of a synchronizer, whose output may feed only the second stage.
   set order {}
   foreach item [lsort -real -index 1 $domain_x] {
-    lappend order {*}[serpentine [dict get $domains [lindex $item 0]] $upward]
+    lappend order {*}[first_stage_not_last [serpentine [dict get $domains [lindex $item 0]] $upward]]
   }
 
   # Falling-edge flops (the elem_clk divider) head their chain: the next flop
@@ -157,19 +173,9 @@ dict for {chain names} $members {
   set rising [lmap name $order {expr {[dict get $flops $name falling] ? [continue] : $name}}]
   set order [concat $falling $rising]
 
-  # The first stage of a synchronizer must not end a chain, where its
+  # The first stage of a synchronizer must not end a chain either, where its
   # metastable output would go straight to the pad.
-  set last [expr {[llength $order] - 1}]
-  set index $last
-  while {$index > 0 && [string match *stage_1_q* [lindex $order $index]]} {
-    incr index -1
-  }
-  if {$index != $last} {
-    set keep [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $keep
-  }
-  dict set orders $chain $order
+  dict set orders $chain [first_stage_not_last $order]
 }
 
 # wiring
