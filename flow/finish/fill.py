@@ -220,6 +220,17 @@ for cell in list(layout.each_cell()):
     if cell.name.startswith("fill_") and cell.parent_cells() == 0:
         cell.delete()
 
+# The squares of a free piece start from that piece's own origin, which can fall
+# between grid points, so every fill placement is moved onto the 5 nm drawing grid.
+# The move is at most 2.5 nm, well inside the keep-outs above.
+grid = units(0.005)
+for instance in list(top.each_inst()):
+    if instance.cell.name.startswith("fill_"):
+        trans = instance.trans
+        x = int(round(trans.disp.x / grid)) * grid
+        y = int(round(trans.disp.y / grid)) * grid
+        instance.trans = pya.Trans(trans.rot, trans.is_mirror(), x, y)
+
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
 layout.write(output, save)
