@@ -51,8 +51,10 @@ $(GDS_DIR)/$(GDS_TOP).sealed.gds: $(GDS_DIR)/$(GDS_TOP).stream.gds flow/finish/s
 	$(call gds_step,seal.log,$(KIT_KLAYOUT) -r $(SEALRING) $$(python3 flow/finish/seal_args.py $(GDS_DEF)) \
 	  -rd input=$< -rd output=$@)
 
+# The finished GDS is written aside and moved in whole, since sign-off may be reading the last one.
 $(GDS_DIR)/$(GDS_TOP).gds: $(GDS_DIR)/$(GDS_TOP).sealed.gds flow/finish/fill.py
-	$(call gds_step,fill.log,klayout -zz -r flow/finish/fill.py -rd input=$< -rd output=$@)
+	$(call gds_step,fill.log,klayout -zz -r flow/finish/fill.py -rd input=$< -rd output=$@.part)
+	mv $@.part $@
 	tail -1 $(GDS_DIR)/fill.log
 
 # kit decks

@@ -9,7 +9,8 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 # The kit's pads and memories are black boxes at sign-off: markers wholly
-# inside one are listed, and not counted against the layout.
+# inside one are listed, and not counted against the layout. Fill is ours
+# wherever it lies, pads included.
 KIT_CELLS = r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_|RM_IHPSG13_)"
 
 
@@ -64,8 +65,13 @@ def main():
         rules.update(category.findtext("name") for category in root.iterfind(".//categories/category"))
         for item in root.iterfind("items/item"):
             rule = item.findtext("category", "").strip("'\"")
+            cell = (item.findtext("cell") or args.top).split(":")[0]
             box = marker_box(item)
-            if box and any(outline.left <= box[0] and outline.bottom <= box[1] and box[2] <= outline.right
+            if re.search(r"[Ff]il(l|ler)?[._]", rule):
+                counts[rule] += 1
+            elif cell != args.top and re.match(KIT_CELLS, cell):
+                in_kit[rule] += 1
+            elif cell == args.top and box and any(outline.left <= box[0] and outline.bottom <= box[1] and box[2] <= outline.right
                            and box[3] <= outline.top for outline in outlines):
                 in_kit[rule] += 1
             else:

@@ -11,6 +11,7 @@ import pya
 TILE_UM = 240.0
 BORDER_UM = 12.0
 SEAL_MARGIN_UM = 6.0
+GRID_UM = 0.005
 
 # layers
 ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, SALBLOCK = (1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (28, 0)
@@ -108,6 +109,22 @@ def place(region, cell, square, pitch, origin, row_step=None, column_step=None, 
     return left
 
 
+def snap_to_grid(cell):
+    """Move each fill placement onto the 5 nm grid.
+
+    Squares filled from a free piece's own origin can land between grid
+    points. Rounding moves them by 2.5 nm at most, well inside the 30 nm by
+    which every pattern clears its spacing rules."""
+    grid = units(GRID_UM)
+    for instance in cell.each_inst():
+        array = instance.cell_inst
+        shift = array.trans.disp
+        snapped = pya.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid)
+        if snapped != shift:
+            array.trans = pya.Trans(array.trans.rot, array.trans.is_mirror(), snapped)
+            instance.cell_inst = array
+
+
 def pick(patterns, needed):
     """The sparsest pattern whose density reaches the needed share, else the densest."""
     for square, pitch in patterns:
@@ -199,6 +216,7 @@ for column in range(columns):
                 placed = pya.Region(scratch.begin_shapes_rec(layout.layer(number, 22))).area()
                 if placed < wanted:
                     place(left, metal_cells[(name, THIN_SMALL[0])], *THIN_SMALL, None, into=scratch)
+            snap_to_grid(scratch)
             top.move_instances(scratch)
             scratch.delete()
 
@@ -214,7 +232,11 @@ for column in range(columns):
         left = front.dup()
         for cell, start in ((activ_cell, origin), (poly_cell, origin + pya.Vector(units(FRONT_PITCH), 0))):
             left &= place(front, cell, FRONT_SQUARE, FRONT_PITCH, start, row_step, column_step, margin=0.2)
-        place(left, activ_small_cell, *FRONT_SMALL, None)
+        scratch = layout.create_cell("fill_tile")
+        place(left, activ_small_cell, *FRONT_SMALL, None, into=scratch)
+        snap_to_grid(scratch)
+        top.move_instances(scratch)
+        scratch.delete()
 
 for cell in list(layout.each_cell()):
     if cell.name.startswith("fill_") and cell.parent_cells() == 0:

@@ -7,9 +7,9 @@ import pya
 
 layer_properties = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
 
-# Only these layers are drawn: wells and diffusion give the cells their
-# texture, the metals show routing and grid, and the rest would only add noise.
-SHOWN = {(31, 0), (1, 0), (8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0), (9, 0), (39, 0)}
+# Only these layers are drawn. Metal5 and TopMetal1 are left out because their
+# straps would hide the SRAM block under one colour.
+SHOWN = {(31, 0), (8, 0), (10, 0), (30, 0), (50, 0), (134, 0), (9, 0), (39, 0)}
 if globals().get("fill", "0") == "1":
     SHOWN |= {(number, 22) for number in (1, 5, 8, 10, 30, 50, 67, 126, 134)}
 
