@@ -13,3 +13,4 @@ r3,final,project synthesis,1.02,0.00,0.085,4,0,2.814,0.860,0.87,sign-off in func
 r4,final,project synthesis,1.01,0.00,0.072,5,0,2.814,0.861,1.05,far access registers moved beside their pins; A_DIN[30] still 1.29 ns with its feedback gate left behind
 r5,final,project synthesis,1.09,0.00,0.094,4,0,2.814,0.860,1.00,every cell on an SRAM pin net moved; all eight sign-off timing groups pass
 r6,eco,project synthesis,1.09,0.00,0.122,4,0,2.814,0.863,0.33,hold repaired again on extracted wires to 0.1 ns; 439 buffers and 738 nets routed again
+s3,signoff,freeze netlist,1.19,0.00,0.102,0,1,2.814,0.867,31.5,whole sign-off OPEN: GFil.g density the only miss; LVS clean
