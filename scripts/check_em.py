@@ -102,24 +102,46 @@ def collect_shapes(odb, block, net, routing):
 
 
 def metal_width(buckets, x0, y0, x1, y1):
-    """Width of the metal that carries a segment; None where no box of the layer holds an end of it.
+    """Width of the metal that carries a segment; None where some part of it lies on no box of the layer.
 
-    Along an axis it is the widest box that holds the whole segment, measured
-    across the segment. The solver also joins nodes inside the cells' supply
-    pins at an angle. Such a segment gets the smaller side of the widest box
-    that holds both ends, or, where no box holds both, the narrower of the two
-    ends' widest boxes."""
+    Along an axis, each stretch of the segment takes the widest box that
+    covers it, measured across the segment, and the segment takes its
+    narrowest stretch. A rail that runs on through abutting pads is covered
+    by one box after the other. The solver also joins nodes inside the cells'
+    supply pins at an angle. Such a segment gets the smaller side of the
+    widest box that holds both ends, or, where no box holds both, the
+    narrower of the two ends' widest boxes."""
     def boxes(x, y):
         return [box for box, _ in buckets.at(x, y) if inside(box, x, y)]
 
+    def smaller_side(box):
+        return min(box[2] - box[0], box[3] - box[1])
+
+    if (x0 == x1) != (y0 == y1):
+        along = 0 if y0 == y1 else 1
+        fixed, start, end = (y0, min(x0, x1), max(x0, x1)) if along == 0 else (x0, min(y0, y1), max(y0, y1))
+        found = set()
+        for step in range(math.floor(start / buckets.size), math.floor(end / buckets.size) + 1):
+            x, y = (step * buckets.size, fixed) if along == 0 else (fixed, step * buckets.size)
+            found.update(box for box, _ in buckets.at(x, y))
+        pieces = []
+        for box in found:
+            low, high = box[along], box[along + 2]
+            if box[1 - along] <= fixed <= box[3 - along] and low <= end and high >= start:
+                pieces.append((max(low, start), min(high, end), box[3 - along] - box[1 - along]))
+        cuts = sorted({start, end} | {value for low, high, _ in pieces for value in (low, high)})
+        widths = []
+        for low, high in zip(cuts, cuts[1:]):
+            covering = [width for left, right, width in pieces if left <= low and right >= high]
+            if not covering:
+                return None
+            widths.append(max(covering))
+        return min(widths) if widths else None
+
     both = [box for box in boxes(x0, y0) if inside(box, x1, y1)]
-    if y0 == y1 and x0 != x1:
-        return max((box[3] - box[1] for box in both), default=None)
-    if x0 == x1 and y0 != y1:
-        return max((box[2] - box[0] for box in both), default=None)
     if both:
-        return max(min(box[2] - box[0], box[3] - box[1]) for box in both)
-    ends = [max((min(box[2] - box[0], box[3] - box[1]) for box in boxes(x, y)), default=None) for x, y in ((x0, y0), (x1, y1))]
+        return max(smaller_side(box) for box in both)
+    ends = [max((smaller_side(box) for box in boxes(x, y)), default=None) for x, y in ((x0, y0), (x1, y1))]
     return None if None in ends else min(ends)
 
 
@@ -224,11 +246,15 @@ def main():
                     if density is None:
                         unread.append(f"{place}: no DCCURRENTDENSITY for a via from {layer0} to {layer1}")
                         continue
-                    upper_first = [(x1, y1), (x0, y0)] if pair[1] == layer1 else [(x0, y0), (x1, y1)]
-                    cuts = via_cuts(vias[pair], upper_first) if pair in vias else None
+                    # The solver may put either node of a via on a node of its own
+                    # layer nearby, so the via is also sought where the one node's
+                    # line crosses the other's.
+                    places = [(x1, y1), (x0, y0)] if pair[1] == layer1 else [(x0, y0), (x1, y1)]
+                    places += [(x0, y1), (x1, y0)]
+                    cuts = via_cuts(vias[pair], places) if pair in vias else None
                     if cuts is None:
                         unread.append(f"{place}: no {net.getName()} via from {pair[0]} to {pair[1]} "
-                                      f"at ({upper_first[0][0] / units:g}, {upper_first[0][1] / units:g})")
+                                      f"at ({places[0][0] / units:g}, {places[0][1] / units:g})")
                         continue
                     limit, what = density * cuts, f"{cuts} cuts"
                     key = cut
