@@ -31,7 +31,7 @@ RUN_DRC     := python3 $(GDS_KIT)/libs.tech/klayout/tech/drc/run_drc.py
 DRC_EXTRA ?=
 
 EM_DEF  ?= $(GDS_DEF)
-EM_DIR  ?= build/signoff/ir
+EM_DIR  ?= build/signoff/sovite_txbf/ir
 OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(GDS_THREADS)
 
 .PHONY: gds density drc picture em-check gds-selftest drc-selftest em-check-selftest

@@ -50,23 +50,29 @@ most 2.5 nm against the 30 nm by which each pattern clears its spacing rules.
 ===========  =====  =====  ==========  ==========
 Layer        Min    Max    First fill  Final fill
 ===========  =====  =====  ==========  ==========
-Activ        35     55     34.38       35.42
+Activ        35     55     34.38       35.44
 GatPoly      15            14.12       14.09
-Metal1       35     60     35.61       36.73
-Metal2       35     60     30.13       42.94
-Metal3       35     60     40.79       43.15
-Metal4       35     60     43.23       45.20
-Metal5       35     60     43.32       46.22
+Metal1       35     60     35.61       36.83
+Metal2       35     60     30.13       42.87
+Metal3       35     60     40.79       43.12
+Metal4       35     60     43.23       45.08
+Metal5       35     60     43.32       46.36
 TopMetal1    25     70     41.04       45.85
 TopMetal2    25     70     35.30       37.41
 ===========  =====  =====  ==========  ==========
 
-GatPoly stays below its global minimum. Fill may put no Activ or GatPoly over a
-cell, and the free front-end room is already used. The rows hold only
-``sg13g2_fill_1`` and ``sg13g2_fill_2`` (13% and 23% GatPoly). On the scratch
-placement, rows filled with ``sg13g2_fill_8`` and ``sg13g2_fill_4`` first (36% and
-32%) gave GatPoly 16.43% and Activ 35.73%, so the wide fillers are the fix, on the
-layout side.
+GatPoly stays below its global minimum, and the final density run gives exactly
+that marker::
+
+   GFil.g   chip_bbox_um (0.000,0.000) - (2212.000,2653.000)   ratio_percent : 14.09
+
+Fill may put no Activ or GatPoly over a cell, and the free front-end room is
+already used. The rows hold only ``sg13g2_fill_1`` and ``sg13g2_fill_2`` (13% and
+23% GatPoly). On the scratch placement, rows filled with ``sg13g2_fill_8`` and
+``sg13g2_fill_4`` first (36% and 32%) gave GatPoly 16.43% and Activ 35.73%, so the
+wide fillers are the fix, on the layout side. Poly fill over the Activ fill would
+add GatPoly too, but it draws dummy gates, which the extraction at sign-off could
+take for devices outside the netlist's cells, so we left it out.
 
 DRC
 ===

@@ -78,13 +78,14 @@ missing = sorted(masters - library_cells)
 if missing:
     fail(f"no layout for {len(missing)} masters: {' '.join(missing[:10])}")
 
-# routed vias must survive
+# every via of the signal routing must have come through
 nets = def_text[def_text.find("\nNETS "):def_text.find("\nEND NETS")]
-routed = "+ ROUTED" in nets
+routed_vias = set(re.findall(r"\)\s+([A-Za-z]\w*)", nets)) - {"NEW", "MASK", "RECT", "VIRTUAL"}
+lost = sorted(name for name in routed_vias if not layout.has_cell(config.via_cellname_prefix + name))
+if lost:
+    fail(f"the routing uses vias that did not reach the GDS: {' '.join(lost[:10])}")
 via_cells = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(config.via_cellname_prefix)}
 via_count = sum(1 for instance in top.each_inst() if instance.cell_index in via_cells)
-if routed and via_count == 0:
-    fail("the DEF has routed nets, but no via reached the GDS")
 
 print(f"stream: {design}, {len(masters)} masters, {via_count} vias, "
       f"die {top.dbbox().width():.1f} x {top.dbbox().height():.1f} um")
