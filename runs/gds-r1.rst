@@ -79,14 +79,30 @@ DRC
 
 The kit's script hands its density thread count to every KLayout run and defaults
 it to all cores, so the first DRC ran 15 threads in each part. The make target now
-gives one thread to each of its two parts. A full main-deck run on the routed die
-takes about 91 minutes that way; stream and seal ring take 25 s, fill 9.5 minutes
-and density 10 minutes.
+gives one thread to each of its two parts.
 
-Markers that lie inside the kit's pads and SRAMs are listed apart, since sign-off
-treats those cells as black boxes: ``Pad.fR`` where each bond pad meets its I/O cell
-(838) and ``metal1_pin_Offgrid`` in the pin shapes of ``sg13g2_IOPadOut30mA`` and of
-both SRAMs (5,128). Fill markers count wherever they lie.
+The first full main-deck run on the routed GDS found the off-grid fill above. After
+the fix the final run finds nothing outside the kit's own cells::
+
+   drc: 591 rules in 1 reports, 0 broken, 0 markers, and 5966 inside the kit's pads and memories
+   drc: Pad.fR_M2                       0           523
+   drc: metal1_pin_Offgrid              0          5128
+   PASS drc
+
+The markers inside the kit's cells are listed apart, since sign-off treats those
+cells as black boxes: ``Pad.fR`` on Metal2 to TopMetal2 where each bond pad meets its
+I/O cell (838), and ``metal1_pin_Offgrid`` in the pin shapes of
+``sg13g2_IOPadOut30mA`` and of both SRAMs (5,128). Fill markers count wherever they
+lie.
+
+==================  ======================
+Step                Time on two threads
+==================  ======================
+Stream, seal ring   25 s
+Fill                9.5 min
+Density             10 min
+DRC (main rules)    83 min
+==================  ======================
 
 Electromigration
 ================
