@@ -36,7 +36,7 @@ b3e12bd, unless the row names another source.
 | MBIST of all nine macros within 12,000 cycles | 10,260 cycles, one stuck bit in each macro fails only that macro | s3, bench |
 | Full scan in 8 chains balanced within 2% | 952 to 953 flops (0.10%), shifted at the pins | `make scan-shift` on the s3 netlist |
 | Static IR drop within 3% per rail | 0.29% (3.4 mV) | s3, ir |
-| Electromigration within the technology LEF limits | worst 5.8% of a limit (TopVia1); the check fails on 20 rows it cannot read | `make em-check` on s3 |
+| Electromigration within the technology LEF limits | every row of the current files judged, none over its limit (worst a Metal1 rail at 21% of its limit) | `make em-check` on s3 |
 | Nothing added on the functional SRAM pins | no cell between any access register and its pin | `make check-sram-pins` on s3 |
 | DRC and LVS clean | DRC: 1 marker open, GFil.g (global GatPoly density 14.1%, 15% required); LVS clean | s3, drc and lvs |
 | About 32,000 cells, NUM_ELEM 12 to 16 set nearest it | 40,236 cells (37,271 logic) at 12 elements | s3, size; `runs/trial_synthesis.rst` |
@@ -48,10 +48,10 @@ The chip is not signed off. Run s3 ends SIGNOFF OPEN: every check passes in the
 three modes at the slow, typical and fast corners except one DRC marker, the
 global GatPoly density (GFil.g). The kit's I/O filler cells, about 15% of the
 die, are dense in Activ and hold no GatPoly, and the fill already uses all free
-front-end room with Activ at its own minimum. The project's electromigration
-check stays open too: every segment it can read is under 6% of its limit, but it
-cannot place 20 rows that lie in the supply pads' own metal, and a row it cannot
-read fails it. Both items stand in `signoff/pending` with their figures.
+front-end room with Activ at its own minimum. It stands in `signoff/pending` with its
+figure. Wider filler cells in the rows (fill_8 and fill_4 beside fill_2 and fill_1)
+gave 16.4% GatPoly and 35.7% Activ on a trial placement and are the planned fix;
+they have not been through a whole run yet.
 
 Mutants are caught at 90% over all modules and 95% in control logic. The
 survivors, the reason each one cannot be seen at the ports or the test still
