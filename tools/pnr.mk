@@ -1,7 +1,7 @@
 # Layout stages: the router runs the Tcl scripts in flow/
 
 PNR_TOOL    ?= laypnr
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 
 # $(call run_pnr_stage,SCRIPT,STAGE)
 # Every stage reads the previous stage's database and writes its own; the log goes
