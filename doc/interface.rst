@@ -466,13 +466,21 @@ be written 0. For each element::
     if d < 0:         d = 0,         clamped
     if d > MAX_DELAY: d = MAX_DELAY, clamped
 
-The round-robin time of element e is ``t_e = floor(e * 256 / NUM_ELEM)`` in
-Q8.8 element periods (16e at 16 elements), and its start phase is::
+Element e emits its first pulse ``c_e = 2 * ceil(e / 2)`` core cycles after
+element 0's (see Bitstream alignment and latency). Its emission time is that
+offset in Q8.8 element periods, rounded to the nearest step::
 
+    t_e  = floor((c_e * 256 + NUM_ELEM / 2) / NUM_ELEM)   unsigned, 9 bits
     ph_e = ((t_e - d) * STEP) >> 8                signed Q12.15, 27 bits
 
-The delay set of a pass is ph_e and weight_e of every element. Because
-t_e < 256 and d >= 0, ph_e is always below one sample (32768).
+At 12 elements t_e is 0, 43, 43, 85, 85, 128, 128, 171, 171, 213, 213 and
+256 for elements 0 to 11 (at 16 elements: 0, 32, 32, 64, 64, ... 256). Its
+error against the exact offset c_e / NUM_ELEM is at most half a Q8.8 step
+(1/512 of an element period, 0.2 ns at 12 elements); at 16 elements it is
+exact. The delay set of a pass is ph_e and weight_e of every element.
+Because t_e <= 256 and d >= 0, ph_e is at most one sample (32768), reached
+only by the last element with d = 0 and STEP = 1.0; its first taps are then
+x[0] to x[3].
 
 Playback
 --------
@@ -548,11 +556,9 @@ is the first modulator pulse at or after the element's round-robin slot, as
 the modulators share one clock. Outside its active bitstreams an element
 drives 0.
 
-Note that t_e in the start phase assumes e core cycles, while the first
-pulse comes 2 * ceil(e / 2) cycles after element 0's. An odd element is
-therefore emitted one core cycle (8.5 ns) later than its start phase assumes.
-The arithmetic keeps t_e as defined above, so every chip of an array shows
-the same small error and the elements of one chip stay consistent.
+The start phase of element e uses this same offset (t_e under Element
+delays), so every element's bitstream starts at the waveform position that
+its delay asks for at the moment the element actually emits.
 
 Write permissions and collisions
 ================================
@@ -667,7 +673,8 @@ Points to note
 A few consequences of the rules above are easy to miss:
 
 - The first pulse of element e follows element 0's by 2 * ceil(e / 2) core
-  cycles, since all modulators share one clock while t_e assumes e cycles.
+  cycles, since all modulators share one clock; t_e is that offset, so odd
+  elements carry no extra phase error.
 - ``uz`` can reach +32768 and is carried in 17 bits without saturation.
 - delay_clamped counts once per fired sector whose set had a clamped delay,
   not once per pass, so the count is independent of the wait before the
@@ -678,5 +685,5 @@ A few consequences of the rules above are easy to miss:
 - ``NUM_ELEM`` must be even, so that an element period holds a whole number
   of modulator pulses.
 - "Equal delays give equal bitstreams" holds for equal start phases. Equal
-  delays give streams that differ by each element's round-robin time t_e,
+  delays give streams that differ by each element's emission time t_e,
   and delays of d + t_e give identical streams on all elements.

@@ -70,11 +70,14 @@ module delay_engine
   localparam int PHASE_GROUP = 13;
   localparam int COMMIT_CYCLE = 4 * (PHASE_GROUP + NUM_ELEM - 1) + 3;
 
-  // element timing offsets t_e in Q8.8 element periods
-  logic [7:0] element_time [NUM_ELEM];
+  // Emission times t_e in Q8.8 element periods: element e's first pulse comes
+  // 2 * ceil(e / 2) core cycles after element 0's, rounded to the nearest step.
+  // The last odd element reaches 256, one whole period.
+  logic [8:0] element_time [NUM_ELEM];
 
   for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_element_time
-    assign element_time[e] = 8'((e * 256) / NUM_ELEM);
+    localparam int EMISSION_CYCLES = 2 * ((e + 1) / 2);
+    assign element_time[e] = 9'((EMISSION_CYCLES * 256 + NUM_ELEM / 2) / NUM_ELEM);
   end
 
   // attitude registers
@@ -265,7 +268,7 @@ module delay_engine
 
   assign delay_raw = sum_q[PRODUCT_W-1:15];
   assign uy_floor = product_q[PRODUCT_W-1:15];
-  assign phase_offset = signed'({10'd0, element_time[sum_element[3:0]]}) - signed'({2'd0, delay_q});
+  assign phase_offset = signed'({9'd0, element_time[sum_element[3:0]]}) - signed'({2'd0, delay_q});
   assign extension = product_q[31:16];
 
   // shadow and committed sets

@@ -32,7 +32,7 @@ module sample_window
   // start windows
   // With a start index n of -2..1 the taps come from x[0..3]; every tap of an
   // index below -2 lies before the waveform. Indices above 1 cannot occur,
-  // because a start phase is at most t_e x STEP < 1.0, and load as zero.
+  // because a start phase is at most t_e x STEP <= 1.0, and load as zero.
   logic [SAMPLE_W-1:0] start_sample [4];
   logic [WINDOW_W-1:0] start_window [NUM_ELEM];
 
