@@ -51,7 +51,7 @@ foreach lib $fast_libs {
 # Decap cells break the kit's M1.b rule, and the clock gates, scan flops and
 # latches come only from the netlist, the scan swap and the stitch.
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_decap_* sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*}
-set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan twins of the flops that synthesis uses
 set scan_twin {
