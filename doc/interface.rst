@@ -2,7 +2,7 @@
 Sovite-TXBF port interface
 ==========================
 
-Sovite-TXBF is a 16-element sonar transmit beamformer. A host configures it
+Sovite-TXBF is a 12-element sonar transmit beamformer. A host configures it
 over a byte-wide link: waveforms, a table of up to eight sectors, the element
 geometry with per-sector shading and trim, and attitude samples. The host then
 arms a ping, and a trigger pin fires it. Each sector fires at its own time
@@ -13,9 +13,10 @@ Replies to readback requests leave on a 4-bit port.
 This document gives what can be seen at the pins, to the bit and the cycle
 where a testbench needs it. The arithmetic is defined exactly. The reference
 model in the repository implements it and produces the expected bitstreams of
-the test cases. The element count ``NUM_ELEM`` is 16. Where a rule depends on
-it, the general form is given too, and ``NUM_ELEM`` must be even (12, 14 or
-16).
+the test cases. The element count ``NUM_ELEM`` is 12, so elements 0 to 11
+drive ``elem_out[11:0]`` and ``elem_out[15:12]`` stay 0. Where a rule depends
+on the count, the general form is given too, and ``NUM_ELEM`` must be even
+(12, 14 or 16).
 
 Ports
 =====
@@ -30,7 +31,8 @@ trig           in    core_clk     ping trigger, valid 0 to 4.25 ns after the
 link_clk       in                 link clock, 50 MHz, asynchronous to core_clk
 link_data[7:0] in    link_clk     link byte, sampled on the rising edge
 link_valid     in    link_clk     high for every byte of a packet
-elem_out[15:0] out   elem_clk     modulator bit of element e on bit e
+elem_out[15:0] out   elem_clk     modulator bit of element e on bit e,
+                                  bits 15:12 always 0
 elem_clk       out                forwarded element clock, core_clk / 2
 rb_data[3:0]   out   rb_clk       readback nibbles, idle value 0x0
 rb_clk         out                forwarded readback clock, core_clk / 8
@@ -49,7 +51,7 @@ Output timing
 ``elem_out`` bit changes on a rising core_clk edge half a core cycle after a
 rising ``elem_clk`` edge. A bit lasts two core cycles. The board and the
 testbench sample ``elem_out`` on the rising edge of ``elem_clk``, in the
-middle of the bit. All 16 outputs change on the same edges.
+middle of the bit. All element outputs change on the same edges.
 
 ``rb_clk`` is high for four core cycles and low for four. ``rb_data`` changes
 two core cycles after a rising edge of ``rb_clk`` and is sampled on the next
@@ -200,7 +202,7 @@ Address         Name             Content
                                  delay_clamped
 0x0F            COUNT_READBACK   ``[7:0]`` readback_refused, ``[15:8]``
                                  bad_header and overlong together
-0x10            ID               0x5A00 + NUM_ELEM (0x5A10)
+0x10            ID               0x5A00 + NUM_ELEM (0x5A0C)
 0x11            DELAY_SET_CYCLES core cycles of the last completed delay pass
 0x12            MBIST_CYCLES     core cycles of the last MBIST run, from the
                                  start strobe to done
@@ -292,7 +294,7 @@ STEP   UQ1.15          samples advanced per element period       1 to 0x8000
 LENGTH unsigned 16     samples in bank s                         1 to 1024
 ====== =============== ========================================= ============
 
-An element period is ``NUM_ELEM`` core cycles (136.2 ns at 16 elements).
+An element period is ``NUM_ELEM`` core cycles (102.1 ns at 12 elements).
 Entries outside their range are stored as written. They are refused only at
 ARM.
 
@@ -314,8 +316,8 @@ arm_refused:
   - check B: (g - MAXD_CEIL - 3) * STEP[s-1] >= (LENGTH[s-1] + 2) * 2^15.
 
 Both checks use array-wide values only, so every chip of an array makes the
-same decision. Check A gives the delay engine at least 256 core cycles to
-finish the next set. Check B makes sure that every element has finished
+same decision. Check A gives the delay engine at least 16 element periods
+(192 core cycles at 12 elements) to finish the next set. Check B makes sure that every element has finished
 sector s - 1 at least one element period before sector s fires. Every delay
 is at most MAX_DELAY, so an element's start phase is at least
 -MAXD_CEIL * STEP and it reaches sample LENGTH + 1 within g - 4 periods.
@@ -332,8 +334,8 @@ computes sector 0 and sets ready when that pass completes, within 160 core
 cycles of the ARM taking effect. While the ping is armed and ready, the engine
 recomputes sector 0 back to back. Each pass extrapolates the attitude to
 T = (tick at the start of the pass) + FIRE[0], and the trigger takes the last
-completed set, which started at most 2 passes (16 element periods) before the
-trigger.
+completed set, which started at most 2 passes (200 core cycles, 16.7 element
+periods at 12 elements) before the trigger.
 
 Trigger and fire
 ----------------
@@ -369,7 +371,7 @@ State             Outcome
 ================= ===========================================================
 idle              nothing
 armed             armed and ready clear, write locks are released
-playing           every modulator is cleared at once, so all 16 outputs are
+playing           every modulator is cleared at once, so every element output is
                   0 within 24 core cycles after the write takes effect; the
                   accumulators stop; armed, ready and playing clear and the
                   write locks are released
@@ -521,9 +523,9 @@ Modulator
 
 Each element has a second-order modulator with two 22-bit integrators. It
 steps once per modulator pulse, every second core cycle, so there are
-NUM_ELEM / 2 pulses per output (8 at 16 elements). Pulse j of an active
+NUM_ELEM / 2 pulses per output (6 at 12 elements). Pulse j of an active
 element, counted from j = 0 at its first active pulse, uses u of output
-floor(j / 8)::
+floor(j / 6)::
 
     bit = 1 if i2 >= 0 else 0
     v   = +32768 if bit else -32768
@@ -533,7 +535,7 @@ floor(j / 8)::
 The bit of a pulse is driven on ``elem_out[e]``. A cleared modulator holds
 i1 = i2 = 0 and drives 0. Every sector starts from the cleared state, so the
 first active bit is always 1, and an element's active bitstream in a sector is
-exactly 8 * K_e bits long.
+exactly 6 * K_e bits long.
 
 Bitstream alignment and latency
 ===============================
