@@ -5,8 +5,9 @@ Sovite-TXBF floorplan
 The chip is one flat layout: a ring of 57 pads around a core that holds the eight
 waveform banks as a block in the middle, the element table on the south edge and
 about 40,000 standard cells around them. This page derives the sizes from the first
-synthesis of the full design and explains where the layout scripts put things and
-why. The figures come from run r2 in the run table, on the netlist of the project's
+synthesis of the full design, built with 12 elements, and explains where the layout
+scripts put things and why. The east edge keeps all 16 element pads, of which
+``elem_out[15:12]`` are held low. The figures come from run r2 in the run table, on the netlist of the project's
 synthesis of the complete core.
 
 Core size
