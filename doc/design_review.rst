@@ -6,9 +6,14 @@ The plan was checked before design work by working concrete cases through it: ar
 and pad counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Only faults shown with a
 failing case were kept. Rows D1 to D11 come from the review of the plan, and rows
-R1 to R5 from a second review of the fixed plan. Every fix below is written
+R1 to R5 from a second review of the fixed plan. Every fix of those rows is written
 into the Sovite-TXBF specification, and where it shows at the pins, into the
-Sovite-TXBF port interface.
+Sovite-TXBF port interface. Rows F1 to F6 come from a review of the frozen design,
+and name the commit, test or run that carries each fix.
+
+The plan was reviewed at 16 elements. The chip is built with 12, so where a failing
+case depends on the count, the table works it at 12, with an element period of
+12 x 8.51 ns = 102.1 ns.
 
 The first review also recomputed these budgets and found them sound: the core size
 (2.66 mm\ :sup:`2`, 1,430 by 1,860 um), the bank block (1,133 by 965 um), the 23 east
@@ -40,8 +45,8 @@ scripts is named as such.
    * - D2
      - The window lacks the taps ahead of the phase. A four-tap interpolator at
        n + f needs x[n-1] to x[n+2]. With older taps every element lags 2/step
-       periods, and element 0's first sample reaches the pin at cycle 46, or 78 at
-       step 0.5.
+       periods (24 core cycles, or 48 at step 0.5), so element 0's first sample
+       reaches the pin at cycle 15 + 24 = 39, or 63 at step 0.5.
      - serious
      - The window holds x[n-1] to x[n+2], and x[n+3] is read on each integer step.
        A start register loads every window at the fire (widened by R4).
@@ -50,9 +55,9 @@ scripts is named as such.
        to the latency of the first ping at step 1.0
    * - D3
      - The round-robin slot skews the elements, and a free-running slot counter
-       breaks the latency. Element 15 is served 0.94 of an element period after
-       element 0, a sawtooth that raises grating lobes. A trigger with the counter
-       at element 1 serves element 0 fifteen cycles late (29 cycles).
+       breaks the latency. Element 11 is served 11 / 12 = 0.92 of an element period
+       after element 0, a sawtooth that raises grating lobes. A trigger with the
+       counter at element 1 serves element 0 eleven cycles late (26 cycles).
      - serious
      - The fire restarts the round robin and the half-rate phase on one edge, and
        t\ :sub:`e` enters each start phase.
@@ -71,8 +76,8 @@ scripts is named as such.
        counted or fired. sequencing: one-sample sectors 15 periods apart refused,
        16 and 17 periods apart played
    * - D5
-     - Negative delays cut the start of the waveform. Element 15 at 2 degrees pitch
-       gets -6.4 periods and never plays samples 0 to 6.
+     - Negative delays cut the start of the waveform. An element near the end of
+       the array at 2 degrees pitch gets -6.4 periods and never plays samples 0 to 6.
      - minor
      - The array-wide DELAY_OFFSET is added to every delay, and a delay still
        negative is clamped to 0 and flagged.
@@ -91,7 +96,7 @@ scripts is named as such.
        sequencing: the same during a two-sector ping
    * - D7
      - MBIST started during a ping overwrites every memory. A start 20 us into a
-       139 us sector switches ``A_BIST_EN`` under live reads, plays checkerboard data
+       1,024-sample sector of 105 us switches ``A_BIST_EN`` under live reads, plays checkerboard data
        at two thirds of full scale and leaves March patterns in every macro.
      - serious
      - MBIST starts only with no ping armed or playing. While it runs, ARM, writes
@@ -148,9 +153,9 @@ scripts is named as such.
      - sign-off check electrical in every mode at both corners
    * - R1
      - Firing times in core cycles put later sectors at any round-robin slot.
-       Sector 1 at 1,001 cycles fires at slot 9, while the start phases assume
-       slot 0, so all its elements are off by 9/16 of a period, and an odd time
-       starts it on the other half-rate phase.
+       Sector 1 at 1,001 cycles fires at slot 1,001 - 83 x 12 = 5, while the start
+       phases assume slot 0, so all its elements are off by 5/12 of a period, and an
+       odd time starts it on the other half-rate phase.
      - serious
      - Firing times are whole element periods after the synchronized trigger, so
        every sector fires at slot 0. The engine's tick counter uses the same unit.
@@ -171,7 +176,7 @@ scripts is named as such.
      - A run-time skip decided on each chip splits the array. Sector 1 fires 1,030
        periods after a 1,024-sample sector 0 at step 1.0. Chips whose delays stay
        under about 4 periods play it, and a chip with an element at 8 periods skips
-       it, so a sixteenth of the array is silent and the host is not told which.
+       it, so that chip's 12 elements are silent and the host is not told which.
      - serious
      - No run-time skip. ARM checks A and B from array-wide values only, and every
        delay is clamped to 0 to MAX_DELAY and flagged, so no element on any chip
@@ -203,3 +208,58 @@ scripts is named as such.
      - cases, case link_registers: three requests back to back, two answered in
        order and the third refused and counted. mbist: a test ending during a reply,
        its status frame after that reply and the pending one, typed
+   * - F1
+     - Odd elements are emitted one core cycle late. The modulators share
+       ``mod_clk``, so element e's first pulse comes 2 x ceil(e / 2) core cycles
+       after element 0's, while its start phase assumed e cycles, its round-robin
+       slot. Element 1 therefore starts 8.5 ns (1/12 of an element period) behind
+       its delay, and so does every odd element, on every chip.
+     - minor
+     - Fixed in the RTL at commit ec32981. The engine takes t\ :sub:`e` as the
+       actual emission offset, 2 x ceil(e / 2) core cycles rounded to the Q8.8
+       step.
+     - the testbench's per-element stream check in cases and workload: every
+       element's bitstream, placed at its own emission offset, against the model's
+   * - F2
+     - The port loads leave out the bond pad. The SDC puts 8 pF and 10 pF on the
+       output pads' outside pins, but each pad also drives its 70 x 70 um bond pad,
+       so every output and forwarded-clock slack of run s3 is optimistic by the
+       delay of that capacitance.
+     - serious
+     - Our own static timing script times the port groups again with the bond
+       pad's capacitance added to the board load.
+     - run record port-slack
+   * - F3
+     - Two mutant survivors have no test. Draw 2: 104 ends MBIST four cycles early,
+       and draw 2: 112 accepts a setting written during the 13-cycle arm check.
+       Draw 1: 9, where a start-register load also reads bank 1, survives as well.
+     - minor
+     - New testbench runs for the three mutants. The design is not changed.
+     - run record mutants, which lists the new tests and the survivors that remain
+   * - F4
+     - The documents describe a 16-element chip. They gave 7.34 MS/s, eight pulses
+       a sample, an element period of 136.2 ns, ID 0x5A10 and sixteen chips for a
+       256-element array, while the chip is built with 12 elements (102.1 ns,
+       9.79 MS/s, six pulses, ID 0x5A0C) and 256 elements need 22 chips.
+     - minor
+     - Every document gives the built chip's figures first, derived from
+       ``NUM_ELEM`` = 12, and keeps 16-element figures only where they describe the
+       parameter.
+     - this documentation pass over the specification, the port interface, the
+       floorplan, the integration notes, this table and the hand-off results
+   * - F5
+     - IR drop was judged in one mode. Run s3 took the static drop on the workload's
+       activity in func mode only, while MBIST runs all nine macros every cycle and
+       scan shift toggles every flop, neither of which the workload does.
+     - serious
+     - Static IR drop is taken for every mode and for each rail, VDD and VSS, on
+       that mode's own activity.
+     - run record ir-modes
+   * - F6
+     - The sign-off records name no worst path. Run s3's record gives each mode's
+       slack but not the path, so a reader cannot tell whether a port, a crossing
+       or the SRAM read path binds.
+     - minor
+     - The closing run's record names the worst setup and hold path of each mode
+       and corner.
+     - the closing run's record
