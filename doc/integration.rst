@@ -2,31 +2,46 @@
 Sovite-TXBF integration notes
 =============================
 
-Sovite-TXBF drives 16 elements of a transmit array from one IHP SG13G2 die in a
-100-lead QFP. Sixteen chips on one clock and one trigger make a 256-element array.
-The design and its budgets are derived in the Sovite-TXBF specification, and what a
-host sees at the link and the registers is in the Sovite-TXBF port interface. The
-assignment of the 57 pads to package leads is in the Sovite-TXBF package pin map.
+Sovite-TXBF drives 12 elements of a transmit array from one IHP SG13G2 die in a
+100-lead QFP. It drives ``elem_out[11:0]`` and holds ``elem_out[15:12]`` low, since
+the 57-pad ring keeps all 16 element pads of the planned 16-element chip. A
+256-element array therefore needs ceil(256 / 12) = 22 chips on one clock and one
+trigger, with 22 x 12 - 256 = 8 channels spare, and sixteen chips drive 192
+elements. The design and its budgets are derived in the Sovite-TXBF specification,
+and what a host sees at the link and the registers is in the Sovite-TXBF port
+interface. The assignment of the 57 pads to package leads is in the Sovite-TXBF
+package pin map.
 
-Supplies
-========
+An element period is 12 core cycles, 12 x 8.51 ns = 102.1 ns, so each element gets
+9.79 MS/s and six modulator bits per sample.
+
+
+Supplies and power-up
+=====================
 
 The core runs from 1.2 V and the I/O ring from 3.3 V. The timing targets cover
 1.08 V to 1.32 V on the core supply, and the I/O cells are characterized from 3.0 V
 to 3.6 V. Every signal pad swings at the 3.3 V I/O level.
 
-======  ==============  ============================  ==========================
-Supply  Nominal         Pads                          Edges
-======  ==============  ============================  ==========================
-VDD     1.2 V           4 (``sg13g2_IOPadVdd``)       one on each edge
-VSS     0 V             4 (``sg13g2_IOPadVss``)       one on each edge
-IOVDD   3.3 V           6 (``sg13g2_IOPadIOVdd``)     two west, two east, one
-                                                      north, one south
-IOVSS   0 V             6 (``sg13g2_IOPadIOVss``)     as IOVDD
-======  ==============  ============================  ==========================
+======  =======  ==========================  ===================================
+Supply  Nominal  Pad cell                    Pads (leads)
+======  =======  ==========================  ===================================
+VDD     1.2 V    ``sg13g2_IOPadVdd``         W9 (12), S6 (39), E13 (64), N6 (87)
+VSS     0 V      ``sg13g2_IOPadVss``         W7 (14), S4 (37), E11 (62), N4 (89)
+IOVDD   3.3 V    ``sg13g2_IOPadIOVdd``       W15 (6), W2 (19), S3 (36), E6 (57),
+                                             E18 (69), N3 (90)
+IOVSS   0 V      ``sg13g2_IOPadIOVss``       W16 (5), W1 (20), S7 (40), E5 (56),
+                                             E19 (70), N7 (86)
+======  =======  ==========================  ===================================
 
 Every supply pad must be connected. The core ring is fed from all four edges, and
-the static IR-drop figure in the run records assumes that.
+the static IR-drop figures of the hand-off results assume that.
+
+The chip has no power-on reset. The design sets no order between the core and I/O
+supplies, and the kit's I/O library gives none. Hold ``rst_n`` low while the supplies ramp, and release it at least
+200 ns after both are within range and ``core_clk`` runs. Until then the flops and
+the SRAMs hold arbitrary values, and reset clears only the flops.
+
 
 Clocks
 ======
@@ -34,11 +49,11 @@ Clocks
 ==========  =========  ==================================================================
 Clock       Direction  Source and use
 ==========  =========  ==================================================================
-core_clk    in         117.5 MHz from the array's common clock, the same source for all
-                       sixteen chips. 25 MHz during scan shift.
+core_clk    in         117.5 MHz (8.51 ns) from the array's common clock, the same source
+                       for every chip. 25 MHz during scan shift.
 link_clk    in         50 MHz, forwarded by the host with ``link_data`` and
                        ``link_valid``. Asynchronous to ``core_clk``, and may stop
-                       between packets.
+                       between packets. Not used in test mode.
 elem_clk    out        58.75 MHz, forwarded with ``elem_out``. The gate drivers capture
                        on its rising edge.
 rb_clk      out        14.69 MHz (``core_clk`` / 8), forwarded with ``rb_data``. The host
@@ -49,11 +64,42 @@ rb_clk      out        14.69 MHz (``core_clk`` / 8), forwarded with ``rb_data``.
 one of its periods can be stretched by one core cycle (to 25.5 ns), and it is never
 shortened, so the gate drivers must accept that single long period.
 
+
+Reset
+=====
+
+``rst_n`` is active low and may be asserted at any time. It clears every flop
+asynchronously and is released through one synchronizer for each clock domain.
+
+==================================  ===========================================================
+Step                                Requirement
+==================================  ===========================================================
+``rst_n`` low                       at least 200 ns, with both supplies in range
+core domain released                on the second ``core_clk`` edge after ``rst_n`` rises, so
+                                    ``core_clk`` must run
+link domain released                on the second ``link_clk`` edge after ``rst_n`` rises; the
+                                    link stays in reset while ``link_clk`` is stopped
+first packet                        after at least three idle ``link_clk`` cycles with
+                                    ``link_valid`` low, counted from the link's release
+==================================  ===========================================================
+
+While the chip is in reset ``elem_out`` is 0, ``rb_data`` is idle (0x0), and
+``trig`` and the link are ignored. A reset during a ping ends it as ABORT does. Every
+memory reads as unloaded after reset, so the host reloads the banks and the element
+table before the first ARM. The SRAM contents themselves survive a reset.
+
+In test mode (``test_mode`` high) the synchronizers are bypassed and ``rst_n``
+drives every flop's reset directly, so the tester times it like a data input (see
+Test mode and scan).
+
+
 Board loads and timing
 ======================
 
 The outputs are the kit's 30 mA pads. Timing at the pins is signed off at the loads
-below, and a heavier load on the board is outside the sign-off.
+below, and a heavier load on the board is outside the sign-off. Inputs are timed with
+the edges of a strong on-chip buffer (the kit's ``sg13g2_buf_4``) at the pad, so a
+board driver must give edges at least as fast.
 
 .. list-table::
    :header-rows: 1
@@ -76,24 +122,77 @@ below, and a heavier load on the board is outside the sign-off.
      -
      - changes 0 ns to 4.25 ns after the rising edge of ``core_clk`` at the pins
 
+The loads above are the board's. Each output pad also drives its own 70 x 70 um
+bond pad, whose capacitance comes on top and is not part of the sign-off loads. The
+slack of each output group with that capacitance added is taken by a separate static
+timing run of the port groups, and its figures go in the last column below when
+that run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 29 29
+
+   * - Port group
+     - Load
+     - Setup and hold slack at the board load
+     - Slack with the bond pad added
+   * - ``elem_out[15:0]`` against ``elem_clk``
+     - 8 pF
+     - closing run
+     - TO BE FILLED from run port-slack
+   * - ``rb_data[3:0]`` against ``rb_clk``
+     - 10 pF
+     - closing run
+     - TO BE FILLED from run port-slack
+
 Route ``elem_out`` and ``elem_clk`` with matched lengths, and the same for
 ``rb_data`` and ``rb_clk`` and for the link bus with ``link_clk``. The budgets hold
 only at the pins, so board skew between a clock and its data comes out of the
 receiver's margin.
 
-Sixteen chips in one array
-==========================
 
-Every chip samples ``trig`` on the same ``core_clk`` edge, and the fire restarts the
-modulator phase and the element round robin, so all chips fire together. For that,
-the ``trig`` window above must hold at every chip against its own ``core_clk`` pin.
-Distribute ``core_clk`` and ``trig`` as matched trees, so that at every chip
-``trig`` changes 0 to 4.25 ns after that chip's own clock edge. The chips need not
-leave reset together, because nothing in the firing depends on the reset edge.
+Clock and trigger in an array
+=============================
 
-Every chip decides at ARM from the same values, and clamps its delays to the same
-bound, so the array accepts or refuses a ping as a whole. The host must therefore
-write these identically to every chip:
+All 22 chips of a 256-element array take ``core_clk`` from one source and ``trig``
+from one board register that is clocked by the same clock. Every chip samples
+``trig`` in two registers on its own ``core_clk``, and the fire restarts the
+modulator phase and the element round robin, so the chips fire on the same edge
+when ``trig`` meets the window at every chip.
+
+The window holds at each chip's own pins. ``trig`` must change 0 to 4.25 ns after
+the rising ``core_clk`` edge at that chip, at every chip. With a trigger register
+whose clock arrives at time c\ :sub:`r`, clock-to-output t\ :sub:`co` and a trace
+to chip k of t\ :sub:`k`, and the clock arriving at chip k at c\ :sub:`k`, the change
+at chip k lies at
+
+  c\ :sub:`r` + t\ :sub:`co` + t\ :sub:`k` - c\ :sub:`k`
+
+after its edge, and this must stay within 0 to 4.25 ns for the smallest and the
+largest values over all chips. For example, a register with 1.0 to 3.0 ns
+clock-to-output, traces of 0.3 to 0.6 ns and a clock tree whose arrivals differ by
+at most 0.5 ns gives 0.8 to 4.1 ns, inside the window. Distribute ``core_clk`` and
+``trig`` as matched trees so that the sum stays put as the board warms up.
+
+A chip that sees ``trig`` change before its own edge captures it one edge early, and
+one that sees it after the window may capture it one edge late. Either chip then
+fires one core cycle (8.51 ns) away from the rest of the array. The second trigger
+register keeps a late edge from going metastable, but it cannot restore the cycle.
+
+The latency is fixed. With the board register launching ``trig`` on core edge k, the
+first trigger register captures it on edge k + 1 and the second on edge k + 2, which
+is the trigger edge E of the port interface. Element 0's first bit of sector 0 (at
+zero firing time and zero delay) is on ``elem_out[0]`` after edge E + L, with
+L = 15 cycles on every ping and at every trigger phase (testbench, run s3). Element
+e of sector s starts after edge E + L + 12 x FIRE[s] + 2 x ceil(e / 2). From the
+launch edge, element 0 therefore starts after edge k + 17 on every chip, and the
+chips' outputs differ only by the clock skew at their ``core_clk`` pins and the
+spread of their pad-to-pad delays from ``core_clk`` to ``elem_out``.
+
+The chips need not leave reset together, because nothing in the firing depends on
+the reset edge. Every chip decides at ARM from the same values, and clamps its
+delays to the same bound, so the array accepts or refuses a ping as a whole. The
+host must therefore write these identically to every chip:
 
 - the array-wide registers DELAY_OFFSET and MAX_DELAY, with the same value on every
   chip,
@@ -101,66 +200,96 @@ write these identically to every chip:
 - the waveform banks of the ping.
 
 Only the element table differs between chips. It holds the positions of the chip's
-own 16 elements as travel times from the array reference point, and their weights
-and trims. A position must lie within 128 element periods (17.4 us) of that point,
-and no delay can exceed MAX_DELAY, at most just under 256 periods.
+own 12 elements as travel times from the array reference point, and their weights
+and trims. A position must lie within 128 element periods (13.1 us) of that point,
+and no delay can exceed MAX_DELAY, at most just under 256 periods (26.1 us).
 
 Each chip stamps an attitude sample with its own tick when the packet takes effect.
-Send each ATTITUDE packet to all sixteen chips at the same time, within one element
-period (136 ns), so that every chip extrapolates from the same instant.
+Send each ATTITUDE packet to all chips at the same time, within one element period
+(102.1 ns), so that every chip extrapolates from the same instant.
 
 A chip also refuses ARM when one of its memories is not loaded, which the other
 chips cannot know. After an ARM, read STATUS from every chip and trigger only when
-all sixteen show armed and ready. A ping can be withdrawn from all chips with ABORT.
+all of them show armed and ready. A ping can be withdrawn from all chips with ABORT.
 
-Reset
-=====
 
-``rst_n`` is active low and may be asserted at any time. It must stay low for at
-least 200 ns. The core leaves reset on the second ``core_clk`` edge after ``rst_n``
-rises and the link on the second ``link_clk`` edge, so ``core_clk`` must run for the
-core to come out of reset. The first packet after reset must follow at least three
-idle ``link_clk`` cycles with ``link_valid`` low. While the chip is in reset
-``elem_out`` is 0, ``rb_data`` is idle (0x0), and ``trig`` and the link are ignored.
-
-Every memory reads as unloaded after reset, so the host reloads the banks and the
-element table before the first ARM.
-
-Test pins
-=========
+Test mode and scan
+==================
 
 ==============  ==============  ==========================================================
 Pin             In the system   On the tester
 ==============  ==============  ==========================================================
-``test_mode``   tied low        high for scan. ``link_data[7:0]`` are then the inputs of
-                                the 8 chains and ``elem_out[7:0]`` their outputs, and the
-                                reset synchronizers are bypassed.
-``scan_en``     tied low        high to shift at 25 MHz on ``core_clk``, low to capture
-``rst_n``       board reset     driven like the other tester inputs, 0 to 10 ns after the
-                                shift clock edge, because test mode bypasses the reset
-                                synchronizers
+``test_mode``   tied low        high for the whole scan session. It selects ``core_clk``
+                                for the link domain, puts the scan outputs on
+                                ``elem_out[7:0]`` and bypasses the reset synchronizers.
+``scan_en``     tied low        high to shift, low to capture
+``core_clk``    117.5 MHz       25 MHz (40 ns) for shift and capture
+``rst_n``       board reset     driven like the other tester inputs, high while shifting
+``link_clk``    host clock      unused, may stay at either level
 ==============  ==============  ==========================================================
 
-The memory test needs no pin. It is started over the link by writing MBIST_START,
-takes about 10,300 core cycles (88 us), and sends its result as a status frame on
-``rb_data``. The pass or fail bit of each of the nine SRAMs is also readable in
-MBIST_RESULT.
+The design has full scan in 8 chains. Chain i enters on ``link_data[i]`` and leaves
+on ``elem_out[i]`` for i from 0 to 7, so the scan inputs are on leads 7 to 10 and 15
+to 18 and the scan outputs on leads 52 to 55 and 58 to 61. A chain takes as many
+shift cycles as it has flops, one fewer for the chain that starts with the
+falling-edge ``elem_clk`` divider. The chain lengths of the final netlist are in the
+hand-off results (952 and 953 flops in run s3, so a load takes about
+953 x 40 ns = 38.1 us).
+
+A scan session runs as follows:
+
+1. Set ``test_mode`` high and ``scan_en`` low, start ``core_clk`` at 25 MHz, and
+   pulse ``rst_n`` low for at least 200 ns, then hold it high.
+2. Set ``scan_en`` high and shift each chain's length in cycles.
+3. Set ``scan_en`` low for the capture cycle, then high again to shift the result
+   out while the next load goes in.
+
+The tester's pin timing is that of the shift mode's constraints, which sign-off
+times at both corners:
+
+=====================================================  =====================================
+Pins                                                   Timing against ``core_clk`` rising
+=====================================================  =====================================
+``link_data[7:0]``, ``link_valid``, ``trig``,          change 0 to 10 ns after the edge
+``scan_en``, ``rst_n``
+``elem_out[15:0]``, ``elem_clk``, ``rb_data[3:0]``,    valid from 10 ns before the next edge
+``rb_clk``                                             until that edge, so strobe in the
+                                                       last 10 ns of the cycle
+=====================================================  =====================================
+
+No ATPG pattern set comes with the chip. The chains are verified by a shift
+simulation of the final netlist, which the hand-off results describe.
+
+
+Memory test
+===========
+
+The memory test needs no test pin and runs in functional mode (``test_mode`` and
+``scan_en`` low) at 117.5 MHz. It is started over the link with a register write of
+MBIST_START (0x0004) to CTRL, which is accepted only while no ping is armed or
+playing. The packet is ``10 00 00 04 DF E3``.
+
+The test runs March C- with two data backgrounds on all nine SRAMs at once. It took
+10,260 core cycles (87.3 us) in the testbench (run s3). While it runs, STATUS bit 3
+(mbist_running) is set, and ARM, memory writes and the trigger are refused.
+
+When it ends, a status frame goes out on ``rb_data`` without a request. It carries
+MBIST_RESULT, in which bit s is the fail bit of bank s, bit 8 that of the element
+table and bit 15 the done bit. A fault-free chip gives 0x8000, so its frame reads
+``A 2 0 9 8 0 0 0``. A chip with a fault in bank 3 gives 0x8008 and
+``A 2 0 9 8 0 0 8``. The result can also be read at any time with a readback
+request for MBIST_RESULT, the packet ``50 09 82 99``, whose reply frame has type 1
+(``A 1 0 9`` and the four data nibbles). MBIST_CYCLES (0x12) gives the cycle count
+of the last run.
+
+After the test every memory reads as unloaded, so the banks and the element table
+must be loaded again before the next ARM.
+
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the final layout.
-
-=========  ====================================================================
-View       Content
-=========  ====================================================================
-GDS        the chip with pad ring, seal ring and fill
-LEF        the die outline and its bond pads, for package and board tools
-Liberty    timing of the chip at its pins, at the slow and fast corners
-Netlist    the final Verilog netlist, with scan and clock tree
-SPEF       parasitics extracted from the final layout
-SDC        the constraints of each mode (func, shift, mbist)
-=========  ====================================================================
-
-Timing, IR-drop, MBIST and scan results and the DRC and LVS state of the views are
-in the run records.
+``make handoff`` gathers the GDS, the LEF abstract, the Liberty views at the slow
+and fast corners, the final netlist, the SPEF at both corners and the constraints of
+each mode. The Sovite-TXBF hand-off results list the files and give the timing,
+power, MBIST, scan and physical results that go with them.
