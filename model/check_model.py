@@ -82,6 +82,29 @@ def check_delay_shift():
     return late[1:] == early, "one sample of delay shifts the outputs by one"
 
 
+def check_emission_times():
+    expected = {
+        12: [0, 43, 43, 85, 85, 128, 128, 171, 171, 213, 213, 256],
+        16: [0, 32, 32, 64, 64, 96, 96, 128, 128, 160, 160, 192, 192, 224, 224, 256],
+    }
+    for count, times in expected.items():
+        found = [model.element_time(e, count) for e in range(count)]
+        if found != times:
+            return False, f"t_e at {count} elements is {found}"
+        for e in range(count):
+            exact = model.emission_cycles(e) * 256 / count
+            if abs(found[e] - exact) > 0.5:
+                return False, f"t_e of element {e} at {count} elements is {found[e]}, exact {exact:.2f}"
+
+    # last element, no delay, step 1.0: one whole sample, so its first taps are x[0] to x[3]
+    last = model.NUM_ELEM - 1
+    phase = model.start_phase(model.element_time(last), 0, model.STEP_ONE)
+    words = [(1111 * (2 * i + 2) & 0xFFFF) << 16 | (1111 * (2 * i + 1) & 0xFFFF) for i in range(4)]
+    first = model.element_outputs(words, 8, model.STEP_ONE, phase, 0xFFFF)[0]
+    ok = phase == 32768 and first == model.shade(2222, 0xFFFF)
+    return ok, f"emission times at 12 and 16 elements; last element starts at phase {phase} on x[1]"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--crc-text", default="123456789")
@@ -96,6 +119,7 @@ def main():
         check_interpolator(),
         check_modulator(),
         check_delay_shift(),
+        check_emission_times(),
     ]
     failed = 0
     for ok, message in checks:

@@ -489,6 +489,52 @@ def case_equal_delays():
     return case
 
 
+def case_emission_times():
+    case = Case("emission_times", "every element's start phase from its own emission time, the last one a whole sample")
+    case.reset()
+    max_delay = q88(2)
+    setup(case, 2, 0, max_delay)
+    trims = [0] * 16
+    skewed = [(e * 19) % 64 for e in range(16)]
+    shading = {0: [(65535, trim) for trim in trims], 1: [(52000, trim) for trim in skewed]}
+    case.load_table(make_table([(0, 0, 0)] * 16, shading), range(2))
+
+    # x[0] to x[3] distinct, so a window loaded from the wrong start index shows at once
+    wave = [9000, -14000, 21000, -6000] + tapered_chirp(28, 0.1, 0.3, 24000)
+    steps = (model.STEP_ONE, 0x6000)
+    fire = 0
+    for s, step in enumerate(steps):
+        case.load_bank(s, wave)
+        case.sector(s, fire, 0, step, len(wave))
+        fire += min_fire_gap(len(wave), step, max_delay, extra=2)
+
+    chip = case.chip
+    last = model.NUM_ELEM - 1
+    for s, step in enumerate(steps):
+        phases, weights, _ = model.delay_set(chip.table, s, 0, step, model.Attitude(), 0, 0, max_delay)
+        if s == 0 and phases[last] != 32768:
+            raise CaseError("emission_times: the last element does not start one sample in")
+        if any(phases[e] == 0 for e in range(1, model.NUM_ELEM, 2)):
+            raise CaseError("emission_times: an odd element starts at phase 0")
+
+        # At step 1.0 an element whose t_e differs from e / NUM_ELEM rounded down must also play
+        # differently. Below 1.0 one step of t_e can stay inside one step of mu.
+        for e in range(1, model.NUM_ELEM):
+            if step != model.STEP_ONE or e * 256 // model.NUM_ELEM == model.element_time(e):
+                continue
+            delay = shading[s][e][1]
+            rounded_down = model.start_phase(e * 256 // model.NUM_ELEM, delay, step)
+            if model.element_stream(chip.banks[s], len(wave), step, rounded_down, weights[e]) == \
+                    model.element_stream(chip.banks[s], len(wave), step, phases[e], weights[e]):
+                raise CaseError(f"emission_times: element {e} of sector {s} cannot tell its t_e")
+
+    case.arm()
+    case.fire_and_expect()
+    expect_idle(case)
+    case.expect(model.REG_FLAGS)
+    return case
+
+
 def workload_sectors(max_delay):
     specs = [
         (-35, 0x8000, 96),
@@ -682,6 +728,7 @@ CASES = [
     case_delays,
     case_pitch_clamp,
     case_equal_delays,
+    case_emission_times,
     case_permissions,
     case_mbist,
     case_trigger_phases,

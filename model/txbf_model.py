@@ -318,13 +318,18 @@ def element_delay(position, vector, trim, delay_offset, max_delay):
     return delay, False
 
 
+def emission_cycles(elem):
+    """Core cycles from element 0's first modulator pulse to element elem's."""
+    return 2 * ((elem + 1) // 2)
+
+
 def element_time(elem, num_elem=NUM_ELEM):
-    """Q8.8 element periods from element 0's first modulator pulse to element elem's."""
-    return elem * 256 // num_elem
+    """Emission time t_e in Q8.8 element periods, 0 to 256, rounded to the nearest step."""
+    return (emission_cycles(elem) * 256 + num_elem // 2) // num_elem
 
 
 def start_phase(elem_time, delay, step):
-    """Signed Q12.15 start phase."""
+    """Signed Q12.15 start phase, at most one sample (32768) since t_e <= 256 and delay >= 0."""
     return ((elem_time - delay) * step) >> 8
 
 
