@@ -80,7 +80,7 @@ core domain released                on the second ``core_clk`` edge after ``rst_
 link domain released                on the second ``link_clk`` edge after ``rst_n`` rises; the
                                     link stays in reset while ``link_clk`` is stopped
 first packet                        after at least three idle ``link_clk`` cycles with
-                                    ``link_valid`` low, counted from the link's release
+                                    ``link_valid`` low after the reset
 ==================================  ===========================================================
 
 While the chip is in reset ``elem_out`` is 0, ``rb_data`` is idle (0x0), and
