@@ -219,7 +219,9 @@ scripts is named as such.
        actual emission offset, 2 x ceil(e / 2) core cycles rounded to the Q8.8
        step.
      - the testbench's per-element stream check in cases and workload: every
-       element's bitstream, placed at its own emission offset, against the model's
+       element's bitstream, placed at its own emission offset, against the model's.
+       cases, case emission_times: streams that tell the emission offset from the
+       round-robin slot, with the last element one whole sample in
    * - F2
      - The port loads leave out the bond pad. The SDC puts 8 pF and 10 pF on the
        output pads' outside pins, but each pad also drives its 70 x 70 um bond pad,
