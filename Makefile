@@ -85,20 +85,4 @@ check-floorplan-fails:
 place-picture: $(PNR_DIR)/3_place.odb
 	klayout -zz -r flow/picture.py -rd input=$(PNR_DIR)/3_place.def -rd output=$(PNR_DIR)/3_place.png
 
-# hand-off views
-# Timing views are written one corner a session; the GDS comes from the finishing
-# stage, the SDCs are the committed ones.
-HANDOFF_DIR ?= build/handoff
-
-.PHONY: views handoff
-
-views: $(PNR_DIR)/6_final.odb
-	export VIEW_CORNER=slow; $(call run_pnr_stage,flow/views.tcl,7_views_slow)
-	export VIEW_CORNER=fast; $(call run_pnr_stage,flow/views.tcl,7_views_fast)
-
-handoff: views gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $(GDS_DIR)/$(GDS_TOP).gds $(PNR_DIR)/views/sovite_txbf.lef $(PNR_DIR)/views/sovite_txbf_slow.lib \
-	  $(PNR_DIR)/views/sovite_txbf_fast.lib $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.slow.spef \
-	  $(PNR_DIR)/6_final.fast.spef constraints/*.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+# hand-off views and folder: mk/handoff.mk, read by the include of mk/*.mk above
