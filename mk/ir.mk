@@ -11,6 +11,11 @@ IR_CONFIG ?= signoff/sovite_txbf.toml
 IR_COMMIT ?=
 IR_TREE   := $(if $(IR_COMMIT),$(IR_DIR)/tree-$(IR_COMMIT),.)
 
+# A whole sign-off run of the same layout (IR_SIGNOFF_RUN=build/signoff/sovite_txbf) already
+# holds func, so its folder is read instead of a run of its own.
+IR_SIGNOFF_RUN ?=
+IR_FUNC := $(if $(IR_SIGNOFF_RUN),$(IR_SIGNOFF_RUN),$(IR_DIR)/func)
+
 IR_LAYOUT  = $(abspath $(IR_PNR))
 IR_OUT     = $(abspath $(IR_DIR))
 IR_SIGNOFF = cd $(IR_TREE) && signoff run
@@ -22,20 +27,25 @@ IR_JUDGE   = python3 scripts/ir_modes.py
 ir-modes:
 	@status=0; \
 	for step in ir-func ir-mbist ir-shift; do $(MAKE) --no-print-directory $$step || status=1; done; \
-	$(IR_JUDGE) report --func $(IR_DIR)/func --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift || status=1; \
+	$(IR_JUDGE) report --func $(IR_FUNC) --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift || status=1; \
 	exit $$status
 
 ir-report:
-	$(IR_JUDGE) report --func $(IR_DIR)/func --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift
+	$(IR_JUDGE) report --func $(IR_FUNC) --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift
 
 ir-tree:
 	$(if $(IR_COMMIT),rm -rf $(IR_TREE) && mkdir -p $(IR_TREE) && git archive $(IR_COMMIT) | tar -x -C $(IR_TREE),@true)
 
 # func: the configuration as it stands, whose power comes from the workload run
+ifdef IR_SIGNOFF_RUN
+ir-func:
+	test -f $(IR_SIGNOFF_RUN)/report.json
+else
 ir-func: ir-tree
 	mkdir -p $(IR_DIR)
 	$(IR_SIGNOFF) $(IR_CONFIG) --only ir -D layout=$(IR_LAYOUT) --out $(IR_OUT)/func -j $(IR_CORES) \
 	  > $(IR_OUT)/func.log 2>&1; status=$$?; tail -4 $(IR_OUT)/func.log; exit $$status
+endif
 
 # mbist: the bench's mbist run, over its first whole MBIST run, timed on mbist's SDC
 IR_BENCH_SOURCES = $(shell cd $(IR_TREE) && python3 -c 'import json; design = json.load(open("design.json")); \
@@ -73,7 +83,8 @@ ir-shift: ir-tree
 ir-em:
 	@status=0; \
 	for mode in func mbist shift; do \
-	  currents=$$(ls $(IR_DIR)/$$mode/ir/*.current.csv $(IR_DIR)/$$mode/*.current.csv 2> /dev/null); \
+	  folder=$(IR_DIR)/$$mode; test $$mode = func && folder=$(IR_FUNC); \
+	  currents=$$(ls $$folder/ir/*.current.csv $$folder/*.current.csv 2> /dev/null); \
 	  $(OPENROAD_PYTHON) scripts/check_em.py $(addprefix --lef ,$(GDS_LEFS)) --def $(IR_PNR)/6_final.def \
 	    $$currents > $(IR_DIR)/em-$$mode.log 2>&1 || status=1; \
 	  echo "== $$mode"; grep -E "^em:|^PASS|^FAIL" $(IR_DIR)/em-$$mode.log | head -20; \

@@ -12,6 +12,7 @@ import tomllib
 MODES = ("func", "mbist", "shift")
 NETS = ("VDD", "VSS")
 SUPPLY_V = 1.2
+WORKLOADS = {"func": "workload", "mbist": "mbist"}
 
 
 class Unreadable(Exception):
@@ -51,29 +52,68 @@ def mbist_config(window_log, output, run):
     print(f"mbist window: run {run} of the bench's mbist run, {start:.3f} to {end:.3f} ns")
 
 
+def power_split(path):
+    """Total, macro and pad power in mW from the sign-off run's instance table."""
+    totals = {"all": 0.0, "macros": 0.0, "pads": 0.0}
+    with open(path, newline="") as stream:
+        rows = csv.DictReader(stream, delimiter="\t")
+        for row in rows:
+            try:
+                watts = float(row["total_w"])
+                cell = row["cell"]
+            except (KeyError, TypeError, ValueError):
+                raise Unreadable(f"{path}: unreadable row {row}")
+            totals["all"] += 1e3 * watts
+            if cell.startswith("RM_IHPSG13_"):
+                totals["macros"] += 1e3 * watts
+            elif cell.startswith("sg13g2_IOPad"):
+                totals["pads"] += 1e3 * watts
+    if totals["all"] <= 0:
+        raise Unreadable(f"{path} holds no power")
+    return totals
+
+
 def from_signoff(folder, mode):
-    """{net: (mV, %, where)} and a note, from one sign-off run's report.json."""
+    """{net: (mV, %, where)} and a note, from one sign-off run's folder."""
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         raise Unreadable(f"{mode}: no {path}")
     with open(path) as stream:
         report = json.load(stream)
-    checks = report.get("checks") or {}
-    ir = checks.get("ir")
-    power = checks.get("power")
+    ir = (report.get("checks") or {}).get("ir")
     if not ir or ir.get("status") not in ("pass", "fail"):
         raise Unreadable(f"{mode}: the ir check did not run in {path} ({(ir or {}).get('status')})")
-    if not power or power.get("status") != "pass":
-        raise Unreadable(f"{mode}: the power check did not pass in {path}")
 
-    total = next((item["text"] for item in power.get("items", []) if item.get("name") == "total"), "")
-    found = re.match(r"([\d.]+) mW on the run (\S+), mode (\w+), corner (\S+)$", total)
-    if not found:
-        raise Unreadable(f"{mode}: unreadable power total in {path}: {total!r}")
-    if found.group(3) != mode:
-        raise Unreadable(f"{mode}: {path} took its power in mode {found.group(3)}")
-    layout = next((name for name in report.get("inputs", {}) if name.endswith(".def")), "no DEF")
-    note = f"{found.group(1)} mW with pads, run {found.group(2)}, {found.group(4)}, {layout}"
+    # the workload run and window that gave the activity
+    path = os.path.join(folder, "activity", "run.log.cmd")
+    if not os.path.isfile(path):
+        raise Unreadable(f"{mode}: no {path}")
+    with open(path) as stream:
+        command = stream.read()
+    if f" +test={WORKLOADS[mode]} " not in command:
+        raise Unreadable(f"{mode}: the activity of {folder} is not from the run test={WORKLOADS[mode]}")
+    window = re.search(r"\+so_from_ns=([\d.]+) \+so_to_ns=([\d.]+)", command)
+    if mode == "mbist" and not window:
+        raise Unreadable(f"{mode}: the activity of {folder} is not taken over an MBIST window")
+
+    # The BIST enable register held at 1 is what tells mbist's SDC from func's.
+    path = os.path.join(folder, "power", "mode.sdc")
+    if not os.path.isfile(path):
+        raise Unreadable(f"{mode}: no {path}")
+    with open(path) as stream:
+        held = re.search(r"^set_case_analysis 1 \[get_pins", stream.read(), re.M) is not None
+    if held != (mode == "mbist"):
+        raise Unreadable(f"{mode}: {path} is not the {mode} SDC")
+
+    power = power_split(os.path.join(folder, "power", "instances.tsv"))
+    layout = next((name for name in report.get("inputs", {}) if name.endswith(".def")), None)
+    if layout is None:
+        with open(os.path.join(folder, "layout", "export.tcl")) as stream:
+            found = re.search(r"(/\S*?\.def)\b", stream.read())
+        layout = found.group(1) if found else "an unnamed DEF"
+    note = (f"run test={WORKLOADS[mode]}"
+            + (f" from {float(window.group(1)):.0f} to {float(window.group(2)):.0f} ns" if window else "")
+            + f", {power['all']:.2f} mW of which macros {power['macros']:.2f} and pads {power['pads']:.2f}, {layout}")
 
     drops = {}
     for item in ir.get("items", []):
@@ -83,7 +123,7 @@ def from_signoff(folder, mode):
         text = item.get("text", "")
         found = re.match(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at (.+)$", text)
         if not found:
-            raise Unreadable(f"{mode}: unreadable ir item {name} in {path}: {text!r}")
+            raise Unreadable(f"{mode}: unreadable ir item {name} in {folder}: {text!r}")
         drops[name[5:]] = (float(found.group(2)), float(found.group(1)), found.group(3))
     return drops, note
 
@@ -115,7 +155,7 @@ def worst_pin(path, net):
 
 def from_openroad(folder, mode):
     """{net: (mV, %, where)} and a note, from the layout tool's logs, one a net."""
-    drops, watts = {}, []
+    drops, watts, layouts = {}, [], set()
     for net in NETS:
         path = os.path.join(folder, f"{net}.log")
         if not os.path.isfile(path):
@@ -124,6 +164,10 @@ def from_openroad(folder, mode):
             text = stream.read()
         if f"IR_MODES done {net}" not in text:
             raise Unreadable(f"{mode}: {path} did not finish")
+        layout = re.search(r"^IR_MODES layout (\S+)$", text, re.M)
+        if not layout:
+            raise Unreadable(f"{mode}: {path} names no layout")
+        layouts.add(layout.group(1))
         block = re.search(r"Net\s+: (\S+)\n.*?Total power\s+: (\S+) W\n.*?Supply voltage\s+: (\S+) V\n"
                           r".*?Worstcase IR drop: (\S+) V\n\s*Percentage drop\s+: (\S+) %", text, re.S)
         if not block or block.group(1) != net:
@@ -143,7 +187,7 @@ def from_openroad(folder, mode):
             raise Unreadable(f"{mode}: no {net}.current.csv in {folder}")
         drops[net] = (1e3 * drop, 100 * drop / SUPPLY_V, where)
         watts.append(f"{net} {1e3 * power:.2f} mW")
-    return drops, "layout tool, " + ", ".join(watts)
+    return drops, "layout tool, " + ", ".join(watts + sorted(layouts))
 
 
 def report(args):

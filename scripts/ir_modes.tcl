@@ -7,6 +7,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set net_name $::env(IR_NET)
 set out $::env(IR_OUT)
+puts "IR_MODES layout $::env(IR_DEF)"
 
 # layout
 foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \

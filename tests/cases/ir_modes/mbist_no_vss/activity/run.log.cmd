@@ -1,0 +1,1 @@
+cd /work/main && build/signoff/sovite_txbf/activity/obj/bench +verilator+seed+1 +test=mbist +period_ns=8.51 +so_counts=build/signoff/sovite_txbf/activity/counts.txt +so_from_ns=7765.375 +so_to_ns=95069.465
