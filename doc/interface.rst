@@ -553,7 +553,7 @@ that start at the edge::
     E + L + FIRE[s] * NUM_ELEM + 2 * ceil(e / 2) + 2 * j
 
 so element 1 and element 2 start two core cycles after element 0, elements 3
-and 4 four cycles after, and so on up to 16 cycles for element 15. The offset
+and 4 four cycles after, and so on up to 12 cycles for element 11. The offset
 is the first modulator pulse at or after the element's round-robin slot, as
 the modulators share one clock. Outside its active bitstreams an element
 drives 0.
