@@ -171,10 +171,6 @@ proc group_ends {direction ports delay} {
     -group_path_count 1000000 -endpoint_path_count 1
 }
 
-proc pin_name {pin} {
-  get_full_name $pin
-}
-
 set csv [open $out_dir/port_slack_$tag.csv w]
 puts $csv "mode,corner,load,check,group,slack_ns,endpoints,startpoint,endpoint"
 set report [open $out_dir/port_paths_$tag.rpt w]
@@ -195,8 +191,8 @@ foreach {group direction ports modes} $groups {
         set worst $end
       }
     }
-    set start [pin_name [get_property $worst startpoint]]
-    set finish [pin_name [get_property $worst endpoint]]
+    set start [get_full_name [get_property $worst startpoint]]
+    set finish [get_full_name [get_property $worst endpoint]]
     set slack [expr {[$worst slack] * 1e9}]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
       fail "group $group has no finite $check slack"
@@ -233,4 +229,4 @@ foreach {group data modes} $clock_ports {
 
 close $csv
 close $report
-puts "port_slack: $tag written, bond pad [format %.4f $pad_cap] pF and pad cell [format %.4f $pad_cell_cap] pF after the SPEF scale $spef_scale"
+puts "port_slack: $tag written, $unannotated port drivers without parasitics, bond pad [format %.4f $pad_cap] pF and pad cell [format %.4f $pad_cell_cap] pF after the SPEF scale $spef_scale"

@@ -116,14 +116,14 @@ def main():
             writer.writerow(rows[key])
 
     text = [f"Port group slack (ns) of run {args.run}; loads: " + ", ".join(loads), ""]
-    head = f"{'group':10s}" + "".join(f" {check + ' ' + load:>14s}" for check in ("setup", "hold") for load in loads)
+    head = f"{'group':18s}" + "".join(f" {check + ' ' + load:>14s}" for check in ("setup", "hold") for load in loads)
     worst = {}
     for mode in modes:
         for corner in corners:
             text.append(f"{mode} {corner}")
             text.append(head)
             for group in GROUPS[mode]:
-                label = group + (" (arr.)" if group in ARRIVALS.get(mode, set()) else "")
+                label = group + (" arrival" if group in ARRIVALS.get(mode, set()) else "")
                 cells = []
                 for check in ("setup", "hold"):
                     for load in loads:
@@ -132,7 +132,7 @@ def main():
                         if group not in ARRIVALS.get(mode, set()):
                             if (load, check) not in worst or value < worst[(load, check)][0]:
                                 worst[(load, check)] = (value, mode, corner, group)
-                text.append(f"{label:10s}" + "".join(cells))
+                text.append(f"{label:18s}" + "".join(cells))
             text.append("")
     for (load, check), (value, mode, corner, group) in sorted(worst.items()):
         text.append(f"worst {check} with load {load}: {value:.4f} ns, {group} in {mode} at {corner}")
