@@ -15,12 +15,13 @@ global_placement -density 0.60 -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
 # SRAM access registers beside their pins
-# Nothing may buffer the net from an access register to its macro pin, and global
-# placement left some registers far off (an element table data register 950 um
-# away, with 1.5 ns of slew at its pin). Every cell on such a net, the register
-# and the gate that feeds its output back for the load enable, is moved just
-# outside the macro's halo on the pin side if it lies more than 40 um off. The
-# detailed placement then finds it a legal site.
+# Nothing may buffer the net between an access register and its macro pin, and
+# global placement left some registers far off (an element table data register
+# 950 um away, with 1.5 ns of slew at its pin, and the table's weight read
+# registers up to 430 um away, 3 fF over the read pins' load limit). Every cell
+# on such a net, the register and the gate that feeds its output back for the
+# load enable, is moved just outside the macro's halo on the pin side if it lies
+# more than 40 um off. The detailed placement then finds it a legal site.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
@@ -33,7 +34,7 @@ foreach macro [$block getInsts] {
   set target_y [expr {$pins_up ? [$box yMax] + 14 * $dbu : [$box yMin] - 18 * $dbu}]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} {
+    if {$net eq "NULL" || ![regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN|DOUT)} [[$iterm getMTerm] getName]]} {
       continue
     }
     set pin [$iterm getBBox]
@@ -51,7 +52,7 @@ foreach macro [$block getInsts] {
     }
   }
 }
-puts "place: $moved cells on SRAM input pin nets moved beside their pins"
+puts "place: $moved cells on SRAM pin nets moved beside their pins"
 
 estimate_parasitics -placement
 report_design_area
