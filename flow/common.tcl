@@ -130,8 +130,10 @@ proc read_modes {modes} {
 # Extraction reads each port net as open, because its bond pad only touches the
 # pad's pin edge to edge and no wire joins them. Those nets lie outside the pads,
 # so faults are kept there and only there. Their load is the board's, given in
-# the SDC, and sign-off gives them no wire, so they stay out of the SPEF too. The
-# 1.6 pF that extraction puts on the bond pad made each port 1.8 ns slower.
+# the SDC, and sign-off gives them no wire, so they stay out of the SPEF too.
+# Extraction once put 1.6 pF on each bond pad, which came from the plates of the
+# pad's stacked pin shapes counted against each other. The bond pad's own load,
+# 0.143 pF from the kit's extraction rules, is added by the port slack script.
 proc read_extraction {name} {
   global build_dir platform
   tee -variable log \
