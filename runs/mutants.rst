@@ -1,41 +1,72 @@
 Mutant survivors
 ================
 
-The sign-off mutant check (draw of seed 1, runs s2 and s3) catches 27 of 30 mutants
-over all modules and 19 of 20 in control logic. A second draw (``--seed 2``) caught
-26 of 30 and 15 of 20. Each survivor was read against the port interface to find a
-test that could show it. Two got one (the MBIST fail bits read while the test runs,
-and DELAY_SET_CYCLES read after refused ARMs). The others are listed here with the
-reason no test at the ports can show them, or with the test that is still missing.
+The sign-off mutant check was last run on commit c45f7ac, whose RTL is that of commit
+ec32981 (emission time t_e from each element's first-pulse offset), with
+``signoff run signoff/sovite_txbf.toml --only mutants -j 3`` for the first draw and the
+same with ``--seed 2`` for the second. Both pass their bars.
+
+=================  ======================  ======================  ===========================
+Draw               All modules             Control logic           Run
+=================  ======================  ======================  ===========================
+1 (seed 1)         27 of 30 (90%)          19 of 20 (95%)          c45f7ac, 222 s
+2 (seed 2)         26 of 30 (87%)          15 of 20 (75%)          c45f7ac, 314 s
+1 (seed 1)         27 of 30                19 of 20                s2 and s3
+2 (seed 2)         26 of 30                15 of 20                earlier record
+=================  ======================  ======================  ===========================
+
+Each survivor was read against the port interface to find a test that could show it. Earlier
+draws gave two of them a test (the MBIST fail bits read while the test runs, and
+DELAY_SET_CYCLES read after refused ARMs). The rest are listed below with the reason no test
+at the ports can show them. Mutant numbers follow the run at c45f7ac, so the second draw's
+read enable of the element table is now 5 (it was 6).
 
 ==============  ====================================================  ================================================
 Draw            Mutant                                                Why it survives
 ==============  ====================================================  ================================================
-1: 9            play_ctrl: a start-register load also reads bank 1    the extra read lands in a read register that
-                                                                      only bank 1's own schedule uses, and a host
-                                                                      write in the same cycle wins
+1: 9            play_ctrl: a start-register load also reads bank 1    the extra read lands in bank 1's read register,
+                                                                      which is taken only a fixed three cycles after
+                                                                      bank 1's own reads, and a host write in the same
+                                                                      cycle wins. A host write cannot meet it either:
+                                                                      bank 1 is locked in every ping that loads a start
+                                                                      register after a fire, and a packet lands at least
+                                                                      16 cycles after the ARM whose load it would meet
 1: 14           readback: ``ev_readback_refused`` loses its reset     a one-cycle pulse whose input is 0 in reset;
                                                                       the reset synchronizer gives at least one core
                                                                       edge in reset, so it clears anyway
 1: 20, 2: 18    core: the fire does not clear the modulators          since check B keeps three element periods after
                                                                       a sector's last output, every modulator is
                                                                       already clear at the next fire
-1: 94, 2: 111   sector_seq: ``pass_busy_q`` stuck at 1                it is read only while armed, where it is 1
-                                                                      anyway; a pass cannot end inside the arm check
-2: 6            elem_table: BIST read enable stuck high               a read without compare changes nothing seen
+1: 94           sector_seq: ``pass_busy_q`` stuck at 1                it is read only while armed, where it is 1
+                                                                      anyway. A pass cannot end inside the arm check
+                                                                      (set aside by rule in the second draw)
+2: 111          sector_seq: a refused ARM leaves ``pass_busy_q``      it is not read while idle, and the next ARM sets
+                at 1                                                  it anyway
+2: 5            elem_table: BIST read enable stuck high               a read without compare changes nothing seen
 2: 12           clk_rst: half-rate phase without reset                the phase before the first fire is free; the
                                                                       fire restarts it
 2: 19           link reset synchronizer, first stage without reset    the second stage holds the link in reset
 2: 92           needs link bytes on consecutive core cycles           the link and core clock rates never give them
-2: 104          MBIST ends four cycles early                          not tested: it needs a memory write swept over
-                                                                      the last cycles of MBIST and played back
+2: 104          mbist: bit 2 of ``wait_q``'s next value inverted in   equivalent. Every load of 6 becomes 2 and the
+                every state                                           count runs 2, 5, 0, 3, 6, 1, so ENTER, DRAIN and
+                                                                      LEAVE still last six cycles each. MBIST_CYCLES
+                                                                      stays 10,260 with the mutant on
 2: 106          an extra BIST enable two cycles before the switch     the memory enables are low in those cycles
-2: 112          a setting written during the 13-cycle arm check       not tested: no packet was landed reliably in
-                                                                      that window; the RTL refuses it (ping lock)
+2: 112          sector_seq: ``ping_locked`` stuck at 0, so a setting  a setting write lands at least 16 core cycles
+                written during the arm check is taken                 after the ARM (one idle link cycle, 7 link
+                                                                      periods), while the check ends 13 cycles after
+                                                                      it with eight sectors
 ==============  ====================================================  ================================================
 
-Two weaknesses were found by reasoning and are specified rather than fixed. An
-odd element's first pulse comes one core cycle (8.5 ns) later than its start phase
-assumes, the same on every chip (Sovite-TXBF port interface, section Bitstream
-alignment and latency). Every delay lies within 256 element periods, which bounds
-the array's size and steering (Sovite-TXBF specification, section Operation).
+Two directed tests were added for 2: 104 and 2: 112 and pass with either mutant on, as
+the reasons above predict. The MBIST run bisects a bank write over the end of MBIST down to the
+first cycle that accepts it (10,262 cycles after the start packet lands, the last refused
+one at 10,261) and plays every accepted write back. The sequencing run sends a setting
+one idle link cycle behind an ARM and pauses the link clock to land it 16 to 20 core cycles
+after the ARM. Behind an accepted ARM the write is refused, and behind one that check B
+refuses it is taken. A test for 1: 9 was not written, since no legal traffic can meet
+the extra read.
+
+One weakness found by reasoning is specified rather than fixed. Every delay lies within
+256 element periods, which bounds the array's size and steering (Sovite-TXBF
+specification, section Operation).
