@@ -12,7 +12,7 @@ FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 CLOCK_OUTPUTS   := elem_clk rb_clk
 CI_CORES        ?= 8
 
-CI_STEPS := signoff-function model-test flow-reports-selftest synth place flow-reports equivalence early floorplan
+CI_STEPS := signoff-function model-test flow-reports-selftest selftests synth place flow-reports equivalence early floorplan pinmap
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -49,6 +49,10 @@ ci-flow-reports-selftest:
 	  grep -q "^$$kind:" $(CI_DIR)/flow-reports-bad.txt || exit 1; \
 	done
 
+# the own checks' bad cases, which need no layout
+ci-selftests:
+	$(MAKE) checks-selftest handoff-selftest ir-modes-selftest gds-selftest
+
 ci-synth:
 	$(MAKE) synth
 
@@ -69,3 +73,7 @@ ci-early:
 
 ci-floorplan:
 	$(FLOORPLAN_CHECK)
+
+# pin map against the pads of the placed layout
+ci-pinmap:
+	$(MAKE) check-pinmap PINMAP_DEF=$(PLACED_DEF)

@@ -1,7 +1,7 @@
 # Static IR drop of VDD and VSS in func, mbist and shift, and electromigration on each mode's currents
 
 IR_PNR    ?= build/pnr
-IR_DIR    ?= build/h-ir
+IR_DIR    ?= build/ir-modes
 IR_CORES  ?= 3
 IR_CONFIG ?= signoff/sovite_txbf.toml
 

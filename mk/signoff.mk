@@ -4,9 +4,11 @@
 SIGNOFF_CONFIG ?= signoff/sovite_txbf.toml
 SIGNOFF_OUT    ?= build/signoff/sovite_txbf
 SIGNOFF_CORES  ?= 8
-OWN_CHECKS     := check-floorplan check-floorplan-fails check-sram-pins check-sram-pins-selftest \
-                  check-tm2 check-tm2-selftest scan-shift scan-shift-selftest \
-                  four-state four-state-selftest em-check em-check-selftest model-test
+OWN_CHECKS     := check-floorplan check-floorplan-fails check-pinmap check-pinmap-selftest \
+                  check-sram-pins check-sram-pins-selftest check-tm2 check-tm2-selftest \
+                  scan-shift scan-shift-selftest four-state four-state-selftest \
+                  em-check em-check-selftest port-slack worst-paths port-slack-selftest \
+                  ir-modes ir-em ir-modes-selftest model-test
 
 .PHONY: signoff signoff-run own-checks
 
@@ -25,7 +27,8 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  case $$check in scan-shift|four-state) netlist="NETLIST=$(PNR_DIR)/6_final.v" ;; *) netlist= ;; esac; \
 	  if $(MAKE) --no-print-directory $$check $$netlist FINAL_GDS=$(GDS_DIR)/$(GDS_TOP).gds \
-	       FINAL_NETLIST=$(PNR_DIR)/6_final.v EM_DIR=$(SIGNOFF_OUT)/ir > build/checks/$$check.log 2>&1; then \
+	       FINAL_NETLIST=$(PNR_DIR)/6_final.v EM_DIR=$(SIGNOFF_OUT)/ir TIMING_SIGNOFF=$(SIGNOFF_OUT) \
+	       IR_SIGNOFF_RUN=$(SIGNOFF_OUT) > build/checks/$$check.log 2>&1; then \
 	    echo "PASS $$check"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL $$check (build/checks/$$check.log)"; failed=$$((failed + 1)); \

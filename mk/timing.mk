@@ -10,7 +10,7 @@ TIMING_SIGNOFF   ?= build/signoff/sovite_txbf
 TIMING_NETLIST   ?= $(TIMING_PNR)/6_final.v
 TIMING_SPEF_slow ?= $(TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 TIMING_SPEF_fast ?= $(TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-TIMING_DIR       ?= build/h-timing/$(TIMING_RUN)
+TIMING_DIR       ?= build/timing/$(TIMING_RUN)
 TIMING_JOBS      ?= 2
 TIMING_TOLERANCE ?= 0.005
 
@@ -53,12 +53,12 @@ worst-paths:
 	python3 scripts/worst_paths.py --signoff $(TIMING_SIGNOFF) --run $(TIMING_RUN) --out $(TIMING_DIR)
 
 pad-cap:
-	python3 scripts/pad_cap.py --out build/h-timing/pad_cap
+	python3 scripts/pad_cap.py --out build/timing/pad_cap
 
 # each script must fail on its bad input
 # A trigger cut off by a false path leaves the trig group without an endpoint, a
 # truncated report cannot be read, and a missing session leaves the table incomplete.
-TIMING_SELFTEST := build/h-timing/selftest
+TIMING_SELFTEST := build/timing/selftest
 
 port-slack-selftest:
 	rm -rf $(TIMING_SELFTEST); mkdir -p $(TIMING_SELFTEST)/paths/timing $(TIMING_SELFTEST)/table

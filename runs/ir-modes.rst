@@ -21,7 +21,7 @@ shift  VDD   3.37     0.28%   filler cell (1583, 798)      OpenROAD
 shift  VSS   3.28     0.27%   filler cell (1813, 2079)     OpenROAD
 =====  ====  =======  ======  ===========================  ==================
 
-Each mode's reports are in its own folder, ``build/h-ir/func``, ``mbist`` and
+Each mode's reports are in its own folder, ``build/ir-modes/func``, ``mbist`` and
 ``shift``. All six pass with a margin of about 30 mV. Every mode is fed at the
 same eight points, the ``power.sources`` of the sign-off configuration on the
 ring in front of the four core supply pairs, and the pads' own current is left
@@ -45,7 +45,7 @@ func
   the pads).
 
 mbist
-  A configuration written into ``build/h-ir`` that includes the main one and adds
+  A configuration written into ``build/ir-modes`` that includes the main one and adds
   ``mode = "mbist"``, ``workload = "test=mbist"`` and the window of the first whole
   MBIST run in that bench run, 7,765 to 95,069 ns. The window is found by a short
   simulation of the same bench (``scripts/ir_modes.sv`` watches mbist_running), so

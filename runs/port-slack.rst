@@ -58,7 +58,7 @@ corner only, because with several corners loaded the latencies of the generated
 clocks mix them. It fails if a group reads no endpoint, a file is missing, a
 report is not a path or a net other than a port net has no parasitics
 (``make port-slack-selftest`` shows each). The table in slack (ns) is taken from
-``build/h-timing/s3/port_slack.txt``. The mbist mode gave the same figure as func
+``build/timing/s3/port_slack.txt``. The mbist mode gave the same figure as func
 in every row, so it is not repeated. In func and mbist the forwarded clocks have
 no budget of their own, and their rows (arr) give instead the clock's latency at
 its port, counted from the core clock edge at the ``core_clk`` pin.
