@@ -55,6 +55,11 @@ only the pad pin's 0.24 pF::
 The port nets now stay out of the SPEF, as their load is the board's and is set in
 the constraints. On run r5 the two then agree within 0.08 ns.
 
+The 1.6 pF was later traced to the pad's stacked pin shapes, whose plates the
+extraction counted against each other. The bond pad's own capacitance is 0.143 pF
+from the kit's extraction rules, and the port slack with it added is in
+runs/port-slack.rst.
+
 ==============  =============  =============
 r5, worst (ns)  Flow           Sign-off
 ==============  =============  =============
