@@ -4,6 +4,8 @@
 SIGNOFF_CONFIG ?= signoff/sovite_txbf.toml
 SIGNOFF_OUT    ?= build/signoff/sovite_txbf
 SIGNOFF_CORES  ?= 8
+# --release at a release: nothing may be pending
+SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-floorplan check-floorplan-fails check-pinmap check-pinmap-selftest \
                   check-sram-pins check-sram-pins-selftest check-tm2 check-tm2-selftest \
                   scan-shift scan-shift-selftest four-state four-state-selftest \
@@ -20,7 +22,7 @@ signoff: final gds
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@mkdir -p build/checks; passed=0; failed=0; \
