@@ -96,6 +96,18 @@ def signoff_worst(signoff, mode, corner, check, group):
     return worst
 
 
+def signoff_endpoint(signoff, mode, corner, check, endpoint):
+    """(slack, startpoint) that the sign-off run lists for one endpoint, or None."""
+    name = os.path.join(signoff, "timing", mode, CORNERS[corner], "sta.tsv")
+    side = "max" if check == "setup" else "min"
+    with open(name) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack" and len(fields) >= 7 and fields[1] == side and fields[5] == endpoint:
+                return float(fields[4]), fields[6]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
@@ -155,11 +167,20 @@ def main():
                             continue
                         compared += 1
                         difference = own - theirs
-                        largest = max(largest, abs(difference))
                         mark = "" if abs(difference) <= args.tolerance else "  OVER TOLERANCE"
+                        # The sign-off table keeps one startpoint an endpoint. Where our worst
+                        # endpoint is listed there under a startpoint outside the group, at no
+                        # more slack than ours, the group's own path is simply not in that table.
+                        endpoint = rows[(mode, corner, "board", check, group)]["endpoint"]
+                        listed = signoff_endpoint(args.signoff, mode, corner, check, endpoint)
+                        if mark and difference < 0 and listed and not PORTS[group](listed[1]) \
+                                and listed[0] <= own + args.tolerance:
+                            mark = f"  (endpoint listed from {listed[1]} at {listed[0]:.4f})"
+                        else:
+                            largest = max(largest, abs(difference))
                         text.append(f"  {mode} {corner} {check} {group}: own {own:.4f}, sign-off {theirs:.4f}, "
                                     f"difference {difference * 1000:+.1f} ps{mark}")
-                        if mark:
+                        if "OVER" in mark:
                             status = 1
         if compared == 0:
             text.append("  nothing compared")
