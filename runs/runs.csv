@@ -14,3 +14,6 @@ r4,final,project synthesis,1.01,0.00,0.072,5,0,2.814,0.861,1.05,far access regis
 r5,final,project synthesis,1.09,0.00,0.094,4,0,2.814,0.860,1.00,every cell on an SRAM pin net moved; all eight sign-off timing groups pass
 r6,eco,project synthesis,1.09,0.00,0.122,4,0,2.814,0.863,0.33,hold repaired again on extracted wires to 0.1 ns; 439 buffers and 738 nets routed again
 s3,signoff,freeze netlist,1.19,0.00,0.102,0,1,2.814,0.867,31.5,whole sign-off OPEN: GFil.g density the only miss; LVS clean
+r7,final,finding 1 netlist,1.21,0.00,0.108,0,0,2.814,0.861,1.6,sign-off without the function groups (run s4's first pass): electrical fails on the element table's A_DOUT[37] at 67.24 fF against 64; DRC clean with the wide fillers
+r8,final,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,1.1,SRAM read-data registers moved beside their pins; longest SRAM read-data net now short
+s4,signoff,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,28.5,whole sign-off PASS on r8's layout; GatPoly 16.10% and Activ 36.60% after fill; every own check passes
