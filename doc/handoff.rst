@@ -7,10 +7,10 @@ Sovite-TXBF is a 12-element sonar transmit beamformer on one IHP SG13G2 die of
 March C- MBIST. These are the results of its final layout for chip integration and
 for the package and test teams.
 
-What follows from committed sources (constraints, the sign-off configuration, the
-testbench and the layout scripts) is filled in. Every measured figure comes from
-the closing sign-off run of the frozen design, and its cell reads "closing run"
-until that run is recorded. A figure taken from an earlier run names that run.
+The measured figures come from run s4 (commit 93cee78), the closing sign-off run of
+the frozen design, which ended SIGNOFF PASS, and from the project's own checks on the
+same layout. Each section names its source once, and a figure taken from an earlier
+run names that run.
 
 
 Timing per mode and corner
@@ -37,39 +37,52 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 Slack
 -----
 
+Slack in ns from run s4 (commit 93cee78). Every mode closes at every corner. The
+sign-off command reports the worst slack of each mode and corner and no TNS, and TNS
+is 0 in every row because no endpoint has negative slack.
+
 =====  ======  ===========  ===========  ===========  ===========
 Mode   Corner  Setup WNS    Setup TNS    Hold WNS     Hold TNS
 =====  ======  ===========  ===========  ===========  ===========
-func   slow    closing run  closing run  closing run  closing run
-func   typ     closing run  closing run  closing run  closing run
-func   fast    closing run  closing run  closing run  closing run
-shift  slow    closing run  closing run  closing run  closing run
-shift  typ     closing run  closing run  closing run  closing run
-shift  fast    closing run  closing run  closing run  closing run
-mbist  slow    closing run  closing run  closing run  closing run
-mbist  typ     closing run  closing run  closing run  closing run
-mbist  fast    closing run  closing run  closing run  closing run
+func   slow    +1.139       0            +0.339       0
+func   typ     +2.216       0            +0.196       0
+func   fast    +2.846       0            +0.108       0
+shift  slow    +1.475       0            +0.339       0
+shift  typ     +4.638       0            +0.196       0
+shift  fast    +6.269       0            +0.104       0
+mbist  slow    +1.139       0            +0.339       0
+mbist  typ     +2.216       0            +0.196       0
+mbist  fast    +2.846       0            +0.108       0
 =====  ======  ===========  ===========  ===========  ===========
 
-The worst setup and hold path of each mode and corner, with its start and end
-points, is given in the closing run's record.
+The setup figure covers output ports too. In shift at the slow corner the worst
+setup path is the strobe of ``elem_clk`` against the tester's 10 ns budget. The
+worst setup and hold path of each mode and corner, with its start and end points
+and what limits it, is given in the run s4 record (section Worst paths).
 
-===============================  ===========
+===============================  ======
 Endpoints                        Count
-===============================  ===========
-timed endpoints                  closing run
-timing exceptions                closing run
-endpoints under an exception     closing run
-===============================  ===========
+===============================  ======
+timed endpoints                  51,744
+timing exceptions                11
+endpoints under an exception     112
+===============================  ======
 
 Port groups
 -----------
 
 Each port group is timed against the clock that the board uses with it. Output
 groups are timed at the board loads of the SDC. The bond pad's own capacitance comes
-on top of those loads, and on every input pin, where the board driver sees it. The
-slack with it added is taken by a separate static timing run of the port groups (run
-port-slack), and the last column is filled from that run's record.
+on top of those loads, and on every input pin, where the board driver sees it. Its
+0.143 pF (0.160 pF at the slow corner and 0.126 pF at the fast one) is extracted from
+the kit's rules in run record port-slack.
+
+The figures are the port slack script's (``make port-slack``) on the layout and
+parasitics of run s4 (commit 93cee78), setup then hold in ns, each the worst of the
+slow and fast corners. With the board loads alone they equal the sign-off command's
+endpoint table. The one exception is the link hold: that table lists the worst
+``link_valid`` endpoint under its register's own feedback path, so it gives the
+port path up to 0.06 ns more slack than the script does.
 
 .. list-table::
    :header-rows: 1
@@ -85,38 +98,47 @@ port-slack), and the last column is filled from that run's record.
      - func, mbist
      - valid 7.7 ns before the edge
      - 8 pF
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +4.772 / +2.156
+     - +4.801 / +2.055
    * - ``rb_data[*]`` at ``rb_clk``
      - func, mbist
      - valid 27 ns before the edge
      - 10 pF
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +22.517 / +15.704
+     - +22.516 / +15.700
    * - ``link_data[*]``, ``link_valid`` at ``link_clk``
      - func, mbist
      - 0 to 9 ns after the edge
      - none
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +2.720 / +0.706
+     - +2.686 / +0.701
    * - ``trig`` at ``core_clk``
      - func, mbist
      - 0 to 4.25 ns after the edge
      - none
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +1.162 / +0.406
+     - +1.048 / +0.400
    * - tester inputs at ``core_clk``
      - shift
      - 0 to 10 ns after the edge
      - none
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +4.447 / +0.292
+     - +4.414 / +0.286
    * - outputs at ``core_clk``
      - shift
      - valid 10 ns before the edge
      - 8 pF, 10 pF
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +1.475 / +2.334
+     - +1.176 / +2.393
+
+The bond pad delays each forwarded clock as much as its data, so in func and mbist
+the element outputs gain setup slack, and both output groups lose a little hold
+slack. The largest
+loss is the shift strobe of ``elem_clk`` at the slow corner (0.30 ns), most of it
+the ``core_clk`` input pad's added load on the SDC's board driver. A third case adds
+the output pad cell's own net metal (0.203 pF) as well, in case its Liberty leaves
+it out, and moves no figure above by more than 0.03 ns. The typical corner was not
+timed by the script.
 
 Timing exceptions
 -----------------
@@ -224,43 +246,58 @@ The sign-off configuration adds these declarations, each with its reason:
 Power and IR
 ============
 
-Power is taken at the typical corner on the activity of each mode. The func figure
-uses the testbench's workload run. Static IR drop is taken with ideal supplies at the
-four core supply pads of each rail, and must stay within 3% of 1.2 V (36 mV).
+Power is taken at the typical corner on the activity of each mode. Static IR drop
+is taken with ideal supplies at the four core supply pads of each rail, and must
+stay within 3% of 1.2 V (36 mV). The func row is from the power and IR checks of
+run s4 (commit 93cee78), and the shift and mbist rows from ``make ir-modes`` on the
+same layout, by the method of run record ir-modes.
 
-=====  ==========================  ===========  ===========  ===========
-Mode   Activity                    Power        VDD drop     VSS drop
-=====  ==========================  ===========  ===========  ===========
-func   testbench workload          closing run  closing run  closing run
-shift  scan shift at 25 MHz        closing run  closing run  closing run
-mbist  all nine macros in MBIST    closing run  closing run  closing run
-=====  ==========================  ===========  ===========  ===========
+=====  ==========================  =========================  ================  ================
+Mode   Activity                    Power                      VDD drop          VSS drop
+=====  ==========================  =========================  ================  ================
+func   testbench workload          82.7 mW, 29.0 mW in pads   3.99 mV (0.33%)   2.60 mV (0.22%)
+shift  scan shift at 25 MHz        43.5 mW, pads not counted  3.34 mV (0.28%)   3.25 mV (0.27%)
+mbist  all nine macros in MBIST    98.1 mW, 10.5 mW in pads   6.18 mV (0.52%)   4.38 mV (0.37%)
+=====  ==========================  =========================  ================  ================
 
-The shift and mbist rows follow the method of run ir-modes. The pads' own current
-is left out of the IR drop, and the I/O supplies feed no logic cell or macro, so
-they are not analysed.
+The func power is that of the whole workload run on the final netlist. The mbist
+power is taken over the first whole MBIST run of the testbench run mbist (7,765 to
+95,069 ns), in which the nine macros draw 33.9 mW. The power check takes only
+testbench runs at the functional clock period, so shift is solved by the layout
+tool's own analysis with ``scan_en`` held high and every register toggling on half
+the edges. The activity comes from simulation without cell delays, so glitch power
+is left out. The mbist macro power may be up to 23% low, because the timing tool
+treats the BIST read and write enables as independent (run record ir-modes bounds
+the drop at 0.61%). Dynamic IR drop was not analysed, and no other corner was run.
+The pads' own current is left out of the IR drop, and the I/O supplies feed no logic
+cell or macro, so they are not analysed.
 
-Electromigration is judged on every row of the sign-off run's current files against
-the technology LEF limits (``make em-check``). The table gives the worst row of each
-layer as a share of its limit.
+Electromigration is judged on every row of each mode's current files (617,818 rows
+for the two nets) against the technology LEF limits (``make ir-em``, and ``make
+em-check`` on the sign-off run's own func files, which gives the same figures). No
+row is over its limit. The table gives the worst row of each layer as a share of its
+limit.
 
-==========  ===========
-Layer       Worst row
-==========  ===========
-Metal1      closing run
-Metal2      closing run
-Metal3      closing run
-Metal4      closing run
-Metal5      closing run
-TopMetal1   closing run
-TopMetal2   closing run
-Via1        closing run
-Via2        closing run
-Via3        closing run
-Via4        closing run
-TopVia1     closing run
-TopVia2     closing run
-==========  ===========
+==========  ======  ======  ======
+Layer       func    shift   mbist
+==========  ======  ======  ======
+Metal1      26.8%   32.2%   46.3%
+Metal2      1.3%    1.6%    2.1%
+Metal3      1.4%    2.4%    2.1%
+Metal4      2.6%    2.9%    4.7%
+Metal5      4.4%    4.9%    7.9%
+TopMetal1   4.6%    6.3%    7.9%
+TopMetal2   4.1%    4.5%    7.0%
+Via1        1.2%    1.1%    1.9%
+Via2        1.2%    1.1%    1.9%
+Via3        1.2%    1.1%    1.9%
+Via4        1.2%    1.1%    1.9%
+TopVia1     5.7%    6.4%    10.4%
+TopVia2     2.0%    2.1%    3.7%
+==========  ======  ======  ======
+
+The worst row of all is a Metal1 rail near the east ring at (1820, 1418) um, 0.120 mA
+against 0.26 mA in mbist.
 
 
 MBIST
@@ -296,27 +333,33 @@ its end.
 Macro instance                 Macro                             Stuck bit (word,    Fail bit     Result
                                                                  bit, value)
 =============================  ================================  ==================  ===========  ===========
-``gen_bank[0].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   13, 2, 0            0            closing run
-``gen_bank[1].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   110, 7, 1           1            closing run
-``gen_bank[2].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   207, 12, 0          2            closing run
-``gen_bank[3].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   304, 17, 1          3            closing run
-``gen_bank[4].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   401, 22, 0          4            closing run
-``gen_bank[5].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   498, 27, 1          5            closing run
-``gen_bank[6].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   83, 0, 0            6            closing run
-``gen_bank[7].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   180, 5, 1           7            closing run
-``u_elem_table/u_sram``        RM_IHPSG13_1P_256x48_c2_bm_bist   255, 47, 0          8            closing run
+``gen_bank[0].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   13, 2, 0            0            0x8001
+``gen_bank[1].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   110, 7, 1           1            0x8002
+``gen_bank[2].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   207, 12, 0          2            0x8004
+``gen_bank[3].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   304, 17, 1          3            0x8008
+``gen_bank[4].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   401, 22, 0          4            0x8010
+``gen_bank[5].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   498, 27, 1          5            0x8020
+``gen_bank[6].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   83, 0, 0            6            0x8040
+``gen_bank[7].u_bank/u_sram``  RM_IHPSG13_1P_512x32_c2_bm_bist   180, 5, 1           7            0x8080
+``u_elem_table/u_sram``        RM_IHPSG13_1P_256x48_c2_bm_bist   255, 47, 0          8            0x8100
 =============================  ================================  ==================  ===========  ===========
 
-Instances lie under ``u_core``. The result column gives, for RTL and final
-netlist, the fault-free result and whether the stuck bit failed its own macro alone.
+Instances lie under ``u_core``. The result column gives MBIST_RESULT at the end of
+the test with that bit stuck. The run mbist_faults requires exactly that value, and
+the macro's fail bit alone while the test runs, and both held on the RTL and on the
+final netlist in run s4 (commit 93cee78).
 
 =========================  ===========  =============
 Figure                     RTL          Final netlist
 =========================  ===========  =============
-MBIST_CYCLES               closing run  closing run
-fault-free MBIST_RESULT    closing run  closing run
-stuck bits found alone     closing run  closing run
+MBIST_CYCLES               10,260       10,260
+fault-free MBIST_RESULT    0x8000       0x8000
+stuck bits found alone     9 of 9       9 of 9
 =========================  ===========  =============
+
+The final netlist gives these figures from all four start states. 10,260 cycles are
+87.3 us at 117.5 MHz, and the status frame leaves 10,341 to 10,343 cycles after the
+start packet.
 
 
 Scan
@@ -341,58 +384,60 @@ the test clock mux, so one clock reaches every flop.
    * - 0
      - ``link_data[0]`` (W3, 18)
      - ``elem_out[0]`` (E1, 52)
-     - closing run
-     - closing run
-     - closing run
+     - 952
+     - 952
+     - 1
    * - 1
      - ``link_data[1]`` (W4, 17)
      - ``elem_out[1]`` (E2, 53)
-     - closing run
-     - closing run
-     - closing run
+     - 953
+     - 953
+     - 1
    * - 2
      - ``link_data[2]`` (W5, 16)
      - ``elem_out[2]`` (E3, 54)
-     - closing run
-     - closing run
-     - closing run
+     - 952
+     - 952
+     - 1
    * - 3
      - ``link_data[3]`` (W6, 15)
      - ``elem_out[3]`` (E4, 55)
-     - closing run
-     - closing run
-     - closing run
+     - 953
+     - 952
+     - 3
    * - 4
      - ``link_data[4]`` (W11, 10)
      - ``elem_out[4]`` (E7, 58)
-     - closing run
-     - closing run
-     - closing run
+     - 953
+     - 953
+     - 2
    * - 5
      - ``link_data[5]`` (W12, 9)
      - ``elem_out[5]`` (E8, 59)
-     - closing run
-     - closing run
-     - closing run
+     - 952
+     - 952
+     - 2
    * - 6
      - ``link_data[6]`` (W13, 8)
      - ``elem_out[6]`` (E9, 60)
-     - closing run
-     - closing run
-     - closing run
+     - 953
+     - 953
+     - 1
    * - 7
      - ``link_data[7]`` (W14, 7)
      - ``elem_out[7]`` (E10, 61)
-     - closing run
-     - closing run
-     - closing run
+     - 953
+     - 953
+     - 1
 
-The spread between the longest and the shortest chain (2% at most) is given by the closing run.
+The chains of the final netlist in run s4 (commit 93cee78) hold 7,621 flops and 12
+lockup latches. The longest has 953 flops and the shortest 952, a spread of 0.10%
+against the 2% limit.
 
 Chains are stitched by location after global placement, each domain walked on its
 own. Where a chain passes from one clock domain or gate to another, a lockup latch
 (``scan_lockup_*``) that is open while the launching clock is low holds the bit for
-half a period. The falling-edge ``elem_clk`` divider heads its chain and needs no
+half a period. The falling-edge ``elem_clk`` divider heads chain 3 and needs no
 latch, and that chain takes one shift cycle fewer than it has flops. No chain ends on
 the first stage of a synchronizer.
 
@@ -402,7 +447,8 @@ simulator with the kit's cell models at 25 MHz, from three random start states.
 Each chain gets a 0011 flush and an LFSR sequence one chain length plus 16 bits
 long, inputs change 5 ns after the rising edge and outputs are sampled 5 ns before
 the next one, and every bit must come out exactly the traced number of cycles after
-it went in. Result on the final netlist: closing run.
+it went in. On the final netlist of run s4 every chain passed from all three start
+states, with 1,938 bits checked a chain and none wrong.
 
 Shift and capture are timed at 25 MHz in the shift mode (section Timing per mode
 and corner). The tester changes ``link_data[7:0]``, ``link_valid``, ``trig``,
@@ -416,14 +462,17 @@ No ATPG pattern set and no fault coverage are part of this hand-off.
 Physical
 ========
 
+The layout is that of run s4 (commit 93cee78).
+
 =============================  ============================================================
 Item                           Value
 =============================  ============================================================
 Die                            2,212 x 2,653 um (5,868,436 um\ :sup:`2`)
 Core                           1,471.20 x 1,912.68 um, height 1.3 times the width
-Utilization                    53.0% at the floorplan, after routing closing run
-Cells                          closing run
+Utilization                    53.0% at the floorplan, 55.7% after routing
+Cells                          49,484 standard cells besides fillers, 9 SRAMs, 57 pads
 Signal layers                  Metal1 to Metal5
+Signal wire                    2,828 mm on Metal2 to Metal5, 389,549 vias
 Power grid                     TopMetal1 and TopMetal2 over Metal1 rails, Metal5 over the
                                SRAMs
 Seal ring                      the kit's seal ring around the whole die, in the outer 70 um
@@ -436,48 +485,69 @@ leaves them out too. Markers inside the kit's pads and SRAMs are listed apart,
 because sign-off takes those cells as black boxes. LVS compares the GDS with the
 final netlist, with no waiver.
 
-========================  ===========
+========================  ===========================================================
 Check                     Result
-========================  ===========
-DRC, main deck            closing run
-DRC, density              closing run
-LVS                       closing run
-Antenna                   closing run
-========================  ===========
+========================  ===========================================================
+DRC, main deck            clean, 591 rules, 838 markers inside the pad cells apart
+DRC, density              clean, every layer within its limits (table below)
+LVS                       clean, 173,522 instances, 49,837 nets and 41 ports compared
+Antenna                   0 nets over a rule
+Routing                   0 violations, 0 shorts, 0 opens among 49,833 signal nets
+========================  ===========================================================
+
+The 838 markers lie where each bond pad meets its I/O cell (the Pad.fR rules on
+Metal2 to TopMetal2). The antenna check cannot judge the inputs of the bond pad and
+of the 30 mA output pad, because their LEF gives no gate area.
 
 Densities after fill, over the whole die:
 
 ==========  ========  ========  ===========
 Layer       Min (%)   Max (%)   After fill
 ==========  ========  ========  ===========
-Activ       35        55        closing run
-GatPoly     15                  closing run
-Metal1      35        60        closing run
-Metal2      35        60        closing run
-Metal3      35        60        closing run
-Metal4      35        60        closing run
-Metal5      35        60        closing run
-TopMetal1   25        70        closing run
-TopMetal2   25        70        closing run
+Activ       35        55        36.60
+GatPoly     15                  16.10
+Metal1      35        60        36.77
+Metal2      35        60        42.89
+Metal3      35        60        43.25
+Metal4      35        60        45.02
+Metal5      35        60        46.41
+TopMetal1   25        70        45.85
+TopMetal2   25        70        37.41
 ==========  ========  ========  ===========
+
+GatPoly was 14.09% in run s3, under its 15% minimum. The rows now take the widest
+filler cell that fits, whose front-end content is denser, which raised GatPoly to
+16.10% and Activ from 35.44% to 36.60% without any GatPoly fill. No other layer moved
+by more than 0.13 points.
 
 
 Views
 =====
 
-``make handoff`` gathers these files in ``build/handoff`` from the final layout.
+``make handoff`` gathers these files in ``build/handoff`` from the final layout,
+checks the netlist, LEF and Liberty views against each other and the pin map against
+the placed pads, and writes the manifest last.
 
-==============================  ================================================================
-File                            Content
-==============================  ================================================================
-``sovite_txbf.gds``             the chip with pad ring, seal ring and fill
-``sovite_txbf.lef``             LEF abstract of the die and its bond pads
-``sovite_txbf_*.lib``           timing of the chip at its pins in func mode, one file a corner
-``sovite_txbf.v``               the final netlist, with scan and clock tree
-``sovite_txbf_*.spef``          parasitics of the final layout, one file a corner
-``sovite_txbf_common.sdc``      board drivers and loads, on-chip variation, uncertainty
-``sovite_txbf_func.sdc``        functional mode
-``sovite_txbf_shift.sdc``       scan shift and capture
-``sovite_txbf_mbist.sdc``       memory BIST
-``pinmap.rst``                  the package pin map
-==============================  ================================================================
+================================  ================================================================
+File                              Content
+================================  ================================================================
+``sovite_txbf.gds``               the chip with pad ring, seal ring and fill
+``sovite_txbf.lef``               LEF abstract of the die and its bond pads
+``sovite_txbf_slow.lib``          timing of the chip at its pins in func mode, slow corner
+``sovite_txbf_typical.lib``       the same at the typical corner
+``sovite_txbf_fast.lib``          the same at the fast corner
+``sovite_txbf.v``                 the final netlist, with scan and clock tree
+``sovite_txbf_slow.spef``         parasitics of the final layout, slow corner
+``sovite_txbf_typical.spef``      the same at the typical corner
+``sovite_txbf_fast.spef``         the same at the fast corner
+``sovite_txbf_common.sdc``        board drivers and loads, on-chip variation, uncertainty
+``sovite_txbf_func.sdc``          functional mode
+``sovite_txbf_shift.sdc``         scan shift and capture
+``sovite_txbf_mbist.sdc``         memory BIST
+``pinmap.rst``                    the package pin map
+``manifest.txt``                  every other file with its size and SHA-256, and the commit
+================================  ================================================================
+
+The SPEF files are the layout flow's own extraction, and the typical one is written
+with the typical timing view where the final stage left none. The sign-off command
+extracts its own parasitics for its timing.
