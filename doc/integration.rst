@@ -123,10 +123,11 @@ board driver must give edges at least as fast.
      - changes 0 ns to 4.25 ns after the rising edge of ``core_clk`` at the pins
 
 The loads above are the board's. Each output pad also drives its own 70 x 70 um
-bond pad, whose capacitance comes on top and is not part of the sign-off loads. The
-slack of each output group with that capacitance added is taken by a separate static
-timing run of the port groups, and its figures go in the last column below when
-that run is recorded.
+bond pad, whose capacitance (0.143 pF) comes on top and is not part of the sign-off
+loads. The table gives the worst setup and hold slack of each output group in ns,
+over func and mbist at the slow and fast corners, from the port slack script on the
+layout of run s4 (commit 93cee78). Its board-load figures equal those of the
+sign-off run. The typical corner was not timed by the script.
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +139,15 @@ that run is recorded.
      - Slack with the bond pad added
    * - ``elem_out[15:0]`` against ``elem_clk``
      - 8 pF
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +4.772 / +2.156
+     - +4.801 / +2.055
    * - ``rb_data[3:0]`` against ``rb_clk``
      - 10 pF
-     - closing run
-     - TO BE FILLED from run port-slack
+     - +22.517 / +15.704
+     - +22.516 / +15.700
+
+The bond pad delays ``elem_clk`` as much as the element outputs, so with it they
+gain a little setup slack and lose 0.10 ns of hold slack.
 
 Route ``elem_out`` and ``elem_clk`` with matched lengths, and the same for
 ``rb_data`` and ``rb_clk`` and for the link bus with ``link_clk``. The budgets hold
@@ -183,9 +187,9 @@ The latency is fixed. With the board register launching ``trig`` on core edge k,
 first trigger register captures it on edge k + 1 and the second on edge k + 2, which
 is the trigger edge E of the port interface. Element 0's first bit of sector 0 (at
 zero firing time and zero delay) is on ``elem_out[0]`` after edge E + L, with
-L = 15 cycles on every ping and at every trigger phase (testbench, run s3). Element
-e of sector s starts after edge E + L + 12 x FIRE[s] + 2 x ceil(e / 2). From the
-launch edge, element 0 therefore starts after edge k + 17 on every chip, and the
+L = 15 cycles on every ping and at every trigger phase (testbench on the RTL and the
+final netlist, run s4, commit 93cee78). Element e of sector s starts after edge
+E + L + 12 x FIRE[s] + 2 x ceil(e / 2). From the launch edge, element 0 therefore starts after edge k + 17 on every chip, and the
 chips' outputs differ only by the clock skew at their ``core_clk`` pins and the
 spread of their pad-to-pad delays from ``core_clk`` to ``elem_out``.
 
@@ -233,8 +237,8 @@ on ``elem_out[i]`` for i from 0 to 7, so the scan inputs are on leads 7 to 10 an
 to 18 and the scan outputs on leads 52 to 55 and 58 to 61. A chain takes as many
 shift cycles as it has flops, one fewer for the chain that starts with the
 falling-edge ``elem_clk`` divider. The chain lengths of the final netlist are in the
-hand-off results (952 and 953 flops in run s3, so a load takes about
-953 x 40 ns = 38.1 us).
+hand-off results (952 and 953 flops in run s4 at commit 93cee78, so a load takes
+about 953 x 40 ns = 38.1 us).
 
 A scan session runs as follows:
 
@@ -270,8 +274,9 @@ MBIST_START (0x0004) to CTRL, which is accepted only while no ping is armed or
 playing. The packet is ``10 00 00 04 DF E3``.
 
 The test runs March C- with two data backgrounds on all nine SRAMs at once. It took
-10,260 core cycles (87.3 us) in the testbench (run s3). While it runs, STATUS bit 3
-(mbist_running) is set, and ARM, memory writes and the trigger are refused.
+10,260 core cycles (87.3 us) in the testbench on the RTL and the final netlist
+(run s4, commit 93cee78). While it runs, STATUS bit 3 (mbist_running) is set, and
+ARM, memory writes and the trigger are refused.
 
 When it ends, a status frame goes out on ``rb_data`` without a request. It carries
 MBIST_RESULT, in which bit s is the fail bit of bank s, bit 8 that of the element
@@ -289,7 +294,7 @@ must be loaded again before the next ARM.
 Hand-off views
 ==============
 
-``make handoff`` gathers the GDS, the LEF abstract, the Liberty views at the slow
-and fast corners, the final netlist, the SPEF at both corners and the constraints of
-each mode. The Sovite-TXBF hand-off results list the files and give the timing,
+``make handoff`` gathers the GDS, the LEF abstract, the Liberty views and the SPEF
+at the slow, typical and fast corners, the final netlist, the constraints of each
+mode and the package pin map, and lists them in a manifest with their checksums. The Sovite-TXBF hand-off results list the files and give the timing,
 power, MBIST, scan and physical results that go with them.
