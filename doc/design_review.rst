@@ -221,7 +221,8 @@ scripts is named as such.
      - the testbench's per-element stream check in cases and workload: every
        element's bitstream, placed at its own emission offset, against the model's.
        cases, case emission_times: streams that tell the emission offset from the
-       round-robin slot, with the last element one whole sample in
+       round-robin slot, with the last element one whole sample in. Both pass on
+       the RTL and the final netlist in run s4 (commit 93cee78)
    * - F2
      - The port loads leave out the bond pad. The SDC puts 8 pF and 10 pF on the
        output pads' outside pins, but each pad also drives its 70 x 70 um bond pad,
@@ -230,14 +231,18 @@ scripts is named as such.
      - serious
      - Our own static timing script times the port groups again with the bond
        pad's capacitance added to the board load.
-     - run record port-slack
+     - run record port-slack. On run s4 (commit 93cee78) no port group misses
+       with the bond pad, the worst being +1.048 ns setup on ``trig`` (func, slow)
+       and +0.286 ns hold on ``link_valid`` (shift, fast)
    * - F3
      - Two mutant survivors have no test. Draw 2: 104 ends MBIST four cycles early,
        and draw 2: 112 accepts a setting written during the 13-cycle arm check.
        Draw 1: 9, where a start-register load also reads bank 1, survives as well.
      - minor
      - New testbench runs for the three mutants. The design is not changed.
-     - run record mutants, which lists the new tests and the survivors that remain
+     - run record mutants, which lists the new tests and the survivors that remain.
+       Run s4 (commit 93cee78), on the first draw, catches 27 of 30 and 19 of 20
+       in control logic
    * - F4
      - The documents describe a 16-element chip. They gave 7.34 MS/s, eight pulses
        a sample, an element period of 136.2 ns, ID 0x5A10 and sixteen chips for a
@@ -256,12 +261,13 @@ scripts is named as such.
      - serious
      - Static IR drop is taken for every mode and for each rail, VDD and VSS, on
        that mode's own activity.
-     - run record ir-modes
+     - run record ir-modes. On run s4 (commit 93cee78) the worst drop is
+       6.18 mV (0.52%) on VDD in mbist, and no rail in any mode exceeds 3%
    * - F6
      - The sign-off records name no worst path. Run s3's record gives each mode's
        slack but not the path, so a reader cannot tell whether a port, a crossing
        or the SRAM read path binds.
      - minor
-     - The closing run's record names the worst setup and hold path of each mode
-       and corner.
-     - the closing run's record
+     - The record of the closing run names the worst setup and hold path of each
+       mode and corner.
+     - the run s4 record (commit 93cee78), section Worst paths
