@@ -17,3 +17,4 @@ s3,signoff,freeze netlist,1.19,0.00,0.102,0,1,2.814,0.867,31.5,whole sign-off OP
 r7,final,finding 1 netlist,1.21,0.00,0.108,0,0,2.814,0.861,1.6,sign-off without the function groups (run s4's first pass): electrical fails on the element table's A_DOUT[37] at 67.24 fF against 64; DRC clean with the wide fillers
 r8,final,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,1.1,SRAM read-data registers moved beside their pins; longest SRAM read-data net now short
 s4,signoff,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,28.5,whole sign-off PASS on r8's layout; GatPoly 16.10% and Activ 36.60% after fill; every own check passes
+release-1.0,signoff,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,54,clean checkout of 4a21761: make signoff with --release PASS and 21 own checks pass; layout bit-identical to s4; make handoff writes 15 files

@@ -24,8 +24,10 @@ This is release 1.0.
 Figures are from the closing sign-off run s4 (`runs/s4.rst`, recorded in
 `runs/signoff.csv`) on the layout that `make final` and `make gds` build at
 commit 93cee78, and from the project's own checks on that build, unless the row
-names another source. The release run (`runs/release-1.0.rst`) rebuilt and
-judged the same design from a clean checkout.
+names another source. The release run (`runs/release-1.0.rst`) rebuilt the
+design from a clean checkout of the release commit 4a21761 (tag v1.0): its layout
+is bit-identical to run s4's, `make signoff` with `--release` ended SIGNOFF PASS
+with every own check passing, and every figure equals run s4's.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -51,9 +53,9 @@ judged the same design from a clean checkout.
 
 ## Status
 
-The chip is signed off: run s4 ends SIGNOFF PASS in func, shift and mbist at the
-slow, typical and fast corners, every own check passes, and `signoff/pending` is
-empty. Hand-off results are in `doc/handoff.rst`.
+The chip is signed off: run s4 and the release run end SIGNOFF PASS in func,
+shift and mbist at the slow, typical and fast corners, every own check passes,
+and `signoff/pending` is empty. Hand-off results are in `doc/handoff.rst`.
 
 What was not run: the kit's extra DRC rules (left out, as a release run of over
 10,000 cells leaves them, `[decks] extra_rules = false`); port group slack at the
