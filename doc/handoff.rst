@@ -137,8 +137,10 @@ slack. The largest
 loss is the shift strobe of ``elem_clk`` at the slow corner (0.30 ns), most of it
 the ``core_clk`` input pad's added load on the SDC's board driver. A third case adds
 the output pad cell's own net metal (0.203 pF) as well, in case its Liberty leaves
-it out, and moves no figure above by more than 0.03 ns. The typical corner was not
-timed by the script.
+it out, and moves no figure above by more than 0.03 ns. At the typical corner, timed
+on the same layout and parasitics after the release commit, every group has more
+slack than at the worse of slow and fast (worst setup +2.151 ns on ``trig``, worst
+hold +0.475 ns on the tester inputs, both with the bond pad).
 
 Timing exceptions
 -----------------

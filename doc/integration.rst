@@ -127,7 +127,8 @@ bond pad, whose capacitance (0.143 pF) comes on top and is not part of the sign-
 loads. The table gives the worst setup and hold slack of each output group in ns,
 over func and mbist at the slow and fast corners, from the port slack script on the
 layout of run s4 (commit 93cee78). Its board-load figures equal those of the
-sign-off run. The typical corner was not timed by the script.
+sign-off run. The typical corner, timed later on the same layout, gives more slack
+in every group.
 
 .. list-table::
    :header-rows: 1

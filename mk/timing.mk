@@ -10,6 +10,7 @@ TIMING_SIGNOFF   ?= build/signoff/sovite_txbf
 TIMING_NETLIST   ?= $(TIMING_PNR)/6_final.v
 TIMING_SPEF_slow ?= $(TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 TIMING_SPEF_fast ?= $(TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+TIMING_SPEF_typ  ?= $(TIMING_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 TIMING_DIR       ?= build/timing/$(TIMING_RUN)
 TIMING_JOBS      ?= 2
 TIMING_TOLERANCE ?= 0.005
@@ -21,7 +22,7 @@ PAD_CAP_PF       ?= 0.143
 PAD_CELL_CAP_PF  ?= 0.203
 
 TIMING_MODES   := func shift mbist
-TIMING_CORNERS := slow fast
+TIMING_CORNERS := slow typ fast
 TIMING_LOADS   := board pad padcell
 TIMING_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
                      $(foreach load,$(TIMING_LOADS),$(TIMING_DIR)/port_slack_$(mode)_$(corner)_$(load).csv)))
@@ -47,6 +48,7 @@ port-slack-sessions: $(TIMING_SESSIONS)
 port-slack:
 	$(MAKE) --no-print-directory -j$(TIMING_JOBS) port-slack-sessions
 	python3 scripts/port_slack_table.py --dir $(TIMING_DIR) --run $(TIMING_RUN) --loads "$(TIMING_LOADS)" \
+	  --corners "$(TIMING_CORNERS)" \
 	  --signoff $(TIMING_SIGNOFF) --tolerance $(TIMING_TOLERANCE)
 
 worst-paths:

@@ -147,7 +147,10 @@ scan outputs, shift            21.767 / 21.565,      26.351 / 26.285,
                                6.243 / 6.423         2.418 / 2.477
 =============================  ====================  ====================
 
-No group misses with the pad added. In func and mbist the element outputs and
+The typical corner was added to the script after the release commit and timed
+on the same layout and parasitics. Every group has more slack there than at the
+worse of the other two: worst setup +2.151 ns (trig) and worst hold +0.475 ns
+(tester inputs in shift), both with the pad. No group misses with the pad added. In func and mbist the element outputs and
 readback are timed against their forwarded clocks, whose pads slow down by the
 same load, so their setup slack grows and their hold slack shrinks. The largest
 loss is shift-mode ``elem_clk`` setup, 0.30 ns, most of it the core clock's
@@ -195,6 +198,6 @@ Not run
 =======
 
 - The kit's extra DRC rules.
-- Port group slack at the typical corner; IR and power at the typical corner
-  only, as the sign-off power check computes them; no dynamic IR drop.
+- IR and power at the typical corner only, as the sign-off power check computes
+  them; no dynamic IR drop.
 - No ATPG pattern set or fault coverage.

@@ -41,6 +41,13 @@ switch $corner {
       $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
       $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
   }
+  typ {
+    set libs [list \
+      $platform/sg13g2_stdcell_typ_1p20V_25C.lib \
+      $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+      $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+      $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib]
+  }
   fast {
     set libs [list \
       $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -49,7 +56,7 @@ switch $corner {
       $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]
   }
   default {
-    fail "corner must be slow or fast"
+    fail "corner must be slow, typ or fast"
   }
 }
 set sdc [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "constraints/sovite_txbf_$mode.sdc"}]

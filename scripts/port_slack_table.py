@@ -6,7 +6,7 @@ import csv
 import os
 import sys
 
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 FIELDS = ["mode", "corner", "load", "check", "group", "slack_ns", "endpoints", "startpoint", "endpoint"]
 
 # groups of each mode, as the session script defines them

@@ -58,9 +58,10 @@ shift and mbist at the slow, typical and fast corners, every own check passes,
 and `signoff/pending` is empty. Hand-off results are in `doc/handoff.rst`.
 
 What was not run: the kit's extra DRC rules (left out, as a release run of over
-10,000 cells leaves them, `[decks] extra_rules = false`); port group slack at the
-typical corner; IR drop and power at the typical corner only, and no dynamic IR
-drop; no ATPG pattern set or fault coverage is part of this release.
+10,000 cells leaves them, `[decks] extra_rules = false`); IR drop and power at
+the typical corner only, and no dynamic IR drop; no ATPG pattern set or fault
+coverage is part of this release. Port group slack at the typical corner was added
+after the release commit and run on the same layout (`runs/s4.rst`).
 
 Mutants are caught at 90% and 87% over all modules and 95% and 75% in control
 logic in two draws. The survivors, and why each cannot be seen at the ports, are
