@@ -239,7 +239,13 @@ scripts is named as such.
        and draw 2: 112 accepts a setting written during the 13-cycle arm check.
        Draw 1: 9, where a start-register load also reads bank 1, survives as well.
      - minor
-     - New testbench runs for the three mutants. The design is not changed.
+     - New testbench checks for draw 2: 104 (a bank write bisected over the end of
+       MBIST) and draw 2: 112 (a setting sent right behind an accepted and a
+       refused ARM). Both mutants still survive: 104 is equivalent (MBIST keeps
+       its 10,260 cycles) and 112 cannot be reached, since a setting lands at
+       least 16 core cycles after the ARM. Draw 1: 9 has no test, because no host
+       write can land in the cycle its extra read needs. The design is not
+       changed.
      - run record mutants, which lists the new tests and the survivors that remain.
        Run s4 (commit 93cee78), on the first draw, catches 27 of 30 and 19 of 20
        in control logic
