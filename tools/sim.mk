@@ -1,9 +1,9 @@
-# Testbench recipes: every run of design.json's bench in Verilator (make sim) and in poppy (make sim-poppy)
+# Testbench recipes: every run of $(DESIGN_JSON)'s bench in Verilator (make sim) and in poppy (make sim-poppy)
 
-SIM_DIR     := build/tb/sim
+SIM_DIR     := $(BUILD)/tb/sim
 SIM_THREADS ?= 2
 SIM_PERIOD  ?= +period_ns=8.51
-SIM_JSON    := python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))'
+SIM_JSON    := python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); print(eval(sys.argv[1]))'
 SIM_RTL     := $(shell $(SIM_JSON) '" ".join(design["files"])' 2> /dev/null)
 SIM_BENCH   := $(shell $(SIM_JSON) '" ".join(design["bench"]["files"])' 2> /dev/null)
 SIM_INC     := $(shell $(SIM_JSON) '" ".join(design["bench"]["inc"])' 2> /dev/null)
@@ -23,14 +23,14 @@ define sim_verdict
 	fi
 endef
 
-$(SIM_DIR)/runs.txt: design.json
+$(SIM_DIR)/runs.txt: $(DESIGN_JSON)
 	mkdir -p $(SIM_DIR)
 	$(SIM_JSON) '"\n".join(design["bench"]["plusargs"])' > $@
 
-$(SIM_DIR)/obj/txbf_tb: $(SIM_SOURCES) $(wildcard tb/*.svh) design.json
+$(SIM_DIR)/obj/txbf_tb: $(SIM_SOURCES) $(wildcard tb/*.svh) $(DESIGN_JSON)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  --top-module txbf_tb $(addprefix -I,$(SIM_INC)) -Mdir $(SIM_DIR)/obj -o txbf_tb -j $(SIM_THREADS) \
+	  --top-module txbf_tb $(addprefix -D,$(RTL_DEFINES)) $(addprefix -I,$(SIM_INC)) -Mdir $(SIM_DIR)/obj -o txbf_tb -j $(SIM_THREADS) \
 	  $(SIM_SOURCES) > $(SIM_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/obj/txbf_tb $(SIM_DIR)/runs.txt
@@ -46,7 +46,7 @@ sim: $(SIM_DIR)/obj/txbf_tb $(SIM_DIR)/runs.txt
 # four-state runs; Verilator's own plusargs are dropped, and a run that then repeats another is left out
 sim-poppy: $(SIM_DIR)/runs.txt
 	mkdir -p $(SIM_DIR)/poppy
-	printf '%s\n' $(addprefix +incdir+,$(SIM_INC)) $(SIM_SOURCES) > $(SIM_DIR)/poppy/files.f
+	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(addprefix +incdir+,$(SIM_INC)) $(SIM_SOURCES) > $(SIM_DIR)/poppy/files.f
 	sed 's/ *+verilator+[^ ]*//g' $(SIM_DIR)/runs.txt | awk '!seen[$$0]++' > $(SIM_DIR)/poppy/runs.txt
 	@status=0; \
 	while read -r args; do \

@@ -35,7 +35,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top sovite_txbf {*}$sources
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top sovite_txbf {*}$defines {*}$sources
 read_sdc constraints/sovite_txbf_func.sdc
 
 synthesize -stages $out/stages

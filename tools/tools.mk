@@ -1,8 +1,8 @@
 # Synthesis and equivalence recipes: gatesyn and eqcheck
 
-SYNTH_DIR     := build/synth
+SYNTH_DIR     := $(BUILD)/synth
 TOOL_THREADS  ?= 3
-RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2> /dev/null)
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2> /dev/null)
 KIT           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB      := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PAD_LIB       := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -14,10 +14,10 @@ MACRO_LIBS    := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p0
 # synthesis
 synth: $(SYNTH_DIR)/sovite_txbf.v
 
-$(SYNTH_DIR)/sovite_txbf.v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json
+$(SYNTH_DIR)/sovite_txbf.v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(DESIGN_JSON)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) $(RTL_FILES) \
+	SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/cell_count.txt
@@ -27,8 +27,8 @@ $(SYNTH_DIR)/sovite_txbf.v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/
 # its inputs one folder below. The scan chains change nothing while scan_en and
 # test_mode are low, so both are held there. The bond pads are taken out of the
 # netlist copy, because their undirected pins sit on the port nets.
-EQCHECK_NETLIST ?= build/pnr/3_place.v
-EQCHECK_DIR     := $(shell mkdir -p build && cd build && pwd -P)/eqcheck
+EQCHECK_NETLIST ?= $(BUILD)/pnr/3_place.v
+EQCHECK_DIR     := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
 EQCHECK_WALL    ?= 1800
 
 equivalence: eqcheck
@@ -37,7 +37,7 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/sovite_txbf.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top sovite_txbf $(addprefix --lib ,$(CELL_LIB) $(PAD_LIB) $(MACRO_LIBS)) --findings $(EQCHECK_DIR)/in/findings.txt \
-	  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	  -o $(EQCHECK_DIR)/in/ref.v $(addprefix -D,$(RTL_DEFINES)) $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	sed '/^ *bondpad_70x70 .*;$$/d' $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	tclsh tools/eqcheck_job.tcl $(EQCHECK_DIR) $(TOOL_THREADS) $(EQCHECK_WALL) $(CELL_LIB) $(MACRO_LIBS) > $(EQCHECK_DIR)/job.yaml
