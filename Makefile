@@ -1,12 +1,31 @@
 # Sovite-TXBF build
 
+# chip
+# The 12-element chip builds in build/, the 16-element derivative in a folder of
+# its own. Both come from the same RTL, bench and stage scripts.
+CHIP ?= sovite_txbf
+ifeq ($(CHIP),sovite_txbf)
+  BUILD       := build
+  DESIGN_JSON := design.json
+else ifeq ($(CHIP),sovite_txbf16)
+  BUILD       := build/sovite_txbf16
+  DESIGN_JSON := designs/sovite_txbf16.json
+else
+  $(error CHIP must be sovite_txbf or sovite_txbf16)
+endif
+export CHIP
+
+# defines of the RTL, as the design description gives them
+RTL_DEFINES := $(shell python3 -c 'import json; defines = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; \
+  print(" ".join(f"{name}={value}" for name, value in defines.items()))' 2> /dev/null)
+
 include tools/*.mk
 -include mk/*.mk
 
 .DEFAULT_GOAL := place
 
-PNR_DIR ?= build/pnr
-NETLIST ?= build/synth/sovite_txbf.v
+PNR_DIR ?= $(BUILD)/pnr
+NETLIST ?= $(BUILD)/synth/sovite_txbf.v
 
 .PHONY: FORCE floorplan grid place cts route eco final place-picture \
         check-floorplan check-floorplan-fails
@@ -76,7 +95,7 @@ final: $(PNR_DIR)/6_final.odb
 
 # floorplan check on the placed design, and on a bad case that must fail
 check-floorplan: $(PNR_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def
 
 check-floorplan-fails:
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def; test $$? -eq 1

@@ -48,13 +48,23 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set derived_width [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
 set derived_height [snap_up [expr {$derived_width * $aspect}] $row_height]
 
-# frozen outline
-# The outline was derived as above from the netlist of the RTL freeze and is kept
-# from then on, so the pads, the ring and the supply feed points stay where the
-# sign-off configuration and the pin map put them. The floorplan check holds the
-# placed utilization to its band.
-set core_width 1471.20
-set core_height 1912.68
+# frozen outlines
+# Each chip's outline was derived as above from its netlist at the RTL freeze and
+# is kept from then on, so the pads, the ring and the supply feed points stay
+# where the sign-off configuration and the pin map put them. The floorplan check
+# holds the placed utilization to its band.
+set frozen_outlines {
+  sovite_txbf   {1471.20 1912.68}
+  sovite_txbf16 {1522.08 1980.72}
+}
+set chip [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "sovite_txbf"}]
+if {[dict exists $frozen_outlines $chip]} {
+  lassign [dict get $frozen_outlines $chip] core_width core_height
+} else {
+  set core_width $derived_width
+  set core_height $derived_height
+  puts "floorplan: $chip has no frozen outline yet, so the derived one is used"
+}
 if {abs($derived_width - $core_width) > 0.02 * $core_width} {
   puts "floorplan: the netlist would now give a core of $derived_width x $derived_height um"
 }

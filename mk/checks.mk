@@ -1,8 +1,8 @@
 # Own sign-off checks that the sign-off command does not make
 
-FINAL_GDS ?= build/pnr/6_final.gds
-FINAL_NETLIST ?= build/pnr/6_final.v
-CHECK_DIR ?= build/checks
+FINAL_GDS ?= $(BUILD)/pnr/6_final.gds
+FINAL_NETLIST ?= $(BUILD)/pnr/6_final.v
+CHECK_DIR ?= $(BUILD)/checks
 
 .PHONY: check-tm2 check-tm2-selftest check-sram-pins check-sram-pins-selftest checks-selftest
 

@@ -1,13 +1,13 @@
 # Continuous integration: make ci runs every step, prints PASS or FAIL for each
 # and ends with the count of both.
 
-CI_DIR          ?= build/ci
-CI_CONFIG       := signoff/sovite_txbf.toml
+CI_DIR          ?= $(BUILD)/ci
+CI_CONFIG       := signoff/$(CHIP).toml
 CI_GROUPS       ?= lock,design,bench,mutants,coverage
-PLACED_DEF      ?= build/pnr/3_place.def
-PLACE_REPORTS   ?= build/pnr/reports
-PLACE_LOGS      ?= $(wildcard build/pnr/logs/*.log)
-FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+PLACED_DEF      ?= $(BUILD)/pnr/3_place.def
+PLACE_REPORTS   ?= $(BUILD)/pnr/reports
+PLACE_LOGS      ?= $(wildcard $(BUILD)/pnr/logs/*.log)
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF)
 # Forwarded clock ports are clocks, not data, so they have no output delay.
 CLOCK_OUTPUTS   := elem_clk rb_clk
 CI_CORES        ?= 8
@@ -62,7 +62,7 @@ ci-place:
 ci-flow-reports:
 	python3 scripts/check_flow_reports.py --setup $(PLACE_REPORTS)/3_place_check_setup.rpt \
 	  --placement $(PLACE_REPORTS)/3_place_check_placement.rpt \
-	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) -- $(or $(PLACE_LOGS),build/pnr/logs/missing.log)
+	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) -- $(or $(PLACE_LOGS),$(BUILD)/pnr/logs/missing.log)
 
 ci-equivalence:
 	$(MAKE) equivalence

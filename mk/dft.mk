@@ -1,13 +1,13 @@
 # Scan shift simulation of a stitched netlist, and the self-test of both netlist checks
 
-DFT_DIR     ?= build/dft
+DFT_DIR     ?= $(BUILD)/dft
 DFT_THREADS ?= 2
 DFT_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DFT_MODELS  := $(DFT_DIR)/models
 
 # Without NETLIST on the command line the scan shift takes the routed netlist, since
 # the synthesized one has no chains.
-SCAN_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/pnr/6_final.v)
+SCAN_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/pnr/6_final.v)
 
 .PHONY: scan-shift scan-shift-selftest dft-selftest
 

@@ -1,7 +1,7 @@
 # GDS finishing: stream-out, seal ring, fill, density and DRC, picture, electromigration
 
-PNR_DIR     ?= build/pnr
-GDS_DIR     ?= build/gds
+PNR_DIR     ?= $(BUILD)/pnr
+GDS_DIR     ?= $(BUILD)/gds
 GDS_DEF     ?= $(PNR_DIR)/6_final.def
 GDS_TOP     := sovite_txbf
 GDS_THREADS ?= 2
@@ -31,7 +31,7 @@ RUN_DRC     := python3 $(GDS_KIT)/libs.tech/klayout/tech/drc/run_drc.py
 DRC_EXTRA ?=
 
 EM_DEF  ?= $(GDS_DEF)
-EM_DIR  ?= build/signoff/sovite_txbf/ir
+EM_DIR  ?= $(BUILD)/signoff/$(CHIP)/ir
 OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(GDS_THREADS)
 
 .PHONY: gds density drc picture em-check gds-selftest drc-selftest em-check-selftest

@@ -1,8 +1,8 @@
 # Hand-off: timing views, LEF abstract, pin map check and the hand-off folder
 
-PNR_DIR     ?= build/pnr
-GDS_DIR     ?= build/gds
-HANDOFF_DIR ?= build/handoff
+PNR_DIR     ?= $(BUILD)/pnr
+GDS_DIR     ?= $(BUILD)/gds
+HANDOFF_DIR ?= $(BUILD)/handoff
 VIEW_DIR    ?= $(PNR_DIR)/views
 PINMAP_DEF  ?= $(PNR_DIR)/6_final.def
 PINMAP_DOC  ?= doc/pinmap.rst
@@ -59,7 +59,7 @@ handoff: views gds check-pinmap $(PNR_DIR)/6_final.typical.spef
 	cat $(HANDOFF_DIR)/manifest.txt
 
 # self-tests: each check passes its clean case and fails every bad one
-HANDOFF_TEST_DIR ?= build/handoff-selftest
+HANDOFF_TEST_DIR ?= $(BUILD)/handoff-selftest
 
 VIEW_CASES := tests/cases/views
 

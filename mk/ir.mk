@@ -1,9 +1,9 @@
 # Static IR drop of VDD and VSS in func, mbist and shift, and electromigration on each mode's currents
 
-IR_PNR    ?= build/pnr
-IR_DIR    ?= build/ir-modes
+IR_PNR    ?= $(BUILD)/pnr
+IR_DIR    ?= $(BUILD)/ir-modes
 IR_CORES  ?= 3
-IR_CONFIG ?= signoff/sovite_txbf.toml
+IR_CONFIG ?= signoff/$(CHIP).toml
 
 # The sign-off command runs the bench of the tree it starts in on the layout's netlist.
 # For an older layout, IR_COMMIT names the commit that built it, and that commit's
@@ -48,14 +48,14 @@ ir-func: ir-tree
 endif
 
 # mbist: the bench's mbist run, over its first whole MBIST run, timed on mbist's SDC
-IR_BENCH_SOURCES = $(shell cd $(IR_TREE) && python3 -c 'import json; design = json.load(open("design.json")); \
+IR_BENCH_SOURCES = $(shell cd $(IR_TREE) && python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
   print(" ".join(design["files"] + ["tb/models/kit_cells.sv"] + design["bench"]["files"]))')
 
 ir-window: ir-tree
 	rm -rf $(IR_DIR)/window
 	mkdir -p $(IR_DIR)/window
 	cd $(IR_TREE) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  --top-module ir_mbist_window -Itb -Mdir $(IR_OUT)/window/obj -o window -j $(IR_CORES) \
+	  --top-module ir_mbist_window $(addprefix -D,$(RTL_DEFINES)) -Itb -Mdir $(IR_OUT)/window/obj -o window -j $(IR_CORES) \
 	  $(IR_BENCH_SOURCES) $(CURDIR)/scripts/ir_modes.sv > $(IR_OUT)/window/build.log 2>&1
 	cd $(IR_TREE) && $(IR_OUT)/window/obj/window +verilator+seed+1 +test=mbist +period_ns=8.51 \
 	  > $(IR_OUT)/window/run.log 2>&1

@@ -1,6 +1,6 @@
 # Reference model: test cases and self-checks
 
-MODEL_DIR ?= build/model
+MODEL_DIR ?= $(BUILD)/model
 
 .PHONY: cases model-test
 

@@ -1,8 +1,8 @@
 # Whole sign-off: every level from a clean checkout to GDS, the sign-off command,
 # then the project's own checks on the same build
 
-SIGNOFF_CONFIG ?= signoff/sovite_txbf.toml
-SIGNOFF_OUT    ?= build/signoff/sovite_txbf
+SIGNOFF_CONFIG ?= signoff/$(CHIP).toml
+SIGNOFF_OUT    ?= $(BUILD)/signoff/$(CHIP)
 SIGNOFF_CORES  ?= 8
 # --release at a release: nothing may be pending
 SIGNOFF_FLAGS  ?=
@@ -25,15 +25,15 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks:
-	@mkdir -p build/checks; passed=0; failed=0; \
+	@mkdir -p $(BUILD)/checks; passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  case $$check in scan-shift|four-state) netlist="NETLIST=$(PNR_DIR)/6_final.v" ;; *) netlist= ;; esac; \
 	  if $(MAKE) --no-print-directory $$check $$netlist FINAL_GDS=$(GDS_DIR)/$(GDS_TOP).gds \
 	       FINAL_NETLIST=$(PNR_DIR)/6_final.v EM_DIR=$(SIGNOFF_OUT)/ir TIMING_SIGNOFF=$(SIGNOFF_OUT) \
-	       IR_SIGNOFF_RUN=$(SIGNOFF_OUT) > build/checks/$$check.log 2>&1; then \
+	       IR_SIGNOFF_RUN=$(SIGNOFF_OUT) > $(BUILD)/checks/$$check.log 2>&1; then \
 	    echo "PASS $$check"; passed=$$((passed + 1)); \
 	  else \
-	    echo "FAIL $$check (build/checks/$$check.log)"; failed=$$((failed + 1)); \
+	    echo "FAIL $$check ($(BUILD)/checks/$$check.log)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \

@@ -5,13 +5,13 @@
 # make port-slack TIMING_RUN=s3 TIMING_PNR=/var/cache/sovite_s3/pnr \
 #   TIMING_SIGNOFF=/var/cache/sovite_s3/signoff/sovite_txbf
 TIMING_RUN       ?= closing
-TIMING_PNR       ?= build/pnr
-TIMING_SIGNOFF   ?= build/signoff/sovite_txbf
+TIMING_PNR       ?= $(BUILD)/pnr
+TIMING_SIGNOFF   ?= $(BUILD)/signoff/$(CHIP)
 TIMING_NETLIST   ?= $(TIMING_PNR)/6_final.v
 TIMING_SPEF_slow ?= $(TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 TIMING_SPEF_fast ?= $(TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 TIMING_SPEF_typ  ?= $(TIMING_SIGNOFF)/parasitics/typ_1p20V_25C.spef
-TIMING_DIR       ?= build/timing/$(TIMING_RUN)
+TIMING_DIR       ?= $(BUILD)/timing/$(TIMING_RUN)
 TIMING_JOBS      ?= 2
 TIMING_TOLERANCE ?= 0.005
 
@@ -55,12 +55,12 @@ worst-paths:
 	python3 scripts/worst_paths.py --signoff $(TIMING_SIGNOFF) --run $(TIMING_RUN) --out $(TIMING_DIR)
 
 pad-cap:
-	python3 scripts/pad_cap.py --out build/timing/pad_cap
+	python3 scripts/pad_cap.py --out $(BUILD)/timing/pad_cap
 
 # each script must fail on its bad input
 # A trigger cut off by a false path leaves the trig group without an endpoint, a
 # truncated report cannot be read, and a missing session leaves the table incomplete.
-TIMING_SELFTEST := build/timing/selftest
+TIMING_SELFTEST := $(BUILD)/timing/selftest
 
 port-slack-selftest:
 	rm -rf $(TIMING_SELFTEST); mkdir -p $(TIMING_SELFTEST)/paths/timing $(TIMING_SELFTEST)/table

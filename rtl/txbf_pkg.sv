@@ -1,8 +1,15 @@
 // Sovite-TXBF sizes and shared constants
+
+// The 12-element chip is built by default, and the 16-element derivative
+// defines TXBF_NUM_ELEM as 16.
+`ifndef TXBF_NUM_ELEM
+`define TXBF_NUM_ELEM 12
+`endif
+
 package txbf_pkg;
 
   // element count, 12 to 16
-  localparam int NUM_ELEM    = 12;
+  localparam int NUM_ELEM    = `TXBF_NUM_ELEM;
   localparam int NUM_SECTORS = 8;
 
   // sample, phase and weight formats

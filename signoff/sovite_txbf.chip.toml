@@ -1,0 +1,19 @@
+# Sovite-TXBF 12-element chip: design, build folders and supply feed points
+include = ["signoff/sovite_txbf.limits.toml", "signoff/txbf_common.toml"]
+name = "sovite_txbf"
+design = "design.json"
+
+# Layout and GDS folders, so that another build can be judged with -D layout=DIR -D gds=DIR
+[vars]
+layout = "build/pnr"
+gds = "build/gds"
+
+[files]
+synth = "build/synth/sovite_txbf.v"
+def = "$layout/6_final.def"
+gds = "$gds/sovite_txbf.gds"
+
+# Core supply pads, where the ring meets each pad's straps (scripts/supply_feeds.tcl)
+[power]
+sources.VDD = [["TopMetal1", 1883.0, 1411.0], ["TopMetal1", 329.0, 1387.0], ["TopMetal2", 1270.0, 2324.0], ["TopMetal2", 1270.0, 329.0]]
+sources.VSS = [["TopMetal1", 1867.0, 1237.0], ["TopMetal1", 345.0, 1141.0], ["TopMetal2", 940.0, 2308.0], ["TopMetal2", 940.0, 345.0]]

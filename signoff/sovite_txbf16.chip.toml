@@ -1,0 +1,19 @@
+# Sovite-TXBF 16-element derivative: design, build folders and supply feed points
+include = ["signoff/sovite_txbf16.limits.toml", "signoff/txbf_common.toml"]
+name = "sovite_txbf16"
+design = "designs/sovite_txbf16.json"
+
+# Layout and GDS folders, so that another build can be judged with -D layout=DIR -D gds=DIR
+[vars]
+layout = "build/sovite_txbf16/pnr"
+gds = "build/sovite_txbf16/gds"
+
+[files]
+synth = "build/sovite_txbf16/synth/sovite_txbf.v"
+def = "$layout/6_final.def"
+gds = "$gds/sovite_txbf.gds"
+
+# Core supply pads, where the ring meets each pad's straps (scripts/supply_feeds.tcl)
+[power]
+sources.VDD = [["TopMetal1", 1934.0, 1450.0], ["TopMetal1", 329.0, 1423.0], ["TopMetal2", 1300.0, 2392.0], ["TopMetal2", 1300.0, 329.0]]
+sources.VSS = [["TopMetal1", 1918.0, 1270.0], ["TopMetal1", 345.0, 1169.0], ["TopMetal2", 960.0, 2376.0], ["TopMetal2", 960.0, 345.0]]
