@@ -14,16 +14,27 @@ CI_CORES        ?= 8
 
 CI_STEPS := signoff-function model-test flow-reports-selftest selftests synth place flow-reports equivalence early floorplan pinmap
 
+# the steps that the 16-element derivative repeats
+CHIP_STEPS := signoff-function synth place flow-reports equivalence early floorplan pinmap
+
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
+# $(call ci_step,CHIP,STEP,LOG)
+define ci_step
+	if $(MAKE) --no-print-directory CHIP=$(1) ci-$(2) > $(3) 2>&1; then \
+	  echo "PASS $(1) $(2)"; passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL $(1) $(2) ($(3))"; tail -25 $(3) | sed 's/^/    /'; failed=$$((failed + 1)); \
+	fi
+endef
+
 ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	@mkdir -p build/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    echo "PASS $$step"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$step ($(CI_DIR)/$$step.log)"; tail -25 $(CI_DIR)/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
-	  fi; \
+	  $(call ci_step,sovite_txbf,$$step,build/ci/$$step.log); \
+	done; \
+	for step in $(CHIP_STEPS); do \
+	  $(call ci_step,sovite_txbf16,$$step,build/ci/sovite_txbf16-$$step.log); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -71,10 +71,12 @@ drc: $(GDS_DIR)/$(GDS_TOP).gds
 	  $(if $(DRC_EXTRA),,--disable_extra_rules) --run_dir=$(GDS_DIR)/drc > $(GDS_DIR)/drc.log 2>&1 || true
 	python3 flow/finish/drc_summary.py $(GDS_DIR)/drc --top $(GDS_TOP) --gds $<
 
-# README picture
-picture: doc/layout.png
+# README pictures
+PICTURE := $(if $(filter sovite_txbf,$(CHIP)),doc/layout.png,doc/layout-$(CHIP).png)
 
-doc/layout.png: $(GDS_DIR)/$(GDS_TOP).gds flow/finish/picture.py
+picture: $(PICTURE)
+
+$(PICTURE): $(GDS_DIR)/$(GDS_TOP).gds flow/finish/picture.py
 	klayout -zz -r flow/finish/picture.py -rd input=$< -rd output=$@ -rd width=900
 
 # electromigration on the sign-off run's currents

@@ -41,21 +41,23 @@ check-pinmap:
 	python3 scripts/check_pinmap.py --doc $(PINMAP_DOC) --def $(PINMAP_DEF)
 
 # hand-off folder
-# The copies are checked again and the manifest is written last, over what
-# actually stands in the folder.
+# Each chip's files carry its name, while the top module, and so the LEF macro and
+# the Liberty cell, is sovite_txbf in both. The copies are checked again and the
+# manifest is written last, over what actually stands in the folder.
 handoff: views gds check-pinmap $(PNR_DIR)/6_final.typical.spef
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/*
-	cp $(GDS_DIR)/$(GDS_TOP).gds $(HANDOFF_DIR)/$(HANDOFF_TOP).gds
-	cp $(VIEW_DIR)/$(HANDOFF_TOP).lef $(VIEW_LIBS) $(HANDOFF_DIR)/
-	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_TOP).v
+	cp $(GDS_DIR)/$(GDS_TOP).gds $(HANDOFF_DIR)/$(CHIP).gds
+	cp $(VIEW_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(CHIP).lef
 	for corner in $(VIEW_CORNERS); do \
-	  cp $(PNR_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(HANDOFF_TOP)_$$corner.spef || exit 1; \
+	  cp $(VIEW_DIR)/$(HANDOFF_TOP)_$$corner.lib $(HANDOFF_DIR)/$(CHIP)_$$corner.lib || exit 1; \
+	  cp $(PNR_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(CHIP)_$$corner.spef || exit 1; \
 	done
+	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/$(CHIP).v
 	cp $(MODE_SDCS) $(PINMAP_DOC) $(HANDOFF_DIR)/
-	python3 scripts/check_views.py --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v --lef $(HANDOFF_DIR)/$(HANDOFF_TOP).lef \
-	  $(foreach lib,$(notdir $(VIEW_LIBS)),--liberty $(HANDOFF_DIR)/$(lib))
-	python3 scripts/write_manifest.py $(HANDOFF_DIR) --layout $(PNR_DIR) --gds $(GDS_DIR)
+	python3 scripts/check_views.py --netlist $(HANDOFF_DIR)/$(CHIP).v --lef $(HANDOFF_DIR)/$(CHIP).lef \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/$(CHIP)_$(corner).lib)
+	python3 scripts/write_manifest.py $(HANDOFF_DIR) --chip $(CHIP) --layout $(PNR_DIR) --gds $(GDS_DIR)
 	cat $(HANDOFF_DIR)/manifest.txt
 
 # self-tests: each check passes its clean case and fails every bad one

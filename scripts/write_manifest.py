@@ -31,6 +31,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
+    parser.add_argument("--chip", required=True, help="chip name, sovite_txbf or sovite_txbf16")
     parser.add_argument("--layout", required=True, help="layout folder that the views came from")
     parser.add_argument("--gds", required=True, help="folder of the finished GDS")
     args = parser.parse_args()
@@ -43,7 +44,7 @@ def main():
         return 1
 
     width = max(len(name) for name in names)
-    lines = ["# Sovite-TXBF hand-off, listed by scripts/write_manifest.py",
+    lines = [f"# Sovite-TXBF hand-off of {args.chip}, listed by scripts/write_manifest.py",
              f"# {checkout_state()}, layout {args.layout}, GDS {args.gds}",
              f"# {'file':<{width - 2}}  {'bytes':>11}  sha256"]
     for name in names:
