@@ -1,0 +1,88 @@
+# Clock tree figures of a routed layout: insertion delay, skew, SRAM lead, slew and cells of each branch
+
+# inputs
+# The closing run by default. For the release layout, for example:
+# make clock-tree CLOCK_RUN=clock-tree-1.0 CLOCK_PNR=/var/cache/release_build/pnr \
+#   CLOCK_SIGNOFF=/var/cache/release_build/signoff/sovite_txbf
+CLOCK_RUN       ?= closing
+CLOCK_PNR       ?= $(BUILD)/pnr
+CLOCK_NETLIST   ?= $(CLOCK_PNR)/6_final.v
+CLOCK_SIGNOFF   ?= $(BUILD)/signoff/$(CHIP)
+CLOCK_SPEF_slow ?= $(CLOCK_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_fast ?= $(CLOCK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+CLOCK_DIR       ?= $(BUILD)/clock-tree/$(CLOCK_RUN)
+CLOCK_JOBS      ?= 2
+CLOCK_TARGET    ?= 0.2
+
+# A session takes about 40 s. One that runs for 20 minutes has hung.
+CLOCK_TIMEOUT   ?= 1200
+
+CLOCK_MODES    := func shift mbist
+CLOCK_CORNERS  := slow fast
+CLOCK_SESSIONS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
+                    $(CLOCK_DIR)/clock_tree_$(mode)_$(corner).csv))
+
+.PHONY: clock-tree clock-tree-sessions clock-tree-selftest
+
+# one session a mode and corner
+# A session loads one corner alone, since with several corners the latencies of
+# the generated clocks mix them. A session that stops without its own FAIL line
+# (a crash, a Tcl error or the time-out) still fails with one.
+clock_word = $(word $(1),$(subst _, ,$(2)))
+clock_session = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(3) CLOCK_OUT=$(4) \
+  timeout $(CLOCK_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/clock_tree.tcl
+
+$(CLOCK_DIR)/clock_tree_%.csv: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/clock_lead_$*.csv $(@D)/clock_sinks_$*.csv
+	@$(call clock_session,$(call clock_word,1,$*),$(call clock_word,2,$*),$(CLOCK_SPEF_$(call clock_word,2,$*)),$(@D)) \
+	  > $(@D)/clock_tree_$*.log 2>&1 \
+	  || { status=$$?; rm -f $@; grep -h "^FAIL" $(@D)/clock_tree_$*.log \
+	       || echo "FAIL clock_tree $* stopped with status $$status, see $(@D)/clock_tree_$*.log"; exit 1; }
+	@test -s $@ || { echo "FAIL clock_tree $* wrote no $@"; exit 1; }
+	@tail -1 $(@D)/clock_tree_$*.log
+
+clock-tree-sessions: $(CLOCK_SESSIONS)
+
+clock-tree:
+	$(MAKE) --no-print-directory -j$(CLOCK_JOBS) clock-tree-sessions
+	python3 scripts/clock_tree_table.py --dir $(CLOCK_DIR) --run $(CLOCK_RUN) --modes "$(CLOCK_MODES)" \
+	  --corners "$(CLOCK_CORNERS)" --target $(CLOCK_TARGET)
+
+# each script must fail on its bad input
+# An SDC without rb_gclk, a SPEF cut off in the middle, a session stopped by the
+# time-out, a SPEF that annotates no clock net, a missing session and a register
+# tree over its skew target. The one good session must pass first, so that the
+# last two fail on their fault alone.
+CLOCK_SELFTEST := $(BUILD)/clock-tree/selftest
+CLOCK_CASES    := tests/cases/clock_tree
+
+clock-tree-selftest:
+	rm -rf $(CLOCK_SELFTEST); mkdir -p $(CLOCK_SELFTEST)/one_corner $(CLOCK_SELFTEST)/over_target
+	CLOCK_SDC=$(CLOCK_CASES)/func_no_rb_gclk.sdc \
+	  $(call clock_session,func,slow,$(CLOCK_SPEF_slow),$(CLOCK_SELFTEST)) > $(CLOCK_SELFTEST)/no_rb_gclk.log 2>&1; \
+	  test $$? -eq 1
+	grep "^FAIL clock_tree func_slow .*func_no_rb_gclk.sdc creates no clock rb_gclk" $(CLOCK_SELFTEST)/no_rb_gclk.log
+	head -c $$(( $$(stat -c %s $(CLOCK_SPEF_slow)) / 2 )) $(CLOCK_SPEF_slow) > $(CLOCK_SELFTEST)/truncated.spef
+	$(call clock_session,func,slow,$(CLOCK_SELFTEST)/truncated.spef,$(CLOCK_SELFTEST)) \
+	  > $(CLOCK_SELFTEST)/truncated.log 2>&1; test $$? -eq 1
+	grep "^FAIL clock_tree func_slow cannot read .*truncated.spef" $(CLOCK_SELFTEST)/truncated.log
+	rm -f $(CLOCK_SELFTEST)/truncated.spef
+	$(MAKE) --no-print-directory $(CLOCK_SELFTEST)/timeout/clock_tree_func_slow.csv \
+	  CLOCK_DIR=$(CLOCK_SELFTEST)/timeout CLOCK_TIMEOUT=5 > $(CLOCK_SELFTEST)/timeout.log 2>&1; test $$? -ne 0
+	grep "^FAIL clock_tree func_slow stopped with status 124" $(CLOCK_SELFTEST)/timeout.log
+	$(call clock_session,func,slow,$(CLOCK_CASES)/clock_port_only.spef,$(CLOCK_SELFTEST)) \
+	  > $(CLOCK_SELFTEST)/clock_port_only.log 2>&1; test $$? -eq 1
+	grep "^FAIL clock_tree func_slow [0-9]* clock cell outputs have no parasitics" $(CLOCK_SELFTEST)/clock_port_only.log
+	cp $(CLOCK_CASES)/one_corner/*.csv $(CLOCK_SELFTEST)/one_corner/
+	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/one_corner --run selftest --modes func \
+	  --corners slow --target $(CLOCK_TARGET) > $(CLOCK_SELFTEST)/one_corner.log 2>&1
+	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/one_corner --run selftest --modes func \
+	  --corners "slow fast" --target $(CLOCK_TARGET) > $(CLOCK_SELFTEST)/missing.log 2>&1; test $$? -eq 1
+	grep "FAIL .*clock_tree_func_fast.csv is missing" $(CLOCK_SELFTEST)/missing.log
+	cp $(CLOCK_CASES)/over_target/*.csv $(CLOCK_SELFTEST)/over_target/
+	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/over_target --run selftest --modes func \
+	  --corners slow --target $(CLOCK_TARGET) > $(CLOCK_SELFTEST)/over_target.log 2>&1; test $$? -eq 1
+	grep "func slow register_tree: over" $(CLOCK_SELFTEST)/over_target.log
+	grep "FAIL 1 branch figures miss the skew target" $(CLOCK_SELFTEST)/over_target.log
+	@echo "clock-tree-selftest: every bad input failed as it must"
