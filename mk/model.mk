@@ -1,17 +1,22 @@
 # Reference model: test cases and self-checks
 
 MODEL_DIR ?= $(BUILD)/model
+CASE_ELEMENTS := 12 16
 
 .PHONY: cases model-test
 
 cases:
-	python3 model/gen_cases.py --out tests/cases
+	for count in $(CASE_ELEMENTS); do python3 model/gen_cases.py --num-elem $$count --out tests/cases/elem$$count || exit 1; done
 
-# the CRC check must fail on a wrong string, and the committed cases must match the model
+# The self-checks must fail on a wrong CRC string and on a package without an element count.
+# Every committed case folder must match what the model writes now, file for file.
 model-test:
-	python3 model/check_model.py
+	for count in $(CASE_ELEMENTS); do python3 model/check_model.py --num-elem $$count || exit 1; done
 	python3 model/check_model.py --crc-text 123456780; test $$? -eq 1
+	python3 model/check_model.py --package /dev/null; test $$? -eq 1
 	rm -rf $(MODEL_DIR)/cases
-	mkdir -p $(MODEL_DIR)/cases
-	python3 model/gen_cases.py --out $(MODEL_DIR)/cases
-	for file in $(MODEL_DIR)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	for count in $(CASE_ELEMENTS); do \
+	  python3 model/gen_cases.py --num-elem $$count --out $(MODEL_DIR)/cases/elem$$count > /dev/null || exit 1; \
+	  diff -rq $(MODEL_DIR)/cases/elem$$count tests/cases/elem$$count || exit 1; \
+	done
+	! diff -rq $(MODEL_DIR)/cases/elem12 tests/cases/elem16 > /dev/null

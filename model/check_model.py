@@ -13,6 +13,14 @@ import txbf_model as model  # noqa: E402
 CORDIC_TOLERANCE = 12
 
 
+def check_package(path):
+    try:
+        count = model.package_elements(path)
+    except model.PackageError as error:
+        return False, str(error)
+    return count == model.NUM_ELEM, f"RTL package default of {count} elements"
+
+
 def check_crc(text, expected):
     value = model.crc16(text.encode("ascii"))
     return value == expected, f"CRC of {text!r} is 0x{value:04X}, expected 0x{expected:04X}"
@@ -82,7 +90,7 @@ def check_delay_shift():
     return late[1:] == early, "one sample of delay shifts the outputs by one"
 
 
-def check_emission_times():
+def check_emission_times(num_elem):
     expected = {
         12: [0, 43, 43, 85, 85, 128, 128, 171, 171, 213, 213, 256],
         16: [0, 32, 32, 64, 64, 96, 96, 128, 128, 160, 160, 192, 192, 224, 224, 256],
@@ -97,21 +105,24 @@ def check_emission_times():
                 return False, f"t_e of element {e} at {count} elements is {found[e]}, exact {exact:.2f}"
 
     # last element, no delay, step 1.0: one whole sample, so its first taps are x[0] to x[3]
-    last = model.NUM_ELEM - 1
-    phase = model.start_phase(model.element_time(last), 0, model.STEP_ONE)
+    last = num_elem - 1
+    phase = model.start_phase(model.element_time(last, num_elem), 0, model.STEP_ONE)
     words = [(1111 * (2 * i + 2) & 0xFFFF) << 16 | (1111 * (2 * i + 1) & 0xFFFF) for i in range(4)]
     first = model.element_outputs(words, 8, model.STEP_ONE, phase, 0xFFFF)[0]
     ok = phase == 32768 and first == model.shade(2222, 0xFFFF)
-    return ok, f"emission times at 12 and 16 elements; last element starts at phase {phase} on x[1]"
+    return ok, f"emission times at 12 and 16 elements; last of {num_elem} elements starts at phase {phase} on x[1]"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--num-elem", type=model.element_count, default=model.NUM_ELEM)
+    parser.add_argument("--package", default=model.PACKAGE)
     parser.add_argument("--crc-text", default="123456789")
     parser.add_argument("--crc-value", type=lambda text: int(text, 0), default=0x29B1)
     args = parser.parse_args()
 
     checks = [
+        check_package(args.package),
         check_crc(args.crc_text, args.crc_value),
         check_packets(),
         check_cordic(),
@@ -119,7 +130,7 @@ def main():
         check_interpolator(),
         check_modulator(),
         check_delay_shift(),
-        check_emission_times(),
+        check_emission_times(args.num_elem),
     ]
     failed = 0
     for ok, message in checks:

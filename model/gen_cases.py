@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top-level testbench cases into tests/cases from the reference model."""
+"""Write the top-level testbench cases of one element count into tests/cases/elem<count>."""
 
 import argparse
 import math
@@ -12,7 +12,6 @@ import txbf_model as model  # noqa: E402
 
 CORE_NS = 1000.0 / 117.5
 LINK_NS = 20.0
-TICK = model.NUM_ELEM
 
 # A packet takes effect at most this long after its last byte's link edge.
 EFFECT_CYCLES = 16
@@ -43,11 +42,12 @@ class CaseError(Exception):
 
 
 class Case:
-    def __init__(self, name, title):
+    def __init__(self, name, title, num_elem):
         self.name = name
         self.title = title
+        self.num_elem = num_elem
         self.lines = []
-        self.chip = model.Chip()
+        self.chip = model.Chip(num_elem)
         self.time = 0.0
         self.attitudes = [(0.0, model.Attitude())]
         self.trigger_edge = None
@@ -71,7 +71,7 @@ class Case:
         self.lines.append(f"link {gap} {len(data)} " + " ".join(f"{b:02X}" for b in data))
         self.time += (gap + len(data) + 0.5) * LINK_NS / CORE_NS
         effect = self.time + EFFECT_CYCLES / 2
-        tick = int(effect // TICK) & 0xFFFF
+        tick = int(effect // self.num_elem) & 0xFFFF
         accepted = self.chip.receive_run(data, tick)
         if accepted and data[0] >> 4 == model.TYPE_ATTITUDE:
             self.attitudes.append((effect, self.chip.attitude))
@@ -137,7 +137,7 @@ class Case:
 
     def check_attitude_margin(self, start, end=None):
         end = start if end is None else end
-        guard = (TICK_MARGIN + 1) * TICK
+        guard = (TICK_MARGIN + 1) * self.num_elem
         for effect, _ in self.attitudes[1:]:
             if start - guard < effect < end + guard:
                 raise CaseError(f"{self.name}: attitude sample too close to a pass start")
@@ -149,12 +149,13 @@ class Case:
         while the ping plays, in time order. kind is "trig", "attitude" or "bank".
         """
         chip = self.chip
+        num_elem = self.num_elem
         count = chip.ping_cfg
         sectors = chip.sectors[:count]
         if not self.trig():
             raise CaseError(f"{self.name}: trigger not accepted by the model")
         edge = self.trigger_edge
-        trig_tick = edge / TICK
+        trig_tick = edge / num_elem
 
         # attitude samples sent during the ping, with their estimated effect time
         planned = []
@@ -162,7 +163,7 @@ class Case:
             if kind == "attitude":
                 data = model.attitude_packet(*arguments)
                 effect = edge - 1 + cycles + (1.5 + len(data)) * LINK_NS / CORE_NS + EFFECT_CYCLES / 2
-                sample = model.Attitude(*arguments, int(effect // TICK))
+                sample = model.Attitude(*arguments, int(effect // num_elem))
                 planned.append((effect, sample))
         saved = self.attitudes
         self.attitudes = saved + planned
@@ -171,10 +172,10 @@ class Case:
         clamped = []
         for s in range(count):
             if s == 0:
-                pass_time = edge - SECTOR0_LEAD * TICK
+                pass_time = edge - SECTOR0_LEAD * num_elem
                 lead = SECTOR0_LEAD
             else:
-                pass_time = edge + sectors[s - 1].fire * TICK
+                pass_time = edge + sectors[s - 1].fire * num_elem
                 lead = 0
             self.check_attitude_margin(pass_time, edge if s == 0 else pass_time)
             sample = self.attitude_at(pass_time)
@@ -187,14 +188,15 @@ class Case:
             phases, weights, hit = result
             sector = sectors[s]
             streams.append([model.element_stream(chip.banks[s], sector.length, sector.step,
-                                                 phases[e], weights[e]) for e in range(TICK)])
+                                                 phases[e], weights[e], num_elem)
+                            for e in range(num_elem)])
             clamped.append(hit)
         self.attitudes = saved
 
         self.pings += 1
         self.comment(f"ping {self.pings}: {count} sectors")
         for s in range(count):
-            for e in range(TICK):
+            for e in range(num_elem):
                 bits = "".join(str(b) for b in streams[s][e])
                 self.lines.append(f"expect_stream {s} {e} {sectors[s].fire} {len(bits)} {bits}")
 
@@ -211,8 +213,8 @@ class Case:
             elapsed = cycles + (self.time - start)
 
         last = sectors[-1]
-        longest = max(len(stream) for stream in streams[-1]) // (model.NUM_ELEM // 2)
-        end = 2 + LATENCY_MAX + (last.fire + longest + 2) * TICK + 32
+        longest = max(len(stream) for stream in streams[-1]) // (num_elem // 2)
+        end = 2 + LATENCY_MAX + (last.fire + longest + 2) * num_elem + 32
         self.wait(max(end - elapsed, 16))
         for s in range(count):
             chip.fire(s, clamped[s])
@@ -222,7 +224,7 @@ class Case:
     def stamp_tick(self, sample):
         for effect, candidate in self.attitudes:
             if candidate is sample:
-                return effect / TICK
+                return effect / self.num_elem
         raise CaseError("unknown attitude sample")
 
     def text(self):
@@ -239,7 +241,8 @@ def robust_set(chip, sector_index, sample, dt_low, dt_high):
         attitude = model.Attitude(sample.roll, sample.pitch, sample.roll_rate,
                                   sample.pitch_rate, 0)
         current = model.delay_set(chip.table, sector_index, sector.angle, sector.step,
-                                  attitude, dt & 0xFFFF, chip.delay_offset, chip.max_delay)
+                                  attitude, dt & 0xFFFF, chip.delay_offset, chip.max_delay,
+                                  chip.num_elem)
         if result is None:
             result = current
         elif current != result:
@@ -318,8 +321,8 @@ def expect_idle(case):
 
 # Cases
 
-def case_link_registers():
-    case = Case("link_registers", "packets, register access, link errors and readback queueing")
+def case_link_registers(num_elem):
+    case = Case("link_registers", "packets, register access, link errors and readback queueing", num_elem)
     case.reset()
     case.expect(model.REG_ID)
     case.expect(model.REG_STATUS)
@@ -393,8 +396,8 @@ def steered_table(sectors, spacing=1.25, curvature=0.02, lateral=0.1, weights=No
     return make_table(line_array(spacing, curvature, lateral), shading)
 
 
-def case_steps():
-    case = Case("steps", "sample steps 1.0, 0.5 and 0.25 on a steered line array")
+def case_steps(num_elem):
+    case = Case("steps", "sample steps 1.0, 0.5 and 0.25 on a steered line array", num_elem)
     case.reset()
     max_delay = q88(12)
     setup(case, 3, q88(5), max_delay)
@@ -415,8 +418,8 @@ def case_steps():
     return case
 
 
-def case_delays():
-    case = Case("delays", "element delays of 0, 0.5, 1.5 and 2.5 element periods at steps 1.0 and 0.5")
+def case_delays(num_elem):
+    case = Case("delays", "element delays of 0, 0.5, 1.5 and 2.5 element periods at steps 1.0 and 0.5", num_elem)
     case.reset()
     max_delay = q88(3)
     setup(case, 2, 0, max_delay)
@@ -438,8 +441,8 @@ def case_delays():
     return case
 
 
-def case_pitch_clamp():
-    case = Case("pitch_clamp", "pitched sector with negative delays, without and with DELAY_OFFSET")
+def case_pitch_clamp(num_elem):
+    case = Case("pitch_clamp", "pitched sector with negative delays, without and with DELAY_OFFSET", num_elem)
     case.reset()
     max_delay = q88(12)
     setup(case, 1, 0, max_delay)
@@ -467,13 +470,14 @@ def case_pitch_clamp():
     return case
 
 
-def case_equal_delays():
-    case = Case("equal_delays", "broadside sector with equal delays, then equal start phases on every element")
+def case_equal_delays(num_elem):
+    case = Case("equal_delays", "broadside sector with equal delays, then equal start phases on every element", num_elem)
     case.reset()
     max_delay = q88(4)
     setup(case, 2, q88(1), max_delay)
     equal = [(50000, 0)] * 16
-    compensated = [(50000, model.element_time(e) - model.element_time(0)) for e in range(16)]
+    compensated = [(50000, model.element_time(e, num_elem) - model.element_time(0, num_elem))
+                   for e in range(16)]
     case.load_table(make_table([(0, 0, 0)] * 16, {0: equal, 1: compensated}), range(2))
     wave = tapered_chirp(40, 0.1, 0.2, 25000)
     case.load_bank(0, wave)
@@ -489,8 +493,8 @@ def case_equal_delays():
     return case
 
 
-def case_emission_times():
-    case = Case("emission_times", "every element's start phase from its own emission time, the last one a whole sample")
+def case_emission_times(num_elem):
+    case = Case("emission_times", "every element's start phase from its own emission time, the last one a whole sample", num_elem)
     case.reset()
     max_delay = q88(2)
     setup(case, 2, 0, max_delay)
@@ -509,23 +513,25 @@ def case_emission_times():
         fire += min_fire_gap(len(wave), step, max_delay, extra=2)
 
     chip = case.chip
-    last = model.NUM_ELEM - 1
+    last = num_elem - 1
     for s, step in enumerate(steps):
-        phases, weights, _ = model.delay_set(chip.table, s, 0, step, model.Attitude(), 0, 0, max_delay)
+        phases, weights, _ = model.delay_set(chip.table, s, 0, step, model.Attitude(), 0, 0, max_delay,
+                                             num_elem)
         if s == 0 and phases[last] != 32768:
             raise CaseError("emission_times: the last element does not start one sample in")
-        if any(phases[e] == 0 for e in range(1, model.NUM_ELEM, 2)):
+        if any(phases[e] == 0 for e in range(1, num_elem, 2)):
             raise CaseError("emission_times: an odd element starts at phase 0")
 
         # At step 1.0 an element whose t_e differs from e / NUM_ELEM rounded down must also play
         # differently. Below 1.0 one step of t_e can stay inside one step of mu.
-        for e in range(1, model.NUM_ELEM):
-            if step != model.STEP_ONE or e * 256 // model.NUM_ELEM == model.element_time(e):
+        for e in range(1, num_elem):
+            slot_time = e * 256 // num_elem
+            if step != model.STEP_ONE or slot_time == model.element_time(e, num_elem):
                 continue
             delay = shading[s][e][1]
-            rounded_down = model.start_phase(e * 256 // model.NUM_ELEM, delay, step)
-            if model.element_stream(chip.banks[s], len(wave), step, rounded_down, weights[e]) == \
-                    model.element_stream(chip.banks[s], len(wave), step, phases[e], weights[e]):
+            rounded_down = model.start_phase(slot_time, delay, step)
+            if model.element_stream(chip.banks[s], len(wave), step, rounded_down, weights[e], num_elem) == \
+                    model.element_stream(chip.banks[s], len(wave), step, phases[e], weights[e], num_elem):
                 raise CaseError(f"emission_times: element {e} of sector {s} cannot tell its t_e")
 
     case.arm()
@@ -554,8 +560,8 @@ def workload_sectors(max_delay):
     return [(fires[s], angle(specs[s][0]), specs[s][1], specs[s][2]) for s in range(8)]
 
 
-def build_workload(settle, shift):
-    case = Case("workload", "sustained eight-sector pings with moving attitude, two pings back to back")
+def build_workload(settle, shift, num_elem):
+    case = Case("workload", "sustained eight-sector pings with moving attitude, two pings back to back", num_elem)
     case.reset()
     max_delay = q88(14)
     setup(case, 8, q88(6.5), max_delay)
@@ -581,7 +587,7 @@ def build_workload(settle, shift):
     case.attitude(angle(3), angle(-2), 1100, -1400)
     case.wait(400 + settle)
     case.arm()
-    mid = (sectors[3][0] + sectors[4][0]) // 2 * TICK + shift
+    mid = (sectors[3][0] + sectors[4][0]) // 2 * num_elem + shift
     case.fire_and_expect([(mid, "attitude", (angle(2.5), angle(-2.8), -900, 1300))])
     expect_idle(case)
 
@@ -595,19 +601,19 @@ def build_workload(settle, shift):
     return case
 
 
-def case_workload():
+def case_workload(num_elem):
     """Search for a trigger time at which every delay set is independent of timing jitter."""
     for settle in range(0, 1600, 16):
         for shift in range(-160, 161, 32):
             try:
-                return build_workload(settle, shift)
+                return build_workload(settle, shift, num_elem)
             except CaseError:
                 continue
     raise CaseError("workload: no trigger time gives timing-independent delay sets")
 
 
-def case_trigger_phases():
-    case = Case("trigger_phases", "latency at 32 trigger phases against the round robin and the modulator clock")
+def case_trigger_phases(num_elem):
+    case = Case("trigger_phases", "latency at 32 trigger phases against the round robin and the modulator clock", num_elem)
     case.reset()
     max_delay = q88(1)
     setup(case, 1, 0, max_delay)
@@ -623,8 +629,8 @@ def case_trigger_phases():
     return case
 
 
-def case_permissions():
-    case = Case("permissions", "write locks, refused ARM, ignored triggers and MBIST start during a ping")
+def case_permissions(num_elem):
+    case = Case("permissions", "write locks, refused ARM, ignored triggers and MBIST start during a ping", num_elem)
     case.reset()
     max_delay = q88(2)
     case.trig()
@@ -689,8 +695,8 @@ def case_permissions():
     return case
 
 
-def case_mbist():
-    case = Case("mbist", "memory self-test: refusals while it runs, status frame, memories unloaded")
+def case_mbist(num_elem):
+    case = Case("mbist", "memory self-test: refusals while it runs, status frame, memories unloaded", num_elem)
     case.reset()
     setup(case, 1, 0, q88(1))
     case.load_bank(0, burst(8, 0.25, 1000))
@@ -738,20 +744,23 @@ CASES = [
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--num-elem", type=model.element_count, default=model.NUM_ELEM,
+                        help="element count (default: the RTL package's, %(default)s)")
+    parser.add_argument("--out", help="case folder (default: tests/cases/elem<count>)")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
+    out = args.out or os.path.join(os.path.dirname(__file__), "..", "tests", "cases", f"elem{args.num_elem}")
+    os.makedirs(out, exist_ok=True)
 
     names = []
     for build in CASES:
-        case = build()
-        path = os.path.join(args.out, case.name + ".case")
+        case = build(args.num_elem)
+        path = os.path.join(out, case.name + ".case")
         with open(path, "w") as handle:
             handle.write(case.text())
         names.append(case.name)
         print(f"{path}: {len(case.lines)} lines, about {int(case.time)} core cycles")
 
-    with open(os.path.join(args.out, "cases.list"), "w") as handle:
+    with open(os.path.join(out, "cases.list"), "w") as handle:
         handle.write("# generated by model/gen_cases.py, do not edit\n")
         handle.write("\n".join(names) + "\n")
 

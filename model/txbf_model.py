@@ -5,18 +5,39 @@ import os
 import re
 
 
-def package_constant(name, default):
-    """Reads a size from the RTL package, so the model and the chip agree."""
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txbf_pkg.sv")
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txbf_pkg.sv")
+
+
+class PackageError(Exception):
+    pass
+
+
+def package_elements(path=PACKAGE):
+    """NUM_ELEM of the RTL package, or the default of the define that sets it."""
     try:
         text = open(path).read()
-    except OSError:
-        return default
-    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)", text)
-    return int(match.group(1)) if match else default
+    except OSError as error:
+        raise PackageError(f"cannot read the element count from {path}: {error}") from None
+    match = re.search(r"localparam\s+int\s+NUM_ELEM\s*=\s*(?:(\d+)|`(\w+))\s*;", text)
+    if match is None:
+        raise PackageError(f"{path} has no NUM_ELEM localparam")
+    if match.group(1) is not None:
+        return int(match.group(1))
+    default = re.search(rf"`define\s+{match.group(2)}\s+(\d+)\s*$", text, re.MULTILINE)
+    if default is None:
+        raise PackageError(f"{path} gives no default for `{match.group(2)}")
+    return int(default.group(1))
 
 
-NUM_ELEM = package_constant("NUM_ELEM", 16)
+def element_count(text):
+    """An element count given on a command line: even, 12 to 16."""
+    count = int(text)
+    if count % 2 or not 12 <= count <= 16:
+        raise ValueError(f"element count {count} is not 12, 14 or 16")
+    return count
+
+
+NUM_ELEM = element_count(package_elements())
 NUM_SECTORS = 8
 BANK_WORDS = 512
 TABLE_WORDS = 256
