@@ -27,11 +27,11 @@ IR_JUDGE   = python3 scripts/ir_modes.py
 ir-modes:
 	@status=0; \
 	for step in ir-func ir-mbist ir-shift; do $(MAKE) --no-print-directory $$step || status=1; done; \
-	$(IR_JUDGE) report --func $(IR_FUNC) --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift || status=1; \
+	$(IR_JUDGE) report --limits signoff/$(CHIP).limits.toml --func $(IR_FUNC) --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift || status=1; \
 	exit $$status
 
 ir-report:
-	$(IR_JUDGE) report --func $(IR_FUNC) --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift
+	$(IR_JUDGE) report --limits signoff/$(CHIP).limits.toml --func $(IR_FUNC) --mbist $(IR_DIR)/mbist --shift $(IR_DIR)/shift
 
 ir-tree:
 	$(if $(IR_COMMIT),rm -rf $(IR_TREE) && mkdir -p $(IR_TREE) && git archive $(IR_COMMIT) | tar -x -C $(IR_TREE),@true)
@@ -59,7 +59,7 @@ ir-window: ir-tree
 	  $(IR_BENCH_SOURCES) $(CURDIR)/scripts/ir_modes.sv > $(IR_OUT)/window/build.log 2>&1
 	cd $(IR_TREE) && $(IR_OUT)/window/obj/window +verilator+seed+1 +test=mbist +period_ns=8.51 \
 	  > $(IR_OUT)/window/run.log 2>&1
-	$(IR_JUDGE) mbist-config $(IR_DIR)/window/run.log $(IR_DIR)/mbist.toml
+	$(IR_JUDGE) mbist-config $(IR_DIR)/window/run.log $(IR_DIR)/mbist.toml --config $(IR_CONFIG)
 
 ir-mbist: ir-window
 	$(IR_SIGNOFF) $(IR_OUT)/mbist.toml --only ir -D layout=$(IR_LAYOUT) --out $(IR_OUT)/mbist -j $(IR_CORES) \

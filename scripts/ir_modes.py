@@ -19,15 +19,25 @@ class Unreadable(Exception):
     pass
 
 
-def sources(config, net):
+def source_points(config, net):
+    """The net's power.sources, from the configuration or a file that it includes."""
     with open(config, "rb") as stream:
-        points = tomllib.load(stream).get("power", {}).get("sources", {}).get(net)
+        settings = tomllib.load(stream)
+    points = settings.get("power", {}).get("sources", {}).get(net)
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        points = points or source_points(path, net)
+    return points
+
+
+def sources(config, net):
+    points = source_points(config, net)
     if not points:
         raise Unreadable(f"{config} gives no power.sources for {net}")
     return "\n".join(f"{layer} {x} {y}" for layer, x, y in points)
 
 
-def mbist_config(window_log, output, run):
+def mbist_config(window_log, output, run, config):
     """Per-mode configuration: the main one, with power taken in mbist over one whole MBIST run."""
     windows = {}
     with open(window_log) as stream:
@@ -38,12 +48,13 @@ def mbist_config(window_log, output, run):
     if run not in windows:
         raise Unreadable(f"{window_log} has no complete MBIST run {run}")
     start, end = windows[run]
+    chip = os.path.basename(config).split(".")[0]
     if not 80000 < end - start < 110000:
         raise Unreadable(f"MBIST run {run} lasts {end - start:.0f} ns, not one run of about 10,300 cycles")
     with open(output, "w") as stream:
         stream.write(f"# written by scripts/ir_modes.py from {window_log}\n"
-                     'include = "signoff/sovite_txbf.toml"\n'
-                     'name = "sovite_txbf-ir-mbist"\n\n'
+                     f'include = "{config}"\n'
+                     f'name = "{chip}-ir-mbist"\n\n'
                      "[power]\n"
                      'mode = "mbist"\n'
                      'workload = "test=mbist"\n'
@@ -234,6 +245,7 @@ def main():
     command.add_argument("window_log")
     command.add_argument("output")
     command.add_argument("--run", type=int, default=1)
+    command.add_argument("--config", default="signoff/sovite_txbf.toml")
     command = commands.add_parser("report", help="judge every mode and rail")
     command.add_argument("--limits", default="signoff/sovite_txbf.limits.toml")
     for mode in MODES:
@@ -244,7 +256,7 @@ def main():
         if args.command == "sources":
             print(sources(args.config, args.net))
         elif args.command == "mbist-config":
-            mbist_config(args.window_log, args.output, args.run)
+            mbist_config(args.window_log, args.output, args.run, args.config)
         else:
             return report(args)
     except (Unreadable, OSError) as error:
