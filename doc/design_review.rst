@@ -212,8 +212,9 @@ scripts is named as such.
      - Odd elements are emitted one core cycle late. The modulators share
        ``mod_clk``, so element e's first pulse comes 2 x ceil(e / 2) core cycles
        after element 0's, while its start phase assumed e cycles, its round-robin
-       slot. Element 1 therefore starts 8.5 ns (1/12 of an element period) behind
-       its delay, and so does every odd element, on every chip.
+       slot. Element 1 therefore starts 8.5 ns (1/12 of an element period, 1/16 in
+       the 16-element derivative) behind its delay, and so does every odd element,
+       on every chip.
      - minor
      - Fixed in the RTL at commit ec32981. The engine takes t\ :sub:`e` as the
        actual emission offset, 2 x ceil(e / 2) core cycles rounded to the Q8.8
@@ -222,7 +223,12 @@ scripts is named as such.
        element's bitstream, placed at its own emission offset, against the model's.
        cases, case emission_times: streams that tell the emission offset from the
        round-robin slot, with the last element one whole sample in. Both pass on
-       the RTL and the final netlist in run s4 (commit 93cee78)
+       the RTL and the final netlist in run s4 (commit 93cee78). At 16 elements
+       every odd element's t\ :sub:`e` lies 16 Q8.8 steps (one core cycle) after
+       its slot time, e / 16 of a period rounded down, so the case tells the
+       emission offset from the slot on every odd element. The testbench at 16
+       elements places each element's stream at its own offset, and both pass
+       there on the RTL and the final netlist in run ds1
    * - F2
      - The port loads leave out the bond pad. The SDC puts 8 pF and 10 pF on the
        output pads' outside pins, but each pad also drives its 70 x 70 um bond pad,

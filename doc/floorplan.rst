@@ -7,8 +7,9 @@ waveform banks as a block in the middle, the element table on the south edge and
 about 40,000 standard cells around them. This page derives the sizes from the first
 synthesis of the full design, built with 12 elements, and explains where the layout
 scripts put things and why. The east edge keeps all 16 element pads, of which
-``elem_out[15:12]`` are held low. The figures come from run r2 in the run table, on the netlist of the project's
-synthesis of the complete core.
+``elem_out[15:12]`` are held low. The figures come from run r2 in the run table, on the
+netlist of the project's synthesis of the complete core. The 16-element derivative
+differs only in its outline, which its own section at the end derives.
 
 Core size
 =========
@@ -187,6 +188,39 @@ and five delay cells behind the ``scan_en`` pad give every scan enable pin its s
 hold. A timing ECO stage (``make eco``) repairs the last hold misses on extracted
 wires after routing and reroutes only the nets it touched.
 
+
+The 16-element derivative
+=========================
+
+The derivative ``sovite_txbf16`` is the same RTL built with 16 elements. It keeps the
+package, the pad order and the pin map, and the floorplan script places its pads,
+banks, table, spine and SRAM clock branch by the same queries. Only the outline is
+its own, derived by the same rule from its netlist (run d1).
+
+===============================  ==================
+Item                             Value
+===============================  ==================
+Cells after synthesis            45,539
+Flops (all become scan flops)    8,645
+Standard cells, scan twins       0.887 mm\ :sup:`2`
+Macros (8 banks, 1 table)        0.709 mm\ :sup:`2`
+Core at 53%                      3.011 mm\ :sup:`2`
+Core width, snapped to 0.48 um   1,522.08 um
+Core height, snapped to 3.78 um  1,980.72 um (524 rows)
+Die                              2,263 x 2,721 um
+===============================  ==================
+
+So the core is (0.887 + 0.709) / 0.53 = 3.011 mm\ :sup:`2` and
+sqrt(3.011 / 1.3) = 1,521.9 um wide, rounded up to 1,522.08 um, and
+1.3 x 1,522.08 = 1,978.70 um high, rounded up to 1,980.72 um. The die adds
+740 um each way as for the 12-element chip, 2,263 x 2,721 um, so the east pad
+row is 2,721 - 640 = 2,081 um long for the 1,960 um that its 23 pads need. The
+outline is frozen beside the 12-element one in the floorplan script.
+
+The bank block is 25 um further from the west and east core edges and 34 um further
+from the north and south edges than in the 12-element chip, which leaves room for the
+four extra elements' phase, delay and modulator registers. The eight chains hold
+1,080 and 1,081 flops (0.09% apart), and the placed utilization is 54.2%.
 
 Checks
 ======

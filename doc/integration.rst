@@ -15,6 +15,57 @@ package pin map.
 An element period is 12 core cycles, 12 x 8.51 ns = 102.1 ns, so each element gets
 9.79 MS/s and six modulator bits per sample.
 
+The 16-element derivative ``sovite_txbf16`` is the same design built with 16
+elements, in the same package with the same pin map. It drives all of
+``elem_out[15:0]``, and its element period is 16 x 8.51 ns = 136.2 ns, which gives
+each element 7.34 MS/s and eight modulator bits per sample. The ID register tells
+the two apart (0x5A0C and 0x5A10). These notes hold for both chips, and where a
+figure depends on the element count the derivative's is given as well.
+
+
+Choosing the chip
+=================
+
+A 256-element array takes sixteen ``sovite_txbf16`` or twenty-two ``sovite_txbf``
+(release 1.0), which leave 22 x 12 - 256 = 8 channels spare. One array cannot mix
+the two. Firing times, the tick and every delay count element periods, and an
+element period is 12 core cycles on one chip and 16 on the other, so the same
+sector table would fire at different times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 16 14 14 16
+
+   * - Chip
+     - Elements
+     - Chips for 256
+     - Power a chip
+     - Of it in pads
+     - Array power
+   * - ``sovite_txbf`` (release 1.0)
+     - 12
+     - 22, 8 spare
+     - 82.7 mW
+     - 29.0 mW
+     - 1,819 mW
+   * - ``sovite_txbf16``
+     - 16
+     - 16
+     - 99.2 mW
+     - 37.6 mW
+     - 1,587 mW
+
+The power of a chip is the sign-off command's figure at the typical corner in func
+mode, on the activity of the testbench workload at the chip's own element count:
+run s4 for release 1.0, and run ds1, the derivative's whole sign-off run, which ended
+PASS. The array power is that figure times the number of chips. The workload loads
+the chip and plays two eight-sector pings back to back, so the array figures are
+for sustained pinging.
+
+A derivative draws 16.5 mW more than a release 1.0 chip, 8.6 mW of it in the pads,
+where four more element outputs switch. The array of sixteen still draws 232 mW
+(13%) less than the array of twenty-two, since it has six chips fewer.
+
 
 Supplies and power-up
 =====================
@@ -159,11 +210,11 @@ receiver's margin.
 Clock and trigger in an array
 =============================
 
-All 22 chips of a 256-element array take ``core_clk`` from one source and ``trig``
-from one board register that is clocked by the same clock. Every chip samples
-``trig`` in two registers on its own ``core_clk``, and the fire restarts the
-modulator phase and the element round robin, so the chips fire on the same edge
-when ``trig`` meets the window at every chip.
+All chips of a 256-element array (22 of release 1.0, or 16 derivatives) take
+``core_clk`` from one source and ``trig`` from one board register that is clocked by
+the same clock. Every chip samples ``trig`` in two registers on its own
+``core_clk``, and the fire restarts the modulator phase and the element round robin,
+so the chips fire on the same edge when ``trig`` meets the window at every chip.
 
 The window holds at each chip's own pins. ``trig`` must change 0 to 4.25 ns after
 the rising ``core_clk`` edge at that chip, at every chip. With a trigger register
@@ -189,8 +240,10 @@ first trigger register captures it on edge k + 1 and the second on edge k + 2, w
 is the trigger edge E of the port interface. Element 0's first bit of sector 0 (at
 zero firing time and zero delay) is on ``elem_out[0]`` after edge E + L, with
 L = 15 cycles on every ping and at every trigger phase (testbench on the RTL and the
-final netlist, run s4, commit 93cee78). Element e of sector s starts after edge
-E + L + 12 x FIRE[s] + 2 x ceil(e / 2). From the launch edge, element 0 therefore starts after edge k + 17 on every chip, and the
+final netlist, run s4, commit 93cee78). The derivative gives the same 15 cycles in
+the testbench at 16 elements (run ds1). Element e of sector s starts after edge
+E + L + N x FIRE[s] + 2 x ceil(e / 2), where N is 12, or 16 in the derivative. From
+the launch edge, element 0 therefore starts after edge k + 17 on every chip, and the
 chips' outputs differ only by the clock skew at their ``core_clk`` pins and the
 spread of their pad-to-pad delays from ``core_clk`` to ``elem_out``.
 
@@ -205,13 +258,15 @@ host must therefore write these identically to every chip:
 - the waveform banks of the ping.
 
 Only the element table differs between chips. It holds the positions of the chip's
-own 12 elements as travel times from the array reference point, and their weights
-and trims. A position must lie within 128 element periods (13.1 us) of that point,
-and no delay can exceed MAX_DELAY, at most just under 256 periods (26.1 us).
+own 12 elements (16 in the derivative) as travel times from the array reference
+point, and their weights and trims. A position must lie within 128 element periods
+(13.1 us, or 17.4 us in the derivative) of that point, and no delay can exceed
+MAX_DELAY, at most just under 256 periods (26.1 us, or 34.9 us).
 
 Each chip stamps an attitude sample with its own tick when the packet takes effect.
 Send each ATTITUDE packet to all chips at the same time, within one element period
-(102.1 ns), so that every chip extrapolates from the same instant.
+(102.1 ns, or 136.2 ns in the derivative), so that every chip extrapolates from the
+same instant.
 
 A chip also refuses ARM when one of its memories is not loaded, which the other
 chips cannot know. After an ARM, read STATUS from every chip and trigger only when
@@ -239,7 +294,8 @@ to 18 and the scan outputs on leads 52 to 55 and 58 to 61. A chain takes as many
 shift cycles as it has flops, one fewer for the chain that starts with the
 falling-edge ``elem_clk`` divider. The chain lengths of the final netlist are in the
 hand-off results (952 and 953 flops in run s4 at commit 93cee78, so a load takes
-about 953 x 40 ns = 38.1 us).
+about 953 x 40 ns = 38.1 us). The derivative's chains hold 1,080 and 1,081 flops
+(run d1), and a load takes 1,081 x 40 ns = 43.2 us.
 
 A scan session runs as follows:
 
@@ -276,7 +332,8 @@ playing. The packet is ``10 00 00 04 DF E3``.
 
 The test runs March C- with two data backgrounds on all nine SRAMs at once. It took
 10,260 core cycles (87.3 us) in the testbench on the RTL and the final netlist
-(run s4, commit 93cee78). While it runs, STATUS bit 3 (mbist_running) is set, and
+(run s4, commit 93cee78), and the same in the testbench at 16 elements (run ds1),
+since the macros are the same. While it runs, STATUS bit 3 (mbist_running) is set, and
 ARM, memory writes and the trigger are refused.
 
 When it ends, a status frame goes out on ``rb_data`` without a request. It carries
@@ -295,7 +352,9 @@ must be loaded again before the next ARM.
 Hand-off views
 ==============
 
-``make handoff`` gathers the GDS, the LEF abstract, the Liberty views and the SPEF
-at the slow, typical and fast corners, the final netlist, the constraints of each
-mode and the package pin map, and lists them in a manifest with their checksums. The Sovite-TXBF hand-off results list the files and give the timing,
-power, MBIST, scan and physical results that go with them.
+``make handoff`` (with ``CHIP=sovite_txbf16`` for the derivative, whose files carry
+its name) gathers the GDS, the LEF abstract, the Liberty views and the SPEF at the
+slow, typical and fast corners, the final netlist, the constraints of each mode and
+the package pin map, and lists them in a manifest with their checksums. The
+Sovite-TXBF hand-off results list release 1.0's files and give the timing, power,
+MBIST, scan and physical results that go with them.

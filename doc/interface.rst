@@ -18,6 +18,10 @@ drive ``elem_out[11:0]`` and ``elem_out[15:12]`` stay 0. Where a rule depends
 on the count, the general form is given too, and ``NUM_ELEM`` must be even
 (12, 14 or 16).
 
+The 16-element derivative ``sovite_txbf16`` follows every rule here at
+``NUM_ELEM`` = 16 and drives all of ``elem_out[15:0]``. Where a figure depends
+on the count, its value at 16 elements is given beside the one at 12.
+
 Ports
 =====
 
@@ -32,7 +36,7 @@ link_clk       in                 link clock, 50 MHz, asynchronous to core_clk
 link_data[7:0] in    link_clk     link byte, sampled on the rising edge
 link_valid     in    link_clk     high for every byte of a packet
 elem_out[15:0] out   elem_clk     modulator bit of element e on bit e,
-                                  bits 15:12 always 0
+                                  bits 15:12 0 at 12 elements
 elem_clk       out                forwarded element clock, core_clk / 2
 rb_data[3:0]   out   rb_clk       readback nibbles, idle value 0x0
 rb_clk         out                forwarded readback clock, core_clk / 8
@@ -202,7 +206,8 @@ Address         Name             Content
                                  delay_clamped
 0x0F            COUNT_READBACK   ``[7:0]`` readback_refused, ``[15:8]``
                                  bad_header and overlong together
-0x10            ID               0x5A00 + NUM_ELEM (0x5A0C)
+0x10            ID               0x5A00 + NUM_ELEM (0x5A0C, or 0x5A10
+                                 at 16 elements)
 0x11            DELAY_SET_CYCLES core cycles of the last completed delay pass
 0x12            MBIST_CYCLES     core cycles of the last MBIST run, from the
                                  start strobe to done
@@ -257,7 +262,8 @@ and the value of MBIST_RESULT. The register is sampled when the frame's sync
 nibble starts. Frames are separated by at least one idle nibble (0x0), so a
 receiver starts a frame at the first 0xA after an idle nibble.
 
-For example, a read of ID gives the nibbles ``A 1 1 0 5 A 1 0``.
+For example, a read of ID gives the nibbles ``A 1 1 0 5 A 0 C``, and
+``A 1 1 0 5 A 1 0`` at 16 elements.
 
 The readback unit holds one frame in progress and one pending reply.
 
@@ -294,7 +300,8 @@ STEP   UQ1.15          samples advanced per element period       1 to 0x8000
 LENGTH unsigned 16     samples in bank s                         1 to 1024
 ====== =============== ========================================= ============
 
-An element period is ``NUM_ELEM`` core cycles (102.1 ns at 12 elements).
+An element period is ``NUM_ELEM`` core cycles (102.1 ns at 12 elements and
+136.2 ns at 16).
 Entries outside their range are stored as written. They are refused only at
 ARM.
 
@@ -317,10 +324,11 @@ arm_refused:
 
 Both checks use array-wide values only, so every chip of an array makes the
 same decision. Check A gives the delay engine at least 16 element periods
-(192 core cycles at 12 elements) to finish the next set. Check B makes sure that every element has finished
-sector s - 1 at least one element period before sector s fires. Every delay
-is at most MAX_DELAY, so an element's start phase is at least
--MAXD_CEIL * STEP and it reaches sample LENGTH + 1 within g - 4 periods.
+(192 core cycles at 12 elements and 256 at 16) to finish the next set. Check B
+makes sure that every element has finished sector s - 1 at least one element
+period before sector s fires. Every delay is at most MAX_DELAY, so an
+element's start phase is at least -MAXD_CEIL * STEP and it reaches sample
+LENGTH + 1 within g - 4 periods.
 The three periods more let the last output's pulses leave the pipeline (15
 core cycles of latency and one period of pulses, up to 2 * ceil(e / 2) cycles
 later on element e) before the fire of sector s clears the modulators.
@@ -335,7 +343,8 @@ cycles of the ARM taking effect. While the ping is armed and ready, the engine
 recomputes sector 0 back to back. Each pass extrapolates the attitude to
 T = (tick at the start of the pass) + FIRE[0], and the trigger takes the last
 completed set, which started at most 2 passes (200 core cycles, 16.7 element
-periods at 12 elements) before the trigger.
+periods at 12 elements, and 232 core cycles, 14.5 element periods at 16)
+before the trigger.
 
 Trigger and fire
 ----------------
@@ -523,9 +532,9 @@ Modulator
 
 Each element has a second-order modulator with two 22-bit integrators. It
 steps once per modulator pulse, every second core cycle, so there are
-NUM_ELEM / 2 pulses per output (6 at 12 elements). Pulse j of an active
-element, counted from j = 0 at its first active pulse, uses u of output
-floor(j / 6)::
+P = NUM_ELEM / 2 pulses per output (6 at 12 elements, 8 at 16). Pulse j of
+an active element, counted from j = 0 at its first active pulse, uses u of
+output floor(j / P)::
 
     bit = 1 if i2 >= 0 else 0
     v   = +32768 if bit else -32768
@@ -535,7 +544,7 @@ floor(j / 6)::
 The bit of a pulse is driven on ``elem_out[e]``. A cleared modulator holds
 i1 = i2 = 0 and drives 0. Every sector starts from the cleared state, so the
 first active bit is always 1, and an element's active bitstream in a sector is
-exactly 6 * K_e bits long.
+exactly P * K_e bits long.
 
 Bitstream alignment and latency
 ===============================
@@ -553,10 +562,10 @@ that start at the edge::
     E + L + FIRE[s] * NUM_ELEM + 2 * ceil(e / 2) + 2 * j
 
 so element 1 and element 2 start two core cycles after element 0, elements 3
-and 4 four cycles after, and so on up to 12 cycles for element 11. The offset
-is the first modulator pulse at or after the element's round-robin slot, as
-the modulators share one clock. Outside its active bitstreams an element
-drives 0.
+and 4 four cycles after, and so on up to 12 cycles for element 11 (16 cycles
+for element 15 at 16 elements). The offset is the first modulator pulse at or
+after the element's round-robin slot, as the modulators share one clock.
+Outside its active bitstreams an element drives 0.
 
 The start phase of element e uses this same offset (t_e under Element
 delays), so every element's bitstream starts at the waveform position that
@@ -603,11 +612,11 @@ event in the same cycle as CLEAR               kept, counter at 1
 ============================================== ==============================
 
 Two hazards of a plain sequencer cannot occur. A sector cannot fire before
-its delay set is complete, because check A leaves at least 256 core cycles
-for a pass of at most 128. An element cannot still play sector s - 1 when
-sector s fires, because of check B. A ping that would break either is refused
-at ARM, so there is no run-time skip, and every chip of an array plays the
-same sectors.
+its delay set is complete, because check A leaves at least 192 core cycles
+(256 at 16 elements) for a pass of at most 128. An element cannot still play
+sector s - 1 when sector s fires, because of check B. A ping that would break
+either is refused at ARM, so there is no run-time skip, and every chip of an
+array plays the same sectors.
 
 MBIST
 =====
