@@ -48,13 +48,11 @@ def mbist_config(window_log, output, run, config):
     if run not in windows:
         raise Unreadable(f"{window_log} has no complete MBIST run {run}")
     start, end = windows[run]
-    chip = os.path.basename(config).split(".")[0]
     if not 80000 < end - start < 110000:
         raise Unreadable(f"MBIST run {run} lasts {end - start:.0f} ns, not one run of about 10,300 cycles")
     with open(output, "w") as stream:
         stream.write(f"# written by scripts/ir_modes.py from {window_log}\n"
-                     f'include = "{config}"\n'
-                     f'name = "{chip}-ir-mbist"\n\n'
+                     f'include = "{config}"\n\n'
                      "[power]\n"
                      'mode = "mbist"\n'
                      'workload = "test=mbist"\n'
