@@ -9,7 +9,7 @@ ec32981 (emission time t_e from each element's first-pulse offset), with
 ``signoff run signoff/sovite_txbf.toml --only mutants -j 3`` for the first draw and the
 same with ``--seed 2`` for the second. Both pass their bars.
 
-The first draw was run again after commit fe264b0, on the RTL that takes ``NUM_ELEM``
+The first draw was run again on the tree of commit 4cedc7a, whose RTL takes ``NUM_ELEM``
 from the define ``TXBF_NUM_ELEM`` (default 12) and with the bench that reads the case
 folder of its element count, as part of
 ``signoff run signoff/sovite_txbf.toml --only lock,design,bench,coverage,mutants -j 4``.

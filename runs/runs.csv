@@ -18,3 +18,11 @@ r7,final,finding 1 netlist,1.21,0.00,0.108,0,0,2.814,0.861,1.6,sign-off without 
 r8,final,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,1.1,SRAM read-data registers moved beside their pins; longest SRAM read-data net now short
 s4,signoff,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,28.5,whole sign-off PASS on r8's layout; GatPoly 16.10% and Activ 36.60% after fill; every own check passes
 release-1.0,signoff,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,54,clean checkout of 4a21761: make signoff with --release PASS and 21 own checks pass; layout bit-identical to s4; make handoff writes 15 files
+clock-tree-1.0,clock tree,finding 1 netlist,,,,,,2.814,0.859,1.7,release 1.0 layout: every built tree within 0.2 ns without the SRAM lead delay cells; s4's 0.82 ns skew is a lead delay cell on the table's byte mask register
+d1,floorplan,16-element netlist,,,,,,3.015,0.887,0.01,sovite_txbf16: die 2263 x 2721 um; core 1522.08 x 1980.72 um derived at 53% and 1.3 and frozen
+d1,place,16-element netlist,-0.45,-3.49,-0.72,,,3.015,0.925,0.2,sovite_txbf16: ideal clocks; 54.2% placed; chains of 1080 and 1081 flops
+d1,cts,16-element netlist,0.06,0.00,0.05,,,3.015,0.964,0.45,sovite_txbf16: SRAM lead by 289 delay cells
+d1,route,16-element netlist,,,,1,0,3.015,0.972,0.4,sovite_txbf16: global route uses 14.7% of the tracks; one Metal4 edge one track over; detailed route clean
+d1,final,16-element netlist,1.26,0.00,0.12,0,0,3.015,0.973,0.1,sovite_txbf16: extracted; func shift and mbist
+d1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,47.9,sovite_txbf16: sign-off without the function groups; all 20 layout logic and timing groups pass
+ds1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,39.0,sovite_txbf16: whole sign-off PASS; 99.2 mW; own checks pass after the IR script fix
