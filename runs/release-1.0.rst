@@ -1,8 +1,8 @@
 Release 1.0 run
 ===============
 
-The release run rebuilt sovite_txbf from a clean checkout of commit 4a21761
-(tag v1.0), with an empty build folder and an empty HOME, and ran::
+The release run rebuilt sovite_txbf from a clean checkout of commit 4a21761,
+the release commit, with an empty build folder and an empty HOME, and ran::
 
    make synth; make final; make gds
    make signoff SIGNOFF_FLAGS=--release
