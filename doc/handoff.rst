@@ -989,16 +989,19 @@ DRC with the kit's extra rules
 ------------------------------
 
 Sign-off leaves the kit's extra rules out on both chips, as a release run of over
-10,000 cells does. They are run on each chip's final GDS as a separate DRC run of
-the sign-off command (``--only drc``) with the configuration below. These results
-are still open.
+10,000 cells does. They were run once on each chip's final GDS, with the main deck,
+as a separate DRC run of the sign-off command (``--only drc``) with its own
+configuration (run record extra-rules). Both are clean.
 
-==================  ======================================  ==========  ==========
-Chip                Configuration                           Markers     Result
-==================  ======================================  ==========  ==========
-``sovite_txbf``     signoff/sovite_txbf_extra_rules.toml    running     running
-``sovite_txbf16``   signoff/sovite_txbf16_extra_rules.toml  running     running
-==================  ======================================  ==========  ==========
+==================  ======================================  =================  ==========  ==========
+Chip                Configuration                           Rules              Markers     Time
+==================  ======================================  =================  ==========  ==========
+``sovite_txbf``     signoff/sovite_txbf_extra_rules.toml    292 extra, main    0           6,737 s
+``sovite_txbf16``   signoff/sovite_txbf16_extra_rules.toml  292 extra, main    0           7,913 s
+==================  ======================================  =================  ==========  ==========
+
+The 838 markers where each bond pad meets its I/O cell are counted apart, as in
+the main deck, because the sign-off command takes the kit's pads as black boxes.
 
 
 Views

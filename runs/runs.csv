@@ -26,3 +26,5 @@ d1,route,16-element netlist,,,,1,0,3.015,0.972,0.4,sovite_txbf16: global route u
 d1,final,16-element netlist,1.26,0.00,0.12,0,0,3.015,0.973,0.1,sovite_txbf16: extracted; func shift and mbist
 d1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,47.9,sovite_txbf16: sign-off without the function groups; all 20 layout logic and timing groups pass
 ds1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,39.0,sovite_txbf16: whole sign-off PASS; 99.2 mW; own checks pass after the IR script fix
+extra-rules,drc,finding 1 netlist,,,,,0,2.814,0.859,112.3,sovite_txbf (release 1.0 GDS): the kit's extra DRC rules with the main deck; 292 rules and no marker outside the pad cells
+extra-rules,drc,16-element netlist,,,,,0,3.015,0.973,131.9,sovite_txbf16 (run ds1 GDS): the kit's extra DRC rules with the main deck; 292 rules and no marker outside the pad cells

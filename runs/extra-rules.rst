@@ -1,0 +1,52 @@
+Run extra-rules: the kit's extra DRC rules on both chips
+========================================================
+
+Sign-off leaves the kit's extra DRC rules out on both chips (``[decks] extra_rules
+= false``), as a release run of over 10,000 cells does, so they were run once on
+each chip's final GDS with the main deck, in a configuration of their own that
+differs from the sign-off one only in that setting. Each run is the sign-off
+command's drc check alone, with its own output folder::
+
+   signoff run signoff/sovite_txbf_extra_rules.toml --only drc -j 2 \
+     -D layout=/var/cache/release_build/pnr -D gds=/var/cache/release_build/gds \
+     --out build/signoff/sovite_txbf-extra-rules
+   signoff run signoff/sovite_txbf16_extra_rules.toml --only drc -j 2 \
+     --out build/sovite_txbf16/signoff/extra-rules
+
+The 12-element run read the GDS of the release 1.0 run (commit 4a21761), whose
+layout is bit-identical to run s4's and to what the tree of release 1.1 builds.
+The 16-element run read the GDS of run ds1.
+
+Results
+=======
+
+======================  ==========================  ==========================
+Item                    sovite_txbf (release 1.0)   sovite_txbf16 (run ds1)
+======================  ==========================  ==========================
+Extra deck              292 rules, 0 markers        292 rules, 0 markers
+Main deck               clean                       clean
+Markers in pad cells    838, not counted            838, not counted
+Verdict                 PASS                        PASS
+Time of the drc check   6,737 s (1 h 52 min)        7,913 s (2 h 12 min)
+======================  ==========================  ==========================
+
+The extra deck checks 292 rules: the well, implant and gate rules that the main
+deck leaves to it, the metal and via rules for wide and long lines, the fill
+rules on each layer, the seal ring, the pad rules, latch-up, slots in wide metal
+and the device rules. The main deck's own parts (front end, back end, wells and
+density) ran beside it in the same check and found nothing either.
+
+Both runs count the same 838 markers inside the kit's pad cells, where each bond
+pad meets its I/O cell (the Pad.fR rules on Metal2 to TopMetal2). The sign-off
+command takes the pads as black boxes and notes these markers without counting
+them, as in every sign-off run.
+
+The extra deck runs on one core, and it took most of each check's time: 6,479 s
+of the 6,737 on the 12-element GDS and 7,549 s of the 7,913 on the 16-element one.
+Both runs shared the machine with other jobs, so the times are upper bounds.
+Neither run stopped or timed out, and both ended with the deck's own summary::
+
+   Number of DRC errors for maximum rule set: 0
+
+So no marker needed a fix in the flow or a listing with its rule.
+
