@@ -28,3 +28,5 @@ d1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,47.9,sovite_txbf16
 ds1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,39.0,sovite_txbf16: whole sign-off PASS; 99.2 mW; own checks pass after the IR script fix
 extra-rules,drc,finding 1 netlist,,,,,0,2.814,0.859,112.3,sovite_txbf (release 1.0 GDS): the kit's extra DRC rules with the main deck; 292 rules and no marker outside the pad cells
 extra-rules,drc,16-element netlist,,,,,0,3.015,0.973,131.9,sovite_txbf16 (run ds1 GDS): the kit's extra DRC rules with the main deck; 292 rules and no marker outside the pad cells
+release-1.1,signoff,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,68,sovite_txbf from a clean clone of f546f66: make signoff with --release PASS and 23 own checks pass; layout bit-identical to s4
+release-1.1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,74,sovite_txbf16 from a clean clone of f546f66: make signoff with --release PASS and 23 own checks pass; layout bit-identical to ds1
