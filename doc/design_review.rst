@@ -263,7 +263,8 @@ scripts is named as such.
      - minor
      - Every document gives the built chip's figures first, derived from
        ``NUM_ELEM`` = 12, and keeps 16-element figures only where they describe the
-       parameter.
+       parameter. Since the 16-element derivative was built, its figures stand
+       beside the 12-element ones, each marked with its element count.
      - this documentation pass over the specification, the port interface, the
        floorplan, the integration notes, this table and the hand-off results
    * - F5
