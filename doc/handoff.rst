@@ -25,7 +25,10 @@ build unchanged since commit afff33e. Both ended SIGNOFF PASS in func, shift and
 mbist at the slow, typical and fast corners, and the project's own checks passed
 on both layouts. In run ds1 the IR per mode and electromigration checks first
 stopped on a fault of the IR script in mbist. They were run again on the same
-layout after the fix of commit f546f66 and pass.
+layout after the fix of commit f546f66 and pass. The release 1.1 runs rebuilt
+both chips from clean clones of commit f546f66 and ended SIGNOFF PASS with
+``--release`` and every own check passing, on layouts bit-identical to those of
+runs s4 and ds1 (run record release-1.1).
 
 Every figure below is from run s4 for ``sovite_txbf`` and from run ds1 for
 ``sovite_txbf16``, or from the project's own checks on those layouts, unless it
