@@ -11,6 +11,7 @@ module cfg_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_wr_en,
   input  logic [7:0]  reg_wr_addr,

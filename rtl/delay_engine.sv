@@ -15,6 +15,7 @@ module delay_engine
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                   [15:0] tick,
 

@@ -8,6 +8,7 @@ module elem_table
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                wr_en,
   input  logic [TABLE_AW-1:0]  wr_addr,

@@ -11,6 +11,7 @@ module interp
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       clear,
 
   input  logic                       in_active,

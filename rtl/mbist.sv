@@ -10,6 +10,7 @@
 module mbist (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       start,
   input  logic [8:0] macro_fail,

@@ -10,6 +10,7 @@
 module pkt_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rx_valid,
   input  logic        rx_start,

@@ -16,6 +16,7 @@ module play_ctrl
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic                               fire,
   input  logic                         [2:0] fire_sector,

@@ -12,6 +12,7 @@
 module readback (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rb_gclk,
   input  logic        rb_tick,
 

@@ -11,6 +11,7 @@ module sample_window
   parameter int SHIFT_DELAY = 5
 ) (
   input  logic                            clk,
+  input  logic                            scan_en,
 
   input  logic                            advance,
   input  logic                            load,

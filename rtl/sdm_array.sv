@@ -11,6 +11,7 @@ module sdm_array
   input  logic                        core_clk,
   input  logic                        mod_clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        clear,
 
   input  logic                        in_active,

@@ -11,6 +11,7 @@ module sector_seq
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   trig,
 

@@ -98,6 +98,7 @@ module txbf_core
   pkt_rx u_pkt_rx (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .rx_valid         (rx_valid),
     .rx_start         (rx_start),
     .rx_byte          (rx_byte),
@@ -161,6 +162,7 @@ module txbf_core
   cfg_regs u_cfg (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .reg_wr_en           (reg_wr_en),
     .reg_wr_addr         (reg_wr_addr),
     .reg_wr_data         (reg_wr_data),
@@ -223,6 +225,7 @@ module txbf_core
   sector_seq u_seq (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .trig               (trig),
     .sector_wr_en       (sector_wr_en),
     .sector_wr_idx      (sector_wr_idx),
@@ -286,6 +289,7 @@ module txbf_core
   ) u_engine (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .tick             (tick),
     .att_wr_en        (att_wr_en),
     .att_roll         (att_roll),
@@ -323,6 +327,7 @@ module txbf_core
   elem_table u_elem_table (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .wr_en          (table_wr_en),
     .wr_addr        (mem_wr_addr[TABLE_AW-1:0]),
     .wr_data        (mem_wr_data),
@@ -347,6 +352,7 @@ module txbf_core
     wave_bank u_bank (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .wr_en          (bank_wr_en[s]),
       .wr_addr        (mem_wr_addr),
       .wr_data        (mem_wr_data[BANK_DW-1:0]),
@@ -366,6 +372,7 @@ module txbf_core
   mbist u_mbist (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .start          (mbist_start),
     .macro_fail     (macro_fail),
     .running        (mbist_running),
@@ -402,6 +409,7 @@ module txbf_core
   ) u_play (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .fire              (fire),
     .fire_sector       (fire_sector),
     .fire_step         (fire_step),
@@ -431,6 +439,7 @@ module txbf_core
     .SHIFT_DELAY (BANK_LATENCY + 2)
   ) u_window (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .advance       (ring_advance),
     .load          (window_load),
     .start_phase   (set_phase),
@@ -455,6 +464,7 @@ module txbf_core
   interp u_interp (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .clear           (playback_clear),
     .in_active       (head_active),
     .in_elem         (head_elem),
@@ -473,6 +483,7 @@ module txbf_core
     .core_clk  (core_clk),
     .mod_clk   (mod_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .clear     (playback_clear),
     .in_active (interp_active),
     .in_elem   (interp_elem),
@@ -484,6 +495,7 @@ module txbf_core
   readback u_readback (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .rb_gclk             (rb_gclk),
     .rb_tick             (rb_tick),
     .rb_req_en           (rb_req_en),

@@ -12,6 +12,7 @@ module wave_bank
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                wr_en,
   input  logic [BANK_AW-1:0]  wr_addr,
