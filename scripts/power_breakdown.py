@@ -3,7 +3,10 @@
 
 Reads the power check's per-instance table (power/instances.tsv) and the activity
 that it was computed with (activity/activity.tcl) from one sign-off output folder,
-and writes reStructuredText tables (or CSV with --csv) to standard output.
+and writes reStructuredText tables to standard output (every register group also
+to a CSV file with --csv). With --netlist (the layout's Verilog), each clock tree
+cell's power is shared among the units of the registers below it, in proportion
+to their count; without it the tree counts as "(no unit)".
 
 Kinds: registers (flip-flops and latches: their internal power is mostly the clock
 pin), clock tree (the tree's buffers, the clock gates, dividers' muxes and the SRAM
@@ -86,11 +89,66 @@ def read_activity(path):
     return toggles
 
 
+def tree_shares(path):
+    """Units of the register clock pins below each clock tree cell, from a netlist."""
+    instance = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)$")
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    drivers, loads = {}, defaultdict(list)
+    current = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"{path}: {error}")
+    for line in handle:
+        if current is None:
+            match = instance.match(line)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "assign"):
+                continue
+            current = [match.group(1), match.group(2).lstrip("\\"), match.group(3)]
+        else:
+            current[2] += line
+        if ";" in line:
+            cell, name, text = current
+            current = None
+            for port, net in pin.findall(text):
+                net = net.strip()
+                if port in ("X", "Y", "GCLK", "Q"):
+                    drivers[net] = (name, cell)
+                elif port in ("A", "CLK"):
+                    loads[name].append((port, net))
+    handle.close()
+    if not drivers:
+        fail(f"{path}: no cells read")
+    shares = defaultdict(lambda: defaultdict(int))
+    paths = {}
+    for name, pins in loads.items():
+        clock = [net for port, net in pins if port == "CLK"]
+        if not clock:
+            continue
+        unit = unit_of(name)
+        net = clock[0]
+        seen = 0
+        paths[name] = []
+        while net in drivers and seen < 64:
+            driver, cell = drivers[net]
+            if not re.match(r"^sg13g2_(buf|inv|dlygate|slgcp|lgcp)", cell) or driver.startswith("u_pad"):
+                break
+            shares[driver][unit] += 1
+            paths[name].append(driver)
+            inputs = [n for p, n in loads.get(driver, []) if p in ("A", "CLK")]
+            if not inputs:
+                break
+            net = inputs[0]
+            seen += 1
+    return shares, paths
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("run", help="a sign-off output folder that holds power/ and activity/")
     parser.add_argument("--groups", type=int, default=40, help="register groups to list")
     parser.add_argument("--csv", help="also write every register group to this CSV file")
+    parser.add_argument("--netlist", help="the layout's Verilog, to share the clock tree among units")
     args = parser.parse_args()
 
     table = f"{args.run}/power/instances.tsv"
@@ -102,6 +160,8 @@ def main():
     except (OSError, KeyError, ValueError) as error:
         fail(f"{args.run}/report.json: no power figures ({error})")
     toggles = read_activity(f"{args.run}/activity/activity.tcl")
+    shares, paths = tree_shares(args.netlist) if args.netlist else ({}, {})
+    tree_power = {}
     cycle_rate = toggles["core_clk"] / 2.0
 
     by_kind = defaultdict(float)
@@ -121,12 +181,20 @@ def main():
             kind = kind_of(name, cell)
             by_kind[kind] += power
             count_kind[kind] += 1
-            if kind != "pads":
+            if kind == "clock tree":
+                tree_power[name] = power
+            if kind == "clock tree" and name in shares:
+                sinks = shares[name]
+                count = sum(sinks.values())
+                for unit, number in sinks.items():
+                    by_unit[unit][kind] += power * number / count
+            elif kind != "pads":
                 by_unit[unit_of(name)][kind] += power
             if kind == "registers":
                 group = groups[group_of(name)]
                 group["flops"] += 1
                 group["mw"] += power
+                group["members"] = group.get("members", []) + [name]
                 group["unit"] = unit_of(name)
                 q = toggles.get(f"{name}.Q")
                 if q is None:
@@ -136,6 +204,13 @@ def main():
         fail(f"{table}: {error}")
     if abs(total - total_mw) > 1e-3 * total_mw:
         fail(f"table sums to {total:.3f} mW, the check gave {total_mw:.3f} mW")
+
+    for group in groups.values():
+        group["tree"] = 0.0
+        for name in group.get("members", []):
+            for driver in paths.get(name, []):
+                count = sum(shares[driver].values())
+                group["tree"] += tree_power.get(driver, 0.0) / count
 
     core = total - by_kind["pads"]
     print(f"Total {total:.2f} mW, pads {by_kind['pads']:.2f} mW (check's pad figure {pad_mw:.2f} mW),"
@@ -158,20 +233,22 @@ def main():
               f"  {parts['datapath']:>8.2f}  {sum(parts.values()):>6.2f}")
     print("========================  =========  ==========  =====  ========  ======\n")
     print(f"Register groups, the {args.groups} of most power\n")
-    print("==================================================  =====  ======  =========")
-    print("Register group                                      Flops  mW      Load rate")
-    print("==================================================  =====  ======  =========")
-    ranked = sorted(groups.items(), key=lambda item: -item[1]["mw"])
+    rule = "==================================================  =====  ======  ======  =========="
+    print(rule)
+    print("Register group                                      Flops  mW      + tree  Load rate")
+    print(rule)
+    ranked = sorted(groups.items(), key=lambda item: -(item[1]["mw"] + item[1]["tree"]))
     for name, group in ranked[: args.groups]:
         rate = group["q"] / group["flops"]
-        print(f"{name[:50]:<50}  {group['flops']:>5}  {group['mw']:>6.3f}  {rate:>9.4f}")
-    print("==================================================  =====  ======  =========")
+        print(f"{name[:50]:<50}  {group['flops']:>5}  {group['mw']:>6.3f}  {group['mw'] + group['tree']:>6.3f}"
+              f"  {rate:>10.4f}")
+    print(rule)
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["group", "unit", "flops", "mw", "load_rate"])
+            writer.writerow(["group", "unit", "flops", "mw", "tree_mw", "load_rate"])
             for name, group in ranked:
-                writer.writerow([name, group["unit"], group["flops"], f"{group['mw']:.4f}",
+                writer.writerow([name, group["unit"], group["flops"], f"{group['mw']:.4f}", f"{group['tree']:.4f}",
                                  f"{group['q'] / group['flops']:.5f}"])
 
 
