@@ -10,7 +10,7 @@ OWN_CHECKS     := check-floorplan check-floorplan-fails check-pinmap check-pinma
                   check-sram-pins check-sram-pins-selftest check-tm2 check-tm2-selftest \
                   scan-shift scan-shift-selftest four-state four-state-selftest \
                   em-check em-check-selftest port-slack worst-paths port-slack-selftest \
-                  clock-tree clock-tree-selftest \
+                  clock-tree clock-tree-selftest power-breakdown power-selftest \
                   ir-modes ir-em ir-modes-selftest model-test
 
 .PHONY: signoff signoff-run own-checks
@@ -31,7 +31,7 @@ own-checks:
 	  case $$check in scan-shift|four-state) netlist="NETLIST=$(PNR_DIR)/6_final.v" ;; *) netlist= ;; esac; \
 	  if $(MAKE) --no-print-directory $$check $$netlist FINAL_GDS=$(GDS_DIR)/$(GDS_TOP).gds \
 	       FINAL_NETLIST=$(PNR_DIR)/6_final.v EM_DIR=$(SIGNOFF_OUT)/ir TIMING_SIGNOFF=$(SIGNOFF_OUT) \
-	       IR_SIGNOFF_RUN=$(SIGNOFF_OUT) CLOCK_SIGNOFF=$(SIGNOFF_OUT) > $(BUILD)/checks/$$check.log 2>&1; then \
+	       IR_SIGNOFF_RUN=$(SIGNOFF_OUT) CLOCK_SIGNOFF=$(SIGNOFF_OUT) POWER_OUT=$(SIGNOFF_OUT) > $(BUILD)/checks/$$check.log 2>&1; then \
 	    echo "PASS $$check"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL $$check ($(BUILD)/checks/$$check.log)"; failed=$$((failed + 1)); \

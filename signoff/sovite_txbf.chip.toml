@@ -3,13 +3,15 @@ include = ["signoff/sovite_txbf.limits.toml", "signoff/txbf_common.toml"]
 name = "sovite_txbf"
 design = "design.json"
 
-# Layout and GDS folders, so that another build can be judged with -D layout=DIR -D gds=DIR
+# Synthesis, layout and GDS folders, so that another build can be judged with
+# -D synth=DIR -D layout=DIR -D gds=DIR
 [vars]
+synth = "build/synth"
 layout = "build/pnr"
 gds = "build/gds"
 
 [files]
-synth = "build/synth/sovite_txbf.v"
+synth = "$synth/sovite_txbf.v"
 def = "$layout/6_final.def"
 gds = "$gds/sovite_txbf.gds"
 

@@ -3,13 +3,15 @@ include = ["signoff/sovite_txbf16.limits.toml", "signoff/txbf_common.toml"]
 name = "sovite_txbf16"
 design = "designs/sovite_txbf16.json"
 
-# Layout and GDS folders, so that another build can be judged with -D layout=DIR -D gds=DIR
+# Synthesis, layout and GDS folders, so that another build can be judged with
+# -D synth=DIR -D layout=DIR -D gds=DIR
 [vars]
+synth = "build/sovite_txbf16/synth"
 layout = "build/sovite_txbf16/pnr"
 gds = "build/sovite_txbf16/gds"
 
 [files]
-synth = "build/sovite_txbf16/synth/sovite_txbf.v"
+synth = "$synth/sovite_txbf.v"
 def = "$layout/6_final.def"
 gds = "$gds/sovite_txbf.gds"
 
