@@ -2,6 +2,7 @@
 module cordic (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic        [15:0] angle,
   output logic               done,
@@ -24,6 +25,22 @@ module cordic (
   logic signed [17:0] x_q;
   logic signed [17:0] y_q;
   logic signed [17:0] z_q;
+
+  // rotation gate
+  // A rotation runs to its end even after the pass that started it is
+  // cancelled, so the gate follows the rotation's own state, and stays open in
+  // the done cycle so that the pulse clears.
+  logic rotation_enable;
+  logic rotation_clk;
+
+  assign rotation_enable = start || state_q != IDLE || done || !rst_n;
+
+  clk_gate u_cg_rotation (
+    .clk         (clk),
+    .enable      (rotation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
 
   function automatic logic signed [17:0] atan_step(input logic [3:0] index);
     case (index)
@@ -83,7 +100,7 @@ module cordic (
   assign x_final = negate_q ? -x_q : x_q;
   assign y_final = negate_q ? -y_q : y_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       negate_q <= 1'b0;

@@ -87,8 +87,21 @@ module delay_engine
   logic [15:0] roll_rate_q;
   logic [15:0] pitch_rate_q;
   logic [15:0] stamp_q;
+  logic        attitude_enable;
+  logic        attitude_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate in the engine also opens while rst_n is low, so its registers
+  // clear on clock edges even where a simulator misses the reset's falling edge.
+  assign attitude_enable = att_wr_en || !rst_n;
+
+  clk_gate u_cg_attitude (
+    .clk         (clk),
+    .enable      (attitude_enable),
+    .test_enable (scan_en),
+    .gated_clk   (attitude_clk)
+  );
+
+  always_ff @(posedge attitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       roll_q <= '0;
       pitch_q <= '0;
@@ -115,7 +128,32 @@ module delay_engine
   assign group = cycle_q[6:2];
   assign slot = cycle_q[1:0];
 
+  // pass gate
+  // Every pass register loads only on pass_start, pass_cancel or while running.
+  // The gate stays open two cycles after running_q falls, so the product
+  // pipeline settles and the table read and rotation start pulses clear.
+  logic [1:0] pass_tail_q;
+  logic       pass_enable;
+  logic       pass_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_tail_q <= '0;
+    end else begin
+      pass_tail_q <= {pass_tail_q[0], running_q};
+    end
+  end
+
+  assign pass_enable = pass_start || pass_cancel || running_q || pass_tail_q != 2'b00 || !rst_n;
+
+  clk_gate u_cg_pass (
+    .clk         (clk),
+    .enable      (pass_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= 1'b0;
       cycle_q <= '0;
@@ -162,7 +200,7 @@ module delay_engine
   logic [15:0] pitch_snap_q;
   logic [15:0] pitch_rate_snap_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       sector_q <= '0;
       angle_q <= '0;
@@ -187,7 +225,7 @@ module delay_engine
   localparam logic [1:0] POSITION_READ_SLOT = 2'(3 - TABLE_LATENCY);
   localparam logic [1:0] SHADING_READ_SLOT = 2'(4 - TABLE_LATENCY);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_rd_en <= 1'b0;
       table_rd_addr <= '0;
@@ -216,7 +254,7 @@ module delay_engine
   assign mul_b_high = mul_b_q[16:8];
   assign mul_b_low = {1'b0, mul_b_q[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       part_high_q <= '0;
       part_low_q <= '0;
@@ -241,6 +279,7 @@ module delay_engine
   cordic u_cordic (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (rotate_start_q),
     .angle   (rotate_angle_q),
     .done    (rotate_done),
@@ -278,7 +317,7 @@ module delay_engine
   logic [PHASE_W-1:0]  phase_set [NUM_ELEM];
   logic [WEIGHT_W-1:0] weight_set [NUM_ELEM];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_a_q <= '0;
       mul_b_q <= '0;
@@ -384,7 +423,7 @@ module delay_engine
   end
 
   // shadow writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < NUM_ELEM; e++) begin
         phase_shadow[e] <= '0;
@@ -404,26 +443,44 @@ module delay_engine
 
   // commit
   logic commit;
+  logic commit_enable;
+  logic commit_clk;
   logic set_clamped_q;
 
   assign commit = stepping && !pass_cancel && cycle_q == 7'(COMMIT_CYCLE);
 
+  // The enable leaves pass_start and pass_cancel out of commit, so it is
+  // decoded from the counter alone and arrives early.
+  assign commit_enable = (running_q && cycle_q == 7'(COMMIT_CYCLE)) || !rst_n;
+
+  clk_gate u_cg_commit (
+    .clk         (clk),
+    .enable      (commit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int e = 0; e < NUM_ELEM; e++) begin
-        phase_set[e] <= '0;
-        weight_set[e] <= '0;
-      end
       pass_done <= 1'b0;
-      set_clamped_q <= 1'b0;
       ev_delay_clamped <= 1'b0;
-      delay_set_cycles <= '0;
     end else begin
       pass_done <= commit;
 
       // counted per fired set, not per pass
       ev_delay_clamped <= fire && set_clamped_q;
+    end
+  end
 
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < NUM_ELEM; e++) begin
+        phase_set[e] <= '0;
+        weight_set[e] <= '0;
+      end
+      set_clamped_q <= 1'b0;
+      delay_set_cycles <= '0;
+    end else begin
       if (commit) begin
         set_clamped_q <= clamped_q;
         for (int e = 0; e < NUM_ELEM; e++) begin
@@ -434,6 +491,29 @@ module delay_engine
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // pass gate check
+  // While the pass gate is closed, the registers that reload on every edge must
+  // already hold what the free clock would give them. The check starts once a
+  // reset has been seen, so a run from random flop values is judged after it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && !scan_en && !pass_enable) begin
+      if (table_rd_en || rotate_start_q || cycle_q != '0
+          || part_high_q != 27'(mul_a_q) * 27'(mul_b_high)
+          || part_low_q != 27'(mul_a_q) * 27'(mul_b_low)
+          || product_q != (PRODUCT_W'(part_high_q) <<< 8) + PRODUCT_W'(part_low_q)) begin
+        $error("delay_engine: pass register would load while its gate is closed");
+      end
+    end
+  end
+`endif
 
   for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_set_bus
     assign set_phase[e*PHASE_W +: PHASE_W] = phase_set[e];
