@@ -65,8 +65,24 @@ module mbist (
   assign element_end = last_addr & (second_op_q | ~two_ops);
   assign march_end   = element_end & (element_q == 3'd5) & background_q;
 
+  // controller gate
+  // Every register here holds in IDLE without a start, except finished, which falls
+  // on the edge after FINISH. The gate therefore opens on the start request, stays
+  // open from ENTER to FINISH and gives finished that one edge.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = start | (state_q != IDLE) | finished;
+
+  clk_gate u_cg_control (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // sequencing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q      <= IDLE;
       wait_q       <= '0;
@@ -143,7 +159,7 @@ module mbist (
 
   assign checker_phase = background_q & ~addr_q[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en        <= 1'b0;
       bist_wen       <= 1'b0;
@@ -162,7 +178,7 @@ module mbist (
   end
 
   // status, result and cycle count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
       done      <= 1'b0;

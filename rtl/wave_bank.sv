@@ -40,7 +40,24 @@ module wave_bank
   assign switching = (bist_request_q != bist_enable_q) & (guard_q == 2'd0);
   assign hold_off  = switching | (guard_q != 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // BIST gate
+  // The controller moves the BIST bus only while bist_en is high and holds it for six
+  // cycles before dropping bist_en. Every BIST register has settled by then, so the
+  // gate may close once the guard below has seen bist_en fall.
+  logic bist_gate_enable;
+  logic bist_clk;
+
+  assign bist_gate_enable = bist_en | bist_request_q | bist_enable_q | (guard_q != 2'd0) | ~rst_n;
+
+  clk_gate u_cg_bist (
+    .clk         (clk),
+    .enable      (bist_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  // guard sequence
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request_q <= 1'b0;
       bist_enable_q  <= 1'b0;
@@ -66,7 +83,23 @@ module wave_bank
   logic [BANK_DW-1:0] din_q;
   logic [BANK_DW-1:0] bm_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // access gate
+  // With wr_en and rd_en low the access registers load zero or keep their value,
+  // so an edge is needed only for an access and the one after it. bm_q always
+  // equals wen_q because both take wr_en, which is low during reset.
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = wr_en | rd_en | men_q | wen_q | ren_q | ~rst_n;
+
+  clk_gate u_cg_access (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
@@ -79,7 +112,7 @@ module wave_bank
   end
 
   // the bit mask has its own register, so no tie cell sits on A_BM
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (wr_en || rd_en) begin
       addr_q <= wr_en ? wr_addr : rd_addr;
     end
@@ -98,7 +131,7 @@ module wave_bank
   logic               bist_odd_q;
   logic [BANK_DW-1:0] bist_din;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
@@ -110,7 +143,7 @@ module wave_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_addr_q <= bist_addr[BANK_AW-1:0];
     bist_even_q <= bist_data_even;
     bist_odd_q  <= bist_data_odd;
@@ -143,10 +176,34 @@ module wave_bank
     .A_BIST_BM   ({BANK_DW{1'b1}})
   );
 
+  // read gate
+  // A_DOUT changes only on an edge where the macro reads, on either port, so read_q
+  // needs the edge after such a read and no other.
+  logic read_done_q;
+  logic read_enable;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done_q <= 1'b0;
+    end else begin
+      read_done_q <= (men_q & ren_q) | (bist_men_q & bist_ren_q);
+    end
+  end
+
+  assign read_enable = read_done_q | ~rst_n;
+
+  clk_gate u_cg_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // read register
   logic [BANK_DW-1:0] read_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_q <= dout;
   end
 
@@ -159,7 +216,7 @@ module wave_bank
   logic [BANK_DW-1:0] expected;
   logic       mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pipe_q <= '0;
       fail           <= 1'b0;
@@ -173,7 +230,7 @@ module wave_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     expect_even_q <= {expect_even_q[0], bist_even_q};
     expect_odd_q  <= {expect_odd_q[0], bist_odd_q};
   end
