@@ -117,7 +117,21 @@ module cfg_regs
   end
 
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic config_enable;
+  logic config_clk;
+
+  // Every gate here also opens during reset, so its registers see clock edges with
+  // the reset low even where a simulator misses the reset's falling edge.
+  assign config_enable = reg_wr_en | ~rst_n;
+
+  clk_gate u_cg_config (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ping_sectors <= '0;
       delay_offset <= '0;
@@ -134,6 +148,33 @@ module cfg_regs
       end
     end
   end
+
+  // event clock
+  logic events_enable;
+  logic events_clk;
+
+  // Flags and counters change only on an event pulse or on a CLEAR, which comes
+  // with a register write. Every event input is a register output in its own unit.
+  assign events_enable = reg_wr_en
+                       | ev_crc_error
+                       | ev_truncated
+                       | ev_bad_header
+                       | ev_overlong
+                       | ev_fifo_overflow
+                       | ev_write_refused
+                       | ev_arm_refused
+                       | ev_trigger_ignored
+                       | ev_delay_clamped
+                       | ev_readback_refused
+                       | ev_mbist_refused
+                       | ~rst_n;
+
+  clk_gate u_cg_events (
+    .clk         (clk),
+    .enable      (events_enable),
+    .test_enable (scan_en),
+    .gated_clk   (events_clk)
+  );
 
   // sticky flags
   logic [10:0] flag_events;
@@ -152,7 +193,7 @@ module cfg_regs
                         ev_crc_error};
 
   // an event in the cycle of a CLEAR is kept
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge events_clk or negedge rst_n) begin
     if (!rst_n) begin
       flags_q <= '0;
     end else begin
@@ -182,7 +223,7 @@ module cfg_regs
     assign base = clear ? 8'd0 : counts_q[counter];
     assign sum  = {1'b0, base} + {7'd0, count_events[counter]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge events_clk or negedge rst_n) begin
       if (!rst_n) begin
         counts_q[counter] <= '0;
       end else begin

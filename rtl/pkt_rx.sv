@@ -123,8 +123,21 @@ module pkt_rx (
   logic         check_q;
   logic [3:0]   check_type_q;
   logic [3:0]   check_select_q;
+  logic         framing_enable;
+  logic         framing_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate here also opens during reset, so its registers see clock edges with
+  // the reset low even where a simulator misses the reset's falling edge.
+  assign framing_enable = rx_valid | ~rst_n;
+
+  clk_gate u_cg_framing (
+    .clk         (clk),
+    .enable      (framing_enable),
+    .test_enable (scan_en),
+    .gated_clk   (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q        <= IDLE;
       count_q        <= '0;
@@ -132,27 +145,16 @@ module pkt_rx (
       type_q         <= '0;
       select_q       <= '0;
       crc_q          <= '0;
-      check_q        <= 1'b0;
       check_type_q   <= '0;
       check_select_q <= '0;
-      ev_truncated   <= 1'b0;
-      ev_bad_header  <= 1'b0;
-      ev_overlong    <= 1'b0;
     end else begin
-      check_q       <= 1'b0;
-      ev_truncated  <= 1'b0;
-      ev_bad_header <= 1'b0;
-      ev_overlong   <= 1'b0;
-
       if (rx_valid && rx_start) begin
-        ev_truncated  <= (state_q == RECEIVE);
-        ev_bad_header <= ~header_good;
-        state_q       <= header_good ? RECEIVE : DISCARD;
-        count_q       <= 5'd1;
-        last_q        <= header_last;
-        type_q        <= header_type;
-        select_q      <= header_select;
-        crc_q         <= crc_step(16'hFFFF, rx_byte);
+        state_q  <= header_good ? RECEIVE : DISCARD;
+        count_q  <= 5'd1;
+        last_q   <= header_last;
+        type_q   <= header_type;
+        select_q <= header_select;
+        crc_q    <= crc_step(16'hFFFF, rx_byte);
       end else if (rx_valid) begin
         case (state_q)
           RECEIVE: begin
@@ -160,14 +162,12 @@ module pkt_rx (
             count_q <= count_q + 5'd1;
             if (count_q == last_q) begin
               state_q        <= COMPLETE;
-              check_q        <= 1'b1;
               check_type_q   <= type_q;
               check_select_q <= select_q;
             end
           end
           COMPLETE: begin
-            ev_overlong <= 1'b1;
-            state_q     <= DISCARD;
+            state_q <= DISCARD;
           end
           default: begin
             state_q <= state_q;
@@ -177,8 +177,43 @@ module pkt_rx (
     end
   end
 
+  // framing pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_q       <= 1'b0;
+      ev_truncated  <= 1'b0;
+      ev_bad_header <= 1'b0;
+      ev_overlong   <= 1'b0;
+    end else begin
+      check_q       <= 1'b0;
+      ev_truncated  <= 1'b0;
+      ev_bad_header <= 1'b0;
+      ev_overlong   <= 1'b0;
+
+      if (rx_valid && rx_start) begin
+        ev_truncated  <= (state_q == RECEIVE);
+        ev_bad_header <= ~header_good;
+      end else if (rx_valid) begin
+        check_q     <= (state_q == RECEIVE) && (count_q == last_q);
+        ev_overlong <= (state_q == COMPLETE);
+      end
+    end
+  end
+
   // payload buffer, byte i of the payload at index i
-  always_ff @(posedge clk) begin
+  logic payload_enable;
+  logic payload_clk;
+
+  assign payload_enable = (rx_valid & ~rx_start & (state_q == RECEIVE)) | ~rst_n;
+
+  clk_gate u_cg_payload (
+    .clk         (clk),
+    .enable      (payload_enable),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     for (int index = 0; index < PAYLOAD_MAX; index++) begin
       if (rx_valid && !rx_start && state_q == RECEIVE && count_q == 5'(index + 1)) begin
         payload_q[index] <= rx_byte;
@@ -248,23 +283,13 @@ module pkt_rx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wave_busy_q   <= 1'b0;
-      wave_word_q   <= '0;
-      wave_table_q  <= 1'b0;
-      wave_select_q <= '0;
-      wave_addr_q   <= '0;
-      mem_wr_en     <= 1'b0;
+      wave_busy_q <= 1'b0;
+      mem_wr_en   <= 1'b0;
     end else begin
       mem_wr_en <= wave_busy_q;
       if (wave_go) begin
-        wave_busy_q   <= 1'b1;
-        wave_word_q   <= 2'd0;
-        wave_table_q  <= check_select_q[3];
-        wave_select_q <= check_select_q;
-        wave_addr_q   <= check_select_q[3] ? {1'b0, payload_q[1]} : {payload_q[0][0], payload_q[1]};
+        wave_busy_q <= 1'b1;
       end else if (wave_busy_q) begin
-        wave_word_q <= wave_word_q + 2'd1;
-        wave_addr_q <= wave_table_q ? {1'b0, wave_addr_q[7:0] + 8'd1} : wave_addr_q + 9'd1;
         if (wave_word_q == 2'd3) begin
           wave_busy_q <= 1'b0;
         end
@@ -272,7 +297,41 @@ module pkt_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // WAVE word clock
+  logic wave_enable;
+  logic wave_clk;
+
+  // A WAVE dispatch is a check cycle of a WAVE packet, and the words follow it
+  // while busy.
+  assign wave_enable = (check_q & (check_type_q == TYPE_WAVE)) | wave_busy_q | ~rst_n;
+
+  clk_gate u_cg_wave (
+    .clk         (clk),
+    .enable      (wave_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wave_clk)
+  );
+
+  always_ff @(posedge wave_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wave_word_q   <= '0;
+      wave_table_q  <= 1'b0;
+      wave_select_q <= '0;
+      wave_addr_q   <= '0;
+    end else begin
+      if (wave_go) begin
+        wave_word_q   <= 2'd0;
+        wave_table_q  <= check_select_q[3];
+        wave_select_q <= check_select_q;
+        wave_addr_q   <= check_select_q[3] ? {1'b0, payload_q[1]} : {payload_q[0][0], payload_q[1]};
+      end else if (wave_busy_q) begin
+        wave_word_q <= wave_word_q + 2'd1;
+        wave_addr_q <= wave_table_q ? {1'b0, wave_addr_q[7:0] + 8'd1} : wave_addr_q + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge wave_clk) begin
     if (wave_busy_q) begin
       mem_wr_sel  <= wave_select_q;
       mem_wr_addr <= wave_addr_q;

@@ -36,6 +36,7 @@ module readback (
   logic [31:0] frame_q;
   logic [3:0]  nibbles_left_q;
   logic        gap_q;
+  logic        capture_q;
   logic        frame_busy;
   logic        port_free;
 
@@ -64,17 +65,47 @@ module readback (
   assign accept         = rb_req_en & ((replies_q + {1'b0, frame_busy}) < 2'd2);
   assign replies_left   = replies_q - {1'b0, launch_reply};
 
+  // request clock
+  logic request_enable;
+  logic request_clk;
+
+  // Every gate here also opens during reset, so its registers see clock edges with
+  // the reset low even where a simulator misses the reset's falling edge. The queue
+  // only moves on a request or a launch, and the read address and its settle count
+  // stand still once the count is at 3 and the address matches the next candidate.
+  assign request_enable = rb_req_en
+                        | mbist_frame_req
+                        | launch
+                        | capture_q
+                        | (candidate_addr != rd_addr)
+                        | (settle_q != 2'd3)
+                        | ~rst_n;
+
+  clk_gate u_cg_request (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  // refused requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      replies_q           <= '0;
-      reply_addr_q[0]     <= '0;
-      reply_addr_q[1]     <= '0;
-      mbist_waiting_q     <= 1'b0;
-      mbist_behind_q      <= '0;
       ev_readback_refused <= 1'b0;
     end else begin
       ev_readback_refused <= rb_req_en & ~accept;
-      replies_q           <= replies_left + {1'b0, accept};
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replies_q       <= '0;
+      reply_addr_q[0] <= '0;
+      reply_addr_q[1] <= '0;
+      mbist_waiting_q <= 1'b0;
+      mbist_behind_q  <= '0;
+    end else begin
+      replies_q <= replies_left + {1'b0, accept};
 
       if (launch_reply) begin
         reply_addr_q[0] <= reply_addr_q[1];
@@ -98,9 +129,7 @@ module readback (
   end
 
   // read address, held steady before a frame starts and until its data is taken
-  logic capture_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_addr  <= ADDR_MBIST_RESULT;
       settle_q <= '0;
@@ -116,8 +145,23 @@ module readback (
     end
   end
 
+  // frame clock
+  logic frame_enable;
+  logic frame_clk;
+
+  // Once the last nibble has gone, frame_q is all zeros and capture_q is low, so a
+  // tick outside a frame and its gap nibble would reload the same values.
+  assign frame_enable = launch | (rb_tick & (frame_busy | gap_q)) | ~rst_n;
+
+  clk_gate u_cg_frame (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
   // frame shift register; the data goes in on the tick that sends the sync nibble
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q        <= '0;
       nibbles_left_q <= '0;
@@ -136,6 +180,22 @@ module readback (
       gap_q <= (nibbles_left_q == 4'd1);
     end
   end
+
+`ifndef SYNTHESIS
+  // judged only once a reset has been seen, since a run can start from random flop values
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  idle_frame_is_empty : assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    !frame_busy |-> frame_q == 32'd0 && !capture_q
+  );
+`endif
 
   // output register
   always_ff @(posedge rb_gclk or negedge rst_n) begin

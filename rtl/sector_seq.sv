@@ -171,8 +171,21 @@ module sector_seq
   logic [15:0] entry_angle [NUM_SECTORS];
   logic [15:0] entry_step [NUM_SECTORS];
   logic [15:0] entry_length [NUM_SECTORS];
+  logic        table_enable;
+  logic        table_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate here also opens during reset, so its registers see clock edges with
+  // the reset low even where a simulator misses the reset's falling edge.
+  assign table_enable = sector_wr_en | ~rst_n;
+
+  clk_gate u_cg_table (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < NUM_SECTORS; s++) begin
         entry_fire[s] <= '0;
@@ -293,7 +306,34 @@ module sector_seq
   assign sector_fails = !stage3_ok_q || (stage3_pair_q && stage3_product_q < stage3_required_q);
   assign check_done = state_q == PING_CHECK && stage3_valid_q && stage3_last_q;
 
+  // check clock
+  logic [3:0] check_tail_q;
+  logic       check_enable;
+  logic       check_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_tail_q <= '0;
+    end else begin
+      check_tail_q <= {check_tail_q[2:0], check_issue_q};
+    end
+  end
+
+  // The stage registers load on every edge, but each stage only changes in the
+  // cycle after the stage before it changed, and the entry read only changes on an
+  // ARM or an issue cycle. The tail covers the four stages behind the last issue,
+  // including the data an abort leaves behind, and an ARM request covers the
+  // ceiling and the clear of the failure flag.
+  assign check_enable = arm_req | check_issue_q | (|check_tail_q) | ~rst_n;
+
+  clk_gate u_cg_check (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_index_q <= '0;
       check_issue_q <= 1'b0;
@@ -415,31 +455,18 @@ module sector_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= PING_IDLE;
-      ping_count_q <= '0;
       mbist_busy_q <= 1'b0;
       set_valid_q <= 1'b0;
       start_loaded_q <= 1'b0;
       pass_busy_q <= 1'b0;
-      last_fired_q <= 1'b0;
-      next_sector_q <= '0;
-      next_fire_q <= '0;
-      playing_sector_q <= '0;
       period_phase_q <= '0;
       remaining_q <= '0;
-      trig_tick_q <= '0;
       fire <= 1'b0;
       phase_restart <= 1'b0;
       ping_abort <= 1'b0;
       start_load <= 1'b0;
-      start_load_sector <= '0;
       pass_start <= 1'b0;
       pass_cancel <= 1'b0;
-      pass_sector <= '0;
-      pass_target <= '0;
-      pass_angle <= '0;
-      pass_step <= '0;
-      fire_step <= '0;
-      fire_length <= '0;
       mbist_start <= 1'b0;
       ev_write_refused <= 1'b0;
       ev_arm_refused <= 1'b0;
@@ -494,23 +521,11 @@ module sector_seq
         PING_IDLE: begin
           if (arm_begin) begin
             state_q <= PING_CHECK;
-            ping_count_q <= ping_sectors;
             set_valid_q <= 1'b0;
             start_loaded_q <= 1'b0;
-            last_fired_q <= 1'b0;
-            next_sector_q <= '0;
-            next_fire_q <= entry_fire[0];
-            fire_step <= entry_step[0];
-            fire_length <= entry_length[0];
-            playing_sector_q <= '0;
             start_load <= 1'b1;
-            start_load_sector <= '0;
             pass_start <= 1'b1;
             pass_busy_q <= 1'b1;
-            pass_sector <= '0;
-            pass_target <= tick_q + entry_fire[0];
-            pass_angle <= entry_angle[0];
-            pass_step <= entry_step[0];
           end
         end
 
@@ -531,7 +546,6 @@ module sector_seq
         PING_ARMED: begin
           if (trigger_accept) begin
             state_q <= PING_PLAYING;
-            trig_tick_q <= tick_q;
             period_phase_q <= '0;
             remaining_q <= entry_fire[0];
             pass_cancel <= 1'b1;
@@ -543,10 +557,6 @@ module sector_seq
           end else if (!pass_busy_q || pass_done) begin
             pass_start <= 1'b1;
             pass_busy_q <= 1'b1;
-            pass_sector <= '0;
-            pass_target <= tick_q + entry_fire[0];
-            pass_angle <= entry_angle[0];
-            pass_step <= entry_step[0];
           end
         end
 
@@ -558,23 +568,11 @@ module sector_seq
 
           // after each fire: the next sector's pass, start load and countdown
           if (fire) begin
-            playing_sector_q <= next_sector_q;
             if (more_sectors) begin
-              next_sector_q <= following_sector;
-              next_fire_q <= entry_fire[following_sector];
-              fire_step <= entry_step[following_sector];
-              fire_length <= entry_length[following_sector];
               remaining_q <= entry_fire[following_sector] - next_fire_q;
               pass_start <= 1'b1;
               pass_busy_q <= 1'b1;
-              pass_sector <= following_sector;
-              pass_target <= trig_tick_q + entry_fire[following_sector];
-              pass_angle <= entry_angle[following_sector];
-              pass_step <= entry_step[following_sector];
               start_load <= 1'b1;
-              start_load_sector <= following_sector;
-            end else begin
-              last_fired_q <= 1'b1;
             end
           end
 
@@ -598,6 +596,88 @@ module sector_seq
         start_loaded_q <= 1'b0;
         ev_arm_refused <= 1'b0;
       end
+    end
+  end
+
+  // pass and fire registers
+  logic pass_enable;
+  logic pass_clk;
+
+  // These registers load only on an ARM, on a fire, and in the armed state on a
+  // trigger edge or when the engine is free for the next pass of sector 0.
+  assign pass_enable = arm_req | fire | (state_q == PING_ARMED && (trig_event || !pass_busy_q || pass_done)) | ~rst_n;
+
+  clk_gate u_cg_pass (
+    .clk         (clk),
+    .enable      (pass_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ping_count_q <= '0;
+      last_fired_q <= 1'b0;
+      next_sector_q <= '0;
+      next_fire_q <= '0;
+      playing_sector_q <= '0;
+      trig_tick_q <= '0;
+      start_load_sector <= '0;
+      pass_sector <= '0;
+      pass_target <= '0;
+      pass_angle <= '0;
+      pass_step <= '0;
+      fire_step <= '0;
+      fire_length <= '0;
+    end else begin
+      case (state_q)
+        PING_IDLE: begin
+          if (arm_begin) begin
+            ping_count_q <= ping_sectors;
+            last_fired_q <= 1'b0;
+            next_sector_q <= '0;
+            next_fire_q <= entry_fire[0];
+            fire_step <= entry_step[0];
+            fire_length <= entry_length[0];
+            playing_sector_q <= '0;
+            start_load_sector <= '0;
+            pass_sector <= '0;
+            pass_target <= tick_q + entry_fire[0];
+            pass_angle <= entry_angle[0];
+            pass_step <= entry_step[0];
+          end
+        end
+
+        PING_ARMED: begin
+          if (trigger_accept) begin
+            trig_tick_q <= tick_q;
+          end else if (!pass_busy_q || pass_done) begin
+            pass_sector <= '0;
+            pass_target <= tick_q + entry_fire[0];
+            pass_angle <= entry_angle[0];
+            pass_step <= entry_step[0];
+          end
+        end
+
+        PING_PLAYING: begin
+          if (fire) begin
+            playing_sector_q <= next_sector_q;
+            if (more_sectors) begin
+              next_sector_q <= following_sector;
+              next_fire_q <= entry_fire[following_sector];
+              fire_step <= entry_step[following_sector];
+              fire_length <= entry_length[following_sector];
+              pass_sector <= following_sector;
+              pass_target <= trig_tick_q + entry_fire[following_sector];
+              pass_angle <= entry_angle[following_sector];
+              pass_step <= entry_step[following_sector];
+              start_load_sector <= following_sector;
+            end else begin
+              last_fired_q <= 1'b1;
+            end
+          end
+        end
+      endcase
     end
   end
 
