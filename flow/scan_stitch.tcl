@@ -19,7 +19,9 @@ proc driver_of {net} {
 
 # Clock domain of a flop: the cell that makes its clock, found through buffers
 # and inverters, and the number of inversions on the way. Flops behind the same
-# clock gate or mux share a domain, and an odd count marks a falling edge.
+# clock gate or mux share a domain, and an odd count marks a falling edge. The
+# register gates (u_cg_*) are balanced with the tree that feeds them, so their
+# flops stay in that tree's domain and need no lockup latch.
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   set inversions 0
@@ -32,6 +34,9 @@ proc clock_domain {inst} {
     set master [[$cell getMaster] getName]
     if {[string match sg13g2_inv_* $master]} {
       incr inversions
+    } elseif {$master eq "sg13g2_slgcp_1" && [string match *u_cg_* [$cell getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
     } elseif {![string match sg13g2_buf_* $master]} {
       return [list "[$cell getName]/[[$driver getMTerm] getName]" [expr {$inversions % 2}]]
     }
