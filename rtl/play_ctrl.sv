@@ -61,8 +61,21 @@ module play_ctrl
   logic               [10:0] length_q;
   logic signed   [INT_W-1:0] fetch_limit_q;
   logic                      run_q;
+  logic                      sector_enable;
+  logic                      sector_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate in this unit whose group has a reset also opens while rst_n is low, so
+  // the reset is seen even where a simulator misses its falling edge.
+  assign sector_enable = fire | ~rst_n;
+
+  clk_gate u_cg_sector (
+    .clk         (clk),
+    .enable      (sector_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sector_clk)
+  );
+
+  always_ff @(posedge sector_clk or negedge rst_n) begin
     if (!rst_n) begin
       play_bank_q <= '0;
       step_q <= '0;
@@ -95,6 +108,39 @@ module play_ctrl
 
   assign ring_advance = run_q;
 
+  // ring clock
+  // The rings and the shift schedule below change only on a fire, an abort or a
+  // playback cycle. The tail keeps the clock for SHIFT_DELAY more cycles, so the
+  // schedule flushes its last entries and takes the final fetch index. It starts
+  // full after reset for the same reason.
+  localparam int TAIL_W = $clog2(SHIFT_DELAY + 1);
+
+  logic              ring_busy;
+  logic [TAIL_W-1:0] ring_tail_q;
+  logic              ring_enable;
+  logic              ring_clk;
+
+  assign ring_busy = fire | ping_abort | run_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_tail_q <= TAIL_W'(SHIFT_DELAY);
+    end else if (ring_busy) begin
+      ring_tail_q <= TAIL_W'(SHIFT_DELAY);
+    end else if (ring_tail_q != '0) begin
+      ring_tail_q <= ring_tail_q - 1'b1;
+    end
+  end
+
+  assign ring_enable = ring_busy | (ring_tail_q != '0) | ~rst_n;
+
+  clk_gate u_cg_ring (
+    .clk         (clk),
+    .enable      (ring_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
   assign head_phase = phase_q[0];
   assign head_index = head_phase[PHASE_W-1:FRAC_W];
   assign next_phase = head_phase + PHASE_W'(step_q);
@@ -120,7 +166,7 @@ module play_ctrl
   assign fetch = step_move & in_bank;
   assign fetch_index = head_index + FETCH_AHEAD;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       playing_q <= '0;
       slot_q <= '0;
@@ -135,7 +181,7 @@ module play_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clk) begin
     if (fire) begin
       for (int e = 0; e < NUM_ELEM; e++) begin
         phase_q[e] <= set_phase[e*PHASE_W +: PHASE_W];
@@ -184,7 +230,7 @@ module play_ctrl
   logic               play_rd_q;
   logic [BANK_AW-1:0] play_addr_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       play_rd_q <= 1'b0;
     end else begin
@@ -192,7 +238,7 @@ module play_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clk) begin
     if (fetch) begin
       play_addr_q <= BANK_AW'(fetch_index >>> 1);
     end
@@ -203,7 +249,7 @@ module play_ctrl
   logic [SHIFT_DELAY-1:0] read_pipe_q;
   logic [SHIFT_DELAY-1:0] half_pipe_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       move_pipe_q <= '0;
       read_pipe_q <= '0;
@@ -216,19 +262,27 @@ module play_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clk) begin
     half_pipe_q <= {half_pipe_q[SHIFT_DELAY-2:0], fetch_index[0]};
   end
 
   // playback read-data select
   logic [BANK_DW-1:0] bank_word [NUM_SECTORS];
   logic [BANK_DW-1:0] play_word_q;
+  logic               word_clk;
 
   for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_bank_word
     assign bank_word[s] = bank_rd_data[s*BANK_DW +: BANK_DW];
   end
 
-  always_ff @(posedge clk) begin
+  clk_gate u_cg_word (
+    .clk         (clk),
+    .enable      (read_pipe_q[SHIFT_DELAY-2]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (read_pipe_q[SHIFT_DELAY-2]) begin
       play_word_q <= bank_word[play_bank_q];
     end
@@ -299,7 +353,16 @@ module play_ctrl
   end
 
   // start read-data select, straight into the start register
-  always_ff @(posedge clk) begin
+  logic start_clk;
+
+  clk_gate u_cg_start (
+    .clk         (clk),
+    .enable      (start_tag_q[BANK_LATENCY]),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (start_tag_q[BANK_LATENCY] && start_tag_word_q[BANK_LATENCY]) begin
       start_samples_q[2*BANK_DW-1:BANK_DW] <= bank_word[start_bank_q];
     end
@@ -327,5 +390,19 @@ module play_ctrl
   end
 
   assign window_load = fire & ~ping_abort;
+
+`ifndef SYNTHESIS
+  // ring gate check
+  // The rings hold by their own code outside fire, abort and playback, and the
+  // schedule must reload its own value on every stopped edge.
+  ring_stops_settled : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !ring_enable |-> !fetch && !step_move
+      && move_pipe_q === {move_pipe_q[SHIFT_DELAY-2:0], step_move}
+      && read_pipe_q === {read_pipe_q[SHIFT_DELAY-2:0], fetch}
+      && half_pipe_q === {half_pipe_q[SHIFT_DELAY-2:0], fetch_index[0]}
+      && play_rd_q === 1'b0
+  );
+`endif
 
 endmodule

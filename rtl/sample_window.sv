@@ -59,8 +59,21 @@ module sample_window
 
   // window ring, {x2, x1, x0, xm1} at each position
   logic [WINDOW_W-1:0] window_q [NUM_ELEM];
+  logic                window_enable;
+  logic                window_clk;
 
-  always_ff @(posedge clk) begin
+  // The whole ring turns on every playback cycle, so it can only be gated on
+  // playback and the load at the fire, never per element.
+  assign window_enable = load | advance;
+
+  clk_gate u_cg_window (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (load) begin
       for (int p = 0; p < NUM_ELEM; p++) begin
         window_q[p] <= start_window[p];

@@ -48,10 +48,22 @@ module sdm_array
 
   for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_input
     logic selected;
+    logic input_enable;
+    logic input_clk;
 
     assign selected = bus_elem_q == ELEM_W'(e);
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    // open during reset too, so the reset is seen even where a simulator misses its falling edge
+    assign input_enable = selected | clear | ~rst_n;
+
+    clk_gate u_cg_input (
+      .clk         (core_clk),
+      .enable      (input_enable),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
       if (!rst_n) begin
         mod_active_q[e] <= 1'b0;
       end else if (clear) begin
@@ -61,7 +73,7 @@ module sdm_array
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge input_clk) begin
       if (selected) begin
         mod_sample_q[e] <= bus_sample_q;
       end
@@ -73,8 +85,34 @@ module sdm_array
   logic [NUM_ELEM-1:0] elem_out_q;
 
   for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_elem
+    logic active_seen_q;
+    logic integrator_enable;
+    logic integrator_clk;
+
+    // integrator clock
+    // An inactive modulator loads zero into both integrators, so after one such
+    // pulse every further pulse reloads zero. The gate opens while the input is
+    // active and for the pulse after it, and the flag resets to 1 so that the
+    // first pulse after reset clears the integrators.
+    always_ff @(posedge mod_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_seen_q <= 1'b1;
+      end else begin
+        active_seen_q <= mod_active_q[e];
+      end
+    end
+
+    assign integrator_enable = mod_active_q[e] | active_seen_q;
+
+    clk_gate u_cg_integrator (
+      .clk         (mod_clk),
+      .enable      (integrator_enable),
+      .test_enable (scan_en),
+      .gated_clk   (integrator_clk)
+    );
+
     sdm_modulator u_modulator (
-      .mod_clk  (mod_clk),
+      .mod_clk  (integrator_clk),
       .active   (mod_active_q[e]),
       .sample   (mod_sample_q[e]),
       .decision (decision[e])

@@ -466,6 +466,7 @@ module txbf_core
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .clear           (playback_clear),
+    .advance         (ring_advance),
     .in_active       (head_active),
     .in_elem         (head_elem),
     .in_xm1          (head_xm1),
