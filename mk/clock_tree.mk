@@ -14,8 +14,13 @@ CLOCK_DIR       ?= $(BUILD)/clock-tree/$(CLOCK_RUN)
 CLOCK_JOBS      ?= 2
 CLOCK_TARGET    ?= 0.2
 
-# A session takes about 40 s. One that runs for 20 minutes has hung.
-CLOCK_TIMEOUT   ?= 1200
+# The layout must keep every clock gate that synthesis made, so the table
+# compares the routed netlist's gates with this count.
+CLOCK_SYNTH     ?= $(BUILD)/synth/sovite_txbf.v
+CLOCK_GATES     ?= $(shell grep -c '^ *sg13g2_slgcp_1 ' $(CLOCK_SYNTH) 2> /dev/null)
+
+# A session takes about 40 s. One that runs for 10 minutes has hung.
+CLOCK_TIMEOUT   ?= 600
 
 CLOCK_MODES    := func shift mbist
 CLOCK_CORNERS  := slow fast
@@ -29,7 +34,7 @@ CLOCK_SESSIONS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS
 # the generated clocks mix them. A session that stops without its own FAIL line
 # (a crash, a Tcl error or the time-out) still fails with one.
 clock_word = $(word $(1),$(subst _, ,$(2)))
-clock_session = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(3) CLOCK_OUT=$(4) \
+clock_session = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_NETLIST=$(or $(5),$(CLOCK_NETLIST)) CLOCK_SPEF=$(3) CLOCK_OUT=$(4) \
   timeout $(CLOCK_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/clock_tree.tcl
 
 $(CLOCK_DIR)/clock_tree_%.csv: FORCE
@@ -45,20 +50,23 @@ $(CLOCK_DIR)/clock_tree_%.csv: FORCE
 clock-tree-sessions: $(CLOCK_SESSIONS)
 
 clock-tree:
+	@test -n "$(CLOCK_GATES)" || { echo "FAIL clock_tree no clock gate count, $(CLOCK_SYNTH) cannot be read"; exit 1; }
 	$(MAKE) --no-print-directory -j$(CLOCK_JOBS) clock-tree-sessions
 	python3 scripts/clock_tree_table.py --dir $(CLOCK_DIR) --run $(CLOCK_RUN) --modes "$(CLOCK_MODES)" \
-	  --corners "$(CLOCK_CORNERS)" --target $(CLOCK_TARGET)
+	  --corners "$(CLOCK_CORNERS)" --target $(CLOCK_TARGET) --gates $(CLOCK_GATES)
 
 # each script must fail on its bad input
 # An SDC without rb_gclk, a SPEF cut off in the middle, a session stopped by the
-# time-out, a SPEF that annotates no clock net, a missing session and a register
-# tree over its skew target. The one good session must pass first, so that the
-# last two fail on their fault alone.
+# time-out, a SPEF that annotates no clock net, two register clock gates that
+# would share a branch name, a missing session, a register tree over its skew
+# target, a branch pair over it and a netlist that lost a clock gate. The one
+# good session must pass first, so that the table's cases fail on their fault alone.
 CLOCK_SELFTEST := $(BUILD)/clock-tree/selftest
 CLOCK_CASES    := tests/cases/clock_tree
+CLOCK_TABLE_CASES := one_corner over_target cross_over lost_gate
 
 clock-tree-selftest:
-	rm -rf $(CLOCK_SELFTEST); mkdir -p $(CLOCK_SELFTEST)/one_corner $(CLOCK_SELFTEST)/over_target
+	rm -rf $(CLOCK_SELFTEST); mkdir -p $(addprefix $(CLOCK_SELFTEST)/,$(CLOCK_TABLE_CASES))
 	CLOCK_SDC=$(CLOCK_CASES)/func_no_rb_gclk.sdc \
 	  $(call clock_session,func,slow,$(CLOCK_SPEF_slow),$(CLOCK_SELFTEST)) > $(CLOCK_SELFTEST)/no_rb_gclk.log 2>&1; \
 	  test $$? -eq 1
@@ -74,15 +82,28 @@ clock-tree-selftest:
 	$(call clock_session,func,slow,$(CLOCK_CASES)/clock_port_only.spef,$(CLOCK_SELFTEST)) \
 	  > $(CLOCK_SELFTEST)/clock_port_only.log 2>&1; test $$? -eq 1
 	grep "^FAIL clock_tree func_slow [0-9]* clock cell outputs have no parasitics" $(CLOCK_SELFTEST)/clock_port_only.log
-	cp $(CLOCK_CASES)/one_corner/*.csv $(CLOCK_SELFTEST)/one_corner/
+	sed -e 's/\\u_core\.u_clk_rst\.u_mod_gate\.u_cell /\\u_core.gen_bank[3].u_cg_read.u_cell /' \
+	  -e 's/\\u_core\.u_clk_rst\.u_rb_gate\.u_cell /\\u_core.gen_bank[3].u_bank.u_cg_read.u_cell /' \
+	  $(CLOCK_NETLIST) > $(CLOCK_SELFTEST)/same_branch.v
+	$(call clock_session,shift,slow,$(CLOCK_SPEF_slow),$(CLOCK_SELFTEST),$(CLOCK_SELFTEST)/same_branch.v) \
+	  > $(CLOCK_SELFTEST)/same_branch.log 2>&1; test $$? -eq 1
+	grep "^FAIL clock_tree shift_slow clock gate .* both name the branch bank3.read" $(CLOCK_SELFTEST)/same_branch.log
+	rm -f $(CLOCK_SELFTEST)/same_branch.v
+	for case in $(CLOCK_TABLE_CASES); do cp $(CLOCK_CASES)/$$case/*.csv $(CLOCK_SELFTEST)/$$case/; done
 	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/one_corner --run selftest --modes func \
-	  --corners slow --target $(CLOCK_TARGET) > $(CLOCK_SELFTEST)/one_corner.log 2>&1
+	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/one_corner.log 2>&1
 	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/one_corner --run selftest --modes func \
-	  --corners "slow fast" --target $(CLOCK_TARGET) > $(CLOCK_SELFTEST)/missing.log 2>&1; test $$? -eq 1
-	grep "FAIL .*clock_tree_func_fast.csv is missing" $(CLOCK_SELFTEST)/missing.log
-	cp $(CLOCK_CASES)/over_target/*.csv $(CLOCK_SELFTEST)/over_target/
+	  --corners "slow fast" --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/missing.log 2>&1; test $$? -eq 1
+	grep "FAIL .*clock_gates_func_fast.csv is missing" $(CLOCK_SELFTEST)/missing.log
 	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/over_target --run selftest --modes func \
-	  --corners slow --target $(CLOCK_TARGET) > $(CLOCK_SELFTEST)/over_target.log 2>&1; test $$? -eq 1
+	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/over_target.log 2>&1; test $$? -eq 1
 	grep "func slow register_tree: over" $(CLOCK_SELFTEST)/over_target.log
 	grep "FAIL 1 branch figures miss the skew target" $(CLOCK_SELFTEST)/over_target.log
+	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/cross_over --run selftest --modes func \
+	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/cross_over.log 2>&1; test $$? -eq 1
+	grep "func slow register_tree -> mod_gate: over" $(CLOCK_SELFTEST)/cross_over.log
+	grep "FAIL 1 branch pairs miss the skew target" $(CLOCK_SELFTEST)/cross_over.log
+	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/lost_gate --run selftest --modes func \
+	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/lost_gate.log 2>&1; test $$? -eq 1
+	grep "FAIL .*clock gates in the netlist 1, after synthesis 2" $(CLOCK_SELFTEST)/lost_gate.log
 	@echo "clock-tree-selftest: every bad input failed as it must"

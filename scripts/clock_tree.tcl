@@ -245,13 +245,39 @@ proc trace {pin clock} {
   return $trace_of($key)
 }
 
-# Branch names come from the wrapper around a gate or multiplexer
-# (u_core.u_clk_rst.u_mod_gate.u_cell gives mod_gate).
-proc wrapper_name {inst} {
+# branch names
+# A gate or multiplexer names its branch after its wrapper
+# (u_core.u_clk_rst.u_mod_gate.u_cell gives mod_gate). A register clock gate
+# (u_cg_<group>) takes its whole path as well, since the same group name recurs
+# in many units and generate loops. The core level, the u_ and gen_ prefixes and
+# an instance that repeats its loop's name are dropped, so
+# u_core.gen_bank[3].u_bank.u_cg_read.u_cell gives bank3.read.
+proc branch_name {inst} {
   set parts [split [get_full_name $inst] ./]
-  set name [expr {[llength $parts] > 1 ? [lindex $parts end-1] : [lindex $parts 0]}]
-  regsub {^u_} $name {} name
-  return $name
+  set wrapper [expr {[llength $parts] > 1 ? [lindex $parts end-1] : [lindex $parts 0]}]
+  if {![string match u_cg_* $wrapper]} {
+    regsub {^u_} $wrapper {} name
+    return $name
+  }
+  set words {}
+  set loop ""
+  foreach part [lrange $parts 0 end-2] {
+    if {$words eq "" && $part eq "u_core"} {
+      continue
+    }
+    regsub {^(u_|gen_)} $part {} word
+    if {$word eq $loop} {
+      continue
+    }
+    set loop ""
+    if {[regexp {^(.*)\[(\d+)\]$} $word match base index]} {
+      set loop $base
+      set word $base$index
+    }
+    lappend words $word
+  }
+  regsub {^u_cg_} $wrapper {} group
+  return [join [concat $words [list $group]] .]
 }
 
 # branches
@@ -282,7 +308,7 @@ foreach pin $sinks {
   set branch [expr {$kind eq "sram" ? "sram" : "register_tree"}]
   set head $root
   if {$first_head >= 0} {
-    set top [wrapper_name [lindex $cells $first_head 0]]
+    set top [branch_name [lindex $cells $first_head 0]]
     set above [expr {$root eq $core_port ? "register_tree" : $top}]
   }
 
@@ -293,7 +319,7 @@ foreach pin $sinks {
   foreach cell $cells {
     lassign $cell inst class
     if {$class in {gate mux}} {
-      set branch [wrapper_name $inst]
+      set branch [branch_name $inst]
       set head [get_full_name $inst]
     }
     dict set branch_cells [expr {$index < $first_head ? $above : $branch}] $inst $class
@@ -335,7 +361,7 @@ foreach pin $sinks {
     fail "sink $name has no slew"
   }
   set sink($name) [dict create arrival [expr {$arrival - $edge}] kind $kind delayed $delayed \
-    feeds_sram 0 depth $depth slew $slew branch $branch clock [get_name $clock]]
+    feeds_sram 0 depth $depth slew $slew branch $branch clock [get_name $clock] inverted $inverted]
 }
 
 foreach name $expected_clocks {
@@ -343,11 +369,26 @@ foreach name $expected_clocks {
     fail "clock $name reaches no sink"
   }
 }
-foreach gate [get_cells -filter "is_clock_gate"] {
-  if {![info exists branch_sinks([wrapper_name $gate])]} {
+
+# clock gates
+# Each gate of the netlist, found both by its Liberty flag and by the kit's cell
+# name, must head a branch of its own, so that the table can count them.
+set gates [lsort -unique [concat [get_cells -filter "is_clock_gate"] \
+  [get_cells -filter "ref_name == sg13g2_slgcp_1"]]]
+set gate_file [open $out_dir/clock_gates_$tag.csv w]
+puts $gate_file "mode,corner,branch,gate,cell,sinks"
+foreach gate $gates {
+  set name [branch_name $gate]
+  if {![info exists branch_sinks($name)]} {
     fail "clock gate [get_full_name $gate] drives no sink"
   }
+  if {$branch_root($name) ne [get_full_name $gate]} {
+    fail "clock gate [get_full_name $gate] and $branch_root($name) both name the branch $name"
+  }
+  puts $gate_file [join [list $mode $corner $name [get_full_name $gate] [get_property $gate ref_name] \
+    [llength $branch_sinks($name)]] ,]
 }
+close $gate_file
 foreach branch [concat {register_tree sram} [dict keys $branch_cells]] {
   if {![info exists branch_sinks($branch)]} {
     fail "branch $branch has no sinks"
@@ -464,6 +505,104 @@ foreach name [lsort [array names sink]] {
 }
 close $sink_file
 
+# data paths between branches
+# The worst setup and the worst hold path to every endpoint find the branch
+# pairs that exchange data, without enumerating every path. Each side of a pair
+# is the branch of its register, except that the flops behind the SRAM lead's
+# delay cells and the SRAM pins are kept apart as the lead offset. Lockup
+# latches, opposite clock edges and the crossings (timed without clock latency)
+# are left out.
+proc side_of {name} {
+  set figures $::sink($name)
+  if {[dict get $figures kind] eq "sram"} {
+    return sram
+  }
+  if {[dict get $figures delayed]} {
+    return "[dict get $figures branch]+lead"
+  }
+  return [dict get $figures branch]
+}
+
+foreach name [array names sink] {
+  set figures $sink($name)
+  if {[dict get $figures kind] eq "latch"} {
+    continue
+  }
+  set side [side_of $name]
+  set arrival [dict get $figures arrival]
+  if {![info exists side_min($side)] || $arrival < $side_min($side)} {
+    set side_min($side) $arrival
+  }
+  if {![info exists side_max($side)] || $arrival > $side_max($side)} {
+    set side_max($side) $arrival
+  }
+}
+
+set register_paths 0
+foreach path_end [find_timing_paths -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {![$path_end is_check] || [$path_end is_latch_check] || [$path_end is_path_delay]} {
+    continue
+  }
+  set path [$path_end path]
+  set pins [$path pins]
+  set start [lsearch -exact $pins [[$path start_path] pin]]
+  set capture_path [$path_end target_clk_path]
+  if {$start < 0 || $capture_path eq "NULL"} {
+    fail "the path to [get_full_name [$path_end pin]] has no start or capture clock pin"
+  }
+  # input ports
+  if {$start + 1 >= [llength $pins]} {
+    continue
+  }
+  set launch_name [get_full_name [lindex $pins $start+1]]
+  set capture_name [get_full_name [$capture_path pin]]
+  if {![info exists sink($launch_name)] || ![info exists sink($capture_name)]} {
+    continue
+  }
+  if {"latch" in [list [dict get $sink($launch_name) kind] [dict get $sink($capture_name) kind]]} {
+    continue
+  }
+  if {[dict get $sink($launch_name) inverted] != [dict get $sink($capture_name) inverted]} {
+    continue
+  }
+  incr register_paths
+  set launch [side_of $launch_name]
+  set capture [side_of $capture_name]
+  if {$launch eq $capture} {
+    continue
+  }
+
+  set difference [expr {[dict get $sink($capture_name) arrival] - [dict get $sink($launch_name) arrival]}]
+  set key [list $launch $capture]
+  if {![info exists pair_paths($key)]} {
+    set pair_paths($key) 0
+    set pair_min($key) $difference
+    set pair_max($key) $difference
+    set pair_worst($key) [list $difference $launch_name $capture_name]
+  }
+  incr pair_paths($key)
+  set pair_min($key) [expr {min($pair_min($key), $difference)}]
+  set pair_max($key) [expr {max($pair_max($key), $difference)}]
+  if {abs($difference) > abs([lindex $pair_worst($key) 0])} {
+    set pair_worst($key) [list $difference $launch_name $capture_name]
+  }
+}
+if {$register_paths == 0} {
+  fail "no timing path runs between two registers"
+}
+
+set pair_file [open $out_dir/clock_pairs_$tag.csv w]
+puts $pair_file [join {mode corner launch capture paths difference_min_ns difference_max_ns worst_launch
+  worst_capture bound_min_ns bound_max_ns} ,]
+foreach key [lsort [array names pair_paths]] {
+  lassign $key launch capture
+  puts $pair_file [join [list $mode $corner $launch $capture $pair_paths($key) [format %.4f $pair_min($key)] \
+    [format %.4f $pair_max($key)] [lindex $pair_worst($key) 1] [lindex $pair_worst($key) 2] \
+    [format %.4f [expr {$side_min($capture) - $side_max($launch)}]] \
+    [format %.4f [expr {$side_max($capture) - $side_min($launch)}]]] ,]
+}
+close $pair_file
+
 # figures of each branch
 proc spread {values} {
   if {$values eq ""} {
@@ -576,5 +715,6 @@ foreach branch [lsort [array names branch_sinks]] {
 }
 close $csv
 
-puts "clock_tree: $tag written, [array size branch_sinks] branches, [llength $sinks] sinks,\
-  [llength $macros] macros, $shared cells shared by the register tree and the SRAM branch"
+puts "clock_tree: $tag written, [array size branch_sinks] branches, [llength $gates] clock gates,\
+  [llength $sinks] sinks, [llength $macros] macros, $shared cells shared by the register tree and the SRAM\
+  branch, [array size pair_paths] branch pairs on $register_paths register paths"
