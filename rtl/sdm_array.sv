@@ -44,7 +44,9 @@ module sdm_array
 
   // modulator input registers
   logic        [NUM_ELEM-1:0] mod_active_q;
-  logic signed [SAMPLE_W-1:0] mod_sample_q [NUM_ELEM];
+  // Packed, since each element writes its word on its own gated clock and an
+  // unpacked array would be read as a memory with one write port per element.
+  logic [NUM_ELEM-1:0][SAMPLE_W-1:0] mod_sample_q;
 
   for (genvar e = 0; e < NUM_ELEM; e++) begin : gen_input
     logic selected;
