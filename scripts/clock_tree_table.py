@@ -24,7 +24,7 @@ COUNTS = ["registers", "latches", "sram_pins", "delayed_registers", "delayed_not
 NEEDS = {
     "insertion_min_ns": None, "insertion_max_ns": None, "sink_slew_ns": None, "worst_slew_ns": None,
     "register_min_ns": "registers", "register_max_ns": "registers", "register_skew_ns": "registers",
-    "undelayed_skew_ns": "registers", "delayed_min_ns": "delayed_registers", "delayed_max_ns": "delayed_registers",
+    "undelayed_skew_ns": "undelayed_registers", "delayed_min_ns": "delayed_registers", "delayed_max_ns": "delayed_registers",
     "sram_min_ns": "sram_pins", "sram_max_ns": "sram_pins", "sram_lead_min_ns": "sram_pins",
 }
 
@@ -107,6 +107,9 @@ def read_session(folder, mode, corner, gate_count):
             if not row[field].isdigit():
                 fail(f"{name}: {field} of {branch} is '{row[field]}', not a count")
             row[field] = int(row[field])
+        # A branch whose registers all sit behind SRAM lead delay cells has no
+        # undelayed skew to give.
+        row["undelayed_registers"] = row["registers"] - row["delayed_registers"]
         if row["registers"] + row["latches"] + row["sram_pins"] == 0:
             fail(f"{name}: branch {branch} has no sinks")
         for field, count in NEEDS.items():
