@@ -40,7 +40,7 @@ define update_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl $(PNR_HOOKS) $(wildcard constraints/*.sdc)
 
 $(PNR_DIR)/2_1_floorplan.sum: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) FORCE
 	$(update_sum)

@@ -80,10 +80,22 @@ proc protect_sram_pins {} {
   puts "sram pins: $count functional pins kept out of repair"
 }
 
+# The router's own commands stand in hooks, which a stage calls by name where
+# they are loaded.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+proc run_hook {name} {
+  if {[llength [info procs $name]]} {
+    $name
+  }
+}
+
 proc open_stage {stage} {
   global build_dir platform
   read_db $build_dir/$stage.odb
   source $platform/setRC.tcl
+  run_hook hook_estimates
 }
 
 proc save_stage {stage} {

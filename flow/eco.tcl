@@ -38,11 +38,160 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 
+global_route -start_incremental
+
+# clock balance
+# The register gates split the core clock into some seventy branches, which the
+# tree builder balances only coarsely. On extracted wires at the slow corner,
+# small branches and single leaves lay up to 0.13 ns before the median register
+# and the modulator clock's branch 0.15 ns after it, against the 0.2 ns target
+# between registers that exchange data. Each step below is judged on this
+# extraction against the median arrival before any change. Registers behind the
+# SRAM lead delay cells keep their intended offset, and the falling-edge divider
+# of elem_clk is left out.
+proc clock_registers {} {
+  set registers {}
+  set outer {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    set is_gate [string match sg13g2_*lgcp* $master]
+    if {!$is_gate && ![string match sg13g2_*df* $master]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ni {core_clk mod_clk rb_gclk}} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > 4.0} {
+      continue
+    }
+    set gate ""
+    set net [get_nets -of_objects $pin]
+    set leaf_driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    while {1} {
+      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+      if {$driver eq ""} {
+        break
+      }
+      set driver_master [get_property $driver ref_name]
+      if {[string match sg13g2_dlygate* $driver_master]} {
+        set gate lead
+        break
+      }
+      if {[string match sg13g2_*lgcp* $driver_master]} {
+        set gate [get_full_name $driver]
+        break
+      }
+      if {![string match sg13g2_buf_* $driver_master]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+    if {$is_gate} {
+      if {$gate ne "" && $gate ne "lead"} {
+        dict set outer $gate 1
+      }
+      continue
+    }
+    if {$gate ne "lead"} {
+      lappend registers [list $arrival $gate $leaf_driver]
+    }
+  }
+  return [list $registers $outer]
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc arrival_range {registers} {
+  set values [lsort -real [lmap register $registers {lindex $register 0}]]
+  return [format "%.3f to %.3f ns" [lindex $values 0] [lindex $values end]]
+}
+
+lassign [clock_registers] registers outer
+set center [median [lmap register $registers {lindex $register 0}]]
+puts [format "eco: clock registers %s, median %.3f" [arrival_range $registers] $center]
+
+# early branches
+# A buffer goes in front of the clock pin of each gate whose registers arrive,
+# at their median, more than 0.04 ns early, and a second one where they still
+# do. Gates with gates behind them (the modulator clock) are not delayed.
+set balance_count 0
+for {set round 1} {$round <= 2} {incr round} {
+  set branches {}
+  foreach register $registers {
+    lassign $register arrival gate
+    dict lappend branches $gate $arrival
+  }
+  dict for {gate values} $branches {
+    if {$gate ne "" && ![dict exists $outer $gate] && [median $values] < $center - 0.04} {
+      incr balance_count
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $gate/CLK] \
+        -buffer_name clock_balance$balance_count -net_name clock_balance_net$balance_count
+    }
+  }
+  lassign [clock_registers] registers outer
+  puts [format "eco: round %d, %d buffers ahead of early gates, registers %s" $round $balance_count [arrival_range $registers]]
+}
+
+# late branches
+# A gate whose registers arrive, at their median, more than 0.10 ns late takes
+# its clock one level up the tree, from the input of the buffer that fed it.
+set retapped 0
+set branches {}
+foreach register $registers {
+  lassign $register arrival gate
+  dict lappend branches $gate $arrival
+}
+dict for {gate values} $branches {
+  if {$gate eq "" || [median $values] <= $center + 0.10} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set feed ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed [$iterm getInst]
+    }
+  }
+  if {$feed eq "" || ![string match sg13g2_buf_* [[$feed getMaster] getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$feed findITerm A] getNet]
+  incr retapped
+}
+lassign [clock_registers] registers outer
+puts [format "eco: %d late gates fed one level up, registers %s" $retapped [arrival_range $registers]]
+
+# early leaves
+# A leaf of the tree whose registers all arrive more than 0.07 ns early gets a
+# buffer in front of its own buffer's input, so that the leaf's wires stay as
+# they are.
+set leaves {}
+foreach register $registers {
+  lassign $register arrival gate driver
+  dict lappend leaves $driver $arrival
+}
+set leaf_count 0
+dict for {driver values} $leaves {
+  if {[string match clkbuf_* $driver] && [tcl::mathfunc::max {*}$values] < $center - 0.07} {
+    incr leaf_count
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $driver/A] \
+      -buffer_name clock_leaf_balance$leaf_count -net_name clock_leaf_balance_net$leaf_count
+  }
+}
+lassign [clock_registers] registers outer
+puts [format "eco: %d buffers ahead of early leaves, registers %s" $leaf_count [arrival_range $registers]]
+
 # repair
 # The earlier stages repair on estimated wires. Here hold is repaired again on
 # the extraction and aimed at 0.1 ns, twice their margin, because sign-off's own
 # extraction reads a few tens of ps apart.
-global_route -start_incremental
 set_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.1
 repair_timing -setup -skip_pin_swap -setup_margin 0.05
