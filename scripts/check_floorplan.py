@@ -330,6 +330,10 @@ def check_chains(design, lef):
             master = master_of[source[0]]
             if master.startswith("sg13g2_inv_"):
                 inversions += 1
+            elif master == "sg13g2_slgcp_1" and ".u_cg_" in source[0]:
+                # a register gate's flops share the domain of the tree that feeds it
+                net = pin_net.get((source[0], "CLK"))
+                continue
             elif not master.startswith(REPEATERS):
                 return f"{source[0]}/{source[1]}", inversions % 2
             net = pin_net.get((source[0], "A"))
