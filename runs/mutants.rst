@@ -148,3 +148,92 @@ Draw            Mutant                                                Why it sur
 The second draw also set aside 2: 94 by rule (a bank's read enable stuck high on its
 idle memory enable). No test was added for these survivors, and the RTL was not changed
 for them.
+
+Release 1.2
+-----------
+
+Release 1.2 adds register clock gates to the RTL without changing its function. The
+testbench and its cases are locked, so the bench got no new tests in this release and
+no survivor was answered with one. The mutant check ran in runs fn12b and fn16 on the
+RTL of commit 9adfbe6 (later commits change only the flow and documents), first draw
+only::
+
+   signoff run signoff/sovite_txbf.toml --only lock,design,bench,coverage,mutants -j 6
+   signoff run signoff/sovite_txbf16.toml --only lock,design,bench,coverage,mutants -j 4
+
+Both end SIGNOFF PARTIAL with every selected check passed. An earlier 12-element run on
+the RTL before 9adfbe6 failed with 19 of 30 and nothing proved equivalent, because the
+prover could not model the modulator input words as an unpacked array. 9adfbe6 packs them.
+
+=================  ===============  ===============  =============  ======  =====
+Chip               All modules      Control logic    Equivalent     Time    Run
+=================  ===============  ===============  =============  ======  =====
+``sovite_txbf``    26 of 30 (87%)   17 of 20 (85%)   8 and 1        220 s   fn12b
+``sovite_txbf16``  27 of 30 (90%)   17 of 20 (85%)   9 and 1        305 s   fn16
+Bar                26 of 30         14 of 20
+=================  ===============  ===============  =============  ======  =====
+
+The prover left every survivor undecided within its limits. Four are the four survivors
+of the first draw of releases 1.0 and 1.1 under new numbers, and three are new. Where
+two numbers stand, the first is the 12-element one.
+
+=======  ============================================  =======  ====================================================
+Mutant   Change                                        Earlier  Why it survives
+=======  ============================================  =======  ====================================================
+8        play_ctrl: a start-register load also reads   1: 9     unreachable at the ports. Playback's address wins in
+         bank 1                                                 a shared cycle and a host write wins in the bank, and
+                                                                both readers sample bank 1's read register only
+                                                                three cycles after their own reads. Costs power only
+15, 14   readback: ``ev_readback_refused`` loses its   1: 14,   equivalent in practice. Its input is 0 in reset, and
+         reset                                         1: 13    the synchronizer gives at least two edges in reset
+20       core: the fire no longer clears the           1: 20,   equivalent in practice. Check B ends every sector
+         modulators and the interpolator               2: 18    three element periods before the next fire, so all
+                                                                they hold is inactive. The input and pipeline gates
+                                                                lose their fire edge, on which nothing would change
+25       sector_seq: ``next_fire_q`` loses its reset   new      equivalent in practice, since every ARM loads it
+         (12 only, proved equivalent at 16)                     before a fire reads it
+93       delay_engine: ``clamped_q`` toggles in each   new      a weak test. The flag is wrong only when an odd
+         clamp slot whose delay is in range                     number of in-range elements follow the last clamped
+                                                                one. The bench clamps the last elements (8 and up in
+                                                                pitch_clamp, 1 and up in the sequencing run) or all.
+                                                                Clamping element 0 alone would show in the flag
+95       sector_seq: ``pass_busy_q`` stuck at 1        1: 94    equivalent in practice. It is read only while armed,
+                                                                where it is 1 since no pass ends inside the arm
+                                                                check. So the pass gate's opening on a free engine,
+                                                                which it removes, is never used while armed either
+99       readback: ``gap_q`` loads on every frame      new      equivalent while ``scan_en`` is low. The frame gate
+         clock edge, not only on ``rb_tick``                    opens outside a tick only for a launch, which takes
+                                                                priority, or in reset
+=======  ============================================  =======  ====================================================
+
+The prover replaced 0 (``roll_snap_q`` without reset, loaded by every pass), 2 (the
+element table's BIST guard drops a hold cycle in which no access falls), 5 (a case match
+that ``pass_start`` does not use), 7 (a CORDIC state decode in ``done``, which only FINISH
+sets), 23 (bit 2 of ``rotate_angle_q`` cleared while it holds, never read then), 36
+(``element_q`` cleared in MBIST IDLE, where it is 0) and control mutant 102 (109 at 16),
+where the weight ring also turns in the ring gate's tail and each fire reloads it. Mutants 4
+and 24 are gate enables. They drop ``~rst_n`` from element 9's modulator input gate and
+from the delay engine's commit gate, so those gates open less often, but only in reset,
+where every register behind them is held by its asynchronous reset. Nothing freezes and
+the workload's power is unchanged.
+
+Survivor 8 alone adds gate openings. The 14 start loads of other banks in the workload
+(two pings of eight sectors) add 28 reads of bank 1, each opening its access gate for
+two edges and its read gate for one. In the baseline group table one bank's access group
+(76 flops) takes 0.55 mW (12) or 0.66 mW (16) with its clock free and its read register
+0.19 mW, so over 32,900 and 41,400 workload cycles this costs about 1 uW on either chip.
+This is an estimate from the table, not a power run.
+
+=================  ======================  ===================  ============
+Chip               Lines                   Branches             Toggles
+=================  ======================  ===================  ============
+``sovite_txbf``    99.1% (1,320 of 1,332)  97.4% (520 of 534)   not measured
+``sovite_txbf16``  99.1% (1,320 of 1,332)  97.2% (519 of 534)   not measured
+=================  ======================  ===================  ============
+
+The coverage check counts toggles only for emitted Verilog, so report.json has no toggle
+figure for this RTL. The four branches open in release 1.1 are still open. Most new ones
+are hold arms behind a gate that opens only on its load condition (the else of ``if
+(rb_tick)`` in readback is mutant 99's place). Three need traffic that no run sends: ARM
+and ABORT in one write while armed, an ARM during playback, and at 16 elements a pass
+cancelled or restarted in its commit cycle.
