@@ -9,7 +9,9 @@ failing case were kept. Rows D1 to D11 come from the review of the plan, and row
 R1 to R5 from a second review of the fixed plan. Every fix of those rows is written
 into the Sovite-TXBF specification, and where it shows at the pins, into the
 Sovite-TXBF port interface. Rows F1 to F6 come from a review of the frozen design,
-and name the commit, test or run that carries each fix.
+and name the commit, test or run that carries each fix. Rows P1 to P5 come from a
+review of the power recovery plan of release 1.2 (register clock gating), made
+before its RTL changed.
 
 The plan was reviewed at 16 elements. The chip is built with 12, so where a failing
 case depends on the count, the table works it at 12, with an element period of
@@ -284,3 +286,64 @@ scripts is named as such.
      - The record of the closing run names the worst setup and hold path of each
        mode and corner.
      - the run s4 record (commit 93cee78), section Worst paths
+   * - P1
+     - The rings move on every playback cycle. ``window_q`` in the sample window
+       and the phase and weight rings of play control shift on every core edge while
+       a sector plays, so a gate opened in each element's slot freezes the ring and
+       element 1's taps never reach the head.
+     - serious
+     - The rings are gated on playback only (``u_window/u_cg_window``,
+       ``u_play/u_cg_ring``): a fire, an abort, a running sector and five cycles
+       after it. They were not rebuilt as per-element registers, since the
+       baseline puts the whole window ring at 5.3 mW and gating on playback stops
+       it for the 32% of the workload between sectors.
+     - workload, cases and trigger_phases on the RTL and, through sign-off's
+       gate-level check, on the synthesized and final netlists, with the trigger
+       latency at 15 cycles, in runs s5 and ds2 (commit 8006a30)
+   * - P2
+     - MBIST gated on the BIST enable locks the chip. The controller leaves IDLE one
+       edge before the BIST enable rises and writes running, done, fail and the
+       cycle count after it falls, and each wrapper's guard registers must see it
+       fall. A gate on the BIST enable loses the start or freezes in LEAVE, so every
+       later ARM, write and trigger is refused.
+     - serious
+     - The controller's gate (``u_mbist/u_cg_control``) opens on the start request,
+       from ENTER to FINISH and for the ``finished`` pulse. Each wrapper's BIST gate
+       opens on the BIST enable or any of its own guard registers, so it stays open
+       until the guard has seen the enable fall.
+     - mbist on the RTL and both netlists: MBIST start and end, its status frame, a
+       second MBIST behind two readbacks, then ARM, a ping and a read of the result
+       register, and mbist_faults, one stuck bit a macro, in runs s5 and ds2
+   * - P3
+     - A registered enable on the link write side loses the last byte. The FIFO
+       writes each byte on its own ``link_clk`` edge, so an enable from a register
+       would need one more edge for the CRC byte of an ARM, which never comes when
+       the host stops its clock after the packet.
+     - serious
+     - The link write side (``u_link_rx`` storage and write pointers, on
+       ``link_clk``) has no gate.
+     - link on the RTL and both netlists, with the link clock stopped after each
+       packet, in runs s5 and ds2
+   * - P4
+     - Gating the SRAM access registers removes the SRAM lead. These registers sit
+       behind the lead delay cells by design, and a gate that puts them at the
+       register tree's insertion delay cuts the lead to 0.24 to 0.39 ns, so hold
+       fails on ``A_DIN`` and ``A_BM``, where nothing may be added.
+     - serious
+     - The access and BIST registers are gated ahead of their delay cells: the
+       gates are in the RTL, and the clock tree stage adds the delay cells after the
+       tree is built, until each macro leads its registers by 0.40 ns. The SRAM lead
+       is the one named offset of the skew rule.
+     - fast-corner hold in func, mbist and shift, the clock-tree script's lead
+       table and the SRAM pin check, in runs s5 and ds2
+   * - P5
+     - The listed groups give about 18%, not 20%. At about 3.5 uW a flop, 20% needs
+       about 42% of all flop clocks stopped over the workload, and the memory
+       enables save nothing, since they already follow the accesses.
+     - serious
+     - The groups were ranked from the baseline's per-instance power and each
+       group's saving was stated before its RTL changed. The register and tree
+       power of flops that load on under 1% of cycles is 57% of the core power, so
+       the gated set covers far more than 20%.
+     - run record power-baseline, and run record power-1.2 with the power after
+       each kind of change on each chip

@@ -26,15 +26,19 @@ figure depends on the element count the derivative's is given as well.
 Choosing the chip
 =================
 
-A 256-element array takes sixteen ``sovite_txbf16`` or twenty-two ``sovite_txbf``
-(release 1.0), which leave 22 x 12 - 256 = 8 channels spare. One array cannot mix
-the two. Firing times, the tick and every delay count element periods, and an
-element period is 12 core cycles on one chip and 16 on the other, so the same
-sector table would fire at different times.
+A 256-element array takes sixteen ``sovite_txbf16`` or twenty-two ``sovite_txbf``,
+which leave 22 x 12 - 256 = 8 channels spare. One array cannot mix the two.
+Firing times, the tick and every delay count element periods, and an element
+period is 12 core cycles on one chip and 16 on the other, so the same sector table
+would fire at different times.
+
+Release 1.2 gates the clocks of the registers that hold their value, which cuts
+each chip's core power by about 60% with the same function and pins, so a board
+can take release 1.2 chips where it had release 1.0 or 1.1 ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 16 14 14 16
+   :widths: 30 10 14 14 14 18
 
    * - Chip
      - Elements
@@ -42,13 +46,25 @@ sector table would fire at different times.
      - Power a chip
      - Of it in pads
      - Array power
-   * - ``sovite_txbf`` (release 1.0)
+   * - ``sovite_txbf``, release 1.2 (run s5)
+     - 12
+     - 22, 8 spare
+     - 49.8 mW
+     - 29.0 mW
+     - 1,095 mW
+   * - ``sovite_txbf16``, release 1.2 (run ds2)
+     - 16
+     - 16
+     - 62.7 mW
+     - 37.6 mW
+     - 1,004 mW
+   * - ``sovite_txbf``, release 1.0 (run s4)
      - 12
      - 22, 8 spare
      - 82.7 mW
      - 29.0 mW
      - 1,819 mW
-   * - ``sovite_txbf16``
+   * - ``sovite_txbf16``, release 1.1 (run ds1)
      - 16
      - 16
      - 99.2 mW
@@ -56,15 +72,16 @@ sector table would fire at different times.
      - 1,587 mW
 
 The power of a chip is the sign-off command's figure at the typical corner in func
-mode, on the activity of the testbench workload at the chip's own element count:
-run s4 for release 1.0, and run ds1, the derivative's whole sign-off run, which ended
-PASS. The array power is that figure times the number of chips. The workload loads
-the chip and plays two eight-sector pings back to back, so the array figures are
-for sustained pinging.
+mode, on the activity of the testbench workload at the chip's own element count,
+from each release's whole sign-off run, each of which ended PASS. The array power is
+that figure times the number of chips. The workload loads the chip and plays two
+eight-sector pings back to back, so the array figures are for sustained pinging.
 
-A derivative draws 16.5 mW more than a release 1.0 chip, 8.6 mW of it in the pads,
-where four more element outputs switch. The array of sixteen still draws 232 mW
-(13%) less than the array of twenty-two, since it has six chips fewer.
+The pads draw the same in every release, since the element outputs switch as
+before. The core supply of the array of sixteen falls from 986 mW to 403 mW with
+release 1.2, and that of the array of twenty-two from 1,179 mW to 456 mW. The
+array of sixteen still draws 91 mW (8%) less than the array of twenty-two, since
+it has six chips fewer.
 
 
 Supplies and power-up
@@ -293,9 +310,15 @@ on ``elem_out[i]`` for i from 0 to 7, so the scan inputs are on leads 7 to 10 an
 to 18 and the scan outputs on leads 52 to 55 and 58 to 61. A chain takes as many
 shift cycles as it has flops, one fewer for the chain that starts with the
 falling-edge ``elem_clk`` divider. The chain lengths of the final netlist are in the
-hand-off results (952 and 953 flops in run s4 at commit 93cee78, so a load takes
-about 953 x 40 ns = 38.1 us). The derivative's chains hold 1,080 and 1,081 flops
-(run d1), and a load takes 1,081 x 40 ns = 43.2 us.
+hand-off results. In release 1.2 they are 956 and 957 flops (run s5), so a load
+takes about 957 x 40 ns = 38.3 us, and in the derivative 1,085 and 1,086 flops (run
+ds2), 43.4 us.
+
+Since release 1.2 most registers sit behind a clock gate, whose test enable is
+``scan_en``. While ``scan_en`` is high every gate is open and every flop shifts. In
+the capture cycle ``scan_en`` is low and each gate follows its own enable, so a
+register behind a closed gate keeps its shifted value instead of capturing. A
+pattern generator must model the gates as the kit's ``sg13g2_slgcp_1``.
 
 A scan session runs as follows:
 
