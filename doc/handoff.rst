@@ -7,33 +7,36 @@ ring, nine SRAMs, full scan in 8 chains and a March C- MBIST. It is built as two
 chips from the same RTL. They differ in the element count, which the
 ``TXBF_NUM_ELEM`` define sets, and in the core and die outline. Both use the same
 package, pad ring and package pin map, and the top module is ``sovite_txbf`` in
-both. These are the results of their final layouts for chip integration and for
-the package and test teams.
+both. These are the results of their release 1.2 layouts for chip integration and
+for the package and test teams.
 
 =================  =======  ========  ===================  =====================  ===============
 Chip               Release  Elements  Die (um)             Core (um)              Closing run
 =================  =======  ========  ===================  =====================  ===============
-``sovite_txbf``    1.0      12        2,212 x 2,653        1,471.20 x 1,912.68    s4, commit
-                                                                                  93cee78
-``sovite_txbf16``  1.1      16        2,263 x 2,721        1,522.08 x 1,980.72    ds1, commit
-                                                                                  36f0cd8
+``sovite_txbf``    1.2      12        2,212 x 2,653        1,471.20 x 1,912.68    s5, commit
+                                                                                  8006a30
+``sovite_txbf16``  1.2      16        2,263 x 2,721        1,522.08 x 1,980.72    ds2, commit
+                                                                                  8006a30
 =================  =======  ========  ===================  =====================  ===============
 
-Run s4 is the closing sign-off of the frozen 12-element design. Run ds1 is the
-whole sign-off of the 16-element derivative, on the layout that the flow scripts
-build unchanged since commit afff33e. Both ended SIGNOFF PASS in func, shift and
-mbist at the slow, typical and fast corners, and the project's own checks passed
-on both layouts. In run ds1 the IR per mode and electromigration checks first
-stopped on a fault of the IR script in mbist. They were run again on the same
-layout after the fix of commit f546f66 and pass. The release 1.1 runs rebuilt
-both chips from clean clones of commit f546f66 and ended SIGNOFF PASS with
-``--release`` and every own check passing, on layouts bit-identical to those of
-runs s4 and ds1 (run record release-1.1).
+Release 1.2 lowers the core power of both chips by register clock gating in the
+RTL. The function, the pads, the outline and the constraints are those of the
+earlier releases, and the core power on the testbench workload fell from 53.6 to
+20.7 mW at 12 elements and from 61.6 to 25.2 mW at 16 (section Power and IR).
+Runs s5 and ds2 are the whole sign-off of each chip from a clean clone of commit
+8006a30. Both ended SIGNOFF PASS in func, shift and mbist at the slow, typical and
+fast corners. The project's own checks then ran on the same builds, and they give
+the scan, clock tree, port slack, IR and electromigration figures below.
 
-Every figure below is from run s4 for ``sovite_txbf`` and from run ds1 for
-``sovite_txbf16``, or from the project's own checks on those layouts, unless it
-names another run. In the tables the column headed s4 gives the 12-element chip and
-the column headed ds1 the derivative.
+Releases 1.0 (``sovite_txbf``) and 1.1 (``sovite_txbf16``) stay buildable from
+their release commits 4a21761 and f546f66. Their figures are in the records of
+their closing runs s4 and ds1 and of the release runs (run records release-1.0
+and release-1.1).
+
+Every figure below is from run s5 for ``sovite_txbf`` and from run ds2 for
+``sovite_txbf16``, or from the project's own checks on those builds, unless it
+names another run. In the tables the column headed s5 gives the 12-element chip and
+the column headed ds2 the derivative.
 
 
 Timing per mode and corner
@@ -71,94 +74,97 @@ because no endpoint has negative slack.
 
    * - Mode
      - Corner
-     - Setup WNS, s4
-     - Setup WNS, ds1
-     - Hold WNS, s4
-     - Hold WNS, ds1
-     - TNS setup / hold, s4
-     - TNS setup / hold, ds1
+     - Setup WNS, s5
+     - Setup WNS, ds2
+     - Hold WNS, s5
+     - Hold WNS, ds2
+     - TNS setup / hold, s5
+     - TNS setup / hold, ds2
    * - func
      - slow
-     - +1.139
-     - +1.331
-     - +0.339
-     - +0.417
+     - +1.356
+     - +1.543
+     - +0.409
+     - +0.348
      - 0 / 0
      - 0 / 0
    * - func
      - typ
-     - +2.216
-     - +2.394
-     - +0.196
-     - +0.242
+     - +2.412
+     - +2.469
+     - +0.225
+     - +0.214
      - 0 / 0
      - 0 / 0
    * - func
      - fast
-     - +2.846
-     - +2.972
-     - +0.108
-     - +0.129
+     - +2.976
+     - +3.009
+     - +0.107
+     - +0.119
      - 0 / 0
      - 0 / 0
    * - shift
      - slow
-     - +1.475
-     - +2.035
-     - +0.339
-     - +0.381
+     - +1.883
+     - +1.292
+     - +0.361
+     - +0.348
      - 0 / 0
      - 0 / 0
    * - shift
      - typ
-     - +4.638
-     - +4.943
-     - +0.196
-     - +0.219
+     - +4.837
+     - +4.510
+     - +0.205
+     - +0.206
      - 0 / 0
      - 0 / 0
    * - shift
      - fast
-     - +6.269
-     - +6.428
-     - +0.104
-     - +0.113
+     - +6.352
+     - +6.182
+     - +0.102
+     - +0.114
      - 0 / 0
      - 0 / 0
    * - mbist
      - slow
-     - +1.139
-     - +1.331
-     - +0.339
-     - +0.417
+     - +1.356
+     - +1.543
+     - +0.409
+     - +0.348
      - 0 / 0
      - 0 / 0
    * - mbist
      - typ
-     - +2.216
-     - +2.394
-     - +0.196
-     - +0.242
+     - +2.412
+     - +2.469
+     - +0.225
+     - +0.214
      - 0 / 0
      - 0 / 0
    * - mbist
      - fast
-     - +2.846
-     - +2.972
-     - +0.108
-     - +0.129
+     - +2.976
+     - +3.009
+     - +0.107
+     - +0.119
      - 0 / 0
      - 0 / 0
 
 The setup figure covers output ports and recovery checks too, and the hold figure
 covers removal. In shift at the slow corner the worst setup path of both chips is
-the strobe of ``elem_clk`` against the tester's 10 ns budget. In the derivative the
-worst func and mbist figure at the slow and fast corners is a recovery check, the
-release of the core reset into the falling-edge ``elem_clk`` divider through the
-reset tree. Its worst register-to-register setup path at the slow corner has
-+1.369 ns, in the interpolator. The worst paths of run s4 are given in the run s4
-record (section Worst paths). Those of run ds1, from the sign-off timing reports
-(``make worst-paths``), are below. mbist equals func.
+the strobe of ``elem_clk`` against the tester's 10 ns budget, and in the derivative
+it is the worst setup of all. In func and mbist the worst setup of run s5 at the
+slow corner is a register path of 28 stages into the interpolator's shading
+multiply. Every other worst setup in these modes is the ``trig`` input against its
+4.25 ns board budget, behind the hold delay cells that the fast corner needs on
+that input. Most worst hold paths end at an SRAM access or BIST register behind a
+lead delay cell, or at an SRAM input pin. The worst paths below come from the
+sign-off timing reports (``make worst-paths``). mbist equals func.
+
+``sovite_txbf``, run s5:
 
 .. list-table::
    :header-rows: 1
@@ -169,48 +175,123 @@ record (section Worst paths). Those of run ds1, from the sign-off timing reports
      - Path
      - Limited by
    * - func slow setup
-     - +1.331
-     - ``u_clk_rst.u_core_reset_sync.stage_2_q`` to the reset pin of
-       ``u_clk_rst.elem_clk_q`` (recovery)
-     - reset release through 16 stages of the reset tree
+     - +1.356
+     - ``u_play.weight_q[4][11]`` to ``u_interp.shade_high_q9[23]``
+     - logic depth, 28 stages
    * - func slow hold
-     - +0.417
-     - ``u_interp.d2_q2[3]`` to ``u_interp.d2_q3[3]``
+     - +0.409
+     - ``u_interp.x0_q6[1]`` to ``u_interp.x0_q7[1]``
      - clock skew against a short path
    * - func fast setup
-     - +2.972
-     - as func slow setup
-     - as func slow setup
+     - +2.976
+     - port ``trig`` to ``u_seq.trig_meta_q``
+     - 4.25 ns board budget, 8 hold delay cells (1.14 ns)
    * - func fast hold
-     - +0.129
-     - ``u_mbist.bist_addr[8]`` to ``gen_bank[6].u_bank.bist_addr_q[8]``
+     - +0.107
+     - ``u_mbist.bist_ren`` to ``gen_bank[2].u_bank.bist_men_q``
      - clock skew, the capture clock passes an SRAM lead delay cell
    * - shift slow setup
-     - +2.035
+     - +1.883
      - ``u_clk_rst.elem_clk_q`` to port ``elem_clk``
-     - 10 ns tester budget, the 30 mA pad takes 4.32 ns into 8 pF
+     - 10 ns tester budget, the 30 mA pad takes 4.33 ns into 8 pF
    * - shift slow hold
-     - +0.381
-     - ``gen_bank[2].u_bank.bist_request_q`` to the scan input of
-       ``gen_bank[2].u_bank.bm_q[6]``
-     - hold padding on a scan hop into a register behind a lead delay cell
+     - +0.361
+     - ``gen_bank[1].u_bank.bist_addr_q[2]`` to the scan input of
+       ``gen_bank[1].u_bank.addr_q[6]``
+     - clock skew on a scan hop into a register behind a lead delay cell
    * - shift fast setup
-     - +6.428
+     - +6.352
      - ``u_clk_rst.elem_clk_q`` to port ``elem_clk``
      - tester budget
    * - shift fast hold
-     - +0.113
-     - ``gen_bank[2].u_bank.read_q[11]`` to the scan input of
-       ``gen_bank[2].u_bank.bm_q[11]``
-     - clock skew on a scan hop into a register behind a lead delay cell
+     - +0.102
+     - ``gen_bank[1].u_bank.read_q[15]`` to the scan input of
+       ``gen_bank[1].u_bank.bist_addr_q[3]``
+     - hold padding on a scan hop into a register behind a lead delay cell
+
+``sovite_txbf16``, run ds2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 44 32
+
+   * - Mode, check
+     - Slack (ns)
+     - Path
+     - Limited by
+   * - func slow setup
+     - +1.543
+     - port ``trig`` to ``u_seq.trig_meta_q``
+     - 4.25 ns board budget, 8 hold delay cells (2.69 ns)
+   * - func slow hold
+     - +0.348
+     - ``gen_bank[1].u_bank.bm_q[8]`` to pin ``A_BM[8]`` of its SRAM
+     - the macro's hold time (0.83 ns) against the SRAM lead
+   * - func fast setup
+     - +3.009
+     - as func slow setup
+     - 4.25 ns board budget, 8 hold delay cells (1.13 ns)
+   * - func fast hold
+     - +0.119
+     - ``gen_bank[3].u_bank.guard_q[1]`` to ``gen_bank[3].u_bank.bist_men_q``
+     - clock skew, the capture clock passes an SRAM lead delay cell
+   * - shift slow setup
+     - +1.292
+     - ``u_clk_rst.elem_clk_q`` to port ``elem_clk``
+     - 10 ns tester budget, the 30 mA pad takes 4.58 ns into 8 pF
+   * - shift slow hold
+     - +0.348
+     - as func slow hold
+     - as func slow hold
+   * - shift fast setup
+     - +6.182
+     - ``u_clk_rst.elem_clk_q`` to port ``elem_clk``
+     - tester budget
+   * - shift fast hold
+     - +0.114
+     - ``gen_bank[2].u_bank.bist_ren_q`` to the scan input of
+       ``gen_bank[3].u_bank.bist_addr_q[7]``
+     - hold padding on a scan hop into a register behind a lead delay cell
 
 ===============================  ======  ======
-Endpoints                        s4      ds1
+Endpoints                        s5      ds2
 ===============================  ======  ======
-timed endpoints                  51,744  57,938
+timed endpoints                  52,297  58,561
 timing exceptions                11      11
 endpoints under an exception     112     112
 ===============================  ======  ======
+
+Clock gates
+-----------
+
+Release 1.2 puts 72 register clock gates into the 12-element chip and 80 into the
+derivative, besides the divider gates of ``mod_clk`` and ``rb_gclk``, so the
+timing tables hold 74 and 82 gates. Each is the kit's ``sg13g2_slgcp_1`` behind the
+``clk_gate`` wrapper, with its enable taken from registers and its test enable on
+``scan_en``. Run record power-1.2 lists every gate with its enable. Setup and hold
+at each gate's enable and test enable pins are timed like any other endpoint. The
+table gives the worst of all gates in each mode and corner, from the gating slack
+script (``make gating-slack``) on the sign-off timing tables of runs s5 and ds2.
+
+=====  ======  ===========  ==========  ===========  ==========
+Mode   Corner  Setup, s5    Hold, s5    Setup, ds2   Hold, ds2
+=====  ======  ===========  ==========  ===========  ==========
+func   slow    +1.522       +0.983      +2.170       +0.977
+func   typ     +4.229       +0.569      +4.548       +0.573
+func   fast    +5.716       +0.349      +5.881       +0.346
+shift  slow    +20.371      +0.983      +21.185      +0.977
+shift  typ     +24.102      +0.569      +24.729      +0.573
+shift  fast    +26.216      +0.349      +26.627      +0.346
+mbist  slow    +1.522       +0.983      +2.170       +0.977
+mbist  typ     +4.229       +0.569      +4.548       +0.573
+mbist  fast    +5.716       +0.349      +5.881       +0.346
+=====  ======  ===========  ==========  ===========  ==========
+
+In func the tightest setup is the enable of ``u_interp/u_cg_pipeline``, which comes
+from ``u_seq.fire`` (s5), and that of ``gen_bank[1].u_bank/u_cg_access`` from the
+sequencer's state (ds2). The tightest hold is a bank read gate's enable from its
+``read_done_q`` (s5) and a modulator integrator gate's from its ``active_seen_q``
+(ds2). Shift runs at 40 ns, and ``scan_en`` holds every gate open there.
 
 Port groups
 -----------
@@ -224,10 +305,10 @@ the kit's rules in run record port-slack.
 The figures are the port slack script's (``make port-slack``) on the layout and
 parasitics of each chip's closing run, setup then hold in ns, each the worst of the
 slow and fast corners. With the board loads alone they equal the sign-off command's
-endpoint table, in all 108 comparisons for run ds1. The one exception is the link
-hold of run s4. That table lists the worst ``link_valid`` endpoint under its
-register's own feedback path, so it gives the port path up to 0.06 ns more slack
-than the script does.
+endpoint table in 102 of the 108 comparisons of each chip. The other six are the
+link hold in func and mbist at each corner. There that table lists the worst link
+endpoint under its storage register's own feedback path, so it gives the port path
+0.22 to 0.56 ns more slack than the script does.
 
 .. list-table::
    :header-rows: 1
@@ -236,52 +317,52 @@ than the script does.
    * - Group
      - Modes
      - Budget, load
-     - s4
-     - s4, bond pad
-     - ds1
-     - ds1, bond pad
+     - s5
+     - s5, bond pad
+     - ds2
+     - ds2, bond pad
    * - ``elem_out[*]`` at ``elem_clk``
      - func, mbist
      - valid 7.7 ns before the edge, 8 pF
-     - +4.772 / +2.156
-     - +4.801 / +2.055
-     - +4.799 / +2.574
-     - +4.827 / +2.473
+     - +4.215 / +2.541
+     - +4.295 / +2.439
+     - +4.806 / +2.083
+     - +4.834 / +1.982
    * - ``rb_data[*]`` at ``rb_clk``
      - func, mbist
      - valid 27 ns before the edge, 10 pF
-     - +22.517 / +15.704
-     - +22.516 / +15.700
-     - +22.791 / +15.899
-     - +22.789 / +15.895
+     - +21.584 / +16.341
+     - +21.582 / +16.336
+     - +22.363 / +15.568
+     - +22.361 / +15.563
    * - ``link_data[*]``, ``link_valid`` at ``link_clk``
      - func, mbist
      - 0 to 9 ns after the edge
-     - +2.720 / +0.706
-     - +2.686 / +0.701
-     - +2.196 / +0.687
-     - +2.083 / +0.681
+     - +4.018 / +0.570
+     - +3.906 / +0.564
+     - +2.249 / +0.607
+     - +2.136 / +0.601
    * - ``trig`` at ``core_clk``
      - func, mbist
      - 0 to 4.25 ns after the edge
-     - +1.162 / +0.406
-     - +1.048 / +0.400
-     - +1.396 / +0.288
-     - +1.282 / +0.283
+     - +1.438 / +0.314
+     - +1.325 / +0.308
+     - +1.543 / +0.271
+     - +1.429 / +0.266
    * - tester inputs at ``core_clk``
      - shift
      - 0 to 10 ns after the edge
-     - +4.447 / +0.292
-     - +4.414 / +0.286
-     - +6.782 / +0.288
-     - +6.844 / +0.283
+     - +5.887 / +0.132
+     - +5.949 / +0.126
+     - +5.135 / +0.162
+     - +5.102 / +0.157
    * - outputs at ``core_clk``
      - shift
      - valid 10 ns before the edge, 8 pF and 10 pF
-     - +1.475 / +2.334
-     - +1.176 / +2.393
-     - +2.035 / +2.272
-     - +1.737 / +2.331
+     - +1.883 / +2.334
+     - +1.584 / +2.393
+     - +1.292 / +2.377
+     - +0.993 / +2.436
 
 The bond pad delays each forwarded clock as much as its data, so in func and mbist
 the element outputs gain setup slack, and both output groups lose a little hold
@@ -289,17 +370,21 @@ slack. The largest loss in both chips is the shift strobe of ``elem_clk`` at the
 slow corner (0.30 ns), most of it the ``core_clk`` input pad's added load on the
 SDC's board driver. A third case adds the output pad cell's own net metal
 (0.203 pF) as well, in case its Liberty leaves it out, and moves no figure above by
-more than 0.03 ns. At the typical corner every group of both chips has more slack
-than at the worse of slow and fast. With the bond pad the worst typical setup is on
-``trig`` (+2.151 ns in s4, +2.329 ns in ds1) and the worst typical hold on the
-tester inputs in shift (+0.475 ns and +0.459 ns). For run s4 the typical corner was
-timed after the release commit, on the same layout and parasitics.
+more than 0.03 ns. No group of either chip has less slack at the typical corner
+than at the worse of slow and fast. With the bond pad the worst typical setup is
+on ``trig`` (+2.346 ns in s5, +2.404 ns in ds2) and the worst typical hold on the
+tester inputs in shift (+0.283 ns and +0.280 ns).
+
+The tightest tester input hold is ``link_data`` (scan in) in s5 and ``scan_en`` in
+ds2, both at the fast corner.
 
 Timing exceptions
 -----------------
 
 Every exception in the constraints, with its reason. Both chips read the same
-constraints, and the functional SDC is also read in the mbist mode.
+constraints, and the functional SDC is also read in the mbist mode. The register
+clock gates of release 1.2 added none, so the list is that of releases 1.0 and
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -403,212 +488,368 @@ Clock tree
 ==========
 
 The core clock reaches the registers through one tree that the tree builder makes
-with a 0.2 ns skew target. The nine SRAMs get a short branch of their own, built by
-the clock tree stage so that the macros are clocked early. The two clock gates
-(``mod_clk`` and ``rb_gclk``) and the link clock multiplexer each drive a tree of
-their own. In shift mode the link branch runs on the core clock through the
-multiplexer, and every sink belongs to one scan clock.
+with a 0.2 ns skew target. In release 1.2 most registers sit behind a register
+clock gate, and each gate heads a branch of its own, named from its path
+(``engine.pass`` for ``u_engine/u_cg_pass``). The register tree keeps the 205
+registers that stay on the free clock in both chips. The nine SRAMs get a short
+branch of their own, built by the clock tree stage so that the macros are clocked
+early. The divider gates (``mod_gate`` for ``mod_clk`` and ``rb_gate`` for
+``rb_gclk``) and the link clock multiplexer each drive a tree of their own, and the
+modulators' integrator gates sit behind ``mod_clk``. That makes 77 branches at 12
+elements and 85 at 16. The ECO stage then balances the gate branches against the
+register tree on its own extraction (run record clock-balance). In shift mode every
+gate is open, the link branch runs on the core clock through the multiplexer, and
+every sink belongs to one scan clock.
 
 The clock tree script (``make clock-tree``) measures every branch on the final
 layout with the SPEF that sign-off extracted, in each mode at the slow and fast
 corners. Arrivals are nominal, without the OCV derate, and counted from the clock's
-rising edge at its port. Release 1.0 was measured in run clock-tree-1.0 on the
-release 1.0 layout, which is the layout of run s4. The derivative was measured by
-the same check as part of run ds1. In both chips the mbist mode gives the func
-figures in every branch.
+rising edge at its port. It ran as an own check on the builds of runs s5 and ds2
+and passed on both. In both chips the mbist mode gives the func figures in every
+branch.
 
-Hand-off tables
----------------
+Branches
+--------
 
-Insertion delay and skew in ns, slew in ps. Insertion covers every sink of the
-branch, lockup latches included. Skew is taken over the flip-flops, and the figure
-in brackets leaves out the SRAM registers behind lead delay cells. The SRAM branch
-gives its lowest lead instead. Slew is the worst at any clock pin of the branch,
-the clock pad's output included. The last two rows hold in shift mode only.
+Insertion delay and skew in ns, slew in ps, counted over every branch of a kind.
+Insertion covers every sink of the branch, lockup latches included. Skew is the
+worst spread of one branch over its flip-flops, leaving out the SRAM registers
+behind lead delay cells. The SRAM branch gives its lowest lead instead. Slew is the
+worst at any clock pin of the branch, the clock pad's output included. The last
+two rows hold in shift mode only.
 
-``sovite_txbf``, run clock-tree-1.0:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 14 14 12 12 9 12 7
-
-   * - Branch
-     - Insertion, slow
-     - Insertion, fast
-     - Skew, slow
-     - Skew, fast
-     - Slew slow / fast
-     - Buf / inv / delay
-     - Depth
-   * - register_tree
-     - 2.091 to 2.939
-     - 0.873 to 1.249
-     - 0.819 (0.187)
-     - 0.354 (0.093)
-     - 349 / 159
-     - 1171 / 1 / 101
-     - 11
-   * - sram
-     - 1.137 to 1.199
-     - 0.496 to 0.526
-     - lead 0.983
-     - lead 0.400
-     - 349 / 159
-     - 12 / 0 / 0
-     - 3
-   * - mod_gate
-     - 2.219 to 2.289
-     - 0.957 to 0.993
-     - 0.071
-     - 0.035
-     - 124 / 58
-     - 88 / 0 / 0
-     - 11
-   * - rb_gate
-     - 2.235 to 2.240
-     - 0.965 to 0.966
-     - 0.004
-     - 0.002
-     - 125 / 58
-     - 4 / 0 / 0
-     - 11
-   * - link_clk_mux
-     - 1.249 to 1.409
-     - 0.531 to 0.595
-     - 0.156
-     - 0.062
-     - 201 / 84
-     - 33 / 0 / 0
-     - 6
-   * - link_clk_mux (shift)
-     - 2.140 to 2.300
-     - 0.926 to 0.990
-     - 0.156
-     - 0.062
-     - 123 / 59
-     - 32 / 0 / 0
-     - 10
-   * - scan_clock (shift)
-     - 1.137 to 2.939
-     - 0.496 to 1.249
-     - 0.819 (0.187)
-     - 0.354 (0.098)
-     - 349 / 159
-     - 1307 / 1 / 101
-     - 11
-
-``sovite_txbf16``, run ds1:
+``sovite_txbf``, run s5:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 12 12 9 12 7
+   :widths: 24 8 8 13 13 11 10 9 6
 
-   * - Branch
+   * - Kind
+     - Branches
+     - Flops
      - Insertion, slow
      - Insertion, fast
-     - Skew, slow
-     - Skew, fast
+     - Skew slow / fast
      - Slew slow / fast
-     - Buf / inv / delay
+     - Buf / delay
      - Depth
-   * - register_tree
-     - 2.004 to 2.838
-     - 0.841 to 1.206
-     - 0.833 (0.190)
-     - 0.363 (0.085)
-     - 346 / 157
-     - 1315 / 1 / 289
+   * - register tree
+     - 1
+     - 205
+     - 2.169 to 2.360
+     - 0.919 to 1.019
+     - 0.191 / 0.100
+     - 349 / 159
+     - 102 / 0
      - 10
-   * - sram
-     - 1.129 to 1.203
-     - 0.495 to 0.532
-     - lead 0.934
-     - lead 0.382
-     - 346 / 157
-     - 12 / 0 / 0
+   * - SRAM branch
+     - 1
+     - 0
+     - 1.154 to 1.207
+     - 0.505 to 0.531
+     - lead 1.070 / 0.450
+     - 349 / 159
+     - 12 / 0
      - 3
-   * - mod_gate
-     - 2.088 to 2.180
-     - 0.890 to 0.940
-     - 0.092
-     - 0.050
-     - 126 / 73
-     - 110 / 0 / 0
-     - 9
-   * - rb_gate
-     - 2.084 to 2.117
-     - 0.863 to 0.877
-     - 0.003
-     - 0.001
-     - 115 / 48
-     - 3 / 0 / 0
-     - 9
-   * - link_clk_mux
-     - 1.222 to 1.387
-     - 0.520 to 0.581
-     - 0.146
-     - 0.051
+   * - ``mod_gate``, ``rb_gate``
+     - 2
+     - 28
+     - 2.154 to 2.290
+     - 0.928 to 0.977
+     - 0.059 / 0.015
+     - 161 / 107
+     - 20 / 0
+     - 8 to 9
+   * - ``link_clk_mux``
+     - 1
+     - 171
+     - 1.216 to 1.338
+     - 0.500 to 0.552
+     - 0.078 / 0.034
      - 200 / 84
-     - 31 / 0 / 0
-     - 6
-   * - link_clk_mux (shift)
-     - 2.064 to 2.228
-     - 0.885 to 0.947
-     - 0.146
-     - 0.051
-     - 123 / 60
-     - 30 / 0 / 0
-     - 10
-   * - scan_clock (shift)
-     - 1.129 to 2.838
-     - 0.495 to 1.206
-     - 0.833 (0.224)
-     - 0.363 (0.104)
+     - 31 / 0
+     - 5
+   * - memory access and BIST gates
+     - 18
+     - 948
+     - 2.159 to 3.025
+     - 0.931 to 1.293
+     - 0.051 / 0.025
+     - 178 / 90
+     - 186 / 198
+     - 9 to 11
+   * - memory read gates
+     - 9
+     - 304
+     - 2.235 to 2.330
+     - 0.953 to 1.025
+     - 0.057 / 0.024
+     - 174 / 74
+     - 55 / 0
+     - 9
+   * - modulator input gates
+     - 12
+     - 204
+     - 2.249 to 2.290
+     - 0.967 to 0.987
+     - 0.012 / 0.005
+     - 142 / 64
+     - 57 / 0
+     - 9 to 10
+   * - integrator gates (``mod_clk``)
+     - 12
+     - 528
+     - 2.129 to 2.164
+     - 0.940 to 0.962
+     - 0.009 / 0.005
+     - 126 / 58
+     - 87 / 0
+     - 8
+   * - other register gates
+     - 21
+     - 5,267
+     - 2.161 to 2.408
+     - 0.933 to 1.060
+     - 0.168 / 0.059
+     - 273 / 176
+     - 892 / 0
+     - 8 to 10
+   * - ``link_clk_mux`` (shift)
+     - 1
+     - 171
+     - 2.119 to 2.241
+     - 0.918 to 0.970
+     - 0.078 / 0.034
+     - 184 / 72
+     - 30 / 0
+     - 8
+   * - scan clock (shift)
+     - 1
+     - 7,655
+     - 1.154 to 3.025
+     - 0.505 to 1.293
+     - 0.279 / 0.141
+     - 349 / 176
+     - 1,441 / 198
+     - 11
+
+``sovite_txbf16``, run ds2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 13 13 11 10 9 6
+
+   * - Kind
+     - Branches
+     - Flops
+     - Insertion, slow
+     - Insertion, fast
+     - Skew slow / fast
+     - Slew slow / fast
+     - Buf / delay
+     - Depth
+   * - register tree
+     - 1
+     - 205
+     - 2.198 to 2.369
+     - 0.944 to 1.023
+     - 0.171 / 0.079
      - 346 / 157
-     - 1470 / 1 / 289
+     - 125 / 0
      - 10
+   * - SRAM branch
+     - 1
+     - 0
+     - 1.127 to 1.254
+     - 0.490 to 0.561
+     - lead 1.019 / 0.432
+     - 346 / 157
+     - 12 / 0
+     - 3
+   * - ``mod_gate``, ``rb_gate``
+     - 2
+     - 36
+     - 2.202 to 2.408
+     - 0.962 to 1.027
+     - 0.066 / 0.023
+     - 217 / 135
+     - 23 / 0
+     - 9
+   * - ``link_clk_mux``
+     - 1
+     - 171
+     - 1.244 to 1.306
+     - 0.505 to 0.533
+     - 0.039 / 0.014
+     - 200 / 84
+     - 32 / 0
+     - 5
+   * - memory access and BIST gates
+     - 18
+     - 948
+     - 2.223 to 2.946
+     - 0.958 to 1.278
+     - 0.043 / 0.017
+     - 198 / 133
+     - 176 / 56
+     - 9 to 11
+   * - memory read gates
+     - 9
+     - 304
+     - 2.260 to 2.373
+     - 0.982 to 1.030
+     - 0.046 / 0.018
+     - 168 / 70
+     - 57 / 0
+     - 9 to 10
+   * - modulator input gates
+     - 16
+     - 272
+     - 2.293 to 2.374
+     - 1.007 to 1.035
+     - 0.012 / 0.006
+     - 144 / 65
+     - 69 / 0
+     - 10
+   * - integrator gates (``mod_clk``)
+     - 16
+     - 704
+     - 2.298 to 2.341
+     - 1.004 to 1.024
+     - 0.011 / 0.007
+     - 130 / 60
+     - 116 / 0
+     - 9
+   * - other register gates
+     - 21
+     - 6,043
+     - 2.188 to 2.436
+     - 0.924 to 1.051
+     - 0.152 / 0.052
+     - 195 / 101
+     - 951 / 0
+     - 9 to 11
+   * - ``link_clk_mux`` (shift)
+     - 1
+     - 171
+     - 2.133 to 2.195
+     - 0.911 to 0.939
+     - 0.039 / 0.014
+     - 154 / 62
+     - 31 / 0
+     - 9
+   * - scan clock (shift)
+     - 1
+     - 8,683
+     - 1.127 to 2.946
+     - 0.490 to 1.278
+     - 0.281 / 0.133
+     - 346 / 157
+     - 1,560 / 56
+     - 11
 
-The 0.2 ns target applies to each tree that the builder made, judged on its
-flip-flops without the delayed SRAM registers. Every such tree of both chips is
-within it at both corners, the worst being the register tree at 0.187 ns (s4) and
-0.190 ns (ds1) at the slow corner. The scan clock spans all the trees, which the
-builder does not balance against each other, so it has no target. In the
-derivative its flip-flops without delay cells spread by 0.224 ns at the slow corner.
+The memory gates are the access, read and BIST gates of each bank and of the
+element table. The other register gates are those of the delay engine and its
+CORDIC, the sequencer, the configuration registers, the packet receiver, the
+readback, the MBIST controller, the sample window, the play control and the
+interpolator.
 
-The worst slew of each chip is at the output of the ``core_clk`` pad, which drives
-the roots of the register tree and of the SRAM branch (tables above). At the sinks
-it is 168 ps (s4) and 174 ps (ds1) at the slow corner, on registers behind lead
-delay cells. Sign-off's clock slew check (typical corner, clock pins, 150 ps) read
-105 ps in run s4 and 108 ps in run ds1. The SDC sets no slew limit on clock paths.
+The 0.2 ns target applies within each branch, judged on its flip-flops without
+the delayed SRAM registers. Every branch of both chips is within it at both
+corners, the worst being the register tree at 0.191 ns (s5) and 0.171 ns (ds2) at
+the slow corner. The access branches whose registers all sit behind lead delay
+cells (eight of nine in s5, two in ds2) have no undelayed skew. Their registers
+spread by at most 0.113 ns (s5) and 0.100 ns (ds2) among themselves. The scan clock
+spans every branch, and its flip-flops without delay cells spread by 0.279 ns (s5)
+and 0.281 ns (ds2) at the slow corner. No target applies to that spread as a whole.
+What counts is the skew between registers that exchange data (section Between
+branches).
+
+Across the whole core the undelayed registers of the functional branches span
+these arrivals, in ns (the link branch left out):
+
+=====  ======  =====================================  ===================================  ======
+Chip   Corner  Earliest branch, first register        Latest branch, last register         Spread
+=====  ======  =====================================  ===================================  ======
+s5     slow    ``sdm.elem4.integrator``, 2.129        ``engine.commit``, 2.408             0.279
+s5     fast    ``register_tree``, 0.919               ``engine.commit``, 1.060             0.141
+ds2    slow    ``register_tree``, 2.198               ``seq.table``, 2.436                 0.238
+ds2    fast    ``engine.pass``, 0.924                 ``bank2.access``, 1.057              0.133
+=====  ======  =====================================  ===================================  ======
+
+Between branches
+----------------
+
+Registers in two branches that exchange data must also stay within 0.2 ns of each
+other. The clock tree script takes the worst setup and the worst hold path to
+every register endpoint in the mode, groups them by launch and capture branch, and
+judges the capture arrival minus the launch arrival on each pair. Pairs with the
+SRAM pins or with the registers behind lead delay cells are the intended lead
+offset (below), listed but not judged. The table sums the judged pairs. A negative
+figure means the capture clock comes early, which costs setup margin, and a
+positive one costs hold margin.
+
+=====  ============  =====  ======  =====================================  =====================================
+Chip   Mode, corner  Pairs  Paths   Capture earliest (ns), pair            Capture latest (ns), pair
+=====  ============  =====  ======  =====================================  =====================================
+s5     func, slow    149    11,751  -0.197, ``register_tree`` to           +0.193, ``engine.pass`` to
+                                    ``rb_gate``                            ``engine.commit``
+s5     func, fast    143    11,840  -0.064, ``window.window`` to           +0.110, ``engine.pass`` to
+                                    ``interp.pipeline``                    ``engine.commit``
+s5     shift, slow   355    8,705   -0.192, ``window.window`` to           +0.193, ``engine.pass`` to
+                                    ``interp.pipeline``                    ``engine.commit``
+s5     shift, fast   351    8,641   -0.093, ``engine.commit`` to           +0.110, ``engine.pass`` to
+                                    ``engine.pass``                        ``engine.commit``
+ds2    func, slow    194    14,876  -0.165, ``register_tree`` to           +0.151, ``pkt_rx.framing`` to
+                                    ``rb_gate``                            ``seq.table``
+ds2    func, fast    195    14,928  -0.097, ``register_tree`` to           +0.085, ``pkt_rx.wave`` to
+                                    ``engine.pass``                        ``bank2.access``
+ds2    shift, slow   468    12,044  -0.194, ``register_tree`` to           +0.195, ``link_clk_mux`` to
+                                    ``link_clk_mux``                       ``register_tree``
+ds2    shift, fast   467    12,098  -0.092, ``register_tree`` to           +0.093, ``link_clk_mux`` to
+                                    ``link_clk_mux``                       ``register_tree``
+=====  ============  =====  ======  =====================================  =====================================
+
+Every judged pair of both chips is within 0.2 ns in every mode and at both
+corners, and mbist gives the same pairs and worst figures as func. The margin is thin at the slow corner,
+where the worst pair lies 3 ps (s5) and 5 ps (ds2) inside the target. Note that
+the table judges the paths found, not every pair of registers. The script also
+gives each pair's bound, the least and greatest arrival difference over any two
+of its flip-flops. At the slow corner that bound passes 0.2 ns on up to six pairs
+of branches in a mode, at most 0.239 ns in s5 (``engine.commit`` and the register
+tree) and 0.238 ns in ds2 (the register tree and ``seq.table``), while the worst
+paths found between those branches stay within the target (run record
+clock-balance, section What stays open).
 
 Intended offsets
 ----------------
 
 Two offsets are there by design, and neither is a skew miss. The first is the SRAM
-branch. Its three levels reach each macro about 1 ns (slow) and 0.4 ns (fast) ahead
-of the registers that drive the macro's inputs, because the macros' input hold times
-(0.31 to 0.36 ns at the fast corner) exceed a register's clock-to-output and no
-buffer may stand on those pins. The lead is the earliest arrival at a register in
-the fan-in of a checked input, minus the arrival at the clock pin that checks it.
-Lead in ns:
+branch. Its three levels reach each macro 1.0 to 1.7 ns (slow) and 0.43 to 0.70 ns
+(fast) ahead of the registers that drive the macro's inputs, because the macros'
+input hold times (0.31 to 0.36 ns at the fast corner) exceed a register's
+clock-to-output and no buffer may stand on those pins. The lead is the earliest
+arrival at a register in the fan-in of a checked input, minus the arrival at the
+clock pin that checks it. Release 1.2 gates the access and BIST registers of each
+macro ahead of their delay cells, and the lead of every macro was measured again
+on the final layouts. Lead in ns, the same in every mode:
 
 ================================  ==========  ==========  ==========  ==========
-SRAM                              s4, slow    s4, fast    ds1, slow   ds1, fast
+SRAM                              s5, slow    s5, fast    ds2, slow   ds2, fast
 ================================  ==========  ==========  ==========  ==========
-``gen_bank[0]``                   1.026       0.433       1.432       0.604
-``gen_bank[1]``                   1.001       0.427       0.934       0.394
-``gen_bank[2]``                   1.085       0.450       0.971       0.395
-``gen_bank[3]``                   1.095       0.454       0.971       0.395
-``gen_bank[4]``                   1.027       0.413       1.461       0.613
-``gen_bank[5]``                   1.026       0.412       1.465       0.615
-``gen_bank[6]``                   0.983       0.400       0.994       0.394
-``gen_bank[7]``                   1.019       0.416       1.009       0.416
-``u_elem_table``                  1.050       0.433       0.952       0.382
+``gen_bank[0]``                   1.656       0.702       1.021       0.432
+``gen_bank[1]``                   1.070       0.450       1.019       0.442
+``gen_bank[2]``                   1.174       0.492       1.072       0.453
+``gen_bank[3]``                   1.158       0.483       1.070       0.442
+``gen_bank[4]``                   1.646       0.700       1.095       0.466
+``gen_bank[5]``                   1.123       0.466       1.160       0.494
+``gen_bank[6]``                   1.193       0.498       1.170       0.521
+``gen_bank[7]``                   1.094       0.455       1.180       0.515
+``u_elem_table``                  1.081       0.451       1.088       0.468
 ================================  ==========  ==========  ==========  ==========
 
-The s4 columns are from run clock-tree-1.0. Every macro of both chips leads by at
-least the 0.35 ns that the specification asks for at the fast corner (section
-Clocks of the macros).
+Every macro of both chips leads by at least the 0.35 ns that the specification
+asks for at the fast corner (section Clocks of the macros).
 
 The second offset is the delay cells in front of the registers that drive the SRAM
 inputs (access, BIST and BIST enable registers). Wherever a macro's lead at the fast
@@ -617,38 +858,49 @@ delay cells in front of the clock pins of these registers. Their clocks arrive l
 of the whole core clock.
 
 ==============================  ======================  ======================
-Delay cells                     s4                      ds1
+Delay cells                     s5                      ds2
 ==============================  ======================  ======================
-cells                           101                     289
-flip-flops behind them          286                     818
-arrival, slow (ns)              2.784 to 2.939          2.590 to 2.838
-arrival, fast (ns)              1.196 to 1.249          1.108 to 1.206
+cells                           198                     56
+flip-flops behind them          729                     198
+arrival, slow (ns)              2.801 to 3.025          2.835 to 2.946
+arrival, fast (ns)              1.206 to 1.293          1.226 to 1.278
 ==============================  ======================  ======================
 
 Every flip-flop behind a delay cell feeds an SRAM input in both chips, and the
 table script would mark any other as a miss.
 
+Slew
+----
+
+The worst slew of each chip is at the output of the ``core_clk`` pad, which drives
+the roots of the register tree and of the SRAM branch (349 ps in s5 and 346 ps in
+ds2 at the slow corner). Inside the other branches the worst is 273 ps in s5, at
+the input of the first buffer behind the engine's commit gate, and 217 ps in ds2,
+at the clock pin of the ``mod_clk`` gate. At the sinks it is 178 ps (s5) and
+173 ps (ds2) at the slow corner, on registers behind lead delay cells. Sign-off's
+clock slew check (typical corner, clock pins, 150 ps) read 110 ps in run s5 and
+108 ps in run ds2. The SDC sets no slew limit on clock paths.
+
 Skew in the sign-off report
 ---------------------------
 
 Sign-off's ``clock_skew_ns`` is the spread of all ``core_clk`` sink arrivals in its
-timing tables at the slow corner. It read 0.82 ns in run s4 and 0.83 ns in run ds1,
-four times the tree's target. It is a lead delay cell on top of the register tree's
-own skew, and not a skew miss. In run s4 the late end is ``u_elem_table.bm_q[38]``,
-whose clock passes a lead delay cell that gives 0.654 ns of the 0.819 ns, and the
-other 0.164 ns is the difference between two leaves of the register tree (run record
-clock-tree-1.0, section Where the 0.82 ns comes from). In run ds1 the two ends are
-``u_interp.y_q8[4]`` and ``gen_bank[2].u_bank.addr_q[3]``, again a register behind a
-lead delay cell, and our measurement finds the same pair as the register tree's
-earliest and latest.
+timing tables at the slow corner. It read 0.90 ns in run s5 and 0.80 ns in run ds2,
+about four times the tree's target. It is a lead delay cell on top of the spread
+between branches, and not a skew miss. Our own measurement of the scan clock gives
+0.896 ns in s5, from the integrator registers of element 4 (2.129 ns, behind
+``mod_clk``) to ``gen_bank[2].u_bank.bist_addr_q[5]`` (3.025 ns, behind a lead delay
+cell). In ds2 it gives 0.791 ns, from the link registers (2.156 ns, through the
+test clock mux) to ``gen_bank[3].u_bank.bist_addr_q[1]`` (2.946 ns, behind a lead
+delay cell).
 
 =====================================================  ========  ========
-Sign-off clock figure                                  s4        ds1
+Sign-off clock figure                                  s5        ds2
 =====================================================  ========  ========
-mean clock latency, latest clock (ns)                  2.34      2.18
-``core_clk`` sink spread, slow (ns)                    0.82      0.83
-port registers from their clock's mean, at most (ns)   0.69      0.66
-clock slew, typical (ps)                               105       108
+mean clock latency, latest clock (ns)                  2.33      2.30
+``core_clk`` sink spread, slow (ns)                    0.90      0.80
+port registers from their clock's mean, at most (ns)   0.69      0.63
+clock slew, typical (ps)                               110       108
 =====================================================  ========  ========
 
 
@@ -662,22 +914,39 @@ each closing run, and the shift and mbist rows from ``make ir-modes`` on the sam
 layout, by the method of run record ir-modes.
 
 ================================  ===============================  ===============================
-Mode and activity                 Power, s4                        Power, ds1
+Mode and activity                 Power, s5                        Power, ds2
 ================================  ===============================  ===============================
-func, testbench workload          82.7 mW, 29.0 mW in pads         99.2 mW, 37.6 mW in pads
-shift, scan shift at 25 MHz       43.5 mW, pads not counted        48.0 mW, pads not counted
-mbist, all nine macros in MBIST   98.1 mW, 10.5 mW in pads         105.5 mW, 10.5 mW in pads
+func, testbench workload          49.8 mW, 29.0 mW in pads         62.7 mW, 37.6 mW in pads
+shift, scan shift at 25 MHz       43.5 mW, pads not counted        47.2 mW, pads not counted
+mbist, all nine macros in MBIST   54.8 mW, 10.5 mW in pads         54.6 mW, 10.5 mW in pads
 ================================  ===============================  ===============================
 
+Core power is the func power without the pads, on the workload that the locked
+testbench runs at 8.51 ns. Release 1.2 had to bring it at least 20% below each
+chip's released layout, and both chips meet that with a wide margin. The s4 and
+ds1 columns are the power check run again on those layouts (runs pb12 and pb16).
+Run record power-1.2 splits the saving by kind, unit and register group.
+
+====================  ==========  ==========  ==========  ==========
+Core power (mW)       s4 (1.0)    s5 (1.2)    ds1 (1.1)   ds2 (1.2)
+====================  ==========  ==========  ==========  ==========
+core, func workload   53.61       20.72       61.63       25.18
+saving                            61.3%                   59.1%
+target, at most                   42.89                   49.30
+====================  ==========  ==========  ==========  ==========
+
+The mbist power was 98.1 and 105.5 mW in runs s4 and ds1. The shift power hardly
+moved (43.5 and 48.0 mW), because ``scan_en`` opens every gate.
+
 =====  ====  ================  ================
-Mode   Rail  Drop, s4          Drop, ds1
+Mode   Rail  Drop, s5          Drop, ds2
 =====  ====  ================  ================
-func   VDD   3.99 mV (0.33%)   3.58 mV (0.30%)
-func   VSS   2.60 mV (0.22%)   2.95 mV (0.25%)
-shift  VDD   3.34 mV (0.28%)   3.56 mV (0.30%)
-shift  VSS   3.25 mV (0.27%)   3.58 mV (0.30%)
-mbist  VDD   6.18 mV (0.52%)   5.74 mV (0.48%)
-mbist  VSS   4.38 mV (0.37%)   4.72 mV (0.39%)
+func   VDD   1.70 mV (0.14%)   1.73 mV (0.14%)
+func   VSS   1.28 mV (0.11%)   1.93 mV (0.16%)
+shift  VDD   3.36 mV (0.28%)   3.53 mV (0.29%)
+shift  VSS   3.23 mV (0.27%)   3.54 mV (0.30%)
+mbist  VDD   3.96 mV (0.33%)   3.23 mV (0.27%)
+mbist  VSS   2.82 mV (0.24%)   2.80 mV (0.23%)
 =====  ====  ================  ================
 
 The func power is that of the whole workload run on the final netlist, at the
@@ -694,33 +963,34 @@ the I/O supplies feed no logic cell or macro, so they are not analysed.
 
 Electromigration is judged on every row of each mode's current files against the
 technology LEF limits (``make ir-em``, and ``make em-check`` on the sign-off run's
-own func files, which gives the same figures). The files hold 617,818 rows for the
-two nets in s4 and 687,326 in ds1. No row is over its limit. The table gives the
+own func files, which gives the same figures). The files hold 626,374 rows for the
+two nets in s5 and 686,053 in ds2. No row is over its limit. The table gives the
 worst row of each layer as a share of its limit.
 
 ==========  ========  ========  ========  ========  ========  ========
-Layer       func, s4  func,     shift,    shift,    mbist,    mbist,
-                      ds1       s4        ds1       s4        ds1
+Layer       func, s5  func,     shift,    shift,    mbist,    mbist,
+                      ds2       s5        ds2       s5        ds2
 ==========  ========  ========  ========  ========  ========  ========
-Metal1      26.8%     30.3%     32.2%     30.6%     46.3%     52.0%
-Metal2      1.3%      1.5%      1.6%      1.5%      2.1%      2.5%
-Metal3      1.4%      1.7%      2.4%      2.5%      2.1%      2.4%
-Metal4      2.6%      2.9%      2.9%      2.9%      4.7%      5.1%
-Metal5      4.4%      3.9%      4.9%      4.2%      7.9%      6.6%
-TopMetal1   4.6%      5.5%      6.3%      7.8%      7.9%      8.6%
-TopMetal2   4.1%      4.1%      4.5%      4.7%      7.0%      6.5%
-Via1        1.2%      1.3%      1.1%      1.2%      1.9%      2.2%
-Via2        1.2%      1.3%      1.1%      1.2%      1.9%      2.2%
-Via3        1.2%      1.3%      1.1%      1.2%      1.9%      2.2%
-Via4        1.2%      1.3%      1.1%      1.2%      1.9%      2.2%
-TopVia1     5.7%      5.4%      6.4%      5.6%      10.4%     9.4%
-TopVia2     2.0%      1.5%      2.1%      1.7%      3.7%      2.6%
+Metal1      20.0%     14.5%     24.9%     29.1%     26.1%     27.5%
+Metal2      0.6%      0.7%      1.4%      1.5%      1.4%      1.3%
+Metal3      0.7%      0.9%      2.2%      2.5%      1.1%      1.2%
+Metal4      0.7%      0.9%      3.0%      2.9%      2.8%      2.7%
+Metal5      1.1%      1.0%      5.0%      4.1%      4.2%      3.3%
+TopMetal1   1.8%      2.4%      6.2%      7.8%      4.2%      4.2%
+TopMetal2   2.1%      2.2%      4.6%      4.5%      3.5%      3.0%
+Via1        0.8%      1.2%      1.1%      1.3%      1.7%      1.2%
+Via2        0.8%      1.2%      1.1%      1.3%      1.7%      1.2%
+Via3        0.8%      1.2%      1.1%      1.3%      1.7%      1.2%
+Via4        0.8%      1.2%      1.1%      1.3%      1.7%      1.2%
+TopVia1     1.4%      1.4%      6.6%      5.5%      5.5%      4.7%
+TopVia2     0.7%      0.6%      2.1%      1.6%      2.2%      1.4%
 ==========  ========  ========  ========  ========  ========  ========
 
-The worst row of all is a Metal1 rail in mbist in both chips. In s4 it lies near
-the east ring at (1820, 1418) um and carries 0.120 mA against 0.26 mA. In ds1 it
-lies near the west edge of the core at (401.1, 1417.5) um and carries 0.135 mA
-against 0.26 mA.
+The worst row of all is a Metal1 rail in both chips. In s5 it lies in the middle
+of the core at (1030.4, 1334.0) um and carries 0.068 mA against 0.26 mA in mbist.
+In ds2 it lies near the west edge of the core at (396.3, 1409.9) um and carries
+0.078 mA against 0.27 mA in shift. In runs s4 and ds1 the worst rows had been
+46.3% and 52.0%, both in mbist.
 
 
 MBIST
@@ -729,7 +999,11 @@ MBIST
 All nine macros are tested at once through their BIST ports at 117.5 MHz. The
 controller broadcasts address and data, and each wrapper compares its own read data
 and keeps a sticky fail bit. The macros, their wrappers and the MBIST controller
-are the same in both chips, so both run the same test.
+are the same in both chips, so both run the same test. In release 1.2 the
+controller and each wrapper's BIST registers sit behind clock gates. The
+controller's gate opens on the start request and stays open from ENTER to FINISH,
+and a wrapper's BIST gate stays open until its guard has seen the BIST enable fall,
+so the cycle count and the status frame are those of the earlier releases.
 
 The test is March C- with two data backgrounds, solid (all 0) and checkerboard
 (0x5555... at even addresses, 0xAAAA... at odd ones), one operation a cycle::
@@ -771,11 +1045,11 @@ Macro instance                 Macro                             Stuck bit (word
 Instances lie under ``u_core``. The result column gives MBIST_RESULT at the end of
 the test with that bit stuck. The run mbist_faults requires exactly that value, and
 the macro's fail bit alone while the test runs. Both held for every macro on the RTL
-and on the final netlist, in run s4 for the 12-element chip and in run ds1 for the
+and on the final netlist, in run s5 for the 12-element chip and in run ds2 for the
 derivative.
 
 =========================  ===========  =============  ===========  =============
-Figure                     s4, RTL      s4, final      ds1, RTL     ds1, final
+Figure                     s5, RTL      s5, final      ds2, RTL     ds2, final
                                         netlist                     netlist
 =========================  ===========  =============  ===========  =============
 MBIST_CYCLES               10,260       10,260         10,260       10,260
@@ -793,10 +1067,10 @@ Scan
 
 Every flop is in one of 8 chains, balanced within 2%. Chain i enters on
 ``link_data[i]`` and leaves on ``elem_out[i]`` while ``test_mode`` is high, and every
-scan flop takes its enable from ``scan_en``. Clock gates are the kit's gate with a
-test enable, opened by ``scan_en``, and the link domain runs on ``core_clk`` through
-the test clock mux, so one clock reaches every flop. The scan pads are the same on
-both chips.
+scan flop takes its enable from ``scan_en``. Every clock gate, the register gates of
+release 1.2 included, is the kit's gate with a test enable, opened by ``scan_en``,
+and the link domain runs on ``core_clk`` through the test clock mux, so one clock
+reaches every flop. The scan pads are the same on both chips.
 
 .. list-table::
    :header-rows: 1
@@ -805,102 +1079,105 @@ both chips.
    * - Chain
      - Scan in (pad, lead)
      - Scan out (pad, lead)
-     - Flops, s4
-     - Shift cycles, s4
-     - Lockup latches, s4
-     - Flops, ds1
-     - Shift cycles, ds1
-     - Lockup latches, ds1
+     - Flops, s5
+     - Shift cycles, s5
+     - Lockup latches, s5
+     - Flops, ds2
+     - Shift cycles, ds2
+     - Lockup latches, ds2
    * - 0
      - ``link_data[0]`` (W3, 18)
      - ``elem_out[0]`` (E1, 52)
-     - 952
-     - 952
+     - 956
+     - 956
      - 1
-     - 1,080
-     - 1,080
+     - 1,085
+     - 1,085
      - 1
    * - 1
      - ``link_data[1]`` (W4, 17)
      - ``elem_out[1]`` (E2, 53)
-     - 953
-     - 953
+     - 957
+     - 957
      - 1
-     - 1,081
-     - 1,081
+     - 1,085
+     - 1,085
      - 1
    * - 2
      - ``link_data[2]`` (W5, 16)
      - ``elem_out[2]`` (E3, 54)
-     - 952
-     - 952
+     - 957
+     - 957
      - 1
-     - 1,080
-     - 1,080
+     - 1,086
+     - 1,086
      - 1
    * - 3
      - ``link_data[3]`` (W6, 15)
      - ``elem_out[3]`` (E4, 55)
-     - 953
-     - 952
-     - 3
-     - 1,081
-     - 1,081
+     - 957
+     - 957
      - 2
+     - 1,085
+     - 1,084
+     - 3
    * - 4
      - ``link_data[4]`` (W11, 10)
      - ``elem_out[4]`` (E7, 58)
-     - 953
-     - 953
+     - 957
+     - 956
      - 2
-     - 1,081
-     - 1,080
+     - 1,085
+     - 1,085
      - 2
    * - 5
      - ``link_data[5]`` (W12, 9)
      - ``elem_out[5]`` (E8, 59)
-     - 952
-     - 952
-     - 2
-     - 1,080
-     - 1,080
+     - 957
+     - 957
+     - 1
+     - 1,086
+     - 1,086
      - 1
    * - 6
      - ``link_data[6]`` (W13, 8)
      - ``elem_out[6]`` (E9, 60)
-     - 953
-     - 953
+     - 957
+     - 957
      - 1
-     - 1,081
-     - 1,081
+     - 1,085
+     - 1,085
      - 1
    * - 7
      - ``link_data[7]`` (W14, 7)
      - ``elem_out[7]`` (E10, 61)
-     - 953
-     - 953
+     - 957
+     - 957
      - 1
-     - 1,081
-     - 1,081
+     - 1,086
+     - 1,086
      - 1
 
 =============================  ===============  ===============
-Chains of the final netlist    s4               ds1
+Chains of the final netlist    s5               ds2
 =============================  ===============  ===============
-flops                          7,621            8,645
-lockup latches                 12               10
-longest, shortest chain        953, 952         1,081, 1,080
+flops                          7,655            8,683
+lockup latches                 10               11
+longest, shortest chain        957, 956         1,086, 1,085
 spread (limit 2%)              0.10%            0.09%
-chain headed by the divider    3                4
+chain headed by the divider    4                3
 =============================  ===============  ===============
 
 Chains are stitched by location after global placement, each domain walked on its
-own. Where a chain passes from one clock domain or gate to another, a lockup latch
-(``scan_lockup_*``) that is open while the launching clock is low holds the bit for
-half a period. The falling-edge ``elem_clk`` divider heads its chain and needs no
-latch, and that chain takes one shift cycle fewer than it has flops. Each chain is a
-stripe of the core by height, so the divider heads chain 3 in the 12-element chip
-and chain 4 in the derivative. No chain ends on the first stage of a synchronizer.
+own. Flops behind a register clock gate belong to the domain of the tree that
+feeds the gate, so the register gates add no lockup latch. Where a chain passes
+from one clock domain to another, a lockup latch (``scan_lockup_*``) that is open
+while the launching clock is low holds the bit for half a period. The falling-edge
+``elem_clk`` divider heads its chain and needs no latch, and that chain takes one
+shift cycle fewer than it has flops. Each chain is a stripe of the core by height,
+so the divider heads chain 4 in the 12-element chip and chain 3 in the derivative.
+No chain ends on the first stage of a synchronizer (every chain of both chips ends
+on a modulator register).
 
 The shift simulation (``make scan-shift``) traces every chain in the final netlist
 from its ``link_data`` pad to its ``elem_out`` pad and then shifts it in the
@@ -909,8 +1186,8 @@ Each chain gets a 0011 flush and an LFSR sequence one chain length plus 16 bits
 long, inputs change 5 ns after the rising edge and outputs are sampled 5 ns before
 the next one, and every bit must come out exactly the traced number of cycles after
 it went in. Every chain passed from all three start states with none wrong, with
-1,938 bits checked a chain on the final netlist of run s4 and 2,194 on that of run
-ds1.
+1,946 bits checked a chain on the final netlist of run s5 and 2,204 on that of run
+ds2.
 
 Shift and capture are timed at 25 MHz in the shift mode (section Timing per mode
 and corner). The tester changes ``link_data[7:0]``, ``link_valid``, ``trig``,
@@ -923,18 +1200,18 @@ Physical
 ========
 
 =============================  ===============================  ===============================
-Item                           s4                               ds1
+Item                           s5                               ds2
 =============================  ===============================  ===============================
 Die                            2,212 x 2,653 um                 2,263 x 2,721 um
                                (5,868,436 um\ :sup:`2`)         (6,157,623 um\ :sup:`2`)
 Core                           1,471.20 x 1,912.68 um           1,522.08 x 1,980.72 um
-Utilization                    53.0% at the floorplan, 55.7%    53.0% at the floorplan, 55.8%
+Utilization                    53.0% at the floorplan, 56.3%    53.0% at the floorplan, 55.7%
                                after routing                    after routing
-Cells after synthesis          40,250 (37,151 logic)            45,510 (41,848 logic)
-Cells placed                   49,484 standard cells besides    55,623 standard cells besides
+Cells after synthesis          40,233 (37,257 logic)            45,463 (41,863 logic)
+Cells placed                   50,395 standard cells besides    54,817 standard cells besides
                                fillers, 9 SRAMs, 57 pads        fillers, 9 SRAMs, 57 pads
-Signal wire                    2,828 mm on Metal2 to Metal5,    3,146 mm on Metal2 to Metal5,
-                               389,549 vias                     437,230 vias
+Signal wire                    2,927 mm on Metal2 to Metal5,    3,150 mm on Metal2 to Metal5,
+                               397,513 vias                     439,550 vias
 =============================  ===============================  ===============================
 
 Both chips route signals on Metal1 to Metal5. The power grid is TopMetal1 and
@@ -948,63 +1225,49 @@ because sign-off takes those cells as black boxes. LVS compares the GDS with the
 final netlist, with no waiver.
 
 ========================  ==================================  ==================================
-Check                     s4                                  ds1
+Check                     s5                                  ds2
 ========================  ==================================  ==================================
 DRC, main deck            clean, 591 rules, 838 markers       clean, 591 rules, 838 markers
                           inside the pad cells apart          inside the pad cells apart
 DRC, density              clean (table below)                 clean (table below)
-LVS                       clean, 173,522 instances, 49,837    clean, 189,933 instances, 55,979
+LVS                       clean, 171,955 instances, 50,752    clean, 188,783 instances, 55,172
                           nets and 41 ports compared          nets and 41 ports compared
 Antenna                   0 nets over a rule                  0 nets over a rule
 Routing                   0 violations, 0 shorts, 0 opens     0 violations, 0 shorts, 0 opens
-                          among 49,833 signal nets            among 55,975 signal nets
+                          among 50,748 signal nets            among 55,168 signal nets
 ========================  ==================================  ==================================
 
 The 838 markers lie where each bond pad meets its I/O cell (the Pad.fR rules on
 Metal2 to TopMetal2). The antenna check cannot judge the inputs of the bond pad and
 of the 30 mA output pad, because their LEF gives no gate area.
 
-Densities after fill, over the whole die. The sign-off DRC check of each closing
-run ran the density deck and found it clean. The s4 figures are those of the run s4
-record (section GatPoly density), and the ds1 figures come from the same deck run
-alone on the GDS of run ds1 (``make density``).
+Densities after fill, over the whole die, from the density deck of each run's
+sign-off DRC check:
 
 ==========  ========  ========  ========  ========
-Layer       Min (%)   Max (%)   s4        ds1
+Layer       Min (%)   Max (%)   s5        ds2
 ==========  ========  ========  ========  ========
-Activ       35        55        36.60     36.67
-GatPoly     15                  16.10     16.51
-Metal1      35        60        36.77     36.87
-Metal2      35        60        42.89     42.38
-Metal3      35        60        43.25     43.25
-Metal4      35        60        45.02     45.13
-Metal5      35        60        46.41     47.00
+Activ       35        55        36.61     36.71
+GatPoly     15                  16.06     16.52
+Metal1      35        60        36.94     36.84
+Metal2      35        60        42.95     42.35
+Metal3      35        60        43.27     43.33
+Metal4      35        60        44.92     45.03
+Metal5      35        60        46.00     46.58
 TopMetal1   25        70        45.85     46.34
 TopMetal2   25        70        37.41     37.20
 ==========  ========  ========  ========  ========
 
-GatPoly was 14.09% in run s3 of the 12-element chip, under its 15% minimum. The rows
-now take the widest filler cell that fits, whose front-end content is denser, which
-raised GatPoly to 16.10% and Activ from 35.44% to 36.60% without any GatPoly fill.
-No other layer moved by more than 0.13 points.
+GatPoly has the least margin. The rows take the widest filler cell that fits,
+whose front-end content is denser, which keeps GatPoly above its 15% minimum
+without any GatPoly fill (run record s4, section GatPoly density).
 
 DRC with the kit's extra rules
 ------------------------------
 
 Sign-off leaves the kit's extra rules out on both chips, as a release run of over
-10,000 cells does. They were run once on each chip's final GDS, with the main deck,
-as a separate DRC run of the sign-off command (``--only drc``) with its own
-configuration (run record extra-rules). Both are clean.
-
-==================  ======================================  =================  ==========  ==========
-Chip                Configuration                           Rules              Markers     Time
-==================  ======================================  =================  ==========  ==========
-``sovite_txbf``     signoff/sovite_txbf_extra_rules.toml    292 extra, main    0           6,737 s
-``sovite_txbf16``   signoff/sovite_txbf16_extra_rules.toml  292 extra, main    0           7,913 s
-==================  ======================================  =================  ==========  ==========
-
-The 838 markers where each bond pad meets its I/O cell are counted apart, as in
-the main deck, because the sign-off command takes the kit's pads as black boxes.
+10,000 cells does. They were run once, clean, on the final GDS of releases 1.0 and
+1.1 (run record extra-rules). They were not run on the GDS of runs s5 and ds2.
 
 
 Views
@@ -1046,8 +1309,8 @@ the nominal extraction with its capacitance scaled by 1.12 and 0.88, and resista
 is the same at every corner. The sign-off command extracts again for its timing and
 scales the corners the same way.
 
-The derivative's GDS in the hand-off folder is the one that run ds1 judged (SHA-256
-976e96f5...).
+No hand-off folder was written from the builds of runs s5 and ds2 (section Not
+run).
 
 
 Not run
@@ -1060,6 +1323,8 @@ These are not part of the hand-off of either chip:
 - Liberty views for the shift and mbist modes.
 - SPEF corners from the kit's other rule sets. The corners scale the nominal
   capacitance only.
-- The kit's extra DRC rules in sign-off. Their separate runs are listed under DRC
-  with the kit's extra rules.
+- The kit's extra DRC rules on the GDS of runs s5 and ds2. Their last runs were on
+  the release 1.0 and 1.1 GDS (section DRC with the kit's extra rules).
+- ``make handoff`` on the builds of runs s5 and ds2, so the manifest and checksums
+  of the release 1.2 views are not given here.
 - Clock tree figures at the typical corner, and with on-chip variation.

@@ -86,9 +86,9 @@ Hold, fast                      +0.102 ns       +0.114 ns
 ``make clock-tree``             pass            pass
 ==============================  ==============  ==============
 
-The layouts of the sign-off runs are those of trial g19 built again from a clean
-checkout. Their clock trees are given in the run records of those runs and in
-the hand-off results.
+The layouts of the sign-off runs s5 and ds2 are those of trial g19 built again
+from a clean checkout. Their clock trees are given in run record release-1.2 and
+in the hand-off results.
 
 What stays open
 ===============
