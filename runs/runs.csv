@@ -30,3 +30,9 @@ extra-rules,drc,finding 1 netlist,,,,,0,2.814,0.859,112.3,sovite_txbf (release 1
 extra-rules,drc,16-element netlist,,,,,0,3.015,0.973,131.9,sovite_txbf16 (run ds1 GDS): the kit's extra DRC rules with the main deck; 292 rules and no marker outside the pad cells
 release-1.1,signoff,finding 1 netlist,1.14,0.00,0.104,0,0,2.814,0.859,68,sovite_txbf from a clean clone of f546f66: make signoff with --release PASS and 23 own checks pass; layout bit-identical to s4
 release-1.1,signoff,16-element netlist,1.33,0.00,0.113,0,0,3.015,0.973,74,sovite_txbf16 from a clean clone of f546f66: make signoff with --release PASS and 23 own checks pass; layout bit-identical to ds1
+power-baseline,power,finding 1 netlist,,,,,,2.814,0.859,2.0,sovite_txbf (run s4 layout): power check alone; 82.65 mW of which 29.04 in the pads; core 53.61 mW
+power-baseline,power,16-element netlist,,,,,,3.015,0.973,2.4,sovite_txbf16 (run ds1 layout): power check alone; 99.18 mW of which 37.55 in the pads; core 61.63 mW
+g2,signoff,gated netlist (1d4006e),1.19,0.00,0.135,0,,2.814,,,first gated layout at 12 elements: core 21.35 mW; timing passes; clock tree over 0.2 ns at the slow corner (register tree 0.208 ns; branch pairs to 0.259 ns)
+g19,signoff,gated netlist,1.36,0.00,0.102,0,,2.814,,,trial layout with the ECO clock balance; every branch and branch pair within 0.2 ns; same at 16 elements (setup +1.29 ns; hold +0.114 ns)
+s5,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,36,sovite_txbf release 1.2 from a clean clone of 8006a30: SIGNOFF PASS and figures recorded; core power 20.72 mW (49.76 with the pads)
+ds2,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,41,sovite_txbf16 release 1.2 from a clean clone of 8006a30: SIGNOFF PASS and figures recorded; core power 25.18 mW (62.74 with the pads)
