@@ -1309,8 +1309,26 @@ the nominal extraction with its capacitance scaled by 1.12 and 0.88, and resista
 is the same at every corner. The sign-off command extracts again for its timing and
 scales the corners the same way.
 
-No hand-off folder was written from the builds of runs s5 and ds2 (section Not
-run).
+The release runs of release 1.2 (run record release-1.2) wrote both folders from
+clean clones of commit 56459e9, on layouts bit-identical to those of runs s5 and
+ds2, and their checks of the views passed. From the manifests (SHA-256 cut to
+eight digits):
+
+==============================  ==========================  ==========================
+File                            sovite_txbf (bytes, hash)   sovite_txbf16 (bytes, hash)
+==============================  ==========================  ==========================
+CHIP.gds                        117,677,832  f4e0d9c9       125,545,618  74d2af40
+CHIP.lef                        20,752  a01161b6            20,753  43405b8c
+CHIP.v                          10,978,895  1cb01210        12,322,232  8cf667c5
+CHIP_slow.lib                   76,812  b7e633c5            82,925  1b7a2ffb
+CHIP_typical.lib                72,884  efd425e6            78,275  e5fab199
+CHIP_fast.lib                   73,620  501e3cb5            79,199  2e1b169c
+CHIP_slow.spef                  71,977,309  bb86f683        79,514,736  e1d324bf
+CHIP_typical.spef               71,977,306  adf365a1        79,514,734  b8a03b45
+CHIP_fast.spef                  71,977,309  99854911        79,514,736  7bd63210
+==============================  ==========================  ==========================
+
+The SDC files and the pin map are the same files for both chips.
 
 
 Not run
@@ -1325,6 +1343,4 @@ These are not part of the hand-off of either chip:
   capacitance only.
 - The kit's extra DRC rules on the GDS of runs s5 and ds2. Their last runs were on
   the release 1.0 and 1.1 GDS (section DRC with the kit's extra rules).
-- ``make handoff`` on the builds of runs s5 and ds2, so the manifest and checksums
-  of the release 1.2 views are not given here.
 - Clock tree figures at the typical corner, and with on-chip variation.

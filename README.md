@@ -16,12 +16,16 @@ chip are fixed by construction. Each chip has nine SRAMs, a 57-pad ring in a
 Two chips are built from the same RTL, testbench and layout scripts. The element
 count is the sizing parameter (12 to 16 allowed):
 
-| Chip | Elements | Rate per element | Chips for 256 elements | Die |
-|---|---|---|---|---|
-| `sovite_txbf` (release 1.0) | 12 | 9.79 MS/s | 22 | 2,212 x 2,653 um |
-| `sovite_txbf16` (derivative, new in release 1.1) | 16 | 7.34 MS/s | 16 | 2,263 x 2,721 um |
+| Chip | Elements | Rate per element | Chips for 256 elements | Die | Power (release 1.2) |
+|---|---|---|---|---|---|
+| `sovite_txbf` | 12 | 9.79 MS/s | 22 | 2,212 x 2,653 um | 49.8 mW, 20.7 mW of it in the core |
+| `sovite_txbf16` | 16 | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.7 mW, 25.2 mW of it in the core |
 
-This is release 1.1.
+This is release 1.2. It gates the clocks of the registers that hold their value:
+72 register clock gates in the 12-element chip and 80 in the 16-element one, each
+the kit's gate with its test enable on `scan_en`. The core power on the workload
+fell by 61% and 59% against releases 1.0 and 1.1, with the same function, pins,
+outline and targets.
 
 ![Routed 16-element chip with pad ring and seal ring](doc/layout-sovite_txbf16.png)
 
@@ -29,73 +33,91 @@ The 12-element chip's layout is in `doc/layout.png`.
 
 ## Targets and results
 
-Both chips are held to the same targets. Figures of `sovite_txbf16` come from
-its closing sign-off run ds1 (`runs/ds1.rst`) on the layout that commit
-36f0cd8 builds, figures of `sovite_txbf` from run s4 (`runs/s4.rst`) on the
-layout of commit 93cee78, both recorded in `runs/signoff.csv`, and from the
+Both chips are held to the same targets. Figures come from the closing sign-off
+runs of release 1.2, s5 for `sovite_txbf` and ds2 for `sovite_txbf16` (run record
+release-1.2), each a whole sign-off from a clean clone of commit 8006a30 that
+ended SIGNOFF PASS and recorded its figures into `runs/signoff.csv`, and from the
 project's own checks on the same layouts, unless the row names another source.
-The release runs of both chips (`runs/release-1.1.rst`) rebuilt them from a clean
-checkout of the release commit f546f66, ended SIGNOFF PASS with
-`--release` and every own check passing, and gave the same figures.
 
-| Target (specification) | `sovite_txbf16` (run ds1) | `sovite_txbf` (run s4) |
+| Target (specification) | `sovite_txbf16` (run ds2) | `sovite_txbf` (run s5) |
 |---|---|---|
-| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | setup +1.331 ns (func and mbist), +2.394 ns at typical | setup +1.139 ns (func and mbist), +2.216 ns at typical |
-| Hold at the fast corner, uncertainty 50 ps | +0.129 ns (func and mbist), +0.113 ns (shift) | +0.108 ns (func and mbist), +0.104 ns (shift) |
-| Scan shift at 25 MHz | setup +2.035 ns, hold +0.113 ns | setup +1.475 ns, hold +0.104 ns |
-| Link 50 MHz, input delay 9 ns | setup +2.196 ns, hold +0.687 ns | setup +2.720 ns, hold +0.706 ns |
-| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | setup +4.799 ns, hold +2.574 ns; with the 0.143 pF bond pad +4.827 ns and +2.473 ns | setup +4.772 ns, hold +2.156 ns; with the bond pad +4.801 ns and +2.055 ns |
-| Readback, 27 ns into 10 pF against core_clk / 8 | setup +22.791 ns, hold +15.899 ns; with the bond pad +22.789 ns and +15.895 ns | setup +22.517 ns, hold +15.704 ns; with the bond pad +22.516 ns and +15.700 ns |
+| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | setup +1.543 ns (func and mbist), +2.469 ns at typical | setup +1.356 ns (func and mbist), +2.412 ns at typical |
+| Hold at the fast corner, uncertainty 50 ps | +0.119 ns (func and mbist), +0.114 ns (shift) | +0.107 ns (func and mbist), +0.102 ns (shift) |
+| Clock gate enables, setup and hold in every mode and corner | setup +2.170 ns, hold +0.346 ns (worst) | setup +1.522 ns, hold +0.349 ns (worst) |
+| Scan shift at 25 MHz | setup +1.292 ns, hold +0.114 ns | setup +1.883 ns, hold +0.102 ns |
+| Link 50 MHz, input delay 9 ns | setup +2.249 ns, hold +0.607 ns | setup +4.018 ns, hold +0.570 ns |
+| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | setup +4.806 ns, hold +2.083 ns; with the 0.143 pF bond pad +4.834 ns and +1.982 ns | setup +4.215 ns, hold +2.541 ns; with the bond pad +4.295 ns and +2.439 ns |
+| Readback, 27 ns into 10 pF against core_clk / 8 | setup +22.363 ns, hold +15.568 ns; with the bond pad +22.361 ns and +15.563 ns | setup +21.584 ns, hold +16.339 ns; with the bond pad +21.582 ns and +16.336 ns |
 | Latency, synchronized trigger to element 0's first bit, at most 17 cycles, equal on every ping | 15 cycles on every ping, 32 trigger phases | 15 cycles on every ping, 32 trigger phases |
 | Per-element rate at least 7.34 MS/s | 7.34 MS/s (117.5 MHz / 16) | 9.79 MS/s (117.5 MHz / 12) |
 | Next sector's delay set within 128 cycles | 116 cycles | 100 cycles |
 | MBIST of all nine macros within 12,000 cycles | 10,260 cycles, one stuck bit in each macro fails only that macro | 10,260 cycles, the same |
-| Full scan in 8 chains balanced within 2% | 1,080 to 1,081 flops (0.09%), shifted at the pins on the final netlist | 952 to 953 flops (0.10%), the same |
-| Static IR drop within 3% per rail | worst 0.48% (VDD, mbist); func 0.30% VDD, 0.25% VSS; shift 0.30% VDD, 0.30% VSS | worst 0.52% (VDD, mbist); func 0.33% VDD, 0.22% VSS; shift 0.28% VDD, 0.27% VSS |
-| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 52% (mbist) | no row over its limit; worst a Metal1 rail at 46% (mbist) |
+| Full scan in 8 chains balanced within 2% | 1,085 to 1,086 flops (0.09%), shifted at the pins on the final netlist | 956 to 957 flops (0.10%), the same |
+| Static IR drop within 3% per rail | worst 0.29% (VSS, shift); func 0.14% VDD, 0.16% VSS; mbist 0.27% VDD, 0.23% VSS | worst 0.33% (VDD, mbist); func 0.14% VDD, 0.11% VSS; shift 0.28% VDD, 0.27% VSS |
+| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 29% (shift) | no row over its limit; worst a Metal1 rail at 26% (mbist) |
 | Nothing added on the functional SRAM pins, read data registered at once | no cell between any access register and its pin | the same |
 | TopMetal2 spacing (TM2.bR) | no pair of wide lines closer than 5 um over 50 um | the same |
-| DRC and LVS clean | DRC clean (main deck; GatPoly 16.51%, Activ 36.67%); LVS clean | DRC clean (main deck; GatPoly 16.10%, Activ 36.60%); LVS clean |
-| DRC with the kit's extra rules (not a sign-off item at this size) | clean: 292 rules, no marker outside the kit's pad cells (2 h 12 min) | clean: 292 rules, no marker outside the kit's pad cells (1 h 52 min, on release 1.0's GDS) |
-| Clock tree skew 0.2 ns (floorplan target, each built tree) | register tree 0.190 ns without the SRAM lead delay cells; every tree within 0.2 ns | register tree 0.187 ns, the same |
-| About 32,000 cells (46,000 planned at 16 elements) | 45,510 cells (41,848 logic) | 40,250 cells (37,151 logic), NUM_ELEM 12 the nearest to 32,000 |
-| Core 1.3 times as high as wide, 53% starting utilization | 1,522.08 x 1,980.72 um at 53.0%, 55.8% after routing; die 2,263 x 2,721 um | 1,471.20 x 1,912.68 um at 53.0%, 55.7% after routing; die 2,212 x 2,653 um |
-| Power (not a target) | 99.2 mW on the workload, 37.6 mW of it in the pads | 82.7 mW, 29.0 mW of it in the pads |
+| DRC and LVS clean | DRC clean (main deck), LVS clean | DRC clean (main deck), LVS clean |
+| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.171 ns, worst pair of branches 0.195 ns (shift), SRAM lead at least 0.432 ns (fast) | worst branch 0.191 ns, worst pair 0.197 ns, SRAM lead at least 0.450 ns (fast) |
+| About 32,000 cells (46,000 planned at 16 elements) | 45,463 cells (41,863 logic) | 40,233 cells (37,257 logic), NUM_ELEM 12 the nearest to 32,000 |
+| Core 1.3 times as high as wide, 53% starting utilization | 1,522.08 x 1,980.72 um, 55.7% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.3% after routing; die 5,868,436 um2 |
+| Core power at least 20% below the released layout's (release 1.2) | 25.18 mW against 61.63 mW (run ds1), 59% less | 20.72 mW against 53.61 mW (run s4), 61% less |
+
+Power on the workload, before and after (run record power-1.2):
+
+| Run | Power | Pads | Core | Clock network | Sequential |
+|---|---|---|---|---|---|
+| s4 (`sovite_txbf`, release 1.0) | 82.65 mW | 29.04 mW | 53.61 mW | 14.57 mW | 36.08 mW |
+| s5 (`sovite_txbf`, release 1.2) | 49.76 mW | 29.03 mW | 20.72 mW | 5.48 mW | 12.17 mW |
+| ds1 (`sovite_txbf16`, release 1.1) | 99.18 mW | 37.55 mW | 61.63 mW | 17.06 mW | 41.00 mW |
+| ds2 (`sovite_txbf16`, release 1.2) | 62.74 mW | 37.56 mW | 25.18 mW | 6.52 mW | 15.18 mW |
 
 ## Status
 
-Both chips are signed off: runs ds1 and s4, and the release runs of release 1.1,
-end SIGNOFF PASS in func, shift and mbist at the slow, typical and fast corners,
-every own check passes, and `signoff/pending` is empty. Hand-off results for both
-chips are in `doc/handoff.rst`.
+Both chips of release 1.2 are signed off. Runs s5 and ds2 end SIGNOFF PASS in
+func, shift and mbist at the slow, typical and fast corners. The release runs
+(`runs/release-1.2.rst`) rebuilt both chips from clean clones of the release
+commit 56459e9 and ended SIGNOFF PASS with `--release`, with every own check
+passing (25 on each chip) and layouts bit-identical to those of runs s5 and ds2.
+`signoff/pending` is empty. Hand-off results for both chips are in
+`doc/handoff.rst`.
 
-Release 1.0 still builds as it was signed off. The element count now comes from
-a define whose default is 12, and the shared flow changes select the outline and
-the build folder by chip, so `make final` for `sovite_txbf` gives a final DEF
-bit-identical to run s4's (SHA-256 a32d03d4...). Its sign-off was run again in
-the release runs of release 1.1.
+Releases 1.0 and 1.1 stay buildable from their release commits, each with its own
+stage scripts: `git checkout 4a21761 && make signoff SIGNOFF_FLAGS=--release` gives
+release 1.0's `sovite_txbf` (run s4's layout), and `git checkout f546f66 && make
+signoff CHIP=sovite_txbf16 SIGNOFF_FLAGS=--release` release 1.1's derivative (run
+ds1's). Main builds the layouts of release 1.2. The register gates change the
+netlist and the clock tree, so main no longer builds the layouts of runs s4 and
+ds1.
 
 What was not run, or is open:
 - The kit's extra DRC rules are not part of sign-off at this size
-  (`[decks] extra_rules = false`, as a release run of over 10,000 cells leaves
-  them). They were run once on each chip's final GDS on their own
-  (`runs/extra-rules.rst`).
+  (`[decks] extra_rules = false`). They ran on the GDS of releases 1.0 and 1.1
+  (`runs/extra-rules.rst`), not on release 1.2's.
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
-- No ATPG pattern set or fault coverage is part of either release.
+- No ATPG pattern set or fault coverage is part of any release. A pattern
+  generator must model the register gates, which in capture follow their own
+  enables.
 - The Liberty views time func mode only, and the SPEF corners scale the nominal
   extraction's capacitance (1.12 slow, 0.88 fast).
+- The testbench is locked in this release. Mutant 93 of the 12-element draw (a
+  clamp flag that a set clamping element 0 alone would show) is a weak test that
+  the bench could not take (`runs/mutants.rst`).
+- The clock tree is balanced by the ECO stage on the flow's own extraction. The
+  worst pairs of branches sit at 0.197 and 0.195 ns against the 0.2 ns target
+  (`runs/clock-balance.rst`).
 
-Mutants are caught at 90% and 87% over all modules and 95% and 75% in control
-logic in two draws at 16 elements, and at 90% and 87%, 95% and 75% at 12. The
-survivors, and why each cannot be seen at the ports, are listed in
-`runs/mutants.rst`.
+Mutants are caught at 87% and 90% over all modules and 85% in control logic at 12
+and 16 elements. Each survivor, and why the locked bench cannot see it, is listed
+in `runs/mutants.rst`.
 
-The RTL was frozen at commit b50a2c4 for release 1.0. One change followed, at
-commit ec32981, for a review finding: the odd elements' start phase now uses
-their real emission offset (`doc/design_review.rst`, F1). For release 1.1 the
-element count became a define with the same default, so the 12-element netlist
-is unchanged. Each chip's outline is frozen in `flow/floorplan.tcl`.
+The RTL was frozen at commit b50a2c4 for release 1.0. It changed at commit
+ec32981 for a review finding (the odd elements' start phase), for release 1.1 the
+element count became a define, and for release 1.2 the register clock gates went
+in (commits 7faf89c to 9adfbe6), with the function unchanged: the locked bench
+passes every run at both counts on the RTL and on both netlists of each chip. Each
+chip's outline is frozen in `flow/floorplan.tcl`.
 
 ## Building and testing
 
