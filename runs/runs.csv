@@ -36,3 +36,5 @@ g2,signoff,gated netlist (1d4006e),1.19,0.00,0.135,0,,2.814,,,first gated layout
 g19,signoff,gated netlist,1.36,0.00,0.102,0,,2.814,,,trial layout with the ECO clock balance; every branch and branch pair within 0.2 ns; same at 16 elements (setup +1.29 ns; hold +0.114 ns)
 s5,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,36,sovite_txbf release 1.2 from a clean clone of 8006a30: SIGNOFF PASS and figures recorded; core power 20.72 mW (49.76 with the pads)
 ds2,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,41,sovite_txbf16 release 1.2 from a clean clone of 8006a30: SIGNOFF PASS and figures recorded; core power 25.18 mW (62.74 with the pads)
+release-1.2,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,61,sovite_txbf from a clean clone of 56459e9: make signoff with --release PASS and 25 own checks pass; layout bit-identical to s5; hand-off written
+release-1.2,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,70,sovite_txbf16 from a clean clone of 56459e9: make signoff with --release PASS and 25 own checks pass; layout bit-identical to ds2; hand-off written
