@@ -220,3 +220,49 @@ The link write side (``u_link_rx.storage_q``, 144 flops on ``link_clk``) stays
 ungated, as the architecture requires. The groups with load rates of 10 to 30%
 are the playback path: the sample window and the phase and weight rings, which
 shift on every playback cycle, the interpolator and the modulators.
+
+Groups and expected savings
+===========================
+
+Before each unit's RTL changed, its register groups were ranked on the tables
+above and each group's saving was worked out, so that the 20% is a sum with
+margin. A flop whose clock stops saves about 6.5 uW with its share of the tree
+(3.25 uW behind ``mod_clk``, which runs at half rate), and each gate costs about
+10 uW. Open fractions were counted on the workload of the RTL, 32,885 core cycles
+at 12 elements and 41,381 at 16. Memory enables already follow the accesses, so
+they are no saving.
+
+=====================================  ===========  ===========  =============
+Group (gate)                           Flops        Open         Saving, mW
+=====================================  ===========  ===========  =============
+engine pass (``u_cg_pass``)            956 / 1,128  6.2% / 5.4%  5.82 / 6.92
+engine commit (``u_cg_commit``)        533 / 705    0.06%        3.45 / 4.57
+engine attitude                        80           2 cycles     0.51 / 0.51
+CORDIC rotation                        94           2.3% / 1.8%  0.59 / 0.59
+bank access, eight gates               608          6.1% / 6.4%  3.63 / 3.62
+bank read, eight gates                 256          5.0% / 5.3%  1.50 / 1.50
+bank BIST, eight gates                 208          0            1.27 / 1.27
+element table access, read, BIST       107, 48, 25  2.7%, 1.5%,  1.12 / 1.12
+                                                    0
+MBIST controller                       62           0            0.39 / 0.39
+sector table                           512          0.02%        3.32 / 3.32
+arm check                              333          0.08%        2.15 / 2.15
+sequencer pass and fire                129          0.07%        0.83 / 0.83
+configuration, events                  36, 75       0.02%        0.70 / 0.70
+packet payload, framing, words         208, 44, 77  8% / 6%      1.97 / 2.00
+readback frame, request                38, 31       0.2%         0.43 / 0.43
+sample window (playback only)          768 / 1,024  68% / 73%    1.57 / 1.77
+play control ring (playback only)      557 / 733    69% / 73%    1.13 / 1.26
+interpolator                           596          69% / 74%    1.20 / 1.01
+play sector, start, word               42, 64, 32   small, 40%   0.78 / 0.78
+modulator inputs, one gate each        204 / 272    1/N          1.10 / 1.50
+integrators, one gate each             528 / 704    66% / 70%    0.46 / 0.52
+all                                                              33.9 / 36.8
+=====================================  ===========  ===========  =============
+
+That is 63% and 60% of the core power, three times the target, so the target
+stands even if the tree's share were not saved at all. The memory bullet of the
+first plan was dropped, as the baseline showed no saving in it, and the
+modulator inputs, bank read registers, packet receiver and idle interpolator were
+added (design review, finding P5). The measured savings are in run record
+power-1.2.
