@@ -1,0 +1,22 @@
+# Sovite-TXBF 16-element chip, 140 MHz speed grade: design, build folders and supply
+# feed points. The grade has the outline, pad ring and supply pads of sovite_txbf16.
+include = ["signoff/sovite_txbf16_140.limits.toml", "signoff/txbf_common.toml"]
+name = "sovite_txbf16_140"
+design = "designs/sovite_txbf16_140.json"
+
+# Synthesis, layout and GDS folders, so that another build can be judged with
+# -D synth=DIR -D layout=DIR -D gds=DIR
+[vars]
+synth = "build/sovite_txbf16_140/synth"
+layout = "build/sovite_txbf16_140/pnr"
+gds = "build/sovite_txbf16_140/gds"
+
+[files]
+synth = "$synth/sovite_txbf.v"
+def = "$layout/6_final.def"
+gds = "$gds/sovite_txbf.gds"
+
+# Core supply pads, where the ring meets each pad's straps (scripts/supply_feeds.tcl)
+[power]
+sources.VDD = [["TopMetal1", 1934.0, 1450.0], ["TopMetal1", 329.0, 1423.0], ["TopMetal2", 1300.0, 2392.0], ["TopMetal2", 1300.0, 329.0]]
+sources.VSS = [["TopMetal1", 1918.0, 1270.0], ["TopMetal1", 345.0, 1169.0], ["TopMetal2", 960.0, 2376.0], ["TopMetal2", 960.0, 345.0]]
