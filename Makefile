@@ -10,10 +10,26 @@ ifeq ($(CHIP),sovite_txbf)
 else ifeq ($(CHIP),sovite_txbf16)
   BUILD       := build/sovite_txbf16
   DESIGN_JSON := designs/sovite_txbf16.json
+else ifeq ($(CHIP),sovite_txbf16_140)
+  BUILD       := build/sovite_txbf16_140
+  DESIGN_JSON := designs/sovite_txbf16_140.json
 else
-  $(error CHIP must be sovite_txbf or sovite_txbf16)
+  $(error CHIP must be sovite_txbf, sovite_txbf16 or sovite_txbf16_140)
 endif
 export CHIP
+
+# clock figures
+# The chip's configuration holds its core period, trigger window and crossing bound
+# ([vars] in signoff/CHIP.chip.toml). Sign-off hands them to the constraints through
+# each mode; make hands the same values to every tool and script it runs.
+CHIP_TOML := signoff/$(CHIP).chip.toml
+chip_figure = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CHIP_TOML)", "rb"))["vars"]["$(1)"])' 2> /dev/null)
+export TXBF_CORE_PERIOD_NS := $(call chip_figure,core_period_ns)
+export TXBF_TRIGGER_NS     := $(call chip_figure,trigger_ns)
+export TXBF_CROSSING_NS    := $(call chip_figure,crossing_ns)
+ifeq ($(and $(TXBF_CORE_PERIOD_NS),$(TXBF_TRIGGER_NS),$(TXBF_CROSSING_NS)),)
+  $(error $(CHIP_TOML) does not give core_period_ns, trigger_ns and crossing_ns under [vars])
+endif
 
 # defines of the RTL, as the design description gives them
 RTL_DEFINES := $(shell python3 -c 'import json; defines = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; \

@@ -57,7 +57,7 @@ ir-window: ir-tree
 	cd $(IR_TREE) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --top-module ir_mbist_window $(addprefix -D,$(RTL_DEFINES)) -Itb -Mdir $(IR_OUT)/window/obj -o window -j $(IR_CORES) \
 	  $(IR_BENCH_SOURCES) $(CURDIR)/scripts/ir_modes.sv > $(IR_OUT)/window/build.log 2>&1
-	cd $(IR_TREE) && $(IR_OUT)/window/obj/window +verilator+seed+1 +test=mbist +period_ns=8.51 \
+	cd $(IR_TREE) && $(IR_OUT)/window/obj/window +verilator+seed+1 +test=mbist +period_ns=$(TXBF_CORE_PERIOD_NS) \
 	  > $(IR_OUT)/window/run.log 2>&1
 	$(IR_JUDGE) mbist-config $(IR_DIR)/window/run.log $(IR_DIR)/mbist.toml --config $(IR_CONFIG)
 

@@ -10,6 +10,14 @@ synth = "build/sovite_txbf16/synth"
 layout = "build/sovite_txbf16/pnr"
 gds = "build/sovite_txbf16/gds"
 
+# Clock figures, handed to every mode's constraints and by make to synthesis and layout:
+# the core period in func and mbist, the trigger window (half the core period, as
+# the board launches the trigger from the common clock) and the crossing bound
+# (under one core period)
+core_period_ns = "8.51"
+trigger_ns = "4.25"
+crossing_ns = "8.0"
+
 [files]
 synth = "$synth/sovite_txbf.v"
 def = "$layout/6_final.def"

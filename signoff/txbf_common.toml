@@ -16,17 +16,22 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Modes
+# Each mode hands the chip's clock figures ([vars] in signoff/CHIP.chip.toml) to the
+# constraints, which derive every core-clock period and budget from them.
 [[mode]]
 name = "func"
 sdc = ["constraints/sovite_txbf_func.sdc"]
+vars = { TXBF_CORE_PERIOD_NS = "$core_period_ns", TXBF_TRIGGER_NS = "$trigger_ns", TXBF_CROSSING_NS = "$crossing_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sovite_txbf_shift.sdc"]
+vars = { TXBF_CORE_PERIOD_NS = "$core_period_ns", TXBF_TRIGGER_NS = "$trigger_ns", TXBF_CROSSING_NS = "$crossing_ns" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/sovite_txbf_mbist.sdc"]
+vars = { TXBF_CORE_PERIOD_NS = "$core_period_ns", TXBF_TRIGGER_NS = "$trigger_ns", TXBF_CROSSING_NS = "$crossing_ns" }
 
 # Waveform banks and element table
 [[macro]]
