@@ -2,7 +2,7 @@
 
 SIM_DIR     := $(BUILD)/tb/sim
 SIM_THREADS ?= 2
-SIM_PERIOD  ?= +period_ns=8.51
+SIM_PERIOD  ?= +period_ns=$(TXBF_CORE_PERIOD_NS)
 SIM_JSON    := python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); print(eval(sys.argv[1]))'
 SIM_RTL     := $(shell $(SIM_JSON) '" ".join(design["files"])' 2> /dev/null)
 SIM_BENCH   := $(shell $(SIM_JSON) '" ".join(design["bench"]["files"])' 2> /dev/null)
