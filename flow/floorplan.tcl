@@ -52,10 +52,12 @@ set derived_height [snap_up [expr {$derived_width * $aspect}] $row_height]
 # Each chip's outline was derived as above from its netlist at the RTL freeze and
 # is kept from then on, so the pads, the ring and the supply feed points stay
 # where the sign-off configuration and the pin map put them. The floorplan check
-# holds the placed utilization to its band.
+# holds the placed utilization to its band. The 140 MHz grade keeps the outline
+# of the 16-element chip, so that both go in the same package and board footprint.
 set frozen_outlines {
-  sovite_txbf   {1471.20 1912.68}
-  sovite_txbf16 {1522.08 1980.72}
+  sovite_txbf       {1471.20 1912.68}
+  sovite_txbf16     {1522.08 1980.72}
+  sovite_txbf16_140 {1522.08 1980.72}
 }
 set chip [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "sovite_txbf"}]
 if {[dict exists $frozen_outlines $chip]} {

@@ -31,7 +31,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
-    parser.add_argument("--chip", required=True, help="chip name, sovite_txbf or sovite_txbf16")
+    parser.add_argument("--chip", required=True, help="chip name: sovite_txbf, sovite_txbf16 or sovite_txbf16_140")
     parser.add_argument("--layout", required=True, help="layout folder that the views came from")
     parser.add_argument("--gds", required=True, help="folder of the finished GDS")
     args = parser.parse_args()
