@@ -58,12 +58,14 @@ clock-tree:
 # each script must fail on its bad input
 # An SDC without rb_gclk, a SPEF cut off in the middle, a session stopped by the
 # time-out, a SPEF that annotates no clock net, two register clock gates that
-# would share a branch name, a missing session, a register tree over its skew
-# target, a branch pair over it and a netlist that lost a clock gate. The one
-# good session must pass first, so that the table's cases fail on their fault alone.
+# would share a branch name, a netlist whose element table reaches no read
+# register, a missing session, a register tree over its skew target, a branch
+# pair over it, a netlist that lost a clock gate and a lead table without read
+# registers. The one good session must pass first, so that the table's cases
+# fail on their fault alone.
 CLOCK_SELFTEST := $(BUILD)/clock-tree/selftest
 CLOCK_CASES    := tests/cases/clock_tree
-CLOCK_TABLE_CASES := one_corner over_target cross_over lost_gate
+CLOCK_TABLE_CASES := one_corner over_target cross_over lost_gate no_read
 
 clock-tree-selftest:
 	rm -rf $(CLOCK_SELFTEST); mkdir -p $(addprefix $(CLOCK_SELFTEST)/,$(CLOCK_TABLE_CASES))
@@ -89,6 +91,13 @@ clock-tree-selftest:
 	  > $(CLOCK_SELFTEST)/same_branch.log 2>&1; test $$? -eq 1
 	grep "^FAIL clock_tree shift_slow clock gate .* both name the branch bank3.read" $(CLOCK_SELFTEST)/same_branch.log
 	rm -f $(CLOCK_SELFTEST)/same_branch.v
+	sed -e '/^ *sg13g2_[a-z0-9_]* \\u_core\.u_elem_table\.read_q\[/,/;/s/\.D([^)]*)/.D()/' \
+	  $(CLOCK_NETLIST) > $(CLOCK_SELFTEST)/no_read.v
+	$(call clock_session,func,slow,$(CLOCK_SPEF_slow),$(CLOCK_SELFTEST),$(CLOCK_SELFTEST)/no_read.v) \
+	  > $(CLOCK_SELFTEST)/no_read_session.log 2>&1; test $$? -eq 1
+	grep "^FAIL clock_tree func_slow u_core.u_elem_table.u_sram has no read register" \
+	  $(CLOCK_SELFTEST)/no_read_session.log
+	rm -f $(CLOCK_SELFTEST)/no_read.v
 	for case in $(CLOCK_TABLE_CASES); do cp $(CLOCK_CASES)/$$case/*.csv $(CLOCK_SELFTEST)/$$case/; done
 	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/one_corner --run selftest --modes func \
 	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/one_corner.log 2>&1
@@ -106,4 +115,7 @@ clock-tree-selftest:
 	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/lost_gate --run selftest --modes func \
 	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/lost_gate.log 2>&1; test $$? -eq 1
 	grep "FAIL .*clock gates in the netlist 1, after synthesis 2" $(CLOCK_SELFTEST)/lost_gate.log
+	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/no_read --run selftest --modes func \
+	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/no_read.log 2>&1; test $$? -eq 1
+	grep "FAIL .*u_core.u_elem_table.u_sram has no read registers" $(CLOCK_SELFTEST)/no_read.log
 	@echo "clock-tree-selftest: every bad input failed as it must"

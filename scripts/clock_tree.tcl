@@ -127,18 +127,24 @@ if {[llength $flop_pins] == 0} {
   fail "the netlist has no flip-flop"
 }
 
-proc checked_pins {lib_cell} {
-  global checked_by
-  set name [get_name $lib_cell]
-  if {![info exists checked_by($name)]} {
-    set checked_by($name) {}
+# Ports of a Liberty cell that arcs of one role end on, each with the port that
+# the arc starts from: the clock of a setup check or of a clock-to-output arc.
+proc arc_ports {lib_cell role} {
+  global ports_by
+  set key [list [get_name $lib_cell] $role]
+  if {![info exists ports_by($key)]} {
+    set ports_by($key) {}
     foreach arc_set [$lib_cell timing_arc_sets] {
-      if {[$arc_set role] eq "setup"} {
-        dict set checked_by($name) [get_name [$arc_set to]] [get_name [$arc_set from]]
+      if {[$arc_set role] eq $role} {
+        dict set ports_by($key) [get_name [$arc_set to]] [get_name [$arc_set from]]
       }
     }
   }
-  return $checked_by($name)
+  return $ports_by($key)
+}
+
+proc checked_pins {lib_cell} {
+  return [arc_ports $lib_cell setup]
 }
 
 proc pin_of {inst port} {
@@ -435,7 +441,8 @@ if {$missing ne ""} {
 # tree's delay cells serve them too.
 set lead_file [open $out_dir/clock_lead_$tag.csv w]
 puts $lead_file [join {mode corner macro inputs tied registers clock_arrival_ns earliest_register
-  register_arrival_ns lead_ns input} ,]
+  register_arrival_ns lead_ns input read_pins read_registers read_clock_arrival_ns earliest_read_register
+  read_lead_min_ns latest_read_register read_lead_max_ns} ,]
 foreach macro $macros {
   set macro_name [get_full_name $macro]
   set checked [checked_pins [get_property $macro liberty_cell]]
@@ -488,9 +495,65 @@ foreach macro $macros {
     fail "no register drives a checked input of $macro_name"
   }
   lassign $lead difference register register_arrival clock_arrival port
+
+  # read registers
+  # Every register whose data input an output of the macro reaches, through
+  # buffers or logic, against the macro pin that clocks that output. An output
+  # that reaches nothing is left out, but one that reaches anything other than a
+  # register data input fails.
+  set read_pins 0
+  set read_registers {}
+  set read_first {}
+  set read_last {}
+  dict for {output_port clock_port} [arc_ports [get_property $macro liberty_cell] "Reg Clk to Q"] {
+    set output [pin_of $macro $output_port]
+    set clock_name [get_full_name [pin_of $macro $clock_port]]
+    if {![info exists sink($clock_name)]} {
+      fail "$clock_name clocks $macro_name/$output_port but is no clock sink"
+    }
+    set read_clock_arrival [dict get $sink($clock_name) arrival]
+    set reached 0
+    foreach end [get_fanout -from $output -endpoints_only -flat -trace_arcs all] {
+      if {$end eq $output} {
+        continue
+      }
+      set end_name [get_full_name $end]
+      set inst [get_cells -of_objects $end]
+      set end_checks {}
+      if {![get_property $inst is_memory] && ![catch {get_property $inst liberty_cell} lib_cell] \
+          && $lib_cell ne "" && $lib_cell ne "NULL"} {
+        set end_checks [checked_pins $lib_cell]
+      }
+      set end_port [get_property $end lib_pin_name]
+      if {![dict exists $end_checks $end_port]} {
+        fail "$macro_name/$output_port reaches $end_name, which is no register data input"
+      }
+      set name [get_full_name [pin_of $inst [dict get $end_checks $end_port]]]
+      if {![info exists sink($name)]} {
+        fail "$macro_name/$output_port reaches $end_name, whose clock pin $name is no clock sink"
+      }
+      set reached 1
+      lappend read_registers $name
+      set read_lead [expr {[dict get $sink($name) arrival] - $read_clock_arrival}]
+      if {$read_first eq "" || $read_lead < [lindex $read_first 0]} {
+        set read_first [list $read_lead $name]
+      }
+      if {$read_last eq "" || $read_lead > [lindex $read_last 0]} {
+        set read_last [list $read_lead $name]
+      }
+    }
+    incr read_pins $reached
+  }
+  if {$read_registers eq ""} {
+    fail "$macro_name has no read register, since no output of it reaches a register"
+  }
+
   set lead_of($macro_name) $difference
   puts $lead_file [join [list $mode $corner $macro_name $inputs $tied [llength [lsort -unique $registers]] \
-    [format %.4f $clock_arrival] $register [format %.4f $register_arrival] [format %.4f $difference] $port] ,]
+    [format %.4f $clock_arrival] $register [format %.4f $register_arrival] [format %.4f $difference] $port \
+    $read_pins [llength [lsort -unique $read_registers]] [format %.4f $read_clock_arrival] \
+    [lindex $read_first 1] [format %.4f [lindex $read_first 0]] [lindex $read_last 1] \
+    [format %.4f [lindex $read_last 0]]] ,]
 }
 close $lead_file
 

@@ -13,7 +13,8 @@ FIELDS = ["mode", "corner", "branch", "clock", "root", "registers", "latches", "
           "sram_lead_min_ns", "lead_macro", "sink_slew_ns", "worst_slew_ns", "worst_slew_pin",
           "buffers", "inverters", "delay_cells", "depth"]
 LEAD_FIELDS = ["mode", "corner", "macro", "inputs", "tied", "registers", "clock_arrival_ns", "earliest_register",
-               "register_arrival_ns", "lead_ns", "input"]
+               "register_arrival_ns", "lead_ns", "input", "read_pins", "read_registers", "read_clock_arrival_ns",
+               "earliest_read_register", "read_lead_min_ns", "latest_read_register", "read_lead_max_ns"]
 GATE_FIELDS = ["mode", "corner", "branch", "gate", "cell", "sinks"]
 PAIR_FIELDS = ["mode", "corner", "launch", "capture", "paths", "difference_min_ns", "difference_max_ns",
                "worst_launch", "worst_capture", "bound_min_ns", "bound_max_ns"]
@@ -127,12 +128,18 @@ def read_session(folder, mode, corner, gate_count):
     name = os.path.join(folder, f"clock_lead_{mode}_{corner}.csv")
     leads = {}
     for row in read_csv(name, LEAD_FIELDS, mode, corner):
-        for field in ("inputs", "tied", "registers"):
+        for field in ("inputs", "tied", "registers", "read_pins", "read_registers"):
             if not row[field].isdigit():
                 fail(f"{name}: {field} of {row['macro']} is '{row[field]}', not a count")
             row[field] = int(row[field])
-        for field in ("clock_arrival_ns", "register_arrival_ns", "lead_ns"):
+        if row["read_registers"] == 0 or row["read_pins"] == 0:
+            fail(f"{name}: {row['macro']} has no read registers")
+        for field in ("clock_arrival_ns", "register_arrival_ns", "lead_ns", "read_clock_arrival_ns",
+                      "read_lead_min_ns", "read_lead_max_ns"):
             row[field] = number(name, row, field)
+        if row["read_lead_min_ns"] > row["read_lead_max_ns"]:
+            fail(f"{name}: read lead of {row['macro']} runs from {row['read_lead_min_ns']} down to "
+                 f"{row['read_lead_max_ns']}")
         leads[row["macro"]] = row
     lowest = min(row["lead_ns"] for row in leads.values())
     if abs(lowest - branches["sram"]["sram_lead_min_ns"]) > 1e-4:
@@ -291,22 +298,34 @@ def main():
             text.append("")
 
     # SRAM lead of each macro
+    # The lead to the access and BIST registers is the least over the checked
+    # inputs, and the read lead spans the registers that the outputs reach, each
+    # against the macro pin that clocks them.
+    def read_lead(row):
+        return f"{ns(row['read_lead_min_ns'])} to {ns(row['read_lead_max_ns'])}"
+
     for corner in corners:
         mode = modes[0]
         leads = sessions[(mode, corner)]["leads"]
         rows = [[macro, row["inputs"], row["tied"], row["registers"], ns(row["clock_arrival_ns"]),
-                 row["earliest_register"].rsplit("/", 1)[0], ns(row["lead_ns"]), row["input"]]
+                 row["earliest_register"].rsplit("/", 1)[0], ns(row["lead_ns"]), row["input"],
+                 row["read_registers"], read_lead(row)]
                 for macro, row in sorted(leads.items())]
         text.append(f"SRAM clock lead, {mode}, {corner} corner")
         text.append("")
         text += table(["Macro", "Checked inputs", "Tied", "Registers", "Clock (ns)", "Earliest register",
-                       "Lead (ns)", "At input"], rows)
+                       "Lead (ns)", "At input", "Read registers", "Read lead (ns)"], rows)
         text.append("")
         for other in modes[1:]:
             other_leads = sessions[(other, corner)]["leads"]
             for macro, row in other_leads.items():
                 if macro not in leads or abs(row["lead_ns"] - leads[macro]["lead_ns"]) > 5e-4:
                     text.append(f"{other} differs for {macro}: lead {ns(row['lead_ns'])} ns")
+                if macro in leads and (row["read_registers"] != leads[macro]["read_registers"] or max(
+                        abs(row[field] - leads[macro][field]) for field in ("read_lead_min_ns", "read_lead_max_ns"))
+                        > 5e-4):
+                    text.append(f"{other} differs for {macro}: {row['read_registers']} read registers, "
+                                f"read lead {read_lead(row)} ns")
         text.append("")
 
     # hand-off summary, the first mode in full and the others where they differ
