@@ -11,7 +11,7 @@ OWN_CHECKS     := check-floorplan check-floorplan-fails check-pinmap check-pinma
                   scan-shift scan-shift-selftest four-state four-state-selftest \
                   em-check em-check-selftest port-slack worst-paths port-slack-selftest \
                   clock-tree clock-tree-selftest power-breakdown power-selftest \
-                  gating-slack gating-slack-selftest \
+                  gating-slack gating-slack-selftest sram-read sram-read-selftest \
                   ir-modes ir-em ir-modes-selftest model-test
 
 .PHONY: signoff signoff-run own-checks
