@@ -14,7 +14,7 @@ CI_CORES        ?= 8
 
 CI_STEPS := signoff-function model-test flow-reports-selftest selftests synth place flow-reports equivalence early floorplan pinmap
 
-# the steps that the 16-element derivative repeats
+# the steps that the 16-element chip and its 140 MHz grade repeat
 CHIP_STEPS := signoff-function synth place flow-reports equivalence early floorplan pinmap
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -33,8 +33,10 @@ ci:
 	for step in $(CI_STEPS); do \
 	  $(call ci_step,sovite_txbf,$$step,build/ci/$$step.log); \
 	done; \
-	for step in $(CHIP_STEPS); do \
-	  $(call ci_step,sovite_txbf16,$$step,build/ci/sovite_txbf16-$$step.log); \
+	for chip in sovite_txbf16 sovite_txbf16_140; do \
+	  for step in $(CHIP_STEPS); do \
+	    $(call ci_step,$$chip,$$step,build/ci/$$chip-$$step.log); \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -55,6 +55,11 @@ handoff: views gds check-pinmap $(PNR_DIR)/6_final.typical.spef
 	done
 	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/$(CHIP).v
 	cp $(MODE_SDCS) $(PINMAP_DOC) $(HANDOFF_DIR)/
+	{ echo "# $(CHIP) clock figures"; \
+	  echo "set ::env(TXBF_CORE_PERIOD_NS) $(TXBF_CORE_PERIOD_NS)"; \
+	  echo "set ::env(TXBF_TRIGGER_NS) $(TXBF_TRIGGER_NS)"; \
+	  echo "set ::env(TXBF_CROSSING_NS) $(TXBF_CROSSING_NS)"; \
+	  echo; cat constraints/sovite_txbf_func.sdc; } > $(HANDOFF_DIR)/sovite_txbf_func.sdc
 	python3 scripts/check_views.py --netlist $(HANDOFF_DIR)/$(CHIP).v --lef $(HANDOFF_DIR)/$(CHIP).lef \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/$(CHIP)_$(corner).lib)
 	python3 scripts/write_manifest.py $(HANDOFF_DIR) --chip $(CHIP) --layout $(PNR_DIR) --gds $(GDS_DIR)
