@@ -116,6 +116,61 @@ lassign [clock_registers] registers outer
 set center [median [lmap register $registers {lindex $register 0}]]
 puts [format "eco: clock registers %s, median %.3f" [arrival_range $registers] $center]
 
+# late leaves
+# On the 140 MHz grade a few leaves arrive up to 0.11 ns after the median: a
+# subtree of the register tree behind a weak buffer that drives a strong one, and
+# the element output registers beside the pads at the end of the modulator
+# clock's branch. For each leaf whose registers all arrive more than 0.07 ns
+# late, the nearest buffer above it that can grow is sized up, which takes that
+# stage's delay down without moving any sink. Leaves that share that buffer take
+# no second step, so that the gains do not add up. The walk stops at a clock
+# gate, so a gated branch is sped up only below its gate. The 117.5 MHz chips were
+# released without this step and keep their layouts.
+proc tree_drivers {pin} {
+  set drivers {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [get_property $driver ref_name]]} {
+      return $drivers
+    }
+    lappend drivers $driver
+    set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+  }
+}
+
+set chip [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "sovite_txbf"}]
+set resized {}
+if {$chip eq "sovite_txbf16_140"} {
+  set leaves {}
+  foreach register $registers {
+    lassign $register arrival gate driver
+    if {$gate ne "lead" && [string match clkbuf_* $driver]} {
+      dict lappend leaves $driver $arrival
+    }
+  }
+  set larger {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16}
+  dict for {leaf values} $leaves {
+    if {[tcl::mathfunc::min {*}$values] <= $center + 0.07} {
+      continue
+    }
+    foreach driver [tree_drivers [get_pins $leaf/A]] {
+      set master [get_property $driver ref_name]
+      if {[get_full_name $driver] in $resized} {
+        break
+      }
+      if {[dict exists $larger $master]} {
+        replace_cell $driver [dict get $larger $master]
+        lappend resized [get_full_name $driver]
+        puts "eco: $leaf late, [get_full_name $driver] from $master to [dict get $larger $master]"
+        break
+      }
+    }
+  }
+  lassign [clock_registers] registers outer
+}
+puts [format "eco: %d buffers above late leaves sized up, registers %s" [llength $resized] [arrival_range $registers]]
+
 # early branches
 # A buffer goes in front of the clock pin of each gate whose registers arrive,
 # at their median, more than 0.04 ns early, and a second one where they still
