@@ -290,6 +290,38 @@ chips cannot know. After an ARM, read STATUS from every chip and trigger only wh
 all of them show armed and ready. A ping can be withdrawn from all chips with ABORT.
 
 
+The 140 MHz grade on a board
+============================
+
+The grade ``sovite_txbf16_140`` is ``sovite_txbf16`` clocked at 140 MHz (7.14 ns).
+It has the same package, pin map and ID (0x5A10) and runs the same firmware, but
+it is not a drop-in part for a board built for 117.5 MHz. That board's clock runs
+too slow for the grade's rate, and its trigger distribution was only held to the
+released chips' 4.25 ns window. A board for the grade changes both.
+
+Each element gets 8.75 MS/s. All the counts of these notes stay in cycles and
+element periods, which are shorter: an element period is 16 x 7.14 ns = 114.2 ns,
+so positions reach 128 periods (14.6 us), delays up to just under 256 periods
+(29.2 us), attitude packets must reach all chips within 114.2 ns of each other,
+and the memory test takes 10,260 cycles (73.3 us). One array takes sixteen grade
+chips, and cannot mix them with either 117.5 MHz chip.
+
+The trigger window is half the core period, 0 to 3.57 ns after the rising
+``core_clk`` edge at each chip's pins, in place of 0 to 4.25 ns. The example board
+above gives 0.8 to 4.1 ns, which misses it by 0.53 ns: some chips would capture the
+trigger one edge late and fire 7.14 ns after the rest. With the same expression,
+a board for the grade could use a trigger register of 1.0 to 2.4 ns clock-to-output,
+traces of 0.3 to 0.6 ns and a clock tree whose arrivals at the chips differ by at
+most 0.3 ns. The change at chip k then lies between
+
+  1.0 + 0.3 - 0.3 = 1.0 ns and 2.4 + 0.6 + 0.3 = 3.3 ns
+
+after its edge, inside the window with 1.0 ns before it and 0.27 ns after it. The
+chip itself times the window on its layout at every corner: the trigger's capture
+register stays on the core clock tree, with hold delay on the input path sized for
+the 3.57 ns window.
+
+
 Test mode and scan
 ==================
 
