@@ -254,6 +254,8 @@ def main():
             "(+lead) are the lead offset, listed but not judged.", ""]
     misses = []
     pair_misses = []
+    branch_margins = []
+    pair_margins = []
     for mode in modes:
         for corner in corners:
             session = sessions[(mode, corner)]
@@ -264,19 +266,24 @@ def main():
                 mark, good = verdict(row, args.target)
                 if not good:
                     misses.append(f"{mode} {corner} {branch}: {mark}")
+                margin = "-"
+                if row["undelayed_skew_ns"] is not None and mark in ("within", "over"):
+                    margin = args.target - row["undelayed_skew_ns"]
+                    branch_margins.append((margin, f"{branch} ({mode}, {corner})"))
+                    margin = ns(margin)
                 delayed = "none"
                 if row["delayed_registers"]:
                     delayed = (f"{row['delayed_registers']} at {ns(row['delayed_min_ns'])} "
                                f"to {ns(row['delayed_max_ns'])}")
                 rows.append([branch, row["clock"], row["registers"], row["latches"], row["sram_pins"],
                              f"{ns(row['insertion_min_ns'])} to {ns(row['insertion_max_ns'])}",
-                             ns(row["register_skew_ns"]), delayed, ns(row["undelayed_skew_ns"]), mark,
+                             ns(row["register_skew_ns"]), delayed, ns(row["undelayed_skew_ns"]), mark, margin,
                              ns(row["sram_lead_min_ns"]), f"{ps(row['sink_slew_ns'])} / {ps(row['worst_slew_ns'])}",
                              f"{row['buffers']} / {row['inverters']} / {row['delay_cells']}", row["depth"]])
             text.append(f"{mode}, {corner} corner")
             text.append("")
             text += table(["Branch", "Clock", "Flops", "Latches", "SRAM pins", "Insertion (ns)", "Skew (ns)",
-                           "Behind delay cells (ns)", "Skew without (ns)", "Target", "SRAM lead (ns)",
+                           "Behind delay cells (ns)", "Skew without (ns)", "Target", "Margin (ns)", "SRAM lead (ns)",
                            "Slew sinks / all (ps)", "Buf / inv / delay", "Depth"], rows)
             text.append("")
 
@@ -286,14 +293,18 @@ def main():
                 if not good:
                     pair_misses.append(f"{mode} {corner} {launch} -> {capture}: {mark}")
                 bound = ""
+                margin = "-"
                 if not row["offset"]:
                     bound = "yes" if max(-row["bound_min_ns"], row["bound_max_ns"]) <= args.target else "no"
+                    margin = args.target - max(-row["difference_min_ns"], row["difference_max_ns"])
+                    pair_margins.append((margin, f"{launch} to {capture} ({mode}, {corner})"))
+                    margin = ns(margin)
                 rows.append([launch, capture, row["paths"],
-                             f"{ns(row['difference_min_ns'])} to {ns(row['difference_max_ns'])}", mark,
+                             f"{ns(row['difference_min_ns'])} to {ns(row['difference_max_ns'])}", mark, margin,
                              f"{ns(row['bound_min_ns'])} to {ns(row['bound_max_ns'])}", bound])
             text.append(f"{mode}, {corner} corner, between branches")
             text.append("")
-            text += table(["Launch", "Capture", "Paths", "Capture - launch (ns)", "Target",
+            text += table(["Launch", "Capture", "Paths", "Capture - launch (ns)", "Target", "Margin (ns)",
                            "Branch bound (ns)", "Bound within"], rows)
             text.append("")
 
@@ -352,6 +363,13 @@ def main():
     text.append(f"Hand-off summary, {base} mode, other modes where they differ")
     text.append("")
     text += table(head + ["Buf / inv / delay", "Depth"], rows)
+    text.append("")
+
+    # least margin to the target
+    for kind, margins in (("branch", branch_margins), ("pair of branches", pair_margins)):
+        if margins:
+            margin, name = min(margins)
+            text.append(f"Least margin of a {kind}: {ns(margin)} ns, {name}.")
     text.append("")
 
     if misses or pair_misses:
