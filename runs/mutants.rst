@@ -237,3 +237,25 @@ are hold arms behind a gate that opens only on its load condition (the else of `
 (rb_tick)`` in readback is mutant 99's place). Three need traffic that no run sends: ARM
 and ABORT in one write while armed, an ARM during playback, and at 16 elements a pass
 cancelled or restarted in its commit cycle.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 140 MHz grade ``sovite_txbf16_140``, the 16-element RTL of
+release 1.2 with no change, run by the locked bench at 7.14 ns. The mutant and coverage
+checks ran inside the grade's whole sign-off (run gs1, commit f4f4d79)::
+
+   signoff run signoff/sovite_txbf16_140.toml -j 8 --record
+
+=====================  ===============  ===============  ==========  =====
+Chip                   All modules      Control logic    Equivalent  Run
+=====================  ===============  ===============  ==========  =====
+``sovite_txbf16_140``  27 of 30 (90%)   17 of 20 (85%)   9 and 1     gs1
+Bar                    26 of 30         14 of 20
+=====================  ===============  ===============  ==========  =====
+
+The draw and the survivors are those of ``sovite_txbf16`` in release 1.2 (8, 14 and 20
+over all modules, 93, 95 and 99 in control logic), since the RTL, the bench and the
+element count are the same, and the period moves no mutant. Each is explained in the
+table of release 1.2 above. Coverage is 99.1% of lines and 97.2% of branches, as at 16
+elements in release 1.2.
