@@ -59,7 +59,8 @@ ir-window: ir-tree
 	  $(IR_BENCH_SOURCES) $(CURDIR)/scripts/ir_modes.sv > $(IR_OUT)/window/build.log 2>&1
 	cd $(IR_TREE) && $(IR_OUT)/window/obj/window +verilator+seed+1 +test=mbist +period_ns=$(TXBF_CORE_PERIOD_NS) \
 	  > $(IR_OUT)/window/run.log 2>&1
-	$(IR_JUDGE) mbist-config $(IR_DIR)/window/run.log $(IR_DIR)/mbist.toml --config $(IR_CONFIG)
+	$(IR_JUDGE) mbist-config $(IR_DIR)/window/run.log $(IR_DIR)/mbist.toml --config $(IR_CONFIG) \
+	  --period $(TXBF_CORE_PERIOD_NS)
 
 ir-mbist: ir-window
 	$(IR_SIGNOFF) $(IR_OUT)/mbist.toml --only ir -D layout=$(IR_LAYOUT) --out $(IR_OUT)/mbist -j $(IR_CORES) \
@@ -106,4 +107,10 @@ ir-modes-selftest:
 	$(IR_JUDGE) report --func $(IR_CASES)/func_not_run --mbist $(IR_CASES)/good/mbist --shift $(IR_CASES)/good/shift \
 	  > $(IR_DIR)/selftest.log; status=$$?; cat $(IR_DIR)/selftest.log; test $$status -eq 1
 	grep -q "FAIL ir_modes: func: the ir check did not run" $(IR_DIR)/selftest.log
-	@echo "ir_modes self-test: the good set passes, all three bad sets fail"
+	$(IR_JUDGE) mbist-config $(IR_CASES)/mbist_window/run.log $(IR_DIR)/selftest_mbist.toml \
+	  --config signoff/sovite_txbf16_140.toml --period 7.14
+	$(IR_JUDGE) mbist-config $(IR_CASES)/mbist_window/run.log $(IR_DIR)/selftest_mbist.toml \
+	  --config signoff/sovite_txbf16.toml --period 8.51 > $(IR_DIR)/selftest.log; status=$$?; \
+	  cat $(IR_DIR)/selftest.log; test $$status -eq 1
+	grep -q "FAIL ir_modes: MBIST run 1 lasts 73249 ns (8607 cycles of 8.51 ns)" $(IR_DIR)/selftest.log
+	@echo "ir_modes self-test: the good set passes, all three bad sets fail, and a 140 MHz MBIST window passes at 7.14 ns and fails at 8.51 ns"

@@ -37,7 +37,7 @@ def sources(config, net):
     return "\n".join(f"{layer} {x} {y}" for layer, x, y in points)
 
 
-def mbist_config(window_log, output, run, config):
+def mbist_config(window_log, output, run, config, period_ns):
     """Per-mode configuration: the main one, with power taken in mbist over one whole MBIST run."""
     windows = {}
     with open(window_log) as stream:
@@ -48,8 +48,12 @@ def mbist_config(window_log, output, run, config):
     if run not in windows:
         raise Unreadable(f"{window_log} has no complete MBIST run {run}")
     start, end = windows[run]
-    if not 80000 < end - start < 110000:
-        raise Unreadable(f"MBIST run {run} lasts {end - start:.0f} ns, not one run of about 10,300 cycles")
+    if period_ns <= 0:
+        raise Unreadable(f"core period {period_ns} ns is not positive")
+    cycles = (end - start) / period_ns
+    if not 9400 < cycles < 12900:
+        raise Unreadable(f"MBIST run {run} lasts {end - start:.0f} ns ({cycles:.0f} cycles of {period_ns} ns), "
+                         "not one run of about 10,300 cycles")
     with open(output, "w") as stream:
         stream.write(f"# written by scripts/ir_modes.py from {window_log}\n"
                      f'include = "{config}"\n\n'
@@ -244,6 +248,7 @@ def main():
     command.add_argument("output")
     command.add_argument("--run", type=int, default=1)
     command.add_argument("--config", default="signoff/sovite_txbf.toml")
+    command.add_argument("--period", type=float, required=True, help="core clock period of the bench run (ns)")
     command = commands.add_parser("report", help="judge every mode and rail")
     command.add_argument("--limits", default="signoff/sovite_txbf.limits.toml")
     for mode in MODES:
@@ -254,7 +259,7 @@ def main():
         if args.command == "sources":
             print(sources(args.config, args.net))
         elif args.command == "mbist-config":
-            mbist_config(args.window_log, args.output, args.run, args.config)
+            mbist_config(args.window_log, args.output, args.run, args.config, args.period)
         else:
             return report(args)
     except (Unreadable, OSError) as error:
