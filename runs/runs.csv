@@ -38,3 +38,10 @@ s5,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,36,sovite_txbf release 
 ds2,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,41,sovite_txbf16 release 1.2 from a clean clone of 8006a30: SIGNOFF PASS and figures recorded; core power 25.18 mW (62.74 with the pads)
 release-1.2,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,61,sovite_txbf from a clean clone of 56459e9: make signoff with --release PASS and 25 own checks pass; layout bit-identical to s5; hand-off written
 release-1.2,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,70,sovite_txbf16 from a clean clone of 56459e9: make signoff with --release PASS and 25 own checks pass; layout bit-identical to ds2; hand-off written
+speed-baseline,timing,16-element gated netlist (ds2 layout),0.24,0.00,0.114,,,3.015,0.972,4,released ds2 layout timed at 7.14 ns on sign-off's extraction: every check passes; worst setup the interpolator at +0.239 ns; gate enables +0.800 ns
+t0,timing,16-element gated netlist at 7.14 ns,0.57,0.00,0.095,0,,3.015,,5,the grade's own layout on release 1.2's flow: func setup +0.614 ns; clock tree over 0.2 ns (register tree 0.215 ns)
+t1,timing,restructured CORDIC and accumulator,0.47,0.00,0.091,0,,3.015,0.985,5,loops restructured and proved equal; layout loses slack (CORDIC +0.560 ns against +0.871; a gate enable +0.468 ns); not taken
+t2,place,16-element gated netlist at 7.14 ns,,,,,,3.015,,1,late leaves fed one level up in the ECO stage: register arrivals to 3.90 and 2.88 ns; dropped
+t3,place,16-element gated netlist at 7.14 ns,,,,,,3.015,,1,late subtree fed one level up (arrivals 2.20 to 2.61 ns) and a 0.15 ns tree builder bound (no change); dropped
+t4,timing,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,,3.015,,5,buffers above late leaves sized up: register tree 0.123 ns (register-tree leaves only) and 0.210 ns (gated leaves too)
+t5,timing,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,,3.015,0.977,5,sized up once per shared buffer: register tree 0.152 ns; worst branch pair 0.164 ns; kept
