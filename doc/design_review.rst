@@ -11,7 +11,9 @@ into the Sovite-TXBF specification, and where it shows at the pins, into the
 Sovite-TXBF port interface. Rows F1 to F6 come from a review of the frozen design,
 and name the commit, test or run that carries each fix. Rows P1 to P5 come from a
 review of the power recovery plan of release 1.2 (register clock gating), made
-before its RTL changed.
+before its RTL changed. Rows S1 to S5 come from a review of the plan for the
+140 MHz grade of release 1.3, first written for 6.38 ns, which S5 moved to
+7.14 ns.
 
 The plan was reviewed at 16 elements. The chip is built with 12, so where a failing
 case depends on the count, the table works it at 12, with an element period of
@@ -347,3 +349,65 @@ scripts is named as such.
        the gated set covers far more than 20%.
      - run record power-baseline, and run record power-1.2 with the power after
        each kind of change on each chip
+   * - S1
+     - The SRAM read budget used the wrong lead and left out its own derate. The
+       plan quoted the lead to the access and BIST registers (1.0 ns slow, 0.43 ns
+       fast), but the read registers sit at the ordinary insertion. With the access
+       derated by 5% and a scan flop's setup, a read at 6.38 ns kept about +0.08 ns,
+       not 0.3 ns.
+     - serious
+     - The lead to the read registers and to the access and BIST registers is a
+       designed offset, measured per macro at both corners. The clock-tree script
+       traces each macro's A_DOUT to its read registers and tables their lead
+       beside the access lead. The onward paths of the registers behind the lead
+       delay cells are budgeted at the period less their offset.
+     - the clock-tree script's lead table with the read registers (a macro without
+       them fails), in run record speed-baseline and in run gs1 (commit f4f4d79):
+       read lead 0.47 to 0.57 ns at the fast corner, access lead at least 0.455 ns
+   * - S2
+     - Clock gate enables were not budgeted. The worst enables kept +2.170 ns (ds2)
+       and +1.522 ns (s5) at 8.51 ns, which at 6.38 ns become +0.04 and -0.61 ns,
+       and sizing the register paths does not reach them.
+     - serious
+     - Every gate is timed at the grade's period on the released layout before any
+       change, and a gate whose enable misses is moved beside its enable's source
+       or takes its enable one stage earlier. At 7.14 ns none missed.
+     - the gating slack check on ds2 at 7.14 ns (run record speed-baseline, worst
+       setup +0.800 ns, hold +0.346 ns) and in run gs1 (+0.780 ns, +0.347 ns), in
+       every mode at every corner
+   * - S3
+     - The CORDIC micro-rotation and the 35-bit dot-product accumulator are loops
+       through one register, which no retiming shortens, and the locked bench
+       checks the delay set at 116 cycles, so no cycle can be added.
+     - serious
+     - Both loops were restructured within the cycle (both rotation directions in
+       parallel, parallel-prefix adders) and proved equal to the released RTL, and
+       their synthesis figures were taken before layout. In layout the
+       restructured chip lost slack, so the RTL stays as released: at 7.14 ns the
+       released loops keep +0.871 ns (CORDIC) and +0.894 ns (accumulator).
+     - the loops' synthesis timing at 7.14 ns and the trial layout t1 (run record
+       speed-1.3), and the locked bench's delay set of 116 cycles at 7.14 ns in run
+       gs1
+   * - S4
+     - The trigger window is the board's. A chip with a narrower window than the
+       board delivers captures the trigger one edge late on some chips, which
+       then fire a core cycle apart from the rest.
+     - serious
+     - The grade's window is half its period (3.57 ns), stated as a board change
+       with a worked example in the integration notes. The capture register stays
+       on the tree, and hold repair sizes its input delay against the 3.57 ns
+       setup window.
+     - trigger setup at the slow corner (+0.741 ns) and hold at the fast one
+       (+0.240 ns), and the locked trigger_phases run at 7.14 ns, in run gs1
+   * - S5
+     - At 6.38 ns the banks are clocked faster than their own access. The 512x32
+       macro's clock-to-data-out at the slow corner is 6.45 ns, so every read would
+       complete after the macro is clocked again, which no check shows.
+     - serious
+     - The period is set by the macro: 6.45 x 1.05 + 0.25 = 7.02 ns, so 7.14 ns
+       (140 MHz, 8.75 MS/s at 16 elements). The 9.79 MS/s aim is out of reach with
+       these macros.
+     - the SRAM read check (each macro's access at its real load, derated, within
+       the period less the setup uncertainty; it fails at 6.38 ns in its
+       self-test), in run record speed-baseline and in run gs1: margin at least
+       +0.139 ns, read slack at least +0.829 ns
