@@ -7,17 +7,21 @@ ring, nine SRAMs, full scan in 8 chains and a March C- MBIST. It is built as two
 chips from the same RTL. They differ in the element count, which the
 ``TXBF_NUM_ELEM`` define sets, and in the core and die outline. Both use the same
 package, pad ring and package pin map, and the top module is ``sovite_txbf`` in
-both. These are the results of their release 1.2 layouts for chip integration and
-for the package and test teams.
+both. Release 1.3 adds a 140 MHz speed grade of the 16-element chip, on the same
+die, package and pin map, with its own constraints and layout. These are the results of the release 1.2 layouts of the two
+chips and of the release 1.3 layout of the grade, for chip integration and for the
+package and test teams.
 
-=================  =======  ========  ===================  =====================  ===============
-Chip               Release  Elements  Die (um)             Core (um)              Closing run
-=================  =======  ========  ===================  =====================  ===============
-``sovite_txbf``    1.2      12        2,212 x 2,653        1,471.20 x 1,912.68    s5, commit
-                                                                                  8006a30
-``sovite_txbf16``  1.2      16        2,263 x 2,721        1,522.08 x 1,980.72    ds2, commit
-                                                                                  8006a30
-=================  =======  ========  ===================  =====================  ===============
+=====================  =======  ========  ==============  ===================  ===============
+Chip                   Release  Elements  Die (um)        Core (um)            Closing run
+=====================  =======  ========  ==============  ===================  ===============
+``sovite_txbf``        1.2      12        2,212 x 2,653   1,471.20 x 1,912.68  s5, commit
+                                                                               8006a30
+``sovite_txbf16``      1.2      16        2,263 x 2,721   1,522.08 x 1,980.72  ds2, commit
+                                                                               8006a30
+``sovite_txbf16_140``  1.3      16        2,263 x 2,721   1,522.08 x 1,980.72  gs1, commit
+                                                                               f4f4d79
+=====================  =======  ========  ==============  ===================  ===============
 
 Release 1.2 lowers the core power of both chips by register clock gating in the
 RTL. The function, the pads, the outline and the constraints are those of the
@@ -36,7 +40,9 @@ and release-1.1).
 Every figure below is from run s5 for ``sovite_txbf`` and from run ds2 for
 ``sovite_txbf16``, or from the project's own checks on those builds, unless it
 names another run. In the tables the column headed s5 gives the 12-element chip and
-the column headed ds2 the derivative.
+the column headed ds2 the derivative. The 140 MHz grade has a section of its own
+(section The 140 MHz grade), and every other section describes the two 117.5 MHz
+chips only.
 
 
 Timing per mode and corner
@@ -1268,6 +1274,688 @@ DRC with the kit's extra rules
 Sign-off leaves the kit's extra rules out on both chips, as a release run of over
 10,000 cells does. They were run once, clean, on the final GDS of releases 1.0 and
 1.1 (run record extra-rules). They were not run on the GDS of runs s5 and ds2.
+
+
+The 140 MHz grade
+=================
+
+The grade ``sovite_txbf16_140`` is the 16-element RTL of release 1.2, laid out
+against its own constraints with ``core_clk`` at 140 MHz (7.14 ns). It keeps the
+die, core, pad ring and package pin map of ``sovite_txbf16``, and its top module is
+``sovite_txbf`` as before. The modulators and ``elem_clk`` run at 70 MHz
+(14.28 ns) and ``rb_clk`` at 17.5 MHz (57.12 ns), while the link stays at 50 MHz.
+The trigger window is 3.57 ns and the crossings are bounded at 6.5 ns
+(Sovite-TXBF specification, section The 140 MHz speed grade). The function is that
+of the derivative cycle for cycle. On the RTL at 7.14 ns the testbench measured
+8.75 MS/s per element, a trigger latency of 15 cycles, a delay set in 116 cycles
+and 10,260 MBIST cycles.
+
+Run gs1 built the grade from a clean clone of commit f4f4d79. The sign-off command
+and the project's own checks ran on a second build of the grade, and every figure
+in this section comes from them. Its final DEF is bit-identical to that of run gs1
+(SHA-256 db1a8f1b...), and its GDS differs only in the time stamps of its 433
+structures. The timing tables of run gs1 itself, and its clock tree, port slack,
+scan shift and func electromigration figures, are the same. Every timing, physical
+and test check of the sign-off command passed on that build, and section Sign-off
+status of the grade gives the verdict and what is still open. The ds2 columns
+repeat the released derivative's figures from the sections above, for comparison.
+
+Timing of the grade
+-------------------
+
+The modes, corners, derates and uncertainties are those of the released chips
+(section Timing per mode and corner), and the same constraint files are read with
+the grade's clock figures. Slack in ns from the sign-off command. Every mode closes
+at every corner, and TNS is 0 in every row, because no endpoint has negative slack.
+
+=====  ======  ===========  ===========  ==========  ==========
+Mode   Corner  Setup, gs1   Setup, ds2   Hold, gs1   Hold, ds2
+=====  ======  ===========  ===========  ==========  ==========
+func   slow    +0.614       +1.543       +0.280      +0.348
+func   typ     +1.734       +2.469       +0.170      +0.214
+func   fast    +2.312       +3.009       +0.102      +0.119
+shift  slow    +0.571       +1.292       +0.280      +0.348
+shift  typ     +4.110       +4.510       +0.170      +0.206
+shift  fast    +5.978       +6.182       +0.102      +0.114
+mbist  slow    +0.614       +1.543       +0.280      +0.348
+mbist  typ     +1.734       +2.469       +0.170      +0.214
+mbist  fast    +2.312       +3.009       +0.102      +0.119
+=====  ======  ===========  ===========  ==========  ==========
+
+The worst paths come from the sign-off timing reports (``make worst-paths``), and
+mbist equals func. The worst setup of the whole grade is the shift strobe of
+``elem_clk``, which the period does not touch. Its pad takes 4.94 ns into 8 pF in
+the grade against 4.58 ns in ds2. Every worst hold is the same SRAM input pin, where the macro's hold
+time is met by the early macro clock alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 44 32
+
+   * - Mode, check
+     - Slack (ns)
+     - Path
+     - Limited by
+   * - func slow setup
+     - +0.614
+     - ``u_pkt_rx.mem_wr_sel[2]`` to ``u_elem_table.addr_q[0]``
+     - logic depth, 19 stages
+   * - func slow hold
+     - +0.280
+     - ``u_elem_table.bm_q[24]`` to pin ``A_BM[24]`` of its SRAM
+     - the macro's hold time (0.99 ns) against the SRAM lead
+   * - func fast setup
+     - +2.312
+     - port ``trig`` to ``u_seq.trig_meta_q``
+     - 3.57 ns board budget, 10 hold delay cells (1.41 ns)
+   * - func fast hold
+     - +0.102
+     - as func slow hold
+     - the macro's hold time (0.39 ns) against the SRAM lead
+   * - shift slow setup
+     - +0.571
+     - ``u_clk_rst.elem_clk_q`` to port ``elem_clk``
+     - 10 ns tester budget, the 30 mA pad takes 4.94 ns into 8 pF
+   * - shift slow hold
+     - +0.280
+     - as func slow hold
+     - as func slow hold
+   * - shift fast setup
+     - +5.978
+     - ``u_clk_rst.elem_clk_q`` to port ``elem_clk``
+     - tester budget
+   * - shift fast hold
+     - +0.102
+     - as func slow hold
+     - as func fast hold
+
+===============================  ======  ======
+Endpoints                        gs1     ds2
+===============================  ======  ======
+timed endpoints                  58,562  58,561
+timing exceptions                11      11
+endpoints under an exception     112     112
+crossing bound (ns)              6.5     8.0
+===============================  ======  ======
+
+The trigger of the grade
+------------------------
+
+The board launches ``trig`` from the common clock and it must reach the pad 0 to
+3.57 ns after the rising edge of ``core_clk`` (Sovite-TXBF integration notes,
+section The 140 MHz grade on a board). The capture register ``u_seq.trig_meta_q``
+stays on the register tree, and the layout flow put 10 hold delay cells and one
+buffer in front of it. Setup is checked with the trigger at the end of the window
+and hold with it at the start. Slack in ns from the sign-off command's endpoint
+table, in func and mbist alike.
+
+======  ==========  ==========  =======================================
+Corner  Setup       Hold        Delay cells and buffer on the input
+======  ==========  ==========  =======================================
+slow    +0.741      +0.750      3.48 ns
+typ     +1.734      +0.406      2.20 ns
+fast    +2.312      +0.240      1.46 ns
+======  ==========  ==========  =======================================
+
+The worst trigger setup is at the slow corner and the worst hold at the fast one,
+so the whole 3.57 ns window is met at every corner. With the bond pad the two
+figures become +0.627 ns and +0.234 ns (section Port groups of the grade). The
+locked trigger-phase run passed on the RTL and on both netlists at 7.14 ns.
+
+Clock gates of the grade
+------------------------
+
+The grade has the 82 clock gates of the derivative (80 register gates and the
+divider gates of ``mod_clk`` and ``rb_gclk``). The table gives the worst enable of
+all gates in each mode and corner, from the gating slack script
+(``make gating-slack``) on the sign-off timing tables.
+
+=====  ======  ===========  ==========  ===========  ==========
+Mode   Corner  Setup, gs1   Hold, gs1   Setup, ds2   Hold, ds2
+=====  ======  ===========  ==========  ===========  ==========
+func   slow    +0.780       +0.898      +2.170       +0.977
+func   typ     +3.144       +0.574      +4.548       +0.573
+func   fast    +4.492       +0.347      +5.881       +0.346
+shift  slow    +17.874      +0.898      +21.185      +0.977
+shift  typ     +22.768      +0.574      +24.729      +0.573
+shift  fast    +25.480      +0.347      +26.627      +0.346
+mbist  slow    +0.780       +0.898      +2.170       +0.977
+mbist  typ     +3.144       +0.574      +4.548       +0.573
+mbist  fast    +4.492       +0.347      +5.881       +0.346
+=====  ======  ===========  ==========  ===========  ==========
+
+The tightest setup is the enable of ``u_pkt_rx/u_cg_payload``, which comes from the
+core reset synchronizer, and the next are the bank access gates, whose enables come
+from the packet receiver's write select (+1.076 ns). The tightest hold is the enable
+of ``u_play/u_cg_word`` at the slow corner and that of an integrator gate
+(``gen_elem[10]``) at the fast corner. No gate had to move or take its enable one
+stage earlier.
+
+SRAM reads against one macro cycle
+----------------------------------
+
+A 512x32 bank's read must be complete within one cycle of the macro's own clock,
+whatever lead its read registers have, and this sets the grade's period. The SRAM
+read script (``make sram-read``) takes each macro's Liberty arc from its clock pin
+to its latest data output, at that output's extracted load and the clock pin's
+slew, at the slow corner. The access is derated by 1.05 and must fit in one period
+less the 0.25 ns setup uncertainty, 6.89 ns. The read slack is that of the path
+from the macro into its read registers, which also counts the lead of the macro
+clock.
+
+================================  ======  ===========  ============  ===========  ===============
+Macro                             Size    Access (ns)  Derated (ns)  Margin (ns)  Read slack (ns)
+================================  ======  ===========  ============  ===========  ===============
+``gen_bank[0].u_bank/u_sram``     512x32  6.423        6.744         +0.146       +0.845
+``gen_bank[1].u_bank/u_sram``     512x32  6.429        6.750         +0.139       +0.829
+``gen_bank[2].u_bank/u_sram``     512x32  6.420        6.741         +0.149       +0.890
+``gen_bank[3].u_bank/u_sram``     512x32  6.425        6.746         +0.144       +0.852
+``gen_bank[4].u_bank/u_sram``     512x32  6.413        6.734         +0.156       +0.957
+``gen_bank[5].u_bank/u_sram``     512x32  6.424        6.745         +0.145       +0.927
+``gen_bank[6].u_bank/u_sram``     512x32  6.417        6.738         +0.152       +0.981
+``gen_bank[7].u_bank/u_sram``     512x32  6.421        6.742         +0.148       +0.976
+``u_elem_table/u_sram``           256x48  5.318        5.584         +1.306       +2.005
+================================  ======  ===========  ============  ===========  ===============
+
+The figures are the same in func and mbist. The banks' access takes 6.41 to 6.43 ns
+at their real loads, inside the 6.38 to 6.69 ns span of the macro's Liberty tables,
+and leaves 0.14 to 0.16 ns of the macro cycle (0.14 to 0.15 ns on the released
+layout timed at 7.14 ns, run record speed-baseline). The element table reads much
+faster, so the banks alone set the period.
+
+Port groups of the grade
+------------------------
+
+The port slack script (``make port-slack``) timed every port group on the grade's
+layout and parasitics, by the method of section Port groups, setup then hold in ns,
+each the worst of the slow and fast corners. With the board loads alone all 108
+comparisons with the sign-off command's endpoint table agree, the link hold
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 19 13 13 13 13
+
+   * - Group
+     - Modes
+     - Budget, load
+     - gs1
+     - gs1, bond pad
+     - ds2
+     - ds2, bond pad
+   * - ``elem_out[*]`` at ``elem_clk``
+     - func, mbist
+     - valid 7.7 ns before the edge, 8 pF
+     - +2.853 / +0.890
+     - +2.882 / +0.788
+     - +4.806 / +2.083
+     - +4.834 / +1.982
+   * - ``rb_data[*]`` at ``rb_clk``
+     - func, mbist
+     - valid 27 ns before the edge, 10 pF
+     - +13.810 / +13.195
+     - +13.808 / +13.191
+     - +22.363 / +15.568
+     - +22.361 / +15.563
+   * - ``link_data[*]``, ``link_valid`` at ``link_clk``
+     - func, mbist
+     - 0 to 9 ns after the edge
+     - +1.068 / +0.645
+     - +0.970 / +0.639
+     - +2.249 / +0.607
+     - +2.136 / +0.601
+   * - ``trig`` at ``core_clk``
+     - func, mbist
+     - 0 to 3.57 ns after the edge (ds2 4.25 ns)
+     - +0.741 / +0.240
+     - +0.627 / +0.234
+     - +1.543 / +0.271
+     - +1.429 / +0.266
+   * - tester inputs at ``core_clk``
+     - shift
+     - 0 to 10 ns after the edge
+     - +5.012 / +0.139
+     - +4.980 / +0.134
+     - +5.135 / +0.162
+     - +5.102 / +0.157
+   * - outputs at ``core_clk``
+     - shift
+     - valid 10 ns before the edge, 8 pF and 10 pF
+     - +0.571 / +2.463
+     - +0.272 / +2.521
+     - +1.292 / +2.377
+     - +0.993 / +2.436
+
+Every group keeps positive slack with the bond pad. The least is the shift strobe
+of ``elem_clk`` at the slow corner, +0.272 ns, where the pad's added load costs
+0.30 ns as on the released chips. The output pad cell's own net metal as a third
+case moves no figure by more than 0.03 ns (+0.247 ns on that strobe). The element
+outputs keep +0.890 ns of hold at the slow corner, 1.19 ns less than in ds2. No
+group has less slack at the typical corner than at the worse of slow and fast. With
+the bond pad the worst typical setup is on ``trig`` (+1.668 ns) and the worst
+typical hold is ``scan_en`` in shift (+0.261 ns), which is also the tightest tester
+input hold at the fast corner.
+
+Clock tree of the grade
+-----------------------
+
+The grade's tree has the structure of the derivative's (section Clock tree), with
+85 branches, and the ECO stage also sizes up the buffer above each late leaf, once
+per shared buffer, to pull the late register-tree leaves in (run record speed-1.3).
+Every macro leads its registers by more than 0.40 ns at the fast corner, so the
+clock tree stage placed no lead delay cell, and no register arrives late on purpose.
+The clock tree script (``make clock-tree``) measured the final layout with the
+SPEF that sign-off extracted, by the method of section Clock tree, and passed. The
+mbist mode gives the func figures in every branch. Insertion and skew in ns, slew
+in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 13 13 11 10 9 6
+
+   * - Kind
+     - Branches
+     - Flops
+     - Insertion, slow
+     - Insertion, fast
+     - Skew slow / fast
+     - Slew slow / fast
+     - Buf / delay
+     - Depth
+   * - register tree
+     - 1
+     - 205
+     - 2.309 to 2.460
+     - 0.966 to 1.094
+     - 0.152 / 0.129
+     - 356 / 158
+     - 112 / 0
+     - 11
+   * - SRAM branch
+     - 1
+     - 0
+     - 1.149 to 1.235
+     - 0.502 to 0.549
+     - lead 1.110 / 0.450
+     - 356 / 158
+     - 12 / 0
+     - 3
+   * - ``mod_gate``, ``rb_gate``
+     - 2
+     - 36
+     - 2.282 to 2.492
+     - 0.984 to 1.087
+     - 0.104 / 0.062
+     - 155 / 67
+     - 19 / 0
+     - 9 to 10
+   * - ``link_clk_mux``
+     - 1
+     - 171
+     - 1.238 to 1.303
+     - 0.510 to 0.539
+     - 0.054 / 0.021
+     - 200 / 84
+     - 30 / 0
+     - 5
+   * - memory access and BIST gates
+     - 18
+     - 948
+     - 2.310 to 2.424
+     - 0.970 to 1.078
+     - 0.043 / 0.015
+     - 192 / 82
+     - 184 / 0
+     - 9 to 10
+   * - memory read gates
+     - 9
+     - 304
+     - 2.331 to 2.440
+     - 0.979 to 1.074
+     - 0.010 / 0.004
+     - 192 / 83
+     - 53 / 0
+     - 9 to 10
+   * - modulator input gates
+     - 16
+     - 272
+     - 2.324 to 2.430
+     - 1.000 to 1.061
+     - 0.014 / 0.006
+     - 148 / 66
+     - 76 / 0
+     - 10 to 11
+   * - integrator gates (``mod_clk``)
+     - 16
+     - 704
+     - 2.344 to 2.393
+     - 1.030 to 1.048
+     - 0.009 / 0.005
+     - 141 / 63
+     - 115 / 0
+     - 9
+   * - other register gates
+     - 21
+     - 6,043
+     - 2.291 to 2.488
+     - 0.977 to 1.130
+     - 0.106 / 0.053
+     - 225 / 155
+     - 988 / 0
+     - 8 to 11
+   * - ``link_clk_mux`` (shift)
+     - 1
+     - 171
+     - 2.239 to 2.304
+     - 0.946 to 0.975
+     - 0.054 / 0.021
+     - 196 / 82
+     - 29 / 0
+     - 9
+   * - scan clock (shift)
+     - 1
+     - 8,683
+     - 1.149 to 2.492
+     - 0.502 to 1.130
+     - 0.242 / 0.176
+     - 356 / 158
+     - 1,590 / 0
+     - 11
+
+Every branch is within the 0.2 ns target at both corners. The least margin of a
+branch is 0.048 ns, on the register tree at the slow corner in func, whose spread
+of 0.152 ns compares with 0.171 ns in ds2. Across the core the registers of the
+functional branches (the link branch left out) span 2.282 ns (``rb_gate``) to
+2.492 ns (``mod_gate``) at the slow corner, 0.210 ns, and 0.966 ns (register tree)
+to 1.130 ns (``engine.pass``) at the fast one, 0.164 ns. The worst slew is again
+at the output of the ``core_clk`` pad (356 ps at the slow corner). Inside the other
+branches it is 225 ps, at a buffer input in the branch of the engine's pass gate,
+and at the sinks 102 ps.
+
+The clock tree script judges the pairs of branches that exchange data by the method
+of section Between branches. The table gives, for each mode and corner, the judged
+pairs, the paths behind them, the earliest and the latest capture, and the pair
+with the least margin to 0.2 ns. mbist gives the func pairs and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 11 7 8 23 23 22
+
+   * - Chip
+     - Mode, corner
+     - Pairs
+     - Paths
+     - Capture earliest (ns), pair
+     - Capture latest (ns), pair
+     - Least margin (ns), pair
+   * - gs1
+     - func, slow
+     - 200
+     - 14,543
+     - -0.157, ``engine.pass`` to ``engine.commit``
+     - +0.149, ``sdm.input0.input`` to ``mod_gate``
+     - 0.043, ``engine.pass`` to ``engine.commit``
+   * - gs1
+     - func, fast
+     - 198
+     - 14,919
+     - -0.119, ``engine.pass`` to ``register_tree``
+     - +0.140, ``register_tree`` to ``play.ring``
+     - 0.060, ``register_tree`` to ``play.ring``
+   * - gs1
+     - shift, slow
+     - 498
+     - 11,856
+     - -0.164, ``engine.pass`` to ``bank4.bist``
+     - +0.149, ``sdm.input0.input`` to ``mod_gate``
+     - 0.036, ``engine.pass`` to ``bank4.bist``
+   * - gs1
+     - shift, fast
+     - 499
+     - 12,232
+     - -0.138, ``engine.pass`` to ``bank4.bist``
+     - +0.140, ``register_tree`` to ``play.ring``
+     - 0.060, ``register_tree`` to ``play.ring``
+   * - ds2
+     - func, slow
+     - 194
+     - 14,876
+     - -0.165, ``register_tree`` to ``rb_gate``
+     - +0.151, ``pkt_rx.framing`` to ``seq.table``
+     - 0.035, ``register_tree`` to ``rb_gate``
+   * - ds2
+     - shift, slow
+     - 468
+     - 12,044
+     - -0.194, ``register_tree`` to ``link_clk_mux``
+     - +0.195, ``link_clk_mux`` to ``register_tree``
+     - 0.005, ``link_clk_mux`` to ``register_tree``
+
+Every judged pair is within the target in every mode and at both corners. The
+least margin of any pair is 0.036 ns, from ``engine.pass`` to ``bank4.bist`` in
+shift at the slow corner. The bound of a pair, over any two of its flip-flops,
+passes 0.2 ns only between the register tree and ``link_clk_mux`` in shift at the
+slow corner (0.210 ns), where the paths found keep 0.137 ns. In ds2 up to nine
+pairs passed it, by as much as 0.238 ns.
+
+The lead of each macro's clock over its access and BIST registers (the earliest
+register in the fan-in of a checked input) and over its read registers (the
+registers that its ``A_DOUT`` reaches), in ns and the same in every mode. Every
+macro leads by at least the 0.35 ns that the specification asks for at the fast
+corner.
+
+================================  ===========  ==============  ===========  ==============
+SRAM                              Access,      Read, slow      Access,      Read, fast
+                                  slow                         fast
+================================  ===========  ==============  ===========  ==============
+``gen_bank[0]``                   1.118        1.144 to 1.147  0.455        0.468 to 0.469
+``gen_bank[1]``                   1.142        1.139 to 1.146  0.463        0.465 to 0.469
+``gen_bank[2]``                   1.152        1.185 to 1.194  0.476        0.491 to 0.495
+``gen_bank[3]``                   1.179        1.162 to 1.169  0.488        0.483 to 0.485
+``gen_bank[4]``                   1.165        1.246 to 1.253  0.473        0.525 to 0.528
+``gen_bank[5]``                   1.224        1.231 to 1.236  0.516        0.521 to 0.524
+``gen_bank[6]``                   1.219        1.274 to 1.281  0.516        0.565 to 0.567
+``gen_bank[7]``                   1.235        1.283 to 1.288  0.516        0.566 to 0.569
+``u_elem_table``                  1.110        1.144 to 1.152  0.450        0.462 to 0.465
+================================  ===========  ==============  ===========  ==============
+
+The read registers capture a bank's data one period plus their lead after the
+macro's clock edge, so the read slack in section SRAM reads against one macro cycle
+is larger than the access margin there. The macro cycle itself has no lead to
+borrow, because the macro is clocked again one period after its own edge.
+
+=====================================================  ========  ========
+Sign-off clock figure                                  gs1       ds2
+=====================================================  ========  ========
+mean clock latency, latest clock (ns)                  2.38      2.30
+``core_clk`` sink spread, slow (ns)                    0.75      0.80
+port registers from their clock's mean, at most (ns)   0.51      0.63
+clock slew, typical (ps)                               65        108
+=====================================================  ========  ========
+
+Sign-off's sink spread covers every ``core_clk`` sink in its timing tables at the
+slow corner, branches that exchange no data included, and no target applies to it.
+We did not break it down for the grade. The skew that counts is that between
+registers that exchange data, in the table of pairs above.
+
+Power and IR of the grade
+-------------------------
+
+Power and static IR drop are taken by the method of section Power and IR. The func
+rows are from the sign-off command's power and IR checks, and the shift and mbist
+rows from ``make ir-modes`` on the same layout at commit e22859f (section Sign-off
+status of the grade).
+
+================================  ===============================  ===============================
+Mode and activity                 Power, gs1                       Power, ds2
+================================  ===============================  ===============================
+func, testbench workload          73.4 mW, 43.8 mW in pads         62.7 mW, 37.6 mW in pads
+shift, scan shift at 25 MHz       47.5 mW, pads not counted        47.2 mW, pads not counted
+mbist, all nine macros in MBIST   65.2 mW, 12.6 mW in pads         54.6 mW, 10.5 mW in pads
+================================  ===============================  ===============================
+
+The func power is that of the whole testbench workload on the final netlist at
+7.14 ns, which runs 305.1 us here against 352.4 us at 8.51 ns. Without the pads the
+core takes 29.66 mW, 17.8% more than the 25.18 mW of ds2, and the pads take
+43.8 mW (37.6 mW in ds2). The energy of the whole workload, pads included, is about
+the same (22.4 uJ against 22.1 uJ in ds2). The mbist power is taken over the first
+whole MBIST run of the testbench run mbist (7,572 to 80,821 ns), in which the nine
+macros draw 40.4 mW (33.9 mW in ds2).
+
+=====  ====  ================  ================
+Mode   Rail  Drop, gs1         Drop, ds2
+=====  ====  ================  ================
+func   VDD   2.14 mV (0.18%)   1.73 mV (0.14%)
+func   VSS   1.76 mV (0.15%)   1.93 mV (0.16%)
+shift  VDD   3.55 mV (0.30%)   3.53 mV (0.29%)
+shift  VSS   3.54 mV (0.30%)   3.54 mV (0.30%)
+mbist  VDD   3.96 mV (0.33%)   3.23 mV (0.27%)
+mbist  VSS   3.27 mV (0.27%)   2.80 mV (0.23%)
+=====  ====  ================  ================
+
+The largest drop, 3.96 mV on VDD in mbist, is 0.33% of 1.2 V against the 3% limit.
+
+Electromigration is judged on every row of each mode's current files against the
+technology LEF limits (``make ir-em``, and ``make em-check`` on the sign-off run's
+own func files). The mbist column is the same script run on the mbist current
+files of the later ``make ir-modes``. No row is over its limit. The table gives the
+worst row of each layer as a share of its limit.
+
+==========  ========  ========  ========  ========  ========  ========
+Layer       func,     func,     shift,    shift,    mbist,    mbist,
+            gs1       ds2       gs1       ds2       gs1       ds2
+==========  ========  ========  ========  ========  ========  ========
+Metal1      19.7%     14.5%     32.8%     29.1%     36.5%     27.5%
+Metal2      0.8%      0.7%      1.6%      1.5%      1.7%      1.3%
+Metal3      1.1%      0.9%      2.5%      2.5%      1.4%      1.2%
+Metal4      1.1%      0.9%      2.9%      2.9%      3.3%      2.7%
+Metal5      1.2%      1.0%      4.1%      4.1%      3.9%      3.3%
+TopMetal1   2.8%      2.4%      7.7%      7.8%      5.0%      4.2%
+TopMetal2   2.6%      2.2%      4.6%      4.5%      3.6%      3.0%
+Via1        1.3%      1.2%      1.1%      1.3%      1.6%      1.2%
+Via2        1.3%      1.2%      1.1%      1.3%      1.6%      1.2%
+Via3        1.3%      1.2%      1.1%      1.3%      1.6%      1.2%
+Via4        1.3%      1.2%      1.1%      1.3%      1.6%      1.2%
+TopVia1     1.7%      1.4%      5.5%      5.5%      5.6%      4.7%
+TopVia2     0.7%      0.6%      1.6%      1.6%      1.7%      1.4%
+==========  ========  ========  ========  ========  ========  ========
+
+The current files of each mode hold 689,786 rows for the two nets. The worst row of
+all is a Metal1 rail in the west half of the core at (618.2, 1141.1) um, which
+carries 0.086 mA against 0.235 mA in mbist (36.5%). In shift the worst is 32.8%,
+near the west edge of the core at (418.4, 1425.1) um.
+
+MBIST, scan and physical figures of the grade
+---------------------------------------------
+
+The MBIST controller, the wrappers and the test are those of the released chips
+(section MBIST), and the test runs at the core clock. The testbench runs mbist and
+mbist_faults passed on the RTL and, through the sign-off command, on the
+synthesized and the final netlist from three random start states and from all
+ones.
+
+=========================  ===========  =============  ===========  =============
+Figure                     gs1, RTL     gs1, final     ds2, RTL     ds2, final
+                                        netlist                     netlist
+=========================  ===========  =============  ===========  =============
+MBIST_CYCLES               10,260       10,260         10,260       10,260
+fault-free MBIST_RESULT    0x8000       0x8000         0x8000       0x8000
+stuck bits found alone     9 of 9       9 of 9         9 of 9       9 of 9
+=========================  ===========  =============  ===========  =============
+
+10,260 cycles are 73.3 us at 140 MHz (87.3 us at 117.5 MHz). The status frame
+leaves 10,337 to 10,338 cycles after the start packet, against 10,341 to 10,343 in
+ds2.
+
+The scan chains are stitched and shifted by the method of section Scan. The shift
+simulation (``make scan-shift``) passed every chain of the final netlist from three
+random start states, with 2,204 bits checked a chain and none wrong.
+
+=====  ==========  ===========  ===========  ==========  ===========  ===========
+Chain  Flops, gs1  Shift        Lockup       Flops, ds2  Shift        Lockup
+                   cycles, gs1  latches,                 cycles, ds2  latches,
+                                gs1                                   ds2
+=====  ==========  ===========  ===========  ==========  ===========  ===========
+0      1,085       1,085        1            1,085       1,085        1
+1      1,085       1,085        1            1,085       1,085        1
+2      1,086       1,086        1            1,086       1,086        1
+3      1,085       1,085        3            1,085       1,084        3
+4      1,085       1,084        2            1,085       1,085        2
+5      1,086       1,086        1            1,086       1,086        1
+6      1,085       1,085        1            1,085       1,085        1
+7      1,086       1,086        1            1,086       1,086        1
+=====  ==========  ===========  ===========  ==========  ===========  ===========
+
+The chains hold 8,683 flops and 11 lockup latches, the longest 1,086 and the
+shortest 1,085 (a spread of 0.09% against the 2% limit). The falling-edge
+``elem_clk`` divider heads chain 4 in the grade, where it headed chain 3 in ds2, so
+chain 4 takes one shift cycle fewer than it has flops. The scan pads are those of
+the released chips.
+
+=============================  ===============================  ===============================
+Item                           gs1                              ds2
+=============================  ===============================  ===============================
+Die                            2,263 x 2,721 um                 2,263 x 2,721 um
+                               (6,157,623 um\ :sup:`2`)         (6,157,623 um\ :sup:`2`)
+Core                           1,522.08 x 1,980.72 um           1,522.08 x 1,980.72 um
+Utilization                    the frozen outline of ds2,       53.0% at the floorplan, 55.7%
+                               55.9% after routing              after routing
+Cells after synthesis          45,529 (42,229 logic)            45,463 (41,863 logic)
+Cells placed                   55,646 standard cells besides    54,817 standard cells besides
+                               fillers, 9 SRAMs, 57 pads        fillers, 9 SRAMs, 57 pads
+Placed cell area               977,435 um\ :sup:`2`             971,767 um\ :sup:`2`
+Signal wire                    3,276 mm on Metal2 to Metal5,    3,150 mm on Metal2 to Metal5,
+                               445,580 vias                     439,550 vias
+DRC, main deck                 clean, 591 rules, 838 markers    clean, 591 rules, 838 markers
+                               inside the pad cells apart       inside the pad cells apart
+LVS                            clean, 190,120 instances,        clean, 188,783 instances,
+                               56,001 nets and 41 ports         55,172 nets and 41 ports
+                               compared                         compared
+Antenna                        0 nets over a rule               0 nets over a rule
+Routing                        0 violations, 0 shorts, 0 opens  0 violations, 0 shorts, 0 opens
+                               among 55,997 signal nets         among 55,168 signal nets
+=============================  ===============================  ===============================
+
+The grade has 66 more cells than ds2 after synthesis and 829 more after placement
+and repair. Densities after fill are within the kit's limits on every layer, with
+GatPoly again the closest (16.48% against its 15% minimum).
+
+Sign-off status of the grade
+----------------------------
+
+On the build described at the head of this section the sign-off command passed 29
+checks, among them timing in func, shift and mbist at the slow, typical and fast
+corners, the testbench on the RTL and both netlists, equivalence, DRC, LVS, the
+power grid and IR drop. It ended SIGNOFF FAIL on its record item alone, because
+that build was signed off without recording, so ``runs/signoff.csv`` has no row
+for the grade. Run gs1 is the recording sign-off of the same layout. Its first
+sign-off run stopped after the routing check, before the RTL proof, the mutants,
+DRC and LVS, and the project's own checks of run gs1 then failed nine of 29 for
+want of the sign-off report and timing tables. The sign-off command then ran again
+on run gs1 and ended SIGNOFF PASS, with 28 checks passed and its figures written to
+``runs/signoff.csv``. Its 117 figures equal those of the build above, apart from
+the simulator's run time. The lock comparison did not apply in that clone. The
+second pass of the own checks on run gs1 had not finished when this section was
+written.
+
+The project's own checks on the second build passed 27 of 29. ``ir-modes`` failed in its
+mbist step, which rejected the MBIST run of the testbench at 7.14 ns. The script
+took the mbist power over one whole MBIST run and accepted a run of 80,000 to
+110,000 ns only, which suits 10,300 cycles at 8.51 ns, while at 7.14 ns the run
+lasts 73,249 ns. ``ir-em`` then failed for want of the mbist current files.
+Commit e22859f judges that window in cycles of the chip's own period, and
+``make ir-modes`` then passed on the same build in all three modes. The
+electromigration script passed on its mbist current files, but ``make ir-em`` and
+the rest of the own checks were not run again at that commit.
+
+Not run for the grade
+---------------------
+
+Besides the items of section Not run, these are missing for the grade:
+
+- The hand-off views of ``make handoff``. Neither run gs1 nor the sign-off build
+  made them, so the grade has no manifest yet.
+- The kit's extra DRC rules, which these runs left out as for the released chips.
 
 
 Views
