@@ -33,3 +33,20 @@ sovite_txbf16,setup_slack_ns,1.29216
 sovite_txbf16,synth_cells,45463
 sovite_txbf16,timed_endpoints,58561
 sovite_txbf16,wire_length_um,3.14953e+06
+sovite_txbf16_140,bench_delay_set_cycles,116
+sovite_txbf16_140,bench_element_msps,8.7535
+sovite_txbf16_140,bench_mbist_cycles,10260
+sovite_txbf16_140,bench_trigger_latency_cycles,15
+sovite_txbf16_140,cell_area_um2,977435
+sovite_txbf16_140,core_area_um2,3.01481e+06
+sovite_txbf16_140,die_area_um2,6.15762e+06
+sovite_txbf16_140,excepted_endpoints,112
+sovite_txbf16_140,exceptions,11
+sovite_txbf16_140,hold_slack_ns,0.101844
+sovite_txbf16_140,max_delays_ns,6.5
+sovite_txbf16_140,period_ns,7.14
+sovite_txbf16_140,power_mw,73.4382
+sovite_txbf16_140,setup_slack_ns,0.57079
+sovite_txbf16_140,synth_cells,45529
+sovite_txbf16_140,timed_endpoints,58562
+sovite_txbf16_140,wire_length_um,3.27637e+06
