@@ -26,8 +26,11 @@ figure depends on the element count the derivative's is given as well.
 Choosing the chip
 =================
 
-A 256-element array takes sixteen ``sovite_txbf16`` or twenty-two ``sovite_txbf``,
-which leave 22 x 12 - 256 = 8 channels spare. One array cannot mix the two.
+A 256-element array takes sixteen ``sovite_txbf16``, sixteen ``sovite_txbf16_140``
+or twenty-two ``sovite_txbf``, which leave 22 x 12 - 256 = 8 channels spare. An
+array that needs more than 7.34 MS/s an element at 16 elements a chip takes the
+grade, on a board built for its 140 MHz clock and 3.57 ns trigger window (section
+The 140 MHz grade on a board). One array cannot mix the chips.
 Firing times, the tick and every delay count element periods, and an element
 period is 12 core cycles on one chip and 16 on the other, so the same sector table
 would fire at different times.
@@ -46,6 +49,12 @@ can take release 1.2 chips where it had release 1.0 or 1.1 ones.
      - Power a chip
      - Of it in pads
      - Array power
+   * - ``sovite_txbf16_140``, release 1.3 (run gs1)
+     - 16
+     - 16
+     - 73.4 mW
+     - 43.8 mW
+     - 1,175 mW
    * - ``sovite_txbf``, release 1.2 (run s5)
      - 12
      - 22, 8 spare
@@ -77,8 +86,11 @@ from each release's whole sign-off run, each of which ended PASS. The array powe
 that figure times the number of chips. The workload loads the chip and plays two
 eight-sector pings back to back, so the array figures are for sustained pinging.
 
-The pads draw the same in every release, since the element outputs switch as
-before. The core supply of the array of sixteen falls from 986 mW to 403 mW with
+The 117.5 MHz chips' pads draw the same in every release, since the element
+outputs switch as before. The grade's element pads switch at its 70 MHz modulator
+clock, so its pads draw 43.8 mW, and its core 29.7 mW, 18% over ``sovite_txbf16``
+at a 19% faster clock. An array of sixteen grade chips draws 1,175 mW, 171 mW more
+than sixteen ``sovite_txbf16``, for 19% more samples a second on every element. The core supply of the array of sixteen falls from 986 mW to 403 mW with
 release 1.2, and that of the array of twenty-two from 1,179 mW to 456 mW. The
 array of sixteen still draws 91 mW (8%) less than the array of twenty-two, since
 it has six chips fewer.
@@ -319,7 +331,10 @@ most 0.3 ns. The change at chip k then lies between
 after its edge, inside the window with 1.0 ns before it and 0.27 ns after it. The
 chip itself times the window on its layout at every corner: the trigger's capture
 register stays on the core clock tree, with hold delay on the input path sized for
-the 3.57 ns window.
+the 3.57 ns window. On the layout of run gs1 the capture meets setup by
+0.741 ns at the slow corner and hold by 0.240 ns at the fast one, and the locked
+testbench's trigger_phases run gives the same 15-cycle latency at every one of its
+32 trigger phases at 7.14 ns.
 
 
 Test mode and scan
