@@ -50,3 +50,43 @@ Neither run stopped or timed out, and both ended with the deck's own summary::
 
 So no marker needed a fix in the flow or a listing with its rule.
 
+
+
+Release 1.2 and the 140 MHz grade
+=================================
+
+The extra rules ran again on the GDS of both release 1.2 chips, from the release
+run of commit 56459e9 (layouts bit-identical to runs s5 and ds2), and on the
+grade's GDS from its closing run gs1 (commit f4f4d79), each from its own clone with
+its own output folder::
+
+   signoff run signoff/sovite_txbf_extra_rules.toml --only drc -j 2 \
+     -D synth=REL12/synth -D layout=REL12/pnr -D gds=REL12/gds --out XR/sovite_txbf
+   signoff run signoff/sovite_txbf16_extra_rules.toml --only drc -j 2 \
+     -D synth=REL12/sovite_txbf16/synth -D layout=REL12/sovite_txbf16/pnr \
+     -D gds=REL12/sovite_txbf16/gds --out XR/sovite_txbf16
+   signoff run signoff/sovite_txbf16_140_extra_rules.toml --only drc -j 2 \
+     -D synth=GS1/synth -D layout=GS1/pnr -D gds=GS1/gds --out XR/sovite_txbf16_140
+
+=========================================  =========================  ===========================  ===========================
+Item                                       sovite_txbf (release 1.2)  sovite_txbf16 (release 1.2)  sovite_txbf16_140 (run gs1)
+=========================================  =========================  ===========================  ===========================
+Rules run (main and extra decks, density)  863                        863                          863
+Extra deck                                 0 markers                  0 markers                    0 markers
+Main deck                                  clean                      clean                        clean
+Markers in pad cells                       838, not counted           838, not counted             838, not counted
+Verdict                                    PASS                       PASS                         PASS
+Time of the drc check                      5,300 s (1 h 28 min)       5,953 s (1 h 39 min)         6,726 s (1 h 52 min)
+=========================================  =========================  ===========================  ===========================
+
+The command counts 863 KLayout rules over the main deck's parts, the extra deck
+and density; the extra deck's own report lists 272 rule categories, none with a
+marker, and each run ended with the deck's summary::
+
+   Number of DRC errors for maximum rule set: 0
+
+The same 838 markers as before lie inside the kit's pad cells (Pad.fR on Metal2 to
+TopMetal2), which the command takes as black boxes. The three runs shared the
+machine with the release's other runs, so their times are upper bounds. The gated
+layouts of release 1.2 and the grade's tree ECO added nothing that the extra rules
+flag.
