@@ -45,3 +45,7 @@ t2,place,16-element gated netlist at 7.14 ns,,,,,,3.015,,1,late leaves fed one l
 t3,place,16-element gated netlist at 7.14 ns,,,,,,3.015,,1,late subtree fed one level up (arrivals 2.20 to 2.61 ns) and a 0.15 ns tree builder bound (no change); dropped
 t4,timing,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,,3.015,,5,buffers above late leaves sized up: register tree 0.123 ns (register-tree leaves only) and 0.210 ns (gated leaves too)
 t5,timing,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,,3.015,0.977,5,sized up once per shared buffer: register tree 0.152 ns; worst branch pair 0.164 ns; kept
+gs1,signoff,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,0,3.015,0.977,58,sovite_txbf16_140 from a clean clone of f4f4d79: SIGNOFF PASS and figures recorded; 73.44 mW on the workload (29.66 in the core); own checks 27 of 29 (ir-modes window bound; fixed in e22859f)
+release-1.3,signoff,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,0,3.015,0.977,74,sovite_txbf16_140 from a clean clone of fbe3f8a: make signoff with --release PASS and 29 own checks pass; layout bit-identical to gs1; hand-off written
+release-1.3,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,71,sovite_txbf16 from a clean clone of fbe3f8a: make signoff with --release PASS and 29 own checks pass; layout bit-identical to ds2; hand-off written
+release-1.3,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,72,sovite_txbf from a clean clone of fbe3f8a: make signoff with --release PASS and 29 own checks pass; layout bit-identical to s5; hand-off written
