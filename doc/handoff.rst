@@ -1290,15 +1290,14 @@ of the derivative cycle for cycle. On the RTL at 7.14 ns the testbench measured
 8.75 MS/s per element, a trigger latency of 15 cycles, a delay set in 116 cycles
 and 10,260 MBIST cycles.
 
-Run gs1 built the grade from a clean clone of commit f4f4d79. The sign-off command
-and the project's own checks ran on a second build of the grade, and every figure
-in this section comes from them. Its final DEF is bit-identical to that of run gs1
-(SHA-256 db1a8f1b...), and its GDS differs only in the time stamps of its 433
-structures. The timing tables of run gs1 itself, and its clock tree, port slack,
-scan shift and func electromigration figures, are the same. Every timing, physical
-and test check of the sign-off command passed on that build, and section Sign-off
-status of the grade gives the verdict and what is still open. The ds2 columns
-repeat the released derivative's figures from the sections above, for comparison.
+Run gs1 built the grade from a clean clone of commit f4f4d79 and signed it off,
+and the release run rebuilt it from the release commit fbe3f8a with the same final
+DEF (SHA-256 db1a8f1b...). A working build of the same layout, whose sign-off and
+own checks gave the figures of this section, matched run gs1's timing tables, clock
+tree, port slack, scan shift and electromigration figures, and all 117 of its
+recorded figures but the simulator's run time. Section Sign-off status of the
+grade gives the verdicts. The ds2 columns repeat the released derivative's figures
+from the sections above, for comparison.
 
 Timing of the grade
 -------------------
@@ -1923,51 +1922,41 @@ GatPoly again the closest (16.48% against its 15% minimum).
 Sign-off status of the grade
 ----------------------------
 
-On the build described at the head of this section the sign-off command passed 29
-checks, among them timing in func, shift and mbist at the slow, typical and fast
-corners, the testbench on the RTL and both netlists, equivalence, DRC, LVS, the
-power grid and IR drop. It ended SIGNOFF FAIL on its record item alone, because
-that build was signed off without recording, so ``runs/signoff.csv`` has no row
-for the grade. Run gs1 is the recording sign-off of the same layout. Its first
-sign-off run stopped after the routing check, before the RTL proof, the mutants,
-DRC and LVS, and the project's own checks of run gs1 then failed nine of 29 for
-want of the sign-off report and timing tables. The sign-off command then ran again
-on run gs1 and ended SIGNOFF PASS, with 28 checks passed and its figures written to
-``runs/signoff.csv``. Its 117 figures equal those of the build above, apart from
-the simulator's run time. The lock comparison did not apply in that clone. The
-second pass of the own checks on run gs1 had not finished when this section was
-written.
+Run gs1, the closing sign-off from a clean clone of commit f4f4d79, ended SIGNOFF
+PASS with 28 checks passed and recorded its figures into ``runs/signoff.csv``
+(its first attempt was stopped by the machine running out of memory after the
+routing check, and the sign-off ran again on the same build). Its own checks
+passed 27 of 29: ``ir-modes`` rejected the MBIST window of the testbench at 7.14 ns,
+because the script accepted 80,000 to 110,000 ns only, which suits 10,300 cycles at
+8.51 ns, and ``ir-em`` then had no mbist currents. Commit e22859f judges the window
+in cycles of the chip's own period.
 
-The project's own checks on the second build passed 27 of 29. ``ir-modes`` failed in its
-mbist step, which rejected the MBIST run of the testbench at 7.14 ns. The script
-took the mbist power over one whole MBIST run and accepted a run of 80,000 to
-110,000 ns only, which suits 10,300 cycles at 8.51 ns, while at 7.14 ns the run
-lasts 73,249 ns. ``ir-em`` then failed for want of the mbist current files.
-Commit e22859f judges that window in cycles of the chip's own period, and
-``make ir-modes`` then passed on the same build in all three modes. The
-electromigration script passed on its mbist current files, but ``make ir-em`` and
-the rest of the own checks were not run again at that commit.
+The release run of release 1.3 rebuilt the grade from a clean clone of the release
+commit fbe3f8a with the same final DEF (SHA-256 db1a8f1b...). It ended SIGNOFF PASS
+with ``--release`` and 29 checks passed, the record check among them, and the
+project's own checks passed 29 of 29, ``ir-modes`` and ``ir-em`` included. It then
+wrote the grade's 15 hand-off files with their manifest (run record release-1.3).
+The figures of this section come from the same layout.
 
 Not run for the grade
 ---------------------
 
-Besides the items of section Not run, these are missing for the grade:
-
-- The hand-off views of ``make handoff``. Neither run gs1 nor the sign-off build
-  made them, so the grade has no manifest yet.
-- The kit's extra DRC rules, which these runs left out as for the released chips.
-
+Besides the items of section Not run, nothing is missing for the grade. The kit's
+extra DRC rules ran on its GDS on their own, with no marker (run record
+extra-rules).
 
 Views
 =====
 
 ``make handoff`` gathers these files from the final layout, into ``build/handoff``
-for ``sovite_txbf`` and, with ``CHIP=sovite_txbf16``, into
-``build/sovite_txbf16/handoff`` for the derivative. It checks the netlist, LEF and
-Liberty views against each other and the pin map against the placed pads, and
-writes the manifest last. Each chip's files carry its name (``CHIP`` below). The
-top module is ``sovite_txbf`` in both, and so are the LEF macro and the Liberty
-cell. Both chips use the same SDC files, which keep their names.
+for ``sovite_txbf`` and, with ``CHIP=sovite_txbf16`` or ``CHIP=sovite_txbf16_140``,
+into ``build/CHIP/handoff``. It checks the netlist, LEF and Liberty views against
+each other and the pin map against the placed pads, and writes the manifest last.
+Each chip's files carry its name (``CHIP`` below). The top module is
+``sovite_txbf`` in all three, and so are the LEF macro and the Liberty cell. The
+chips use the same SDC files, which keep their names. Each chip's copy of
+``sovite_txbf_func.sdc`` opens with that chip's clock figures (core period, trigger
+window and crossing bound), which the constraints read, so the files stand alone.
 
 ================================  ================================================================
 File                              Content
