@@ -363,7 +363,7 @@ scripts is named as such.
        delay cells are budgeted at the period less their offset.
      - the clock-tree script's lead table with the read registers (a macro without
        them fails), in run record speed-baseline and in run gs1 (commit f4f4d79):
-       read lead 0.47 to 0.57 ns at the fast corner, access lead at least 0.455 ns
+       read lead 0.46 to 0.57 ns at the fast corner, access lead at least 0.450 ns
    * - S2
      - Clock gate enables were not budgeted. The worst enables kept +2.170 ns (ds2)
        and +1.522 ns (s5) at 8.51 ns, which at 6.38 ns become +0.04 and -0.61 ns,

@@ -125,8 +125,9 @@ tree builder's skew changed nothing, since it had already kept 200 ps back. Sizi
 up the nearest buffer above a late leaf moves it by a few tens of ps without
 moving a sink, and once per shared buffer the gains of several leaves under one
 buffer do not add up (in t4b they did, and the early-leaf step then put a buffer
-back in front). t5 sized up ten buffers, among them the trigger's subtree and the
-element output registers' leaves below the modulator gate.
+back in front). t5 sized up ten buffers: the one above the trigger's subtree of the register tree,
+one below the modulator gate, two below the readback gate, four below the
+interpolator pipeline's gate and two below bank 7's access gate.
 
 The step runs on the grade only (``flow/eco.tcl``). With it in place, the
 12-element and 16-element layouts rebuild bit-identical to runs s5 and ds2 (final

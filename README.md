@@ -69,7 +69,7 @@ other source.
 | Nothing added on the functional SRAM pins, read data registered at once | no cell between any access register and its pin | the same | the same |
 | TopMetal2 spacing (TM2.bR) | no pair of wide lines closer than 5 um over 50 um | the same | the same |
 | DRC and LVS clean | DRC clean (main deck, and the extra rules, run record extra-rules), LVS clean | DRC clean (main deck, and the extra rules on release 1.2's GDS), LVS clean | the same |
-| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.152 ns (48 ps margin), worst pair 0.164 ns (36 ps margin), SRAM lead at least 0.455 ns (fast) | worst branch 0.171 ns, worst pair of branches 0.195 ns (shift), SRAM lead at least 0.432 ns (fast) | worst branch 0.191 ns, worst pair 0.197 ns, SRAM lead at least 0.450 ns (fast) |
+| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.152 ns (48 ps margin), worst pair 0.164 ns (36 ps margin), SRAM lead at least 0.450 ns (fast) | worst branch 0.171 ns, worst pair of branches 0.195 ns (shift), SRAM lead at least 0.432 ns (fast) | worst branch 0.191 ns, worst pair 0.197 ns, SRAM lead at least 0.450 ns (fast) |
 | About 32,000 cells (46,000 planned at 16 elements) | 45,529 cells (42,229 logic), ceiling 92,000 | 45,463 cells (41,863 logic) | 40,233 cells (37,257 logic), NUM_ELEM 12 the nearest to 32,000 |
 | Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 55.9% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 55.7% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.3% after routing; die 5,868,436 um2 |
 | Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.66 mW, 18% over `sovite_txbf16` at a 19% faster clock | 25.18 mW against 61.63 mW (run ds1), 59% less | 20.72 mW against 53.61 mW (run s4), 61% less |
