@@ -31,6 +31,12 @@ ifeq ($(and $(TXBF_CORE_PERIOD_NS),$(TXBF_TRIGGER_NS),$(TXBF_CROSSING_NS)),)
   $(error $(CHIP_TOML) does not give core_period_ns, trigger_ns and crossing_ns under [vars])
 endif
 
+# layout steps that differ between chips, also from [vars]
+export TXBF_LATE_LEAF_SIZING := $(call chip_figure,late_leaf_sizing)
+ifeq ($(TXBF_LATE_LEAF_SIZING),)
+  $(error $(CHIP_TOML) does not give late_leaf_sizing under [vars])
+endif
+
 # defines of the RTL, as the design description gives them
 RTL_DEFINES := $(shell python3 -c 'import json; defines = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; \
   print(" ".join(f"{name}={value}" for name, value in defines.items()))' 2> /dev/null)
@@ -56,7 +62,7 @@ define update_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(PNR_HOOKS) $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl $(PNR_HOOKS) $(wildcard constraints/*.sdc) $(CHIP_TOML)
 
 $(PNR_DIR)/2_1_floorplan.sum: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) FORCE
 	$(update_sum)

@@ -124,8 +124,9 @@ puts [format "eco: clock registers %s, median %.3f" [arrival_range $registers] $
 # late, the nearest buffer above it that can grow is sized up, which takes that
 # stage's delay down without moving any sink. Leaves that share that buffer take
 # no second step, so that the gains do not add up. The walk stops at a clock
-# gate, so a gated branch is sped up only below its gate. The 117.5 MHz chips were
-# released without this step and keep their layouts.
+# gate, so a gated branch is sped up only below its gate. The chip's configuration
+# turns the step on (late_leaf_sizing); the 117.5 MHz chips were released without
+# it and keep their layouts.
 proc tree_drivers {pin} {
   set drivers {}
   set net [get_nets -of_objects $pin]
@@ -139,9 +140,11 @@ proc tree_drivers {pin} {
   }
 }
 
-set chip [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "sovite_txbf"}]
+if {![info exists ::env(TXBF_LATE_LEAF_SIZING)] || $::env(TXBF_LATE_LEAF_SIZING) ni {0 1}} {
+  error "eco: TXBF_LATE_LEAF_SIZING must be 0 or 1"
+}
 set resized {}
-if {$chip eq "sovite_txbf16_140"} {
+if {$::env(TXBF_LATE_LEAF_SIZING)} {
   set leaves {}
   foreach register $registers {
     lassign $register arrival gate driver

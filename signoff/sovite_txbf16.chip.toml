@@ -18,6 +18,10 @@ core_period_ns = "8.51"
 trigger_ns = "4.25"
 crossing_ns = "8.0"
 
+# Layout step: the ECO sizes up the buffer above each late clock leaf (1) or
+# leaves the tree as clock tree synthesis built it (0)
+late_leaf_sizing = "0"
+
 [files]
 synth = "$synth/sovite_txbf.v"
 def = "$layout/6_final.def"

@@ -19,6 +19,10 @@ core_period_ns = "7.14"
 trigger_ns = "3.57"
 crossing_ns = "6.5"
 
+# Layout step: the ECO sizes up the buffer above each late clock leaf (1) or
+# leaves the tree as clock tree synthesis built it (0)
+late_leaf_sizing = "1"
+
 [files]
 synth = "$synth/sovite_txbf.v"
 def = "$layout/6_final.def"
