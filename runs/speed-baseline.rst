@@ -181,9 +181,37 @@ u_core.gen_bank[7].u_bank.u_sram  1.180              1.146 to 1.192   0.515     
 u_core.u_elem_table.u_sram        1.088              1.070 to 1.077   0.468              0.446 to 0.450
 ================================  =================  ===============  =================  ===============
 
-The design review quoted the lowest read lead of ds2 as 1.006 ns. The clock-tree
-script reads 1.031 ns (bank 2, slow corner, nominal). The difference was not
-traced; both leave the read path well inside the cycle.
+The design review quoted the lowest read lead of ds2 as 1.006 ns, and we could
+not reproduce it. The clock-tree script's 1.031 ns (bank 2, ``read_q[4]``) is the
+nominal tree lead: the arrival at the read register's clock pin less that at the
+macro's ``A_CLK``, on sign-off's slow extraction without OCV, and func, shift and
+mbist agree. No other choice of registers, extraction, corner, derate or reference
+point gives 1.006 ns (table below). ``A_DOUT`` reaches only the 32 ``read_q`` flops,
+which are the earliest-clocked registers of the bank, so no other register set can
+give a lower lead.
+
+==========================================================================  ==========
+Definition (bank 2, slow corner unless stated)                               Lead (ns)
+==========================================================================  ==========
+sign-off SPEF, no OCV, latest arrivals (the script)                          1.031
+the same with 5% OCV, latest against latest                                  1.082
+5% OCV, register early against macro late, 0.100 ns reconvergence credit     0.903
+derate on net delays alone, with credit                                      1.012
+OCV midpoint of sign-off's sink list less the nominal ``A_CLK`` arrival      1.005
+the router's own slow SPEF, no OCV                                           0.969
+placement estimate                                                           1.023
+typical / fast corner, sign-off SPEF                                         0.658 / 0.443
+BIST comparator register instead of ``read_q``                               1.072
+==========================================================================  ==========
+
+The read path sees less than either figure, because sign-off derates the macro's
+clock late and the register's clock early. Its lead is 0.903 ns after the
+reconvergence credit, so bank 2's read at 6.38 ns would have had -0.034 ns rather
+than the review's +0.08 ns, and at 7.14 ns it keeps +0.726 ns. The read budget is
+therefore taken from the path slack (``make sram-read``), and the script's nominal
+figure stays as the designed offset. The script is unchanged. These sessions ran
+in OpenROAD on the release 1.3 build of ``sovite_txbf16`` (the ds2 layout) with the
+project's ``scripts/clock_tree.tcl`` and one-off lead and path reports.
 
 Plan
 ----
