@@ -12,7 +12,7 @@ FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF)
 CLOCK_OUTPUTS   := elem_clk rb_clk
 CI_CORES        ?= 8
 
-CI_STEPS := signoff-function model-test flow-reports-selftest selftests synth place flow-reports equivalence early floorplan pinmap
+CI_STEPS := signoff-function model-test flow-reports-selftest selftests atpg-selftests synth place flow-reports equivalence early floorplan pinmap atpg-placed
 
 # the steps that the 16-element chip and its 140 MHz grade repeat
 CHIP_STEPS := signoff-function synth place flow-reports equivalence early floorplan pinmap
@@ -90,3 +90,15 @@ ci-floorplan:
 # pin map against the pads of the placed layout
 ci-pinmap:
 	$(MAKE) check-pinmap PINMAP_DEF=$(PLACED_DEF)
+
+# test generation bad cases that need no layout
+ci-atpg-selftests:
+	$(MAKE) atpg-front-selftest atpg-engine-selftest proof-check-selftest ATPG_DIR=$(CI_DIR)/atpg-selftest \
+	  PROOF_DIR=$(CI_DIR)/atpg-selftest/proof
+
+# The generator on the placed netlist, and its first patterns simulated at the pins:
+# the chains as the generator reads them, its capture model and the netlist agree.
+ci-atpg-placed:
+	$(MAKE) atpg-generate ATPG_NETLIST=$(BUILD)/pnr/3_place.v ATPG_DIR=$(CI_DIR)/atpg
+	$(MAKE) pattern-sim PATTERN_NETLIST=$(BUILD)/pnr/3_place.v PATTERN_STIL=$(CI_DIR)/atpg/scan.stil \
+	  PATTERN_DIR=$(CI_DIR)/atpg/check PATTERN_RANGE=0-23 PATTERN_LANES=4

@@ -44,7 +44,10 @@ check-pinmap:
 # Each chip's files carry its name, while the top module, and so the LEF macro and
 # the Liberty cell, is sovite_txbf in both. The copies are checked again and the
 # manifest is written last, over what actually stands in the folder.
-handoff: views gds check-pinmap $(PNR_DIR)/6_final.typical.spef
+# The test patterns and their fault report come from make atpg, which sign-off runs
+# among its own checks.
+handoff: views gds check-pinmap $(PNR_DIR)/6_final.typical.spef $(ATPG_DIR)/scan.stil \
+         $(ATPG_DIR)/functional/functional.stil $(ATPG_DIR)/report/faults_report.txt
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/*
 	cp $(GDS_DIR)/$(GDS_TOP).gds $(HANDOFF_DIR)/$(CHIP).gds
@@ -54,6 +57,9 @@ handoff: views gds check-pinmap $(PNR_DIR)/6_final.typical.spef
 	  cp $(PNR_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(CHIP)_$$corner.spef || exit 1; \
 	done
 	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/$(CHIP).v
+	cp $(ATPG_DIR)/scan.stil $(HANDOFF_DIR)/$(CHIP)_scan.stil
+	cp $(ATPG_DIR)/functional/functional.stil $(HANDOFF_DIR)/$(CHIP)_functional.stil
+	cp $(ATPG_DIR)/report/faults_report.txt $(HANDOFF_DIR)/$(CHIP)_faults.txt
 	cp $(MODE_SDCS) $(PINMAP_DOC) $(HANDOFF_DIR)/
 	{ echo "# $(CHIP) clock figures"; \
 	  echo "set ::env(TXBF_CORE_PERIOD_NS) $(TXBF_CORE_PERIOD_NS)"; \

@@ -12,7 +12,7 @@ OWN_CHECKS     := check-floorplan check-floorplan-fails check-pinmap check-pinma
                   em-check em-check-selftest port-slack worst-paths port-slack-selftest \
                   clock-tree clock-tree-selftest power-breakdown power-selftest \
                   gating-slack gating-slack-selftest sram-read sram-read-selftest \
-                  ir-modes ir-em ir-modes-selftest model-test
+                  ir-modes ir-em ir-modes-selftest model-test atpg atpg-selftest
 
 .PHONY: signoff signoff-run own-checks
 
