@@ -13,7 +13,8 @@ and name the commit, test or run that carries each fix. Rows P1 to P5 come from 
 review of the power recovery plan of release 1.2 (register clock gating), made
 before its RTL changed. Rows S1 to S5 come from a review of the plan for the
 140 MHz grade of release 1.3, first written for 6.38 ns, which S5 moved to
-7.14 ns.
+7.14 ns. Rows T1 to T5 come from a review of the manufacturing test plan of release
+1.4, made before its generator and checks were written.
 
 The plan was reviewed at 16 elements. The chip is built with 12, so where a failing
 case depends on the count, the table works it at 12, with an element period of
@@ -411,3 +412,60 @@ scripts is named as such.
        the period less the setup uncertainty; it fails at 6.38 ns in its
        self-test), in run record speed-baseline and in run gs1: margin at least
        +0.139 ns, read slack at least +0.829 ns
+   * - T1
+     - The macros' functional pins were tested by nothing. With bank 3's
+       ``A_ADDR[4]`` stuck at 0, scan passes (the macro is a black box) and MBIST
+       passes (it uses the BIST port), while host writes to words 16 to 31 land
+       on words 0 to 15. 77 pins a bank and 108 on the table.
+     - serious
+     - The functional pins join the fault model. A functional pattern with
+       ``test_mode`` at 0 loads every macro through the link with words that walk
+       a one and a zero over its address and data bits, plays every bank and
+       compares the outputs.
+     - the functional pattern's fault runs, each macro pin fault injected at its
+       own pin in the final netlist (run record atpg-1.4, release 1.4 runs at
+       commit RELEASE_COMMIT)
+   * - T2
+     - The functional inputs of the test-mode multiplexers were counted as
+       redundant. Input A0 of the scan-out mux in front of ``elem_out[3]`` stuck
+       at 1 cannot be tested while ``test_mode`` is 1, so a chip with
+       ``elem_out[3]`` stuck high would ship.
+     - serious
+     - A fault untestable only because a test pin is held is constrained and
+       stays in the denominator. The functional pattern covers the eight
+       scan-out muxes, the link clock mux and both reset bypasses.
+     - the class table of each chip and the 22 mux input faults of the
+       functional pattern, each credited from its own fault run (run record
+       atpg-1.4)
+   * - T3
+     - The falling-edge ``elem_clk`` divider sees the next cycle's ``scan_en`` in
+       a two-cycle capture, because inputs change 5 ns after the rising edge, so
+       about half of the patterns would miscompare on good dies.
+     - serious
+     - A three-cycle capture: ``scan_en`` falls in a cycle without a pulse, stays
+       low through the pulse's falling edge and rises in a cycle without a pulse.
+       The generator clocks the divider from the state after the rising edge.
+     - the serial pattern simulation of every pattern at the pins on the final
+       netlist, the divider's bit compared in every pattern; it found a generator
+       that clocked the divider from the loaded state (run record atpg-1.4)
+   * - T4
+     - The check on redundant faults could not catch a wrong proof. A model that
+       holds ``rst_n`` at 1 proves every reset pin's stuck-at-1 redundant, and no
+       pattern simulation would show it.
+     - serious
+     - A seeded sample of at least 20 redundant faults per chip is proven by the
+       equivalence checker on the netlist with the pin tied against the original
+       over one capture, registers paired, macro outputs, ``rst_n`` and the capture
+       inputs free, ``test_mode`` at 1 and ``scan_en`` at 0.
+     - the redundancy proofs of each chip, with a testable fault and an undecided
+       proof as bad cases that fail (run record atpg-1.4)
+   * - T5
+     - Forcing an input pin forces its whole net, so the net's other loads see the
+       fault too: a true redundancy miscompares through them, and a wrongly
+       credited pin fault can pass through them.
+     - serious
+     - Each sampled fault is injected at its own pin in a copy of the netlist, the
+       pin cut from its net and driven through a fault select, so one build serves
+       the sample.
+     - 100 detected faults per chip and every functional credit injected that way,
+       each miscomparing with its named pattern (run record atpg-1.4)

@@ -1276,6 +1276,82 @@ Sign-off leaves the kit's extra rules out on both chips, as a release run of ove
 1.1 (run record extra-rules). They were not run on the GDS of runs s5 and ds2.
 
 
+Production test
+===============
+
+Release 1.4 gives each of the three chips its production test of the logic, on
+the final netlist of its release 1.3 layout, which did not change. The protocol,
+the fault model, the classes and the coverage rule are those of the Sovite-TXBF
+specification, section Production test. In short, the tester shifts at 25 MHz
+with ``test_mode`` at 1, loads chain i on ``link_data[i]`` while it unloads on
+``elem_out[i]``, and captures in three 40 ns cycles with one pulse in the second.
+Each hand-off folder holds three files for it:
+
+==========================  ===========================================================
+File                        Content
+==========================  ===========================================================
+``CHIP_scan.stil``          signals, the 40 ns timing, the 8 chains with their cells,
+                            the load_unload, capture and reset_capture procedures, the
+                            chain test as cycle vectors and every scan pattern
+``CHIP_functional.stil``    the functional pattern as cycle vectors at the chip's core
+                            period, with the expected readback frames in Ann blocks
+``CHIP_faults.txt``         the fault report: classes, classes by unit, coverage,
+                            pattern count and test time
+==========================  ===========================================================
+
+The figures are those of the release runs (run record release-1.4), which repeat
+runs at12, at16 and at140 (run record atpg-1.4) on clean clones of the release
+commit.
+
+=========================================  ===================  ===================  ===================
+Figure                                     ``sovite_txbf``      ``sovite_txbf16``    ``sovite_txbf16_140``
+=========================================  ===================  ===================  ===================
+Chains, longest L                          8, 957 flops         8, 1,086 flops       8, 1,086 flops
+Chain test                                 1,930 cycles         2,188 cycles         2,188 cycles
+Scan patterns (capture and reset)          1,495                1,584                1,646
+Scan test time, (P + 1) x L + 3P           57.4 ms              69.0 ms              71.7 ms
+Masked bits (read registers)               230,176              242,064              252,080
+Functional pattern                         29,750 cycles of     33,215 cycles of     33,227 cycles of
+                                           8.51 ns (253 us)     8.51 ns (283 us)     7.14 ns (237 us)
+Faults, collapsed (uncollapsed)            229,804 (360,512)    256,532 (398,918)    257,926 (402,952)
+Test coverage, collapsed                   98.95%               99.03%               99.03%
+Fault coverage, collapsed                  95.35%               95.22%               95.22%
+=========================================  ===================  ===================  ===================
+
+Collapsed faults by class:
+
+=====  =============  ===============  ===================
+Class  sovite_txbf    sovite_txbf16    sovite_txbf16_140
+=====  =============  ===============  ===================
+DT     149,822        167,005          168,001
+DC     67,555         75,542           75,863
+DF     1,747          1,747            1,747
+TI     5,405          6,154            6,196
+UU     0              0                0
+RE     2,956          3,711            3,723
+CO     45             46               44
+BL     309            305              310
+UD     1,965          2,022            2,042
+=====  =============  ===============  ===================
+
+The functional pattern credits 1,464 of 1,744 bank pin faults, 261 of 312 table pin
+faults and all 22 faults on the test-mode mux inputs of each chip. It first resets
+the chip with ``test_mode`` at 1, so that a reset bypass stuck at its functional
+input still leaves a known state, then runs MBIST, which leaves every macro word
+known, loads every macro through the link with the link clock at a third of the
+core clock, and plays every bank. ``elem_out``, ``elem_clk`` and ``rb_clk`` are
+compared every cycle from eight cycles after reset, and ``rb_data`` by the content
+of its eight frames. The 331 pin faults that it does not credit (``A_BM``,
+``A_MEN``, ``A_WEN`` and ``A_REN`` stuck at 1) cannot change an access of these
+wrappers and stay in the denominators as undetected.
+
+Every scan pattern was simulated serially at the pins on the final netlist with the
+kit's cell and SRAM models, with no mismatch, 100 detected faults of each chip were
+injected at their own pins and each miscompared with its named pattern, and 20
+redundant faults of each chip were proven by the equivalence checker. The test
+covers stuck-at faults only. Transition faults, IDDQ and at-speed capture are not
+tested, and the macros' arrays are left to MBIST.
+
 The 140 MHz grade
 =================
 

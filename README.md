@@ -23,7 +23,14 @@ a second speed grade:
 | `sovite_txbf16` | 16 | 117.5 MHz | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.7 mW, 25.2 mW of it in the core |
 | `sovite_txbf16_140` | 16 | 140 MHz | 8.75 MS/s | 16 | 2,263 x 2,721 um | 73.4 mW, 29.7 mW of it in the core |
 
-This is release 1.3. It adds `sovite_txbf16_140`, the 16-element chip at 140 MHz
+This is release 1.4. It gives each of the three chips its production test: a chain
+test and stuck-at scan patterns from the project's own generator, a functional
+pattern for the SRAMs' functional pins and the test-mode mux inputs, and their fault
+report, all in STIL in each chip's hand-off. Each chip reaches at least 98.9% test
+coverage. The RTL, the netlists and the layouts did not change, so every chip
+rebuilds bit-identical to its release 1.3 run.
+
+Release 1.3 added `sovite_txbf16_140`, the 16-element chip at 140 MHz
 (7.14 ns) in the same package, pin map and outline, with the same function cycle
 for cycle. The 512x32 macros set the grade: their slow-corner access of 6.45 ns,
 with 5% OCV and 0.25 ns of uncertainty, needs 7.02 ns, so 9.79 MS/s at 16 elements
@@ -72,6 +79,7 @@ other source.
 | Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.152 ns (48 ps margin), worst pair 0.164 ns (36 ps margin), SRAM lead at least 0.450 ns (fast) | worst branch 0.171 ns, worst pair of branches 0.195 ns (shift), SRAM lead at least 0.432 ns (fast) | worst branch 0.191 ns, worst pair 0.197 ns, SRAM lead at least 0.450 ns (fast) |
 | About 32,000 cells (46,000 planned at 16 elements) | 45,529 cells (42,229 logic), ceiling 92,000 | 45,463 cells (41,863 logic) | 40,233 cells (37,257 logic), NUM_ELEM 12 the nearest to 32,000 |
 | Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 55.9% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 55.7% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.3% after routing; die 5,868,436 um2 |
+| Production test: stuck-at test coverage at least 95% (release 1.4) | 99.03% (fault coverage 95.22%), 1,646 scan patterns, 71.7 ms; run at140 and the release 1.4 run | 99.03% (fault coverage 95.22%), 1,584 scan patterns, 69.0 ms; run at16 and the release 1.4 run | 98.95% (fault coverage 95.35%), 1,495 scan patterns, 57.4 ms; run at12 and the release 1.4 run |
 | Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.66 mW, 18% over `sovite_txbf16` at a 19% faster clock | 25.18 mW against 61.63 mW (run ds1), 59% less | 20.72 mW against 53.61 mW (run s4), 61% less |
 
 Power on the workload, before and after gating (run record power-1.2), and of the grade:
@@ -86,22 +94,26 @@ Power on the workload, before and after gating (run record power-1.2), and of th
 
 ## Status
 
-All three chips are signed off in release 1.3. The release runs
-(`runs/release-1.3.rst`) rebuilt each chip from a clean clone of the release
-commit and ended SIGNOFF PASS with `--release` in func, shift and mbist at the
-slow, typical and fast corners, with every own check passing, and wrote each
-chip's hand-off. `signoff/pending` is empty. The 117.5 MHz chips' layouts are
-bit-identical to those of runs s5 and ds2, and the grade's to that of its closing
-run gs1. Hand-off results for the three chips are in `doc/handoff.rst`.
+All three chips are signed off in release 1.4. RELEASE_STATUS
+`signoff/pending` is empty. The 117.5 MHz chips' layouts are bit-identical to
+those of runs s5 and ds2, and the grade's to that of its closing run gs1.
+Hand-off results for the three chips are in `doc/handoff.rst`, and the production
+test's runs and attempts in `runs/atpg-1.4.rst`.
 
 Earlier releases stay buildable from their release commits, each with its own
-stage scripts: `git checkout 4a21761 && make signoff SIGNOFF_FLAGS=--release` gives
-release 1.0's `sovite_txbf` (run s4's layout), `git checkout f546f66 && make signoff
-CHIP=sovite_txbf16 SIGNOFF_FLAGS=--release` release 1.1's derivative (run ds1's),
-and `git checkout 56459e9 && make signoff CHIP=sovite_txbf16
-SIGNOFF_FLAGS=--release` (or without `CHIP` for 12 elements) release 1.2's gated
-chips (runs ds2 and s5). Main builds the layouts of release 1.2 for the 117.5 MHz
-chips and the grade's of release 1.3.
+stage scripts:
+
+| Release | Commit | Command after `git checkout COMMIT` | Gives |
+|---|---|---|---|
+| 1.0 | 4a21761 | `make signoff SIGNOFF_FLAGS=--release` | `sovite_txbf`, run s4's layout |
+| 1.1 | f546f66 | `make signoff CHIP=sovite_txbf16 SIGNOFF_FLAGS=--release` | `sovite_txbf16`, run ds1's layout |
+| 1.2 | 56459e9 | `make signoff CHIP=sovite_txbf16 SIGNOFF_FLAGS=--release`, or without `CHIP` | the gated chips, runs ds2's and s5's layouts |
+| 1.3 | fbe3f8a | `make signoff CHIP=sovite_txbf16_140 SIGNOFF_FLAGS=--release`, or either other chip | the grade (run gs1's layout) and both gated chips |
+
+Main builds the layouts of release 1.2 for the 117.5 MHz chips and the grade's of
+release 1.3. Release 1.4 moved the choice of the ECO's late-leaf sizing step from
+the chip's name to `late_leaf_sizing` in each chip's configuration, and every final
+DEF stayed bit-identical.
 
 The grade met 7.14 ns on its first layout at its own period, with +0.614 ns of
 setup at the slow corner, against +0.239 ns for the released 16-element layout
@@ -125,9 +137,14 @@ What was not run, or is open:
   release, release 1.2's and the grade's included (`runs/extra-rules.rst`).
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
-- No ATPG pattern set or fault coverage is part of any release. A pattern
-  generator must model the register gates, which in capture follow their own
-  enables.
+- The production test covers stuck-at faults only: no transition faults, IDDQ or
+  at-speed capture. 331 SRAM pin faults a chip (`A_BM`, `A_MEN`, `A_WEN` and
+  `A_REN` stuck at 1) cannot change an access of these wrappers and stay
+  undetected, and about 480 searches a chip end at the generator's backtrack limit
+  (`runs/atpg-1.4.rst`).
+- Every simulation of the test patterns has zero delay. Whether `elem_clk` is
+  settled at the functional pattern's strobe on a tester with pad delays was not
+  checked.
 - The Liberty views time func mode only, and the SPEF corners scale the nominal
   extraction's capacitance (1.12 slow, 0.88 fast).
 - The testbench is locked. Mutant 93 (a clamp flag that a set clamping element 0
@@ -148,7 +165,7 @@ ec32981 for a review finding (the odd elements' start phase), for release 1.1 th
 element count became a define, and for release 1.2 the register clock gates went
 in (commits 7faf89c to 9adfbe6), with the function unchanged: the locked bench
 passes every run at both counts on the RTL and on both netlists of each chip.
-Release 1.3 did not change it. Each chip's outline is frozen in
+Releases 1.3 and 1.4 did not change it. Each chip's outline is frozen in
 `flow/floorplan.tcl`.
 
 ## Building and testing
@@ -172,7 +189,15 @@ check's bad cases, synthesis, the flow through placement with its report checks,
 the equivalence proof of the placed netlist, the early sign-off of the
 constraints, the floorplan check and the pin map check. It then repeats the
 function groups, synthesis, the flow through placement and its checks for the
-16-element chip and for its 140 MHz grade, each at its own period.
+16-element chip and for its 140 MHz grade, each at its own period. For the
+12-element chip it also runs the test generator's bad cases and the generator on
+the placed netlist, whose first 24 patterns are simulated at the pins.
+
+`make atpg CHIP=...` generates the chain test, the scan patterns and the functional
+pattern on the chip's final netlist, writes them in STIL with the fault report, and
+checks them: every scan pattern simulated at the pins, 100 detected faults injected
+at their pins, and 20 redundant faults proven by the equivalence checker.
+`make atpg-selftest` runs the bad cases of the generator and of each check.
 
 `make signoff CHIP=...` rebuilds one chip from a clean checkout to the sealed and
 filled GDS, runs the whole sign-off and then the project's own checks, each with
@@ -180,7 +205,8 @@ the bad input that must fail it (`SIGNOFF_FLAGS=--release` for a release). `make
 handoff CHIP=...` writes the chip's GDS, LEF, Liberty at the slow, typical and
 fast corners, final netlist, SPEF at each corner, the SDC of each mode and the
 pin map into its own `handoff` folder, checks the views' pins against the
-netlist's ports, and lists every file with its size and SHA-256. The kit's extra
+netlist's ports, adds the test patterns in STIL and the fault report, and lists
+every file with its size and SHA-256. The kit's extra
 DRC rules run on their own: `signoff run signoff/CHIP_extra_rules.toml --only
 drc --out DIR`.
 
@@ -195,7 +221,7 @@ stage is rebuilt when the content of its inputs changes.
   Only its SIGNOFF PASS is sign-off.
 - The team's synthesis, place-and-route, simulation and equivalence tools, named
   with their versions and the steps they run in `tools/README.rst`.
-- OpenROAD, KLayout, Magic, Verilator, Yosys and Python 3, and the IHP SG13G2 kit
+- OpenROAD, KLayout, Magic, Verilator, Yosys, g++ and Python 3, and the IHP SG13G2 kit
   under `$PDK_ROOT` with the OpenROAD flow platform under `$FLOW_HOME`.
 
 ## Documents
@@ -206,8 +232,8 @@ stage is rebuilt when the content of its inputs changes.
   bit-exact arithmetic, enough to verify from.
 - `doc/design_review.rst`: the review findings and the test or run that covers
   each one.
-- `doc/handoff.rst`: timing, power, IR, MBIST, scan, clock tree and physical
-  results of the three chips for chip integration, package and test.
+- `doc/handoff.rst`: timing, power, IR, MBIST, scan, production test, clock tree
+  and physical results of the three chips for chip integration, package and test.
 - `doc/floorplan.rst`, `doc/pinmap.rst`, `doc/integration.rst`: floorplan
   derivation of both outlines, package pin map and notes for the board and the
   test program.
