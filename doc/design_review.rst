@@ -424,7 +424,7 @@ scripts is named as such.
        compares the outputs.
      - the functional pattern's fault runs, each macro pin fault injected at its
        own pin in the final netlist (run record atpg-1.4, release 1.4 runs at
-       commit RELEASE_COMMIT)
+       commit a9ac905)
    * - T2
      - The functional inputs of the test-mode multiplexers were counted as
        redundant. Input A0 of the scan-out mux in front of ``elem_out[3]`` stuck
