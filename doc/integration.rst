@@ -364,16 +364,19 @@ ds2), 43.4 us.
 Since release 1.2 most registers sit behind a clock gate, whose test enable is
 ``scan_en``. While ``scan_en`` is high every gate is open and every flop shifts. In
 the capture cycle ``scan_en`` is low and each gate follows its own enable, so a
-register behind a closed gate keeps its shifted value instead of capturing. A
-pattern generator must model the gates as the kit's ``sg13g2_slgcp_1``.
+register behind a closed gate keeps its shifted value instead of capturing. The
+project's test generator models each gate that way.
 
 A scan session runs as follows:
 
 1. Set ``test_mode`` high and ``scan_en`` low, start ``core_clk`` at 25 MHz, and
    pulse ``rst_n`` low for at least 200 ns, then hold it high.
 2. Set ``scan_en`` high and shift each chain's length in cycles.
-3. Set ``scan_en`` low for the capture cycle, then high again to shift the result
-   out while the next load goes in.
+3. Capture in three cycles: ``scan_en`` falls in a cycle without a clock pulse,
+   stays low through the next cycle's pulse and its falling edge, and rises in a
+   third cycle without a pulse. Then shift the result out while the next load goes
+   in. The third cycle is needed because the ``elem_clk`` divider at the head of its
+   chain captures on the falling edge, which sees the inputs of the cycle after it.
 
 The tester's pin timing is that of the shift mode's constraints, which sign-off
 times at both corners:
@@ -388,8 +391,15 @@ Pins                                                   Timing against ``core_clk
                                                        last 10 ns of the cycle
 =====================================================  =====================================
 
-No ATPG pattern set comes with the chip. The chains are verified by a shift
-simulation of the final netlist, which the hand-off results describe.
+Since release 1.4 each chip comes with its test patterns in STIL: the chain test
+and the scan patterns in ``CHIP_scan.stil`` and the functional pattern in
+``CHIP_functional.stil``, with the fault report beside them (Sovite-TXBF hand-off
+results, section Production test). The scan patterns take 57 to 72 ms a chip at
+25 MHz. The functional pattern needs a tester that runs ``core_clk`` at the chip's
+own period (8.51 ns, or 7.14 ns for the grade) and drives ``link_clk`` as a data
+signal at a third of it. It compares ``elem_out``, ``elem_clk`` and ``rb_clk``
+cycle by cycle and ``rb_data`` by the content of its frames, since a readback frame
+can move by one cycle across the link crossing.
 
 
 Memory test
