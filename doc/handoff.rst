@@ -8,9 +8,10 @@ chips from the same RTL. They differ in the element count, which the
 ``TXBF_NUM_ELEM`` define sets, and in the core and die outline. Both use the same
 package, pad ring and package pin map, and the top module is ``sovite_txbf`` in
 both. Release 1.3 adds a 140 MHz speed grade of the 16-element chip, on the same
-die, package and pin map, with its own constraints and layout. These are the results of the release 1.2 layouts of the two
-chips and of the release 1.3 layout of the grade, for chip integration and for the
-package and test teams.
+die, package and pin map, with its own constraints and layout. Release 1.4 adds the
+production test of all three chips on the same layouts. These are the results of
+the release 1.2 layouts of the two chips and of the release 1.3 layout of the grade,
+for chip integration and for the package and test teams.
 
 =====================  =======  ========  ==============  ===================  ===============
 Chip                   Release  Elements  Die (um)        Core (um)            Closing run
@@ -2046,6 +2047,9 @@ File                              Content
 ``CHIP_slow.spef``                parasitics of the final layout, slow corner
 ``CHIP_typical.spef``             the same at the typical corner
 ``CHIP_fast.spef``                the same at the fast corner
+``CHIP_scan.stil``                the chain test and the scan patterns (release 1.4)
+``CHIP_functional.stil``          the functional pattern (release 1.4)
+``CHIP_faults.txt``               the fault report of both (release 1.4)
 ``sovite_txbf_common.sdc``        board drivers and loads, on-chip variation, uncertainty
 ``sovite_txbf_func.sdc``          functional mode
 ``sovite_txbf_shift.sdc``         scan shift and capture
@@ -2090,7 +2094,8 @@ Not run
 These are not part of the hand-off of either chip:
 
 - IR drop and power at any corner but typical, and any dynamic IR drop.
-- An ATPG pattern set or fault coverage.
+- Transition fault, IDDQ and at-speed test patterns. The production test of release
+  1.4 covers stuck-at faults only.
 - Liberty views for the shift and mbist modes.
 - SPEF corners from the kit's other rule sets. The corners scale the nominal
   capacitance only.
