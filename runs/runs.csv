@@ -52,3 +52,6 @@ release-1.3,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,72,sovite_txbf
 at12,atpg,gated netlist (release 1.3 build of sovite_txbf),,,,,,,,43,make atpg: test coverage 98.95% (fault 95.35%); 1495 scan patterns + chain test; 1747 of 2078 functional credits; 0 mismatches at the pins; sample 100/100; proofs 20/20
 at16,atpg,16-element gated netlist (release 1.3 build),,,,,,,,48,make atpg: test coverage 99.03% (fault 95.22%); 1584 scan patterns + chain test; 1747 of 2078 functional credits; 0 mismatches at the pins; sample 100/100; proofs 20/20
 at140,atpg,16-element gated netlist at 7.14 ns (release 1.3 build),,,,,,,,47,make atpg: test coverage 99.03% (fault 95.22%); 1646 scan patterns + chain test; 1747 of 2078 functional credits; 0 mismatches at the pins; sample 100/100; proofs 20/20
+release-1.4,signoff,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,0,3.015,0.977,131,sovite_txbf16_140 from a clean clone of a9ac905: make signoff with --release PASS and 31 own checks pass (make atpg: 99.03% test coverage); layout bit-identical to gs1; hand-off with STIL written
+release-1.4,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,131,sovite_txbf16 from a clean clone of a9ac905: make signoff with --release PASS and 31 own checks pass (make atpg: 99.03% test coverage); layout bit-identical to ds2; hand-off with STIL written
+release-1.4,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,117,sovite_txbf from a clean clone of a9ac905: make signoff with --release PASS and 31 own checks pass (make atpg: 98.95% test coverage); layout bit-identical to s5; hand-off with STIL written

@@ -94,7 +94,12 @@ Power on the workload, before and after gating (run record power-1.2), and of th
 
 ## Status
 
-All three chips are signed off in release 1.4. RELEASE_STATUS
+All three chips are signed off in release 1.4. The release runs
+(`runs/release-1.4.rst`) rebuilt each chip from a clean clone of the release commit
+a9ac905 and ended SIGNOFF PASS with `--release` in func, shift and mbist at the
+slow, typical and fast corners, with all 31 own checks passing, the production test
+and its bad cases included, and wrote each chip's hand-off with its STIL files and
+fault report.
 `signoff/pending` is empty. The 117.5 MHz chips' layouts are bit-identical to
 those of runs s5 and ds2, and the grade's to that of its closing run gs1.
 Hand-off results for the three chips are in `doc/handoff.rst`, and the production
