@@ -44,6 +44,28 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 read_rtl -top sovite_txbf {*}$defines {*}$sources
 read_sdc constraints/sovite_txbf_func.sdc
 
+# revision cell pairs of the spare list
+# Both cells of each pair and both their nets are kept, so that the unused cell
+# stays for a metal fix and the bit net stays a live input of the read logic.
+set chip [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "sovite_txbf"}]
+set spare_list [expr {[info exists ::env(SPARES_LIST)] ? $::env(SPARES_LIST) : "spares/spares.txt"}]
+set revision_cells {}
+set revision_nets {}
+set file [open $spare_list]
+foreach line [split [read $file] "\n"] {
+  set fields [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+  if {[lindex $fields 0] eq "revision" && [lindex $fields 1] eq $chip} {
+    lappend revision_cells [lindex $fields 3]
+    lappend revision_nets [lindex [split [lindex $fields 8] =] 1]
+  }
+}
+close $file
+if {[llength $revision_cells] != 8} {
+  error "synthesis: $spare_list lists [llength $revision_cells] revision cells for $chip, not 8"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
+
 synthesize -stages $out/stages
 write_netlist $out/sovite_txbf.v
 

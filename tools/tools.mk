@@ -14,13 +14,19 @@ MACRO_LIBS    := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p0
 # synthesis
 synth: $(SYNTH_DIR)/sovite_txbf.v
 
-$(SYNTH_DIR)/sovite_txbf.v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(DESIGN_JSON)
+$(SYNTH_DIR)/sovite_txbf.v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(DESIGN_JSON) $(SPARES_LIST)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/cell_count.txt
+
+# $(call synthesize_into,DIR,FILES,DEFINES): the same synthesis of other sources,
+# such as the patched RTL of a metal-only ECO
+synthesize_into = mkdir -p $(1) && rm -rf $(1)/stages && \
+  SYNTH_DEFINES="$(3)" gatesyn tools/synth.tcl $(1) $(TOOL_THREADS) $(2) > $(1)/synth.log 2>&1 || \
+  { tail -40 $(1)/synth.log; exit 1; }
 
 # equivalence of the last netlist of the CI flow against the RTL
 # eqcheck refuses paths through the build link, so it runs in the real folder with

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Functional pattern of one chip with poppy: good machine, STIL, fault runs and credits
 #
-# usage: tools/atpg/functional_run.sh NETLIST OUT CHIP PERIOD_NS [all|smoke]
+# usage: tools/atpg/functional_run.sh NETLIST OUT CHIP STROBES [all|smoke]
+#   STROBES             strobe table of scripts/atpg/functional/strobe_windows.py, which
+#                       also gives the period the pattern runs at
 #   FUNCTIONAL_THREADS  rows run side by side (4)
 #   FUNCTIONAL_TIMEOUT  seconds a fault run may take (600)
 
@@ -10,7 +12,7 @@ set -u -o pipefail
 netlist=$1
 out=$2
 chip=$3
-period=$4
+strobes=$4
 scope=${5:-all}
 threads=${FUNCTIONAL_THREADS:-4}
 timeout=${FUNCTIONAL_TIMEOUT:-600}
@@ -23,15 +25,20 @@ fail() {
 }
 
 [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$strobes" ] || fail "no strobe table $strobes"
 command -v poppy > /dev/null || fail "poppy is not on PATH"
 mkdir -p "$out" || fail "cannot make $out"
 out=$(cd "$out" && pwd)
+cp "$strobes" "$out/strobes.txt" || fail "cannot copy $strobes"
+period=$(awk '$1 == "period_ns" {print $2}' "$out/strobes.txt")
+[ -n "$period" ] || fail "no period in $strobes"
 start=$(date +%s)
 
-# Inputs change 1 ns after the rising core_clk edge and outputs are strobed 1 ns before
-# the next one, after the falling edge that moves elem_clk.
+# Inputs change 1 ns after the rising core_clk edge. The simulation has no delays, so
+# it samples the outputs 1 ns before the next edge, after the falling edge that moves
+# elem_clk; the STIL strobes each group inside its own window instead.
 input_ns=1
-strobe_ns=$(python3 -c "print(round($period - 1.0, 3))")
+sample_ns=$(python3 -c "print(round($period - 1.0, 3))")
 
 # simulator file lists: the kit's models where they lie, timing checks off
 files() {
@@ -60,12 +67,12 @@ trigger=$(sed -n 's/.* trigger \([0-9]*\)$/\1/p' "$out/stimulus.txt" | head -1)
 
 step=$(date +%s)
 sim "$out/good.f" "$out/record.log" +vectors="$out/stimulus.mem" +cycles="$cycles" \
-  +record="$out/response.txt" +period_ns="$period" +input_ns="$input_ns" +strobe_ns="$strobe_ns"
+  +record="$out/response.txt" +period_ns="$period" +input_ns="$input_ns" +strobe_ns="$sample_ns"
 grep -q '^FUNCTIONAL PASS' "$out/record.log" || fail "good machine run, see $out/record.log"
 echo "good machine recorded: $cycles cycles in $(( $(date +%s) - step )) s"
 
 python3 $here/stil.py write --stimulus "$out/stimulus.txt" --response "$out/response.txt" --chip "$chip" \
-  --netlist "$netlist" --input-ns "$input_ns" --strobe-ns "$strobe_ns" --out "$out/functional.stil" \
+  --netlist "$netlist" --input-ns "$input_ns" --strobes "$out/strobes.txt" --out "$out/functional.stil" \
   | tee "$out/stil.log" || fail "STIL"
 
 # Every later run is driven from the STIL's own vectors.

@@ -15,7 +15,7 @@ fail() {
   exit 1
 }
 
-for file in functional.stil stimulus.txt good.f faulty.f sites_all.txt; do
+for file in functional.stil stimulus.txt strobes.txt good.f faulty.f sites_all.txt; do
   [ -f "$out/$file" ] || fail "no $out/$file; run tools/atpg/functional_run.sh first"
 done
 rm -rf "$bad"
@@ -43,7 +43,8 @@ awk -v cycle=$(( trigger + offset )) 'BEGIN { line = -1 } !/^frame/ { line++ } \
   line == cycle && !/^frame/ { $0 = substr($0, 1, 15) "x" substr($0, 17) } { print }' \
   "$out/response.txt" > "$bad/unknown_response.txt"
 if python3 $here/stil.py write --stimulus "$out/stimulus.txt" --response "$bad/unknown_response.txt" \
-     --chip selftest --netlist none --input-ns 1 --strobe-ns 2 --out "$bad/unknown.stil" > "$bad/unknown.log" 2>&1; then
+     --chip selftest --netlist none --input-ns 1 --strobes "$out/strobes.txt" --out "$bad/unknown.stil" \
+     > "$bad/unknown.log" 2>&1; then
   fail "the STIL writer takes a good machine response with an unknown compared bit"
 fi
 grep -q '^STIL FAIL: the good machine shows 1 unknown compared bits' "$bad/unknown.log" \
