@@ -1,12 +1,12 @@
 {
   "top": "sovite_txbf",
   "files": ["rtl/txbf_pkg.sv", "rtl/clk_gate.sv", "rtl/clk_mux.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv",
-            "rtl/clk_rst.sv", "rtl/link_rx.sv", "rtl/pkt_rx.sv", "rtl/cfg_regs.sv", "rtl/sector_seq.sv",
+            "rtl/clk_rst.sv", "rtl/link_rx.sv", "rtl/pkt_rx.sv", "rtl/rev_pair.sv", "rtl/cfg_regs.sv", "rtl/sector_seq.sv",
             "rtl/cordic.sv", "rtl/delay_engine.sv", "rtl/elem_table.sv", "rtl/wave_bank.sv", "rtl/play_ctrl.sv",
             "rtl/sample_window.sv", "rtl/interp.sv", "rtl/sdm_modulator.sv", "rtl/sdm_array.sv", "rtl/readback.sv",
             "rtl/mbist.sv", "rtl/txbf_core.sv", "rtl/sovite_txbf.sv"],
   "inc": [],
-  "defines": {"TXBF_NUM_ELEM": "16"},
+  "defines": {"TXBF_NUM_ELEM": "16", "TXBF_LAYOUT_CODE": "2"},
   "clocks": [
     {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
     {"port": "link_clk", "period_ns": 20.0, "target_ns": 20.0}

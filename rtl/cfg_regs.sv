@@ -73,6 +73,7 @@ module cfg_regs
   localparam logic [7:0] ADDR_DELAY_OFFSET_RB  = 8'h13;
   localparam logic [7:0] ADDR_MAX_DELAY_RB     = 8'h14;
   localparam logic [7:0] ADDR_PING_CFG_RB      = 8'h15;
+  localparam logic [7:0] ADDR_REVISION         = 8'h16;
 
   localparam logic [15:0] CHIP_ID = 16'h5A00 + 16'(NUM_ELEM);
 
@@ -232,6 +233,17 @@ module cfg_regs
     end
   end
 
+  // revision cell pairs
+  // Each metal revision bit is the output of one cell of a tie-high and tie-low
+  // pair, so that a change of the metal masks alone can move it to the other.
+  // Both cells and the bit net are kept, and the bits stay inputs of the read logic.
+  (* keep *) logic [3:0] metal_revision;
+
+  rev_pair #(.VALUE(METAL_REVISION[0])) u_rev0 (.rev_bit(metal_revision[0]));
+  rev_pair #(.VALUE(METAL_REVISION[1])) u_rev1 (.rev_bit(metal_revision[1]));
+  rev_pair #(.VALUE(METAL_REVISION[2])) u_rev2 (.rev_bit(metal_revision[2]));
+  rev_pair #(.VALUE(METAL_REVISION[3])) u_rev3 (.rev_bit(metal_revision[3]));
+
   // sector entry fetch
   assign sector_rd_addr = rd_addr[4:0];
 
@@ -259,6 +271,7 @@ module cfg_regs
         ADDR_DELAY_OFFSET_RB:  read_value = delay_offset;
         ADDR_MAX_DELAY_RB:     read_value = max_delay;
         ADDR_PING_CFG_RB:      read_value = {12'd0, ping_sectors};
+        ADDR_REVISION:         read_value = {LAYOUT_CODE, BASE_REVISION, metal_revision};
         default:               read_value = 16'h0000;
       endcase
     end

@@ -16,7 +16,7 @@ models=(
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 )
-cells=("$rtl/txbf_pkg.sv" "$rtl/clk_gate.sv" "$rtl/clk_mux.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv")
+cells=("$rtl/txbf_pkg.sv" "$rtl/clk_gate.sv" "$rtl/clk_mux.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/rev_pair.sv")
 
 # kit models are not ours to lint; disable iff on the synchronized reset is intended
 cat > "$build/waivers.vlt" <<WAIVERS

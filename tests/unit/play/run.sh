@@ -36,7 +36,7 @@ build play_tb "$package" $clocks "$root/tb/models/sram_fault_pkg.sv" "$root/tb/m
   "$rtl/wave_bank.sv" "$rtl/play_ctrl.sv" "$rtl/sample_window.sv" "$rtl/interp.sv" \
   "$rtl/sdm_modulator.sv" "$rtl/sdm_array.sv" "$here/play_tb.sv"
 build core_tb "$package" $clocks "$root/tb/models/sram_fault_pkg.sv" "$root/tb/models/sram_model.sv" \
-  "$rtl/sync_2ff.sv" "$rtl/link_rx.sv" "$rtl/pkt_rx.sv" "$rtl/cfg_regs.sv" "$rtl/sector_seq.sv" \
+  "$rtl/sync_2ff.sv" "$rtl/link_rx.sv" "$rtl/pkt_rx.sv" "$rtl/rev_pair.sv" "$rtl/cfg_regs.sv" "$rtl/sector_seq.sv" \
   "$rtl/cordic.sv" "$rtl/delay_engine.sv" "$rtl/elem_table.sv" "$rtl/wave_bank.sv" "$rtl/mbist.sv" \
   "$rtl/play_ctrl.sv" "$rtl/sample_window.sv" "$rtl/interp.sv" "$rtl/sdm_modulator.sv" "$rtl/sdm_array.sv" \
   "$rtl/readback.sv" "$rtl/txbf_core.sv" "$here/core_tb.sv"
