@@ -152,7 +152,7 @@ Registers
 
 Registers have 8-bit addresses and 16-bit data. REG_WRITE writes them and a
 READBACK request returns one of them in a reply frame. All registers reset to
-0, except ID.
+0, except ID and REVISION.
 
 Writable registers
 ------------------
@@ -214,6 +214,8 @@ Address         Name             Content
 0x13            DELAY_OFFSET     as written
 0x14            MAX_DELAY        as written
 0x15            PING_CFG         ``[3:0]`` as written
+0x16            REVISION         ``[15:8]`` layout code, ``[7:4]`` base-layer
+                                 revision, ``[3:0]`` metal revision
 0x20 + 4s + f   sector s entry   f = 0 FIRE, 1 ANGLE, 2 STEP, 3 LENGTH,
                                  16 bits as written
 =============== ================ =============================================
@@ -222,6 +224,24 @@ Every other address reads 0. STATUS ``[7:5]`` holds the sector that fired
 last while the ping plays, and 0 otherwise. Ready is 1 only while armed and
 not yet triggered. MBIST_RESULT ``[8:0]`` shows the fail bits found so far
 while MBIST runs, and ``[15]`` equals STATUS ``[4]``.
+
+REVISION tells the host which mask set it talks to. The layout code names the
+chip, the base-layer revision is 1, and the metal revision is 0 until a fix in
+the metal layers alone raises it. At metal revision 0 the chips read:
+
+===================== =========== ======== ========== ==========
+Chip                  Layout code NUM_ELEM ID         REVISION
+===================== =========== ======== ========== ==========
+``sovite_txbf``       1           12       0x5A0C     0x0110
+``sovite_txbf16``     2           16       0x5A10     0x0210
+``sovite_txbf16_140`` 3           16       0x5A10     0x0310
+===================== =========== ======== ========== ==========
+
+Address 0x16 read 0 on releases 1.0 to 1.4, so a host that reads 0 there
+talks to one of those. The two 16-element chips share ID 0x5A10 and differ
+only in their layout, so the layout code is the one field that tells a metal
+fix of one from a fix of the other. A read of REVISION on ``sovite_txbf``
+gives the nibbles ``A 1 1 6 0 1 1 0``.
 
 Events
 ------

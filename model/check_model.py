@@ -11,6 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import txbf_model as model  # noqa: E402
 
 CORDIC_TOLERANCE = 12
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+# REVISION of each chip at metal revision 0, by its design description
+REVISIONS = {"design.json": 0x0110, "sovite_txbf16.json": 0x0210, "sovite_txbf16_140.json": 0x0310}
 
 
 def check_package(path):
@@ -113,12 +117,36 @@ def check_emission_times(num_elem):
     return ok, f"emission times at 12 and 16 elements; last of {num_elem} elements starts at phase {phase} on x[1]"
 
 
+def check_revision(design, expected):
+    try:
+        code = model.design_layout_code(design)
+    except model.PackageError as error:
+        return False, str(error)
+    if expected is None:
+        expected = REVISIONS.get(os.path.basename(design))
+        if expected is None:
+            return False, f"no REVISION is known for {design}"
+    chip = model.Chip(layout_code=code)
+    value = chip.read(model.REG_REVISION)
+    if value != expected:
+        return False, f"REVISION of {design} reads 0x{value:04X}, expected 0x{expected:04X}"
+    unused = [addr for addr in range(model.REG_REVISION + 1, model.REG_SECTOR_BASE) if chip.read(addr) != 0]
+    if unused:
+        return False, f"addresses {', '.join(f'0x{addr:02X}' for addr in unused)} do not read 0"
+    fixed = model.Chip(layout_code=code, metal_revision=1).read(model.REG_REVISION)
+    if fixed != expected | 1:
+        return False, f"REVISION of {design} at metal revision 1 reads 0x{fixed:04X}"
+    return True, f"REVISION of {design} reads 0x{value:04X}, 0x{fixed:04X} at metal revision 1"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--num-elem", type=model.element_count, default=model.NUM_ELEM)
     parser.add_argument("--package", default=model.PACKAGE)
     parser.add_argument("--crc-text", default="123456789")
     parser.add_argument("--crc-value", type=lambda text: int(text, 0), default=0x29B1)
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--revision", type=lambda text: int(text, 0), default=None)
     args = parser.parse_args()
 
     checks = [
@@ -131,6 +159,7 @@ def main():
         check_modulator(),
         check_delay_shift(),
         check_emission_times(args.num_elem),
+        check_revision(args.design, args.revision),
     ]
     failed = 0
     for ok, message in checks:

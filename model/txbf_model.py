@@ -1,5 +1,6 @@
 """Bit-exact reference model of Sovite-TXBF (packets, registers, delay engine, playback)."""
 
+import json
 import math
 import os
 import re
@@ -29,6 +30,31 @@ def package_elements(path=PACKAGE):
     return int(default.group(1))
 
 
+def package_layout_code(path=PACKAGE):
+    """Default of the define that sets the layout code, as the RTL package gives it."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise PackageError(f"cannot read the layout code from {path}: {error}") from None
+    default = re.search(r"`define\s+TXBF_LAYOUT_CODE\s+(\d+)\s*$", text, re.MULTILINE)
+    if default is None:
+        raise PackageError(f"{path} gives no default for `TXBF_LAYOUT_CODE")
+    return int(default.group(1))
+
+
+def design_layout_code(path):
+    """Layout code of a chip from its design description, or the package default."""
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise PackageError(f"cannot read the design description {path}: {error}") from None
+    defines = design.get("defines") or {}
+    if "TXBF_LAYOUT_CODE" in defines:
+        return int(defines["TXBF_LAYOUT_CODE"])
+    return package_layout_code()
+
+
 def element_count(text):
     """An element count given on a command line: even, 12 to 16."""
     count = int(text)
@@ -38,6 +64,9 @@ def element_count(text):
 
 
 NUM_ELEM = element_count(package_elements())
+LAYOUT_CODE = package_layout_code()
+BASE_REVISION = 1
+METAL_REVISION = 0
 NUM_SECTORS = 8
 BANK_WORDS = 512
 TABLE_WORDS = 256
@@ -74,6 +103,7 @@ REG_MBIST_CYCLES = 0x12
 REG_DELAY_OFFSET_RD = 0x13
 REG_MAX_DELAY_RD = 0x14
 REG_PING_CFG_RD = 0x15
+REG_REVISION = 0x16
 REG_SECTOR_BASE = 0x20
 
 CTRL_ARM = 0x1
@@ -514,11 +544,15 @@ class Chip:
     """Register-level behaviour at the ports, without cycle timing.
 
     Events are applied in the order the host makes them. Ping timing is reduced
-    to trigger(), end_ping() and end_mbist(), which the caller places.
+    to trigger(), end_ping() and end_mbist(), which the caller places. The
+    layout code defaults to the 12-element chip's, so the 16-element chips give
+    their own (design_layout_code).
     """
 
-    def __init__(self, num_elem=NUM_ELEM):
+    def __init__(self, num_elem=NUM_ELEM, layout_code=LAYOUT_CODE, metal_revision=METAL_REVISION):
         self.num_elem = num_elem
+        self.layout_code = layout_code
+        self.metal_revision = metal_revision
         self.reset()
 
     def reset(self):
@@ -730,6 +764,8 @@ class Chip:
             return self.max_delay
         if addr == REG_PING_CFG_RD:
             return self.ping_cfg
+        if addr == REG_REVISION:
+            return (self.layout_code & 0xFF) << 8 | BASE_REVISION << 4 | (self.metal_revision & 0xF)
         if REG_SECTOR_BASE <= addr < REG_SECTOR_BASE + 4 * NUM_SECTORS:
             index = addr - REG_SECTOR_BASE
             return self.sectors[index >> 2].field(index & 3)
