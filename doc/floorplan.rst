@@ -189,6 +189,119 @@ hold. A timing ECO stage (``make eco``) repairs the last hold misses on extracte
 wires after routing and reroutes only the nets it touched.
 
 
+Spare cells
+===========
+
+Release 1.5 adds clusters of spare cells so that a logic fix can be made in metal
+alone. Every cluster holds the same 25 cells:
+
+======================  =====  ========
+Cell                    Count  Row (um)
+======================  =====  ========
+``sg13g2_nand2_2``      4      11.52
+``sg13g2_nor2_2``       2      5.76
+``sg13g2_inv_2``        2      3.84
+``sg13g2_mux2_1``       2      9.60
+``sg13g2_xor2_1``       1      3.84
+``sg13g2_a21oi_1``      1      2.40
+``sg13g2_o21ai_1``      1      2.40
+``sg13g2_buf_4``        2      7.68
+``sg13g2_sdfrbpq_1``    2      33.60
+``sg13g2_antennanp``    2      2.88
+``sg13g2_tielo``        5      9.60
+``sg13g2_tiehi``        1      1.92
+======================  =====  ========
+
+The gates and diodes have 32 inputs and the two flops 10, of which only the two
+resets are held high. With at most 8 loads on a tie net, the 40 low inputs take five
+tie-low cells and the two resets one tie-high. The cells need 95.04 um of row, or
+359 um\ :sup:`2`. They stand in two adjacent rows, the flops, diodes, buffers and
+two ties in the lower one (57.60 um) and the gates and three ties in the upper one
+(59.52 um). The cells are two sites apart, because placement pads every cell by one
+site on each side and its legality check holds fixed cells to that padding too. A
+cluster thus covers a box of 59.52 x 7.56 um. Each input is tied to the nearest tie
+of its level that still has room.
+
+Count and sites
+---------------
+
+An ECO gate must never be far from the logic it repairs. We ask that every row point
+outside the macros and their halos lies within 200 um (Manhattan, to the cluster's
+box) of a cluster. A 200 um wire on Metal2 and Metal3 is about 35 fF at the flow's
+RC figures of 0.17 and 0.18 fF/um, about 40 fF with the pins it drives, which a spare gate
+carries well inside the core period of 8.51 ns (7.14 ns for the 140 MHz grade).
+
+The set of points within 200 um of a point is a diamond of 2 x 200\ :sup:`2` =
+0.08 mm\ :sup:`2`. Diamonds tile the plane on a square lattice of 400 um with a
+second lattice offset by (200, 200) um. The rows of the 12-element core cover
+1.98 mm\ :sup:`2` and those of the 16-element core 2.18 mm\ :sup:`2`, so a perfect
+tiling would need 25 and 27 clusters. The bank block, the element table and the core
+edges cut most diamonds, and a cluster can only stand on free rows, so the real count
+is close to twice that.
+
+``scripts/spares/make_list.py`` derives the sites from each chip's floorplan DEF. It
+lays the diamond lattice over the core, moves every lattice point to the nearest
+legal site of a two-row cluster on free rows (six sites clear of any row end and two
+sites clear of other clusters), and keeps those that reach a row point. Clusters are
+then added greedily where points are left uncovered, and any cluster whose points
+are all reached by others is removed again. It tries two lattices (the plain one and
+one stretched by the cluster's box) at 16 offsets each and keeps the smallest set.
+The generator aims at 196 um, so that the check, which samples the rows on its own
+grid, never lands on the edge. Nothing in it is random, and ``make
+spares-list-check`` shows that the committed ``spares/spares.txt`` is what it writes
+from the current floorplans.
+
+=====================  ========  ===========  ===============  ===========
+Chip                   Clusters  Spare cells  Cell area (um2)  Utilization
+=====================  ========  ===========  ===============  ===========
+``sovite_txbf``        47        1,175        16,890           +0.60%
+``sovite_txbf16``      48        1,200        17,240           +0.57%
+``sovite_txbf16_140``  48        1,200        17,240           +0.57%
+=====================  ========  ===========  ===============  ===========
+
+The two 16-element chips share their outline and rows, so their sites are the same,
+but each has its own section in the list. The placed 12-element chip reaches 55.0%
+utilization with the clusters, inside the 52% to 58% band.
+
+Revision pairs
+--------------
+
+The four metal revision bits of REVISION each come from a pair of a tie-high and a
+tie-low cell, ``u_core.u_cfg.u_revB.u_hi`` and ``u_core.u_cfg.u_revB.u_lo``. The
+eight cells stand in one row, tie-high then tie-low for bits 0 to 3, two sites
+apart, in the band between the SRAM block and the north core edge and centred on
+the core. That is where ``cfg_regs`` is placed, next to the north read-back pads.
+
+=====================  ======================  ==========
+Chip                   First cell (um)         Row length
+=====================  ======================  ==========
+``sovite_txbf``        (1094.88, 2048.76) N    22.08 um
+``sovite_txbf16``      (1120.32, 2101.68) N    22.08 um
+``sovite_txbf16_140``  (1120.32, 2101.68) N    22.08 um
+=====================  ======================  ==========
+
+In release 1.5 every bit net is on the tie-low cell, and the tie-high cell drives
+nothing. A metal fix moves the bit net to the tie-high cell beside it.
+
+Placement and checks
+--------------------
+
+The layout flow creates the spare cells after the power grid, in stage 2_4_spares,
+at their listed sites with FIRM status, and places the revision cells there too.
+Spare gates, diodes, ties, tie nets and both cells and nets of every revision pair
+are dont_touch. The spare flops are fixed but not dont_touch, because a dont_touch
+flop stops the clock tree builder. Their clock is on a tie net, so they join no
+tree, and the scan stitch leaves them off every chain.
+
+Every stage after 2_4_spares compares the layout with the list (``make spares-check
+STAGE=...``): masters, sites and fixed status, every listed input on its tie net,
+open spare outputs, no pin on a tie net beyond the listed ones, and the bit net of
+each pair driving logic while the other net drives nothing. ``make revision-check``
+holds each bit net of a netlist to the bit cell of its own pair, with the other cell
+still there, and traces the bit through at least one gate to the D pin of its
+``rd_data`` register. ``make spares-selftest`` runs all three checks and the spare
+items of the floorplan check on the cases in ``tests/cases/spares``.
+
 The 16-element derivative
 =========================
 
@@ -231,5 +344,9 @@ placed, which leaves room for repair buffers, ties and latches), the aspect rati
 within 1%, the 10 um halos and their blockages, the pads and ports on their edges,
 the bank and table positions and orientations to 0.01 um, the eight chains and their
 balance within 2%, the divider at the head of its chain, the scan enable tree, and
-the signal layers. ``make check-floorplan`` runs it on the placed design, and
-``make check-floorplan-fails`` shows it failing on a small bad case.
+the signal layers. With the spare list it also requires exactly the listed spare
+flops off every chain, with clock, scan enable, data and scan data on a low tie net,
+reset on a high one and the output open, every listed cell at its site, and the
+200 um reach judged on the DEF's own rows against the clusters as placed. ``make
+check-floorplan`` runs it on the placed design, and ``make check-floorplan-fails``
+shows it failing on a small bad case.

@@ -7,6 +7,9 @@ import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "spares"))
+import spares  # noqa: E402
+
 UTILIZATION = 0.53
 UTILIZATION_RANGE = (0.52, 0.58)
 ASPECT = 1.3
@@ -22,6 +25,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 BANK = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 TABLE = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 TOLERANCE_UM = 0.01
+REACH_SAMPLE_UM = 2.0
 
 # cells that pass a signal on unchanged: buffers, and the delay cells of hold
 # repair and of the SRAM clock lead
@@ -305,7 +309,7 @@ def check_pins(design, lef):
                f"{found} pads (want {count}), supplies {supplies}")
 
 
-def check_chains(design, lef):
+def check_chains(design, lef, chip):
     pin_net = {}
     for net, connections in design.nets.items():
         for inst, pin in connections:
@@ -358,7 +362,8 @@ def check_chains(design, lef):
                     frontier.append(pin_net.get((inst, "X")) or pin_net.get((inst, "Y")))
         return sinks
 
-    scan_flops = {name for name, master in master_of.items() if master.startswith("sg13g2_sdf")}
+    spare_flops = {cell.name for cell in chip.spare_flops()}
+    scan_flops = {name for name, master in master_of.items() if master.startswith("sg13g2_sdf")} - spare_flops
     lengths, problems, stitched, orders = [], [], set(), []
     for chain in range(CHAINS):
         net = pin_net.get((f"u_pad_link_data{chain}", "p2c"))
@@ -400,7 +405,14 @@ def check_chains(design, lef):
     report("scan chains", not problems, f"{CHAINS} chains traced" + (f"; {problems[:8]}" if problems else ""))
     unstitched = scan_flops - stitched
     report("scan flops stitched", not unstitched,
-           f"{len(stitched)} of {len(scan_flops)} scan flops on a chain" + (f", first missing {sorted(unstitched)[:3]}" if unstitched else ""))
+           f"{len(stitched & scan_flops)} of {len(scan_flops)} scan flops on a chain"
+           + (f", first missing {sorted(unstitched)[:3]}" if unstitched else ""))
+    absent = sorted(spare_flops - set(master_of))
+    chained = sorted(spare_flops & stitched)
+    report("spare flops off the chains", not absent and not chained,
+           f"{len(spare_flops)} listed spare flops, {len(chained)} on a chain, {len(absent)} not in the layout"
+           + (f", first {(chained + absent)[:3]}" if chained or absent else ""))
+
     longest = max(lengths) if lengths else 0
     spread = (longest - min(lengths)) / longest if longest else 1.0
     report("scan balance", longest > 0 and spread <= CHAIN_BALANCE,
@@ -434,6 +446,77 @@ def check_chains(design, lef):
            f"{enables} SCE pins ({inverted} inverted), largest fanout {largest} (at most 8)")
 
 
+def check_spare_ties(design, chip):
+    pin_net = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    low_nets = {net for net, tie in chip.tie_nets().items() if tie.master == "sg13g2_tielo"}
+    high_nets = {net for net, tie in chip.tie_nets().items() if tie.master == "sg13g2_tiehi"}
+    problems = []
+    for flop in chip.spare_flops():
+        for pin in ("CLK", "SCE", "D", "SCD", "RESET_B"):
+            net = pin_net.get((flop.name, pin))
+            want = high_nets if pin == "RESET_B" else low_nets
+            if net not in want:
+                problems.append(f"{flop.name}/{pin} on {net or 'no net'}, want a listed {'high' if pin == 'RESET_B' else 'low'} tie net")
+        net = pin_net.get((flop.name, "Q"))
+        if net is not None and len(design.nets.get(net, [])) > 1:
+            problems.append(f"{flop.name}/Q drives {net}")
+    report("spare flop ties", not problems,
+           f"{len(chip.spare_flops())} spare flops with CLK, SCE, D and SCD low, RESET_B high and Q open"
+           + (f"; {len(problems)} faults, first {problems[:3]}" if problems else ""))
+
+
+def check_spare_sites(design, chip):
+    faults = spares.cluster_faults(chip)
+    report("spare clusters", not faults,
+           f"{len(chip.clusters)} clusters of the standard cells" + (f"; {faults[:3]}" if faults else ""))
+    problems = []
+    for cell in chip.everything():
+        found = design.components.get(cell.name)
+        if found is None:
+            problems.append(f"{cell.name} missing")
+            continue
+        master, x, y, orient, _ = found
+        if master != cell.master or x is None or abs(x - cell.x) > 1e-3 or abs(y - cell.y) > 1e-3 or orient != cell.orient:
+            problems.append(f"{cell.name} is {master} at {x} {y} {orient}, listed {cell.master} at {cell.x} {cell.y} {cell.orient}")
+    report("spare sites", not problems,
+           f"{len(chip.everything())} listed spare and revision cells at their sites and masters"
+           + (f"; {len(problems)} differ, first {problems[:3]}" if problems else ""))
+
+
+def check_spare_reach(design, lef, chip):
+    # Row points come from the DEF's own rows, less any that fall inside a
+    # macro's halo; each cluster is the box of its cells as the DEF places them.
+    macros = []
+    for master, x, y, orient, _ in design.components.values():
+        if lef.cell_class.get(master) == "BLOCK" and x is not None:
+            width, height = lef.size[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((x - HALO_UM, y - HALO_UM, x + width + HALO_UM, y + height + HALO_UM))
+    segments = defaultdict(list)
+    for x0, y, x1 in design.rows:
+        segments[round(y * 1000)].append((round(x0 * 1000), round(x1 * 1000), None, None))
+    points = [(x, y) for x, y in spares.row_points(segments, 1000, REACH_SAMPLE_UM, 3.78)
+              if not any(left < x < right and bottom < y < top for left, bottom, right, top in macros)]
+    boxes = {}
+    for cell in chip.spares():
+        found = design.components.get(cell.name)
+        if found is None or found[1] is None or cell.master not in lef.size:
+            continue
+        _, x, y, _, _ = found
+        width, height = lef.size[cell.master]
+        box = boxes.get(cell.cluster, (x, y, x + width, y + height))
+        boxes[cell.cluster] = (min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height))
+    left = spares.uncovered(points, list(boxes.values()), spares.REACH_UM)
+    report("spare reach", bool(points) and bool(boxes) and not left,
+           f"{len(points)} row points, {len(boxes)} of {len(chip.clusters)} clusters found, "
+           f"{len(left)} points farther than {spares.REACH_UM:.0f} um from every cluster"
+           + (f", first at {tuple(round(value, 2) for value in left[0])}" if left else ""))
+
+
 def check_routing(design):
     high = [net for net, layers in design.routed_layers.items()
             if any(layer.startswith("TopMetal") for layer in layers)]
@@ -447,7 +530,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build/pnr/3_place.def"))
     parser.add_argument("--flow", default=root, help="folder that holds flow/")
+    parser.add_argument("--spares", help="spare list")
+    parser.add_argument("--chip", help="chip section of the spare list")
     args = parser.parse_args()
+
+    if not args.spares or not args.chip:
+        print("FAIL floorplan check: --spares FILE and --chip CHIP are required")
+        return 2
+    try:
+        chip = spares.read_chip(args.spares, args.chip)
+    except spares.SpareListError as error:
+        print(f"FAIL floorplan check: spare list: {error}")
+        return 2
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
@@ -468,7 +562,10 @@ def main():
     check_macros(design, lef, core)
     check_keepouts(design, lef, core)
     check_pins(design, lef)
-    check_chains(design, lef)
+    check_chains(design, lef, chip)
+    check_spare_ties(design, chip)
+    check_spare_sites(design, chip)
+    check_spare_reach(design, lef, chip)
     check_routing(design)
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0
