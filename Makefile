@@ -62,7 +62,12 @@ define update_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(PNR_HOOKS) $(wildcard constraints/*.sdc) $(CHIP_TOML)
+# spare cells and revision pairs of every chip, which every stage from 2_4_spares on
+# compares with its database
+SPARES_LIST ?= spares/spares.txt
+export SPARES_LIST
+
+FLOW_COMMON := flow/common.tcl $(SPARES_LIST) $(PNR_HOOKS) $(wildcard constraints/*.sdc) $(CHIP_TOML)
 
 $(PNR_DIR)/2_1_floorplan.sum: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) FORCE
 	$(update_sum)
@@ -70,7 +75,9 @@ $(PNR_DIR)/2_2_scan_swap.sum: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/2_1_f
 	$(update_sum)
 $(PNR_DIR)/2_3_pdn.sum: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/2_2_scan_swap.sum FORCE
 	$(update_sum)
-$(PNR_DIR)/3_1_place_gp.sum: flow/place_global.tcl $(FLOW_COMMON) $(PNR_DIR)/2_3_pdn.sum FORCE
+$(PNR_DIR)/2_4_spares.sum: flow/spares.tcl $(FLOW_COMMON) $(PNR_DIR)/2_3_pdn.sum FORCE
+	$(update_sum)
+$(PNR_DIR)/3_1_place_gp.sum: flow/place_global.tcl $(FLOW_COMMON) $(PNR_DIR)/2_4_spares.sum FORCE
 	$(update_sum)
 $(PNR_DIR)/3_2_scan_stitch.sum: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/3_1_place_gp.sum FORCE
 	$(update_sum)
@@ -92,7 +99,9 @@ $(PNR_DIR)/2_2_scan_swap.odb: $(PNR_DIR)/2_2_scan_swap.sum $(PNR_DIR)/2_1_floorp
 	$(call run_pnr_stage,flow/scan_swap.tcl,2_2_scan_swap)
 $(PNR_DIR)/2_3_pdn.odb: $(PNR_DIR)/2_3_pdn.sum $(PNR_DIR)/2_2_scan_swap.odb
 	$(call run_pnr_stage,flow/pdn.tcl,2_3_pdn)
-$(PNR_DIR)/3_1_place_gp.odb: $(PNR_DIR)/3_1_place_gp.sum $(PNR_DIR)/2_3_pdn.odb
+$(PNR_DIR)/2_4_spares.odb: $(PNR_DIR)/2_4_spares.sum $(PNR_DIR)/2_3_pdn.odb
+	$(call run_pnr_stage,flow/spares.tcl,2_4_spares)
+$(PNR_DIR)/3_1_place_gp.odb: $(PNR_DIR)/3_1_place_gp.sum $(PNR_DIR)/2_4_spares.odb
 	$(call run_pnr_stage,flow/place_global.tcl,3_1_place_gp)
 $(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_2_scan_stitch.sum $(PNR_DIR)/3_1_place_gp.odb
 	$(call run_pnr_stage,flow/scan_stitch.tcl,3_2_scan_stitch)
@@ -112,15 +121,20 @@ grid: $(PNR_DIR)/2_3_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_2_route.odb
+# With ECO set, eco builds that metal-only change (mk/eco.mk) instead of the stage.
+ifeq ($(ECO),)
 eco: $(PNR_DIR)/5_3_eco.odb
+else
+eco: eco-build
+endif
 final: $(PNR_DIR)/6_final.odb
 
 # floorplan check on the placed design, and on a bad case that must fail
 check-floorplan: $(PNR_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --spares $(SPARES_LIST) --chip $(CHIP)
 
 check-floorplan-fails:
-	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def; test $$? -eq 1
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def --spares $(SPARES_LIST) --chip $(CHIP); test $$? -eq 1
 
 # pictures
 place-picture: $(PNR_DIR)/3_place.odb

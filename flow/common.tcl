@@ -91,6 +91,133 @@ proc run_hook {name} {
   }
 }
 
+# spare cells and revision cell pairs
+# The list gives every spare cell's site and tie nets, and the sites of the
+# revision pairs. The pairs' cells and bit nets must stay as listed, or a metal
+# fix could no longer reach REVISION; every stage after 2_4_spares compares the
+# spares and pairs with the list before it saves.
+set spare_list [expr {[info exists ::env(SPARES_LIST)] ? $::env(SPARES_LIST) : "spares/spares.txt"}]
+set chip [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "sovite_txbf"}]
+
+proc read_spare_list {} {
+  global spare_list chip
+  set file [open $spare_list]
+  set entries {}
+  set number 0
+  foreach line [split [read $file] "\n"] {
+    incr number
+    regsub {#.*} $line {} line
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields]} continue
+    set kind [lindex $fields 0]
+    switch -- $kind {
+      chip - cluster { continue }
+      cell - tie - revision {}
+      default { error "spares: $spare_list:$number: unknown line kind $kind" }
+    }
+    if {[lindex $fields 1] ne $chip} continue
+    if {$kind eq "revision"} {
+      lassign $fields kind - bit name master x y orient connection role
+      set pins [list $connection]
+    } else {
+      lassign $fields kind - cluster name master x y orient
+      set pins [lrange $fields 8 end]
+      set role spare
+    }
+    if {![string is double -strict $x] || ![string is double -strict $y] || $orient ni {N FS}} {
+      error "spares: $spare_list:$number: bad site in: $line"
+    }
+    set connections {}
+    foreach pin $pins {
+      if {![regexp {^([^=]+)=(.+)$} $pin -> pin_name net_name]} {
+        error "spares: $spare_list:$number: bad pin $pin"
+      }
+      dict set connections $pin_name $net_name
+    }
+    lappend entries [dict create kind $kind name $name master $master x $x y $y orient $orient \
+      pins $connections role $role]
+  }
+  close $file
+  if {![llength $entries]} {
+    error "spares: $spare_list has no entry for $chip"
+  }
+  return $entries
+}
+
+# Every listed cell must be at its site, fixed, with its master and its listed
+# nets; a tie net may hold only listed pins, so no stage may use a spare.
+proc check_spares {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set problems {}
+  set listed_pins {}
+  set entries [read_spare_list]
+  foreach entry $entries {
+    dict with entry {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend problems "$name is gone"
+        continue
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend problems "$name is [[$inst getMaster] getName], not $master"
+      }
+      lassign [$inst getLocation] at_x at_y
+      if {$at_x != round($x * $dbu) || $at_y != round($y * $dbu) || [$inst getOrient] ne [string map {N R0 FS MX} $orient]} {
+        lappend problems "$name moved to [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] [$inst getOrient]"
+      }
+      if {![$inst isFixed]} {
+        lappend problems "$name is not fixed"
+      }
+      dict for {pin net_name} $pins {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $net_name} {
+          lappend problems "$name/$pin is not on $net_name"
+        }
+        lappend listed_pins "$name/$pin"
+      }
+      if {$kind eq "cell"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend problems "$name/[[$iterm getMTerm] getName] is used"
+          }
+        }
+      }
+    }
+  }
+  foreach entry $entries {
+    if {[dict get $entry kind] ne "tie"} continue
+    set net [$block findNet [lindex [dict values [dict get $entry pins]] 0]]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$pin ni $listed_pins} {
+        lappend problems "tie net [$net getName] also reaches $pin"
+      }
+    }
+  }
+  foreach entry $entries {
+    if {[dict get $entry kind] ne "revision"} continue
+    set net [$block findNet [lindex [dict values [dict get $entry pins]] 0]]
+    if {$net eq "NULL"} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {[dict get $entry role] eq "bit" && $loads < 1} {
+      lappend problems "revision bit net [$net getName] has no load"
+    } elseif {[dict get $entry role] eq "open" && $loads > 0} {
+      lappend problems "revision net [$net getName] of an open cell has $loads loads"
+    }
+  }
+  if {[llength $problems]} {
+    puts "spares: $stage changed [llength $problems] listed cells or nets"
+    foreach problem [lrange $problems 0 19] {
+      puts "  $problem"
+    }
+    error "spares: $stage changed the spare cells or revision pairs"
+  }
+  puts "spares: $stage keeps all [llength $entries] listed cells at their sites"
+}
+
 proc open_stage {stage} {
   global build_dir platform
   read_db $build_dir/$stage.odb
@@ -100,6 +227,9 @@ proc open_stage {stage} {
 
 proc save_stage {stage} {
   global build_dir
+  if {$stage ni {2_1_floorplan 2_2_scan_swap 2_3_pdn}} {
+    check_spares $stage
+  }
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
 }

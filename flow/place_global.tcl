@@ -1,7 +1,7 @@
 # Global placement of the scan-swapped netlist
 
 source flow/common.tcl
-open_stage 2_3_pdn
+open_stage 2_4_spares
 read_func_sdc
 
 set_dont_use $dont_use_cells

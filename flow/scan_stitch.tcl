@@ -50,11 +50,27 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# scan flops and their domains
+# spare flops
+# The spare clusters' scan flops stay off every chain until a metal fix takes
+# one into use, so the listed ones are skipped.
 set scan_masters [dict values $scan_twin]
+set spare_flops {}
+foreach entry [read_spare_list] {
+  if {[dict get $entry kind] ne "cell" || [lsearch -exact $scan_masters [dict get $entry master]] < 0} {
+    continue
+  }
+  set name [dict get $entry name]
+  if {[$block findInst $name] eq "NULL"} {
+    error "scan stitch: spare flop $name is not in the design"
+  }
+  dict set spare_flops $name 1
+}
+puts "scan stitch: [dict size $spare_flops] spare flops left off the chains"
+
+# scan flops and their domains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0 || [dict exists $spare_flops [$inst getName]]} {
     continue
   }
   lassign [center $inst] x y
