@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "spares"))
+import spares  # noqa: E402
+
 PROBLEMS = {
     "unconstrained": [
         r"There (?:are [1-9]\d*|is 1) unconstrained endpoints?",
@@ -43,17 +46,34 @@ def listed_after(lines, start):
     return names
 
 
-def scan(path, found, clock_outputs):
+def scan(path, found, clock_outputs, spare_pins):
     lines = path.read_text(errors="replace").splitlines()
     for index, line in enumerate(lines):
         for kind, patterns in PROBLEMS.items():
             if not any(re.search(pattern, line) for pattern in patterns):
                 continue
-            # A forwarded clock's port is the clock itself, so it has no output delay.
+
+            # A forwarded clock's port is the clock itself, so it has no output
+            # delay. A spare flop's clock is held on a tie net, so its pins are
+            # unclocked and unconstrained. Either is accepted only when the timer
+            # lists every pin that it counts.
             names = listed_after(lines, index)
-            if "unconstrained endpoint" in line and names and set(names) <= clock_outputs:
+            accepted = set()
+            if "unconstrained endpoint" in line:
+                accepted = clock_outputs | spare_pins
+            elif "unclocked register/latch pin" in line:
+                accepted = spare_pins
+            count = re.search(r"There (?:are|is) (\d+)", line)
+            if names and count and int(count.group(1)) == len(names) and set(names) <= accepted:
                 continue
-            found.append(f"{kind}: {path}:{index + 1}: {line.strip()}")
+            others = [name for name in names if name not in accepted]
+            detail = f" ({', '.join(others[:5])})" if others else ""
+            found.append(f"{kind}: {path}:{index + 1}: {line.strip()}{detail}")
+
+
+def spare_flop_pins(path, chip):
+    """Every listed pin of every spare flop of one chip, as the timer names it."""
+    return {f"{flop.name}/{pin}" for flop in spares.read_chip(path, chip).spare_flops() for pin in flop.pins}
 
 
 def main():
@@ -62,6 +82,8 @@ def main():
     parser.add_argument("--placement", required=True, help="check_placement report")
     parser.add_argument("--grid", required=True, help="check_power_grid report")
     parser.add_argument("--clock-outputs", nargs="*", default=[], help="output ports of forwarded clocks")
+    parser.add_argument("--spares", help="spare list, whose spare flops have held clocks")
+    parser.add_argument("--chip", default="sovite_txbf", help="chip section of the spare list")
     parser.add_argument("logs", nargs="+", help="logs of the flow's stages up to placement")
     args = parser.parse_args()
 
@@ -71,9 +93,17 @@ def main():
         print("FAIL flow reports: missing " + ", ".join(missing))
         return 1
 
+    spare_pins = set()
+    if args.spares:
+        try:
+            spare_pins = spare_flop_pins(args.spares, args.chip)
+        except spares.SpareListError as error:
+            print(f"FAIL flow reports: {error}")
+            return 1
+
     found = []
     for path in files:
-        scan(path, found, set(args.clock_outputs))
+        scan(path, found, set(args.clock_outputs), spare_pins)
     for line in found:
         print(line)
     if found:

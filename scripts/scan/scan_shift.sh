@@ -1,5 +1,6 @@
 #!/bin/bash
 # Scan shift simulation of one netlist: usage scan_shift.sh NETLIST WORK_DIR MODEL_DIR
+# SPARES_LIST and CHIP, where set, name the spare list and the chip's section in it.
 set -euo pipefail
 
 netlist=$1
@@ -19,8 +20,12 @@ yosys -q -l "$work/read.log" -p "
   hierarchy -top sovite_txbf
   write_json $work/netlist.json"
 
-# chains from link_data[i] to elem_out[i]
-python3 scripts/scan/trace_chains.py "$work/netlist.json" \
+# chains from link_data[i] to elem_out[i], and the spare flops off them
+spare_options=()
+if [ -n "${SPARES_LIST:-}" ]; then
+  spare_options=(--spares "$SPARES_LIST" --chip "${CHIP:-sovite_txbf}")
+fi
+python3 scripts/scan/trace_chains.py "$work/netlist.json" "${spare_options[@]}" \
   --include "$work/chains.svh" --list "$work/chains.txt" | tee "$work/trace.log"
 
 # The netlist is compiled into the simulation, so every netlist gets its own build.

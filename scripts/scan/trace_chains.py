@@ -5,6 +5,10 @@ import argparse
 import json
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / 'spares'))
+import spares  # noqa: E402
 
 CHAIN_COUNT = 8
 BALANCE_LIMIT = 0.02
@@ -20,6 +24,10 @@ PASS_CELLS = {
     'dlyg': ('A', 'X', False),
     'inv': ('A', 'Y', True),
 }
+
+# held pins of a spare flop and the tie cells that hold them
+SPARE_PIN_LEVELS = {'CLK': 0, 'D': 0, 'SCD': 0, 'SCE': 0, 'RESET_B': 1}
+TIE_OUTPUTS = {'sg13g2_tielo': ('L_LO', 0), 'sg13g2_tiehi': ('L_HI', 1)}
 
 
 def cell_kind(cell_type):
@@ -59,6 +67,7 @@ class Netlist:
                         self.drivers[bit] = (name, pin)
                     else:
                         self.loads.setdefault(bit, []).append((name, pin))
+        self.net_bits = {name: info['bits'] for name, info in module.get('netnames', {}).items()}
         self.port_of_bit = {}
         for port, info in self.ports.items():
             for index, bit in enumerate(info['bits']):
@@ -217,16 +226,61 @@ def shift_latency(stages):
     return int(max(0.0, time - SAMPLE_AT + PERIOD - 1e-9) // PERIOD)
 
 
+def check_spare_flops(netlist, chip, on_chain, errors):
+    """Listed spare flops: in the netlist, on no chain, and every held pin on its
+    listed tie net, driven by that net's tie cell. Returns the flops found."""
+    ties = chip.tie_nets()
+    found = set()
+    for flop in chip.spare_flops():
+        if flop.name not in netlist.cells:
+            errors.append(f'spare flop {flop.name} is not in the netlist')
+            continue
+        found.add(flop.name)
+        cell_type = netlist.cells[flop.name]['type']
+        if cell_type != flop.master:
+            errors.append(f'spare flop {flop.name} is {cell_type}, listed as {flop.master}')
+        if flop.name in on_chain:
+            errors.append(f'spare flop {flop.name} is on a scan chain')
+        for pin, level in SPARE_PIN_LEVELS.items():
+            net = flop.pins.get(pin)
+            bit = netlist.pin_bit(flop.name, pin)
+            if net is None or net not in ties:
+                errors.append(f'spare flop {flop.name}/{pin} has no listed tie net')
+                continue
+            if bit is None or netlist.net_bits.get(net, [None])[0] != bit:
+                actual = [name for name, bits in netlist.net_bits.items() if bits == [bit]] or ['no net']
+                errors.append(f'spare flop {flop.name}/{pin} is on {actual[0]}, not on its tie net {net}')
+                continue
+            tie = ties[net]
+            driver = netlist.drivers.get(bit)
+            tie_pin, tie_level = TIE_OUTPUTS.get(tie.master, (None, None))
+            if driver != (tie.name, tie_pin) or netlist.cells[tie.name]['type'] != tie.master:
+                errors.append(f'spare flop {flop.name}/{pin}: net {net} is not driven by {tie.name}/{tie_pin}')
+            elif tie_level != level:
+                errors.append(f'spare flop {flop.name}/{pin} is tied to {tie_level}, not {level}')
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist_json')
     parser.add_argument('--top', default='sovite_txbf')
     parser.add_argument('--include', help='write the chain table for the testbench here')
     parser.add_argument('--list', help='write every chain member here')
+    parser.add_argument('--spares', help='spare list: its spare flops must stay off every chain, tied')
+    parser.add_argument('--chip', default='sovite_txbf', help='chip section of the spare list')
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist_json, args.top)
     errors = []
+    spare_chip = None
+    if args.spares:
+        try:
+            spare_chip = spares.read_chip(args.spares, args.chip)
+        except spares.SpareListError as error:
+            print(f'error: {error}')
+            print('TRACE FAIL')
+            return 1
     chains = []
     for chain in range(CHAIN_COUNT):
         stages, inverted = trace_chain(netlist, chain, errors)
@@ -240,10 +294,15 @@ def main():
             'inverted': bool(inverted),
         })
 
-    # every scan flop of the netlist must sit on a chain
+    # Every scan flop of the netlist sits on a chain, but for the listed spare
+    # flops, which sit on none.
     on_chain = {stage['cell'] for chain in chains for stage in chain['stages']}
+    held = set()
+    if spare_chip is not None:
+        held = check_spare_flops(netlist, spare_chip, on_chain, errors)
+        print(f'spare flops: {len(spare_chip.spare_flops())} listed for {args.chip}, {len(held)} in the netlist')
     loose = [name for name, cell in netlist.cells.items()
-             if cell_kind(cell['type']) == 'scan_flop' and name not in on_chain]
+             if cell_kind(cell['type']) == 'scan_flop' and name not in on_chain and name not in held]
     plain = [name for name, cell in netlist.cells.items()
              if re.match(r'sg13g2_df', cell['type'])]
     if loose:
