@@ -1294,10 +1294,12 @@ File                        Content
 ``CHIP_scan.stil``          signals, the 40 ns timing, the 8 chains with their cells,
                             the load_unload, capture and reset_capture procedures, the
                             chain test as cycle vectors and every scan pattern
-``CHIP_functional.stil``    the functional pattern as cycle vectors at the chip's core
-                            period, with the expected readback frames in Ann blocks
-``CHIP_faults.txt``         the fault report: classes, classes by unit, coverage,
-                            pattern count and test time
+``CHIP_functional.stil``    the functional pattern as cycle vectors at its tester
+                            period, a strobe for each output group, and the expected
+                            readback frames in Ann blocks
+``CHIP_faults.txt``         the fault report: classes, classes before and after the
+                            rerun of aborted searches, the spare and revision cells,
+                            classes by unit, coverage, pattern count and test time
 ==========================  ===========================================================
 
 The figures are those of the release runs (run record release-1.4), which repeat
@@ -1345,6 +1347,51 @@ compared every cycle from eight cycles after reset, and ``rb_data`` by the conte
 of its eight frames. The 331 pin faults that it does not credit (``A_BM``,
 ``A_MEN``, ``A_WEN`` and ``A_REN`` stuck at 1) cannot change an access of these
 wrappers and stay in the denominators as undetected.
+
+On a tester each output group of the functional pattern is strobed inside its own
+valid window, derived as the Sovite-TXBF specification (section Production test)
+states. The tester must load every output with the board load of the integration
+notes, 8 pF on ``elem_out`` and ``elem_clk`` and 10 pF on ``rb_data`` and
+``rb_clk``, and place its edges within 0.5 ns. ``make atpg`` times each output from
+the ``core_clk`` pin on the final netlist with the extracted parasitics, the late
+edge at the slow corner with the bond pad and the early edge at the fast corner
+without it (``strobe/strobes.txt`` in its folder), and the STIL writer takes the
+strobes from there. Each group's waveform in ``CHIP_functional.stil`` has its own
+strobe, an Ann block in the header gives its window and cycle offset, and every
+vector holds the value that the group's output launched that many cycles before.
+The table gives the figures on the release 1.4 layouts of ``sovite_txbf`` and of the
+grade, times in ns from the start of the launching cycle.
+
+==========================  ========  ===================  ================  ======  ============
+Chip, period                Group     Late, early delay    Window            Strobe  Least period
+==========================  ========  ===================  ================  ======  ============
+``sovite_txbf``, 8.51       elem_out  7.389, 2.215         7.389 to 10.725   0.55    6.18
+                            elem_clk  7.565, 2.486 (fall)  11.820 to 15.251  5.03    6.08
+                            rb_clk    7.724, 2.428         7.724 to 10.938   0.82    6.30
+                            rb_data   9.236, 2.646         9.236 to 11.156   1.69    7.59
+``sovite_txbf16_140``, 7.5  elem_out  7.442, 2.346         7.442 to 9.846    1.14    6.10
+                            elem_clk  8.884, 2.693 (fall)  12.634 to 13.943  5.79    7.20
+                            rb_clk    7.859, 2.454         7.859 to 9.954    1.41    6.41
+                            rb_data   8.855, 2.567         8.855 to 10.067   1.96    7.29
+==========================  ========  ===================  ================  ======  ============
+
+Every strobe falls in the cycle after the launching one (offset 1). Release 1.4's
+STIL strobed every output at the period less 1 ns in the launching cycle. On
+``sovite_txbf`` that instant lies outside the slow corner's windows of ``elem_clk``,
+``rb_clk`` and ``rb_data`` and only 0.12 ns inside that of ``elem_out``. At
+the grade's own 7.14 ns the windows of ``elem_clk`` and ``rb_data`` are shorter than
+twice the margin, so the grade's functional pattern runs at 7.5 ns. The 16-element
+chip at 8.51 ns takes its strobes from its own run.
+
+The generator searches every fault whose test search or classification stopped at
+100 backtracks once more at 10,000, and the fault report gives the classes before and
+after. On the release 1.4 netlist of ``sovite_txbf`` that rerun took 539 faults (474
+test searches and 65 classifications). 13 became DT and 145 RE, and 381 stayed UD
+because a search stopped at 10,000 backtracks as well: 266 test searches, and 115
+classifications with the test pins free. Test coverage before functional credits went
+from 98.16% to 98.23%. The spare and revision
+cells have lines of their own in the fault report, and a spare fault outside TI and
+UU fails it.
 
 Every scan pattern was simulated serially at the pins on the final netlist with the
 kit's cell and SRAM models, with no mismatch, 100 detected faults of each chip were

@@ -395,11 +395,18 @@ Since release 1.4 each chip comes with its test patterns in STIL: the chain test
 and the scan patterns in ``CHIP_scan.stil`` and the functional pattern in
 ``CHIP_functional.stil``, with the fault report beside them (Sovite-TXBF hand-off
 results, section Production test). The scan patterns take 57 to 72 ms a chip at
-25 MHz. The functional pattern needs a tester that runs ``core_clk`` at the chip's
-own period (8.51 ns, or 7.14 ns for the grade) and drives ``link_clk`` as a data
+25 MHz. The functional pattern needs a tester that runs ``core_clk`` at 8.51 ns for
+the 12- and 16-element chips and at 7.5 ns for the grade, whose own 7.14 ns leaves
+``elem_clk`` and ``rb_data`` too short a window, and drives ``link_clk`` as a data
 signal at a third of it. It compares ``elem_out``, ``elem_clk`` and ``rb_clk``
 cycle by cycle and ``rb_data`` by the content of its frames, since a readback frame
-can move by one cycle across the link crossing.
+can move by one cycle across the link crossing. The tester must load each output
+with its board load of section Board loads and timing (8 pF or 10 pF) and place its
+edges within 0.5 ns. Each output group has its own strobe in the STIL, in the cycle
+after the one that launched the value, because the outputs of a slow die change up
+to 9.3 ns after the ``core_clk`` edge. It lies 0.5 to 2 ns into that cycle, and about
+5 ns for ``elem_clk``, which is launched on the falling edge. The hand-off results
+(section Production test) give each group's window and strobe.
 
 
 Memory test

@@ -235,6 +235,19 @@ def structural_units(model):
     return unit
 
 
+def read_spare_sites(path):
+    """Units of the spare and revision instances from the model's spares.txt."""
+    units = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith('#') or fields[0] == 'spare_list':
+            continue
+        if fields[0] not in ('spare', 'revision') or len(fields) != 5:
+            raise ModelError(f'{path}:{number}: cannot read "{line[:80]}"')
+        units[fields[1]] = 'spares' if fields[0] == 'spare' else 'revision'
+    return units
+
+
 def collapse(model):
     sites = model.sites
     count = len(sites)
@@ -256,7 +269,8 @@ def collapse(model):
             continue
         ins = [index for index in members if sites[index][2] == 'in']
         outs = [index for index in members if sites[index][2] == 'out']
-        if not ins or not outs:
+        # a spare flop holds state outside every record
+        if not ins or not outs or any(model.ops[sites[index][1]] == 'ppi' for index in outs):
             continue
         pins = ins + outs
         groups = cell_equivalences(model, [sites[index][1] for index in ins],
@@ -306,11 +320,12 @@ def main():
         return 1
 
     try:
+        spare_units = read_spare_sites(model_dir / 'spares.txt')
         union = collapse(model)
         values = three_valued(model)
         seen = observed_nodes(model)
         units = structural_units(model)
-    except ModelError as error:
+    except (ModelError, OSError) as error:
         print(f'FAULTS FAIL: {error}')
         return 1
 
@@ -318,7 +333,9 @@ def main():
     site_unit = []
     for name, node, kind in sites:
         instance = name.rpartition('/')[0]
-        if kind == 'port':
+        if instance in spare_units:
+            site_unit.append(spare_units[instance])
+        elif kind == 'port':
             site_unit.append('pads')
         elif unit_of_name(instance):
             site_unit.append(unit_of_name(instance))
@@ -348,6 +365,11 @@ def main():
         label = 'TI' if 'TI' in found else 'UU' if 'UU' in found else '-'
         representative = members[0]
         unit = site_unit[representative // 2]
+        # a revision bit's fault may collapse into the read logic it feeds
+        member_units = {site_unit[fault // 2] for fault in members}
+        for kept in ('revision', 'spares'):
+            if kept in member_units:
+                unit = kept
         lines.append(f'fault {fid} {sites[representative // 2][0]} {representative % 2} {label} {unit} {len(members)}')
         for fault in members:
             lines.append(f'member {fid} {sites[fault // 2][0]} {fault % 2}')

@@ -127,6 +127,47 @@ def read_patterns(path):
     return header, kinds, masked, chain_cycles
 
 
+def read_spare_sites(path):
+    """Spare and revision instances of the model, and the list they came from."""
+    kinds = {}
+    source = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith('#'):
+            continue
+        if fields[0] == 'spare_list' and len(fields) == 2:
+            source = fields[1]
+        elif fields[0] in ('spare', 'revision') and len(fields) == 5:
+            kinds[fields[1]] = fields[0]
+        else:
+            raise ReportError(f'{path}:{number}: cannot read "{line[:80]}"')
+    if source is None:
+        raise ReportError(f'{path}: no spare_list line')
+    return kinds, source
+
+
+def read_rerun(path, faults):
+    """Faults whose search ran again at the higher backtrack limit, with the class before it."""
+    limits = None
+    before = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith('#'):
+            continue
+        if fields[0] == 'rerun_limit' and len(fields) == 4:
+            limits = (int(fields[1]), int(fields[3]))
+        elif fields[0] == 'rerun' and len(fields) == 6:
+            fid = int(fields[1])
+            if fid not in faults or fid in before or fields[2] not in CLASSES or fields[4] not in CLASSES:
+                raise ReportError(f'{path}:{number}: bad rerun line "{line[:80]}"')
+            before[fid] = {'class': fields[2], 'pattern': '-', 'note': fields[3]}
+        else:
+            raise ReportError(f'{path}:{number}: cannot read "{line[:80]}"')
+    if limits is None:
+        raise ReportError(f'{path}: no rerun_limit line')
+    return limits, before
+
+
 def truncated(value):
     return f'{math.floor(value * 100) / 100:.2f}'
 
@@ -140,6 +181,7 @@ def main():
     parser.add_argument('model_dir')
     parser.add_argument('classes')
     parser.add_argument('--credits')
+    parser.add_argument('--rerun', help='rerun.txt of the generator, for the classes before the rerun')
     parser.add_argument('--patterns', help='default: patterns.txt beside the classes file')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
@@ -154,6 +196,9 @@ def main():
                 raise ReportError(f'missing input {path}')
         if args.credits and not Path(args.credits).is_file():
             raise ReportError(f'missing input {args.credits}')
+        if args.rerun and not Path(args.rerun).is_file():
+            raise ReportError(f'missing input {args.rerun}')
+        spare_kinds, spare_source = read_spare_sites(model_dir / 'spares.txt')
         model_sha = hashlib.sha256((model_dir / 'model.txt').read_bytes()).hexdigest()
         chip = None
         chain_lengths = []
@@ -170,6 +215,13 @@ def main():
         if header[2] != chip or header[3] != model_sha:
             raise ReportError(f'{patterns_path} was made from another model')
         classes = read_classes(args.classes, faults)
+        rerun = read_rerun(args.rerun, faults) if args.rerun else None
+        first_classes = None
+        if rerun:
+            first_classes = {fid: dict(entry) for fid, entry in classes.items()}
+            first_classes.update({fid: dict(entry) for fid, entry in rerun[1].items()})
+            if args.credits:
+                apply_credits(args.credits, members, first_classes)
         credited = apply_credits(args.credits, members, classes) if args.credits else {}
         for fid, entry in classes.items():
             pattern = entry['pattern']
@@ -197,6 +249,52 @@ def main():
         return percent(detected, testable), percent(detected, total)
 
     test_coverage, fault_coverage = coverages(collapsed)
+
+    # spare and revision cells
+    # A fault belongs to them when its unit says so (the fault list puts a collapsed
+    # fault there when any member is on such a cell).
+    spare_lines = []
+    spare_problems = []
+    for unit, label in (('spares', 'spare cells'), ('revision', 'revision cells')):
+        kind = 'spare' if unit == 'spares' else 'revision'
+        cells = sum(1 for value in spare_kinds.values() if value == kind)
+        counts = {code: 0 for code in CLASSES}
+        members_count = 0
+        for fid, fault in faults.items():
+            if fault['unit'] == unit:
+                counts[classes[fid]['class']] += 1
+                members_count += fault['members']
+        shown = ', '.join(f'{code} {counts[code]}' for code in CLASSES if counts[code])
+        spare_lines.append(f'{label}: {cells} cells, {sum(counts.values())} faults collapsed'
+                           f' ({members_count} uncollapsed): {shown or "none"}')
+        if unit == 'spares':
+            live = {code: count for code, count in counts.items() if count and code not in ('TI', 'UU')}
+            if live:
+                spare_problems.append('spare faults outside TI and UU: ' +
+                                      ', '.join(f'{code} {count}' for code, count in live.items()))
+        if cells and not sum(counts.values()):
+            spare_problems.append(f'{cells} {label} listed but no fault on them')
+
+    # classes before and after the rerun of aborted searches
+    rerun_lines = []
+    if rerun:
+        (limit, first_limit), before = rerun
+        first = {code: 0 for code in CLASSES}
+        for fid in faults:
+            first[first_classes[fid]['class']] += 1
+        moved = {}
+        for fid in before:
+            key = (before[fid]['class'], classes[fid]['class'])
+            moved[key] = moved.get(key, 0) + 1
+        rerun_lines = ['', f'aborted searches rerun at {limit} backtracks (first limit {first_limit}):'
+                       f' {len(before)} faults']
+        rerun_lines.append('class  before rerun  after rerun')
+        for code in CLASSES:
+            rerun_lines.append(f'{code:5s}  {first[code]:12d}  {collapsed[code]:11d}')
+        rerun_lines.append('rerun faults: ' + (', '.join(f'{count} {old} to {new}' for (old, new), count
+                                                        in sorted(moved.items())) or 'none'))
+        rerun_lines.append(f'test coverage before rerun {truncated(coverages(first)[0])}%,'
+                           f' after {truncated(test_coverage)}%')
     test_uncollapsed, fault_uncollapsed = coverages(uncollapsed)
     scan_patterns = kinds.get('capture', 0) + kinds.get('reset', 0)
     cycles = (scan_patterns + 1) * chain_length + 3 * scan_patterns
@@ -211,6 +309,8 @@ def main():
         lines += ['', 'functional credits moved to DF: ' + ', '.join(
             f'{count} from {code}' for code, count in sorted(credited.items()))]
 
+    lines += rerun_lines
+    lines += ['', f'spare list {spare_source}'] + spare_lines
     lines += ['', 'collapsed faults by unit', '']
     width = max(len(unit) for unit in units + ['unit'])
     lines.append(f'{"unit":{width}s}  ' + '  '.join(f'{code:>6s}' for code in CLASSES) + '     all  test cov')
@@ -231,7 +331,9 @@ def main():
               '',
               f'TEST COVERAGE {truncated(test_coverage)}',
               f'FAULT COVERAGE {truncated(fault_coverage)}']
-    if test_coverage >= TARGET:
+    if spare_problems:
+        verdict = f'ATPG REPORT FAIL: {"; ".join(spare_problems)}'
+    elif test_coverage >= TARGET:
         verdict = 'ATPG REPORT PASS'
     else:
         verdict = f'ATPG REPORT FAIL: test coverage {truncated(test_coverage)}% < {TARGET:.0f}%'
@@ -248,7 +350,7 @@ def main():
                        f' {fault["unit"]} {fault["members"]}')
     (out / 'faults_list.txt').write_text('\n'.join(listing) + '\n')
     print('\n'.join(lines[1:]))
-    return 0 if test_coverage >= TARGET else 1
+    return 0 if verdict == 'ATPG REPORT PASS' else 1
 
 
 if __name__ == '__main__':

@@ -22,6 +22,7 @@ struct Options {
   int threads = 1;
   double time_limit = 600;
   int backtracks = 100;
+  int rerun_backtracks = 10000;
 };
 
 Options parse(int argc, char** argv) {
@@ -39,6 +40,7 @@ Options parse(int argc, char** argv) {
       else if (arg == "--threads") { options.threads = std::stoi(value()); threads = true; }
       else if (arg == "--time-limit") { options.time_limit = std::stod(value()); limit = true; }
       else if (arg == "--backtracks") options.backtracks = std::stoi(value());
+      else if (arg == "--rerun-backtracks") options.rerun_backtracks = std::stoi(value());
       else if (arg.rfind("--", 0) == 0) throw Failure("unknown option " + arg);
       else positional.push_back(arg);
     } catch (const std::invalid_argument&) {
@@ -46,7 +48,10 @@ Options parse(int argc, char** argv) {
     }
   }
   if (positional.size() != 2 || !seed || !threads || !limit)
-    throw Failure("usage: atpg MODEL_DIR OUT_DIR --seed N --threads N --time-limit SECONDS [--backtracks N]");
+    throw Failure("usage: atpg MODEL_DIR OUT_DIR --seed N --threads N --time-limit SECONDS [--backtracks N]"
+                  " [--rerun-backtracks N]");
+  if (options.rerun_backtracks != 0 && options.rerun_backtracks <= options.backtracks)
+    throw Failure("the rerun limit must be above the first limit, or 0 for no rerun");
   if (options.threads < 1 || options.threads > 64) throw Failure("bad thread count");
   options.model_dir = positional[0];
   options.out_dir = positional[1];
@@ -223,12 +228,12 @@ struct Run {
     phase_line("random");
   }
 
-  void search_phase() {
+  void search_phase(const std::vector<int>& queue, int limit, const std::string& name) {
     SearchTables tables = make_tables(capture, MODE_NORMAL);
     int threads = options.threads;
     std::vector<std::unique_ptr<Searcher>> searchers;
     for (int t = 0; t < threads; t++) searchers.push_back(std::make_unique<Searcher>(capture, tables));
-    std::vector<int> queue = open_indices(false);
+    long unconfirmed = 0;
     size_t next = 0;
     long found_count = 0, untestable = 0, aborted = 0;
     int generated_before = (int)patterns.size();
@@ -245,7 +250,7 @@ struct Run {
       std::vector<std::vector<std::pair<int, int>>> cubes(batch.size());
       parallel_for((int)batch.size(), threads, [&](int k, int thread) {
         const Fault* fault = targets[batch[k]].fault;
-        verdicts[k] = searchers[thread]->run(fault->node, fault->stuck, options.backtracks, cubes[k]);
+        verdicts[k] = searchers[thread]->run(fault->node, fault->stuck, limit, cubes[k]);
       });
 
       // Merge compatible cubes, then fill
@@ -304,7 +309,7 @@ struct Run {
           if (found[i] >= 0) {
             Target& t = targets[open[i]];
             t.cls = DT;
-            t.note = "podem";
+            t.note = name;
             t.pattern = found[i];
           }
       }
@@ -318,12 +323,12 @@ struct Run {
     long backtracks = 0;
     for (auto& s : searchers) backtracks += s->backtracks;
     std::ostringstream line;
-    line << "podem tests " << found_count << " untestable " << untestable << " aborted " << aborted
-         << " unconfirmed " << unconfirmed << " backtracks " << backtracks << " patterns " << patterns.size() - generated_before;
+    line << name << " limit " << limit << " tests " << found_count << " untestable " << untestable << " aborted "
+         << aborted << " unconfirmed " << unconfirmed << " backtracks " << backtracks << " patterns "
+         << patterns.size() - generated_before;
     stats.line(line.str());
-    phase_line("podem");
+    phase_line(name);
   }
-  long unconfirmed = 0;
 
   void reset_phase() {
     std::vector<int> open = open_indices(true);
@@ -402,7 +407,7 @@ struct Run {
     return found;
   }
 
-  void classify_phase() {
+  void classify_phase(int limit, const std::string& abort_note, const std::string& name) {
     std::vector<int> list;
     for (int i = 0; i < (int)targets.size(); i++)
       if (targets[i].cls == OPEN && targets[i].untestable) list.push_back(i);
@@ -421,12 +426,12 @@ struct Run {
       // Everything free first, since most of these stay untestable there
       const Fault* fault = targets[list[k]].fault;
       std::vector<std::pair<int, int>> cube;
-      Verdict all = second[thread]->run(fault->node, fault->stuck, options.backtracks, cube);
+      Verdict all = second[thread]->run(fault->node, fault->stuck, limit, cube);
       if (all != UNTESTABLE) {
-        Verdict macro = first[thread]->run(fault->node, fault->stuck, options.backtracks, cube);
+        Verdict macro = first[thread]->run(fault->node, fault->stuck, limit, cube);
         if (macro == FOUND) result[k] = {BL, "macro-free"};
-        else if (all == ABORTED) result[k] = {UD, "podem-abort-test-pins-free"};
-        else if (macro == ABORTED) result[k] = {UD, "podem-abort-macro-free"};
+        else if (all == ABORTED) result[k] = {UD, abort_note + "-test-pins-free"};
+        else if (macro == ABORTED) result[k] = {UD, abort_note + "-macro-free"};
         else result[k] = {CO, "test-pins-free"};
         return;
       }
@@ -444,9 +449,45 @@ struct Run {
     for (auto& t : targets)
       if (t.cls == OPEN) {
         t.cls = UD;
-        t.note = t.shift ? "shift-path" : t.aborted ? "podem-abort" : "undetected";
+        t.note = t.shift ? "shift-path" : t.aborted ? abort_note : "undetected";
       }
-    phase_line("classify");
+    phase_line(name);
+  }
+
+  // Every search that ended at the first backtrack limit runs once more at the
+  // higher one, from where it stopped: a test search where the test search
+  // aborted, the classification where that aborted.
+  struct Rerun {
+    int target;
+    int before;
+    std::string note;
+  };
+  std::vector<Rerun> reruns;
+  void rerun_phase() {
+    if (options.rerun_backtracks == 0) return;
+    std::vector<int> search;
+    for (int i = 0; i < (int)targets.size(); i++) {
+      Target& t = targets[i];
+      if (t.cls != UD || t.note.rfind("podem-abort", 0) != 0) continue;
+      reruns.push_back({i, t.cls, t.note});
+      t.cls = OPEN;
+      t.note = "-";
+      if (t.aborted) {
+        t.aborted = false;
+        search.push_back(i);
+      } else {
+        t.untestable = true;
+      }
+    }
+    std::string limit = std::to_string(options.rerun_backtracks);
+    search_phase(search, options.rerun_backtracks, "rerun-podem");
+    classify_phase(options.rerun_backtracks, "podem-abort-" + limit, "rerun-classify");
+    long counts[OPEN + 1] = {0};
+    for (auto& rerun : reruns) counts[targets[rerun.target].cls]++;
+    std::ostringstream line;
+    line << "rerun backtracks " << limit << " faults " << reruns.size() << " searches " << search.size() << " after";
+    for (int c = 0; c < OPEN; c++) line << " " << CLASSES[c] << " " << counts[c];
+    stats.line(line.str());
   }
 
   // Reverse-order fault simulation: keep a pattern only where it is the last to catch a fault
@@ -583,7 +624,8 @@ struct Run {
     namespace fs = std::filesystem;
     fs::create_directories(options.out_dir);
     std::string header = "# scripts/atpg/engine atpg --seed " + std::to_string(options.seed) + " --backtracks " +
-                         std::to_string(options.backtracks);
+                         std::to_string(options.backtracks) + " --rerun-backtracks " +
+                         std::to_string(options.rerun_backtracks);
     {
       std::ofstream out(options.out_dir + "/patterns.txt");
       out << header << "\n";
@@ -619,6 +661,18 @@ struct Run {
         out << "class " << t.fault->id << " " << CLASSES[t.cls] << " " << pattern << " " << t.note << "\n";
       }
       if (!out) throw Failure("cannot write classes.txt");
+    }
+    {
+      std::ofstream out(options.out_dir + "/rerun.txt");
+      out << header << "\n";
+      out << "# fault, class and note after the first limit, class and note after the rerun\n";
+      out << "rerun_limit " << options.rerun_backtracks << " first_limit " << options.backtracks << "\n";
+      for (auto& rerun : reruns) {
+        const Target& t = targets[rerun.target];
+        out << "rerun " << t.fault->id << " " << CLASSES[rerun.before] << " " << rerun.note << " " << CLASSES[t.cls]
+            << " " << t.note << "\n";
+      }
+      if (!out) throw Failure("cannot write rerun.txt");
     }
   }
 
@@ -690,9 +744,10 @@ int main(int argc, char** argv) {
                    std::to_string(run.reset.graph.size()));
     run.phase_line("build");
     run.random_phase();
-    run.search_phase();
+    run.search_phase(run.open_indices(false), options.backtracks, "podem");
     run.reset_phase();
-    run.classify_phase();
+    run.classify_phase(options.backtracks, "podem-abort", "classify");
+    run.rerun_phase();
     run.compact();
     run.verify();
     run.deadline.check();

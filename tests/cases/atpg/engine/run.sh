@@ -76,6 +76,29 @@ if [ -f "$build/known_1/classes.txt" ] && ! cmp -s "$build/known_1/classes.txt" 
   fail known "classes differ between one and two threads"
 fi
 
+# Rerun of aborted searches: with a first limit of 0 backtracks every search that
+# needs one aborts, and the rerun must end each of them in the class of the normal run
+out="$build/known_rerun"
+rm -rf "$out"
+timeout 60 "$build/atpg" "$here/known" "$out" --seed 3 --threads 2 --time-limit 30 --backtracks 0 \
+  --rerun-backtracks 1000 > "$out.log" 2>&1
+if [ "$(tail -n 1 "$out.log")" != "ATPG PASS" ]; then
+  fail rerun "$(tail -n 1 "$out.log")"
+elif [ -f "$build/known_2/classes.txt" ]; then
+  reruns=$(grep -c '^rerun ' "$out/rerun.txt")
+  [ "$reruns" -gt 0 ] || fail rerun "no search aborted at 0 backtracks, so the rerun was not exercised"
+  grep '^rerun ' "$out/rerun.txt" | awk '$3 != "UD" || $4 !~ /^podem-abort/' | grep -q . &&
+    fail rerun "a rerun fault was not an aborted UD before the rerun"
+  diff <(grep '^class' "$build/known_2/classes.txt" | cut -d' ' -f2,3) \
+       <(grep '^class' "$out/classes.txt" | cut -d' ' -f2,3) > "$out.diff" ||
+    fail rerun "classes after the rerun differ from the normal run (see $out.diff)"
+  echo "rerun: $reruns aborted searches at 0 backtracks end as in the normal run"
+fi
+timeout 10 "$build/atpg" "$here/known" "$out.bad" --seed 3 --threads 1 --time-limit 30 --backtracks 100 \
+  --rerun-backtracks 100 > "$out.bad.log" 2>&1
+[[ "$(tail -n 1 "$out.bad.log")" == "ATPG FAIL: the rerun limit must be above"* ]] ||
+  fail rerun "a rerun limit at the first limit was taken"
+
 # Inputs that must fail, each a small edit of the known model
 must_fail() {
   local name=$1 phrase=$2 edit=$3 limit=${4:-30}
