@@ -7,15 +7,21 @@ CI_GROUPS       ?= lock,design,bench,mutants,coverage
 PLACED_DEF      ?= $(BUILD)/pnr/3_place.def
 PLACE_REPORTS   ?= $(BUILD)/pnr/reports
 PLACE_LOGS      ?= $(wildcard $(BUILD)/pnr/logs/*.log)
-FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --spares $(SPARES_LIST) --chip $(CHIP)
 # Forwarded clock ports are clocks, not data, so they have no output delay.
 CLOCK_OUTPUTS   := elem_clk rb_clk
 CI_CORES        ?= 8
 
-CI_STEPS := signoff-function model-test flow-reports-selftest selftests atpg-selftests synth place flow-reports equivalence early floorplan pinmap atpg-placed
+CI_STEPS := signoff-function model-test flow-reports-selftest scan-spares-selftest spares-selftest selftests atpg-selftests \
+            revision-bench synth revision-synth place spares-stage flow-reports equivalence early floorplan pinmap \
+            revision-placed atpg-placed
 
 # the steps that the 16-element chip and its 140 MHz grade repeat
-CHIP_STEPS := signoff-function synth place flow-reports equivalence early floorplan pinmap
+CHIP_STEPS := signoff-function revision-bench synth revision-synth place flow-reports equivalence early floorplan pinmap \
+              revision-placed
+
+# once every chip's floorplan is built
+LAST_STEPS := spares-list-check
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -38,6 +44,9 @@ ci:
 	    $(call ci_step,$$chip,$$step,build/ci/$$chip-$$step.log); \
 	  done; \
 	done; \
+	for step in $(LAST_STEPS); do \
+	  $(call ci_step,sovite_txbf,$$step,build/ci/$$step.log); \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -48,7 +57,8 @@ ci-signoff-function:
 ci-model-test:
 	$(MAKE) model-test
 
-# the report check must catch each kind of problem in its bad case
+# The report check must catch each kind of problem in its bad case, and accept a
+# spare flop's held clock only while the list holds that flop.
 ci-flow-reports-selftest:
 	mkdir -p $(CI_DIR)
 	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/clean/check_setup.rpt \
@@ -61,6 +71,47 @@ ci-flow-reports-selftest:
 	for kind in unconstrained "unmatched constraint" "illegal macro" "unconnected supply"; do \
 	  grep -q "^$$kind:" $(CI_DIR)/flow-reports-bad.txt || exit 1; \
 	done
+	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/bad/check_setup.rpt \
+	  --placement tests/cases/flow_reports/bad/check_placement.rpt \
+	  --grid tests/cases/flow_reports/bad/power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) \
+	  --spares tests/cases/scan/spares.txt -- tests/cases/flow_reports/bad/place.log \
+	  > $(CI_DIR)/flow-reports-bad-spares.txt; test $$? -eq 1
+	grep -q "^unconstrained: .*unclocked register/latch pin" $(CI_DIR)/flow-reports-bad-spares.txt
+	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/spares/check_setup.rpt \
+	  --placement tests/cases/flow_reports/clean/check_placement.rpt \
+	  --grid tests/cases/flow_reports/clean/power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) \
+	  --spares tests/cases/scan/spares.txt -- tests/cases/flow_reports/clean/place.log
+	python3 scripts/check_flow_reports.py --setup tests/cases/flow_reports/spares/check_setup.rpt \
+	  --placement tests/cases/flow_reports/clean/check_placement.rpt \
+	  --grid tests/cases/flow_reports/clean/power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) \
+	  --spares tests/cases/scan/missing_flop.txt -- tests/cases/flow_reports/clean/place.log \
+	  > $(CI_DIR)/flow-reports-missing-flop.txt; test $$? -eq 1
+	grep -q "^unconstrained: .*(spare_s01_sdff_1/CLK)$$" $(CI_DIR)/flow-reports-missing-flop.txt
+
+# spare flop cases of the scan shift simulation
+ci-scan-spares-selftest:
+	$(MAKE) scan-spares-selftest DFT_DIR=$(CI_DIR)/dft
+
+# the spare list's own checks and their bad cases
+ci-spares-selftest:
+	$(MAKE) spares-selftest SPARES_DIR=$(CI_DIR)/spares
+
+# the layout stages' spare comparison on bad copies of the spare stage
+ci-spares-stage:
+	$(MAKE) spares-stage-selftest SPARES_DIR=$(CI_DIR)/spares
+
+ci-spares-list-check:
+	$(MAKE) spares-list-check SPARES_DIR=$(CI_DIR)/spares
+
+# REVISION: the bench on the RTL, and each bit net held to its pair in the netlists
+ci-revision-bench:
+	$(MAKE) revision-bench REVISION_DIR=$(CI_DIR)/revision
+
+ci-revision-synth:
+	$(MAKE) revision-check NETLIST=$(BUILD)/synth/sovite_txbf.v
+
+ci-revision-placed:
+	$(MAKE) revision-check NETLIST=$(BUILD)/pnr/3_place.v REVISION_CHECK_DEF=$(PLACED_DEF)
 
 # the own checks' bad cases, which need no layout
 ci-selftests:
@@ -75,7 +126,8 @@ ci-place:
 ci-flow-reports:
 	python3 scripts/check_flow_reports.py --setup $(PLACE_REPORTS)/3_place_check_setup.rpt \
 	  --placement $(PLACE_REPORTS)/3_place_check_placement.rpt \
-	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) -- $(or $(PLACE_LOGS),$(BUILD)/pnr/logs/missing.log)
+	  --grid $(PLACE_REPORTS)/3_place_power_grid.rpt --clock-outputs $(CLOCK_OUTPUTS) \
+	  --spares $(SPARES_LIST) --chip $(CHIP) -- $(or $(PLACE_LOGS),$(BUILD)/pnr/logs/missing.log)
 
 ci-equivalence:
 	$(MAKE) equivalence
@@ -93,7 +145,8 @@ ci-pinmap:
 
 # test generation bad cases that need no layout
 ci-atpg-selftests:
-	$(MAKE) atpg-front-selftest atpg-engine-selftest proof-check-selftest ATPG_DIR=$(CI_DIR)/atpg-selftest \
+	$(MAKE) atpg-front-selftest atpg-engine-selftest proof-check-selftest strobe-selftest report-check-selftest \
+	  ATPG_DIR=$(CI_DIR)/atpg-selftest \
 	  PROOF_DIR=$(CI_DIR)/atpg-selftest/proof
 
 # The generator on the placed netlist, and its first patterns simulated at the pins:

@@ -7,3 +7,10 @@ include = "signoff/sovite_txbf.chip.toml"
 # run on their own with signoff/sovite_txbf_extra_rules.toml.
 [decks]
 extra_rules = false
+
+# REVISION and its neighbours on the RTL and every netlist, with this chip's layout code
+[[extra_bench]]
+top = "revision_tb"
+files = ["tb/models/sram_fault_pkg.sv", "tb/models/sram_model.sv", "tests/bench/revision_tb.sv"]
+defines = { EXPECT_LAYOUT_CODE = "1", EXPECT_METAL_REVISION = "0" }
+plusargs = [""]
