@@ -68,6 +68,7 @@ handoff: views gds check-pinmap $(PNR_DIR)/6_final.typical.spef $(ATPG_DIR)/scan
 	  echo; cat constraints/sovite_txbf_func.sdc; } > $(HANDOFF_DIR)/sovite_txbf_func.sdc
 	python3 scripts/check_views.py --netlist $(HANDOFF_DIR)/$(CHIP).v --lef $(HANDOFF_DIR)/$(CHIP).lef \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(HANDOFF_DIR)/$(CHIP)_$(corner).lib)
+	python3 scripts/spares/eco_guide.py --spares $(SPARES_LIST) --chip $(CHIP) --out $(HANDOFF_DIR)/$(CHIP)_eco_guide.txt
 	python3 scripts/write_manifest.py $(HANDOFF_DIR) --chip $(CHIP) --layout $(PNR_DIR) --gds $(GDS_DIR)
 	cat $(HANDOFF_DIR)/manifest.txt
 
