@@ -61,7 +61,8 @@ clock-tree:
 # would share a branch name, a netlist whose element table reaches no read
 # register, a missing session, a register tree over its skew target, a branch
 # pair over it, a netlist that lost a clock gate and a lead table without read
-# registers. The one good session must pass first, so that the table's cases
+# registers, and a spare list that names a spare flop the netlist lacks. The one
+# good session must pass first, so that the table's cases
 # fail on their fault alone.
 CLOCK_SELFTEST := $(BUILD)/clock-tree/selftest
 CLOCK_CASES    := tests/cases/clock_tree
@@ -98,6 +99,10 @@ clock-tree-selftest:
 	grep "^FAIL clock_tree func_slow u_core.u_elem_table.u_sram has no read register" \
 	  $(CLOCK_SELFTEST)/no_read_session.log
 	rm -f $(CLOCK_SELFTEST)/no_read.v
+	sed 's/ spare_s00_sdff_1 / spare_s00_sdff_9 /' $(SPARES_LIST) > $(CLOCK_SELFTEST)/renamed_spare.txt
+	SPARES_LIST=$(CLOCK_SELFTEST)/renamed_spare.txt $(call clock_session,func,slow,$(CLOCK_SPEF_slow),$(CLOCK_SELFTEST)) \
+	  > $(CLOCK_SELFTEST)/renamed_spare.log 2>&1; test $$? -eq 1
+	grep "^FAIL clock_tree func_slow [0-9]* of the [0-9]* listed spare flops are in the netlist" $(CLOCK_SELFTEST)/renamed_spare.log
 	for case in $(CLOCK_TABLE_CASES); do cp $(CLOCK_CASES)/$$case/*.csv $(CLOCK_SELFTEST)/$$case/; done
 	python3 scripts/clock_tree_table.py --dir $(CLOCK_SELFTEST)/one_corner --run selftest --modes func \
 	  --corners slow --target $(CLOCK_TARGET) --gates 2 > $(CLOCK_SELFTEST)/one_corner.log 2>&1

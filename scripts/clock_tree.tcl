@@ -113,10 +113,38 @@ with_output_to_variable unused {report_worst_slack -max}
 # Flip-flops, latches and the clock pins of the macros, the last taken from the
 # macros' setup arcs so that a pin the clock misses is still found. The macros'
 # Liberty models a register on A_CLK, so they are kept out of the first two.
+# The spare flops of the spare list hold their clock pin on a tie net and belong
+# to no tree, so they are left out, and each must indeed receive no clock.
+set spare_flops {}
+if {![info exists ::env(SPARES_LIST)] || ![file readable $::env(SPARES_LIST)]} {
+  fail "no readable spare list in SPARES_LIST"
+}
+set spare_chip [expr {[info exists ::env(CHIP)] ? $::env(CHIP) : "sovite_txbf"}]
+set spare_file [open $::env(SPARES_LIST)]
+foreach line [split [read $spare_file] "\n"] {
+  set fields [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+  if {[lindex $fields 0] eq "cell" && [lindex $fields 1] eq $spare_chip && [string match sg13g2_sdf* [lindex $fields 4]]} {
+    dict set spare_flops [lindex $fields 3] 1
+  }
+}
+close $spare_file
+if {![dict size $spare_flops]} {
+  fail "the spare list gives no spare flop for $spare_chip"
+}
+
 set flop_pins {}
 set latch_pins {}
+set spare_count 0
 foreach kind {edge_triggered level_sensitive} {
   foreach pin [all_registers -$kind -clock_pins] {
+    set owner [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $spare_flops $owner]} {
+      if {[llength [get_property $pin clocks]]} {
+        fail "spare flop $owner receives a clock"
+      }
+      incr spare_count
+      continue
+    }
     if {![get_property [get_cells -of_objects $pin] is_memory]} {
       lappend [expr {$kind eq "edge_triggered" ? "flop_pins" : "latch_pins"}] $pin
       set sink_kind([get_full_name $pin]) [expr {$kind eq "edge_triggered" ? "flop" : "latch"}]
@@ -125,6 +153,9 @@ foreach kind {edge_triggered level_sensitive} {
 }
 if {[llength $flop_pins] == 0} {
   fail "the netlist has no flip-flop"
+}
+if {$spare_count != [dict size $spare_flops]} {
+  fail "$spare_count of the [dict size $spare_flops] listed spare flops are in the netlist"
 }
 
 # Ports of a Liberty cell that arcs of one role end on, each with the port that
