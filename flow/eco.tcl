@@ -125,8 +125,9 @@ puts [format "eco: clock registers %s, median %.3f" [arrival_range $registers] $
 # stage's delay down without moving any sink. Leaves that share that buffer take
 # no second step, so that the gains do not add up. The walk stops at a clock
 # gate, so a gated branch is sped up only below its gate. The chip's configuration
-# turns the step on (late_leaf_sizing); the 117.5 MHz chips were released without
-# it and keep their layouts.
+# turns the step on (late_leaf_sizing). The 117.5 MHz chips took it from release
+# 1.5, whose spare clusters left their modulator branch and register tree leaves
+# up to 0.22 ns apart.
 proc tree_drivers {pin} {
   set drivers {}
   set net [get_nets -of_objects $pin]

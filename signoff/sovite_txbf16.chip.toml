@@ -19,8 +19,10 @@ trigger_ns = "4.25"
 crossing_ns = "8.0"
 
 # Layout step: the ECO sizes up the buffer above each late clock leaf (1) or
-# leaves the tree as clock tree synthesis built it (0)
-late_leaf_sizing = "0"
+# leaves the tree as clock tree synthesis built it (0). From release 1.5 the
+# spare clusters leave late leaves at the end of the modulator clock's branch
+# and in the register tree, past the 0.2 ns skew target without the step.
+late_leaf_sizing = "1"
 
 [files]
 synth = "$synth/sovite_txbf.v"
