@@ -7,7 +7,7 @@ SIM_JSON    := python3 -c 'import json, sys; design = json.load(open("$(DESIGN_J
 SIM_RTL     := $(shell $(SIM_JSON) '" ".join(design["files"])' 2> /dev/null)
 SIM_BENCH   := $(shell $(SIM_JSON) '" ".join(design["bench"]["files"])' 2> /dev/null)
 SIM_INC     := $(shell $(SIM_JSON) '" ".join(design["bench"]["inc"])' 2> /dev/null)
-SIM_CELLS   := tb/models/kit_cells.sv
+SIM_CELLS   := tb/models/kit_cells.sv tests/bench/tie_cells.sv
 SIM_SOURCES := $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 
 .PHONY: sim sim-poppy
