@@ -49,7 +49,8 @@ endif
 
 # mbist: the bench's mbist run, over its first whole MBIST run, timed on mbist's SDC
 IR_BENCH_SOURCES = $(shell cd $(IR_TREE) && python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
-  print(" ".join(design["files"] + ["tb/models/kit_cells.sv"] + design["bench"]["files"]))')
+  import os; cells = [name for name in ["tb/models/kit_cells.sv", "tests/bench/tie_cells.sv"] if os.path.exists(name)]; \
+  print(" ".join(design["files"] + cells + design["bench"]["files"]))')
 
 ir-window: ir-tree
 	rm -rf $(IR_DIR)/window
