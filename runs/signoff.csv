@@ -3,50 +3,50 @@ sovite_txbf,bench_delay_set_cycles,100
 sovite_txbf,bench_element_msps,9.7924
 sovite_txbf,bench_mbist_cycles,10260
 sovite_txbf,bench_trigger_latency_cycles,15
-sovite_txbf,cell_area_um2,874882
+sovite_txbf,cell_area_um2,883898
 sovite_txbf,core_area_um2,2.81393e+06
 sovite_txbf,die_area_um2,5.86844e+06
 sovite_txbf,excepted_endpoints,112
 sovite_txbf,exceptions,11
-sovite_txbf,hold_slack_ns,0.102024
+sovite_txbf,hold_slack_ns,0.099726
 sovite_txbf,max_delays_ns,8
 sovite_txbf,period_ns,8.51
-sovite_txbf,power_mw,49.7571
-sovite_txbf,setup_slack_ns,1.3564
-sovite_txbf,synth_cells,40233
-sovite_txbf,timed_endpoints,52297
-sovite_txbf,wire_length_um,2.92674e+06
+sovite_txbf,power_mw,49.6904
+sovite_txbf,setup_slack_ns,1.17718
+sovite_txbf,synth_cells,40150
+sovite_txbf,timed_endpoints,52303
+sovite_txbf,wire_length_um,2.93332e+06
 sovite_txbf16,bench_delay_set_cycles,116
 sovite_txbf16,bench_element_msps,7.3443
 sovite_txbf16,bench_mbist_cycles,10260
 sovite_txbf16,bench_trigger_latency_cycles,15
-sovite_txbf16,cell_area_um2,971767
+sovite_txbf16,cell_area_um2,998686
 sovite_txbf16,core_area_um2,3.01481e+06
 sovite_txbf16,die_area_um2,6.15762e+06
 sovite_txbf16,excepted_endpoints,112
 sovite_txbf16,exceptions,11
-sovite_txbf16,hold_slack_ns,0.113759
+sovite_txbf16,hold_slack_ns,0.095705
 sovite_txbf16,max_delays_ns,8
 sovite_txbf16,period_ns,8.51
-sovite_txbf16,power_mw,62.7401
-sovite_txbf16,setup_slack_ns,1.29216
-sovite_txbf16,synth_cells,45463
-sovite_txbf16,timed_endpoints,58561
-sovite_txbf16,wire_length_um,3.14953e+06
+sovite_txbf16,power_mw,62.8195
+sovite_txbf16,setup_slack_ns,1.51044
+sovite_txbf16,synth_cells,45493
+sovite_txbf16,timed_endpoints,58564
+sovite_txbf16,wire_length_um,3.25576e+06
 sovite_txbf16_140,bench_delay_set_cycles,116
 sovite_txbf16_140,bench_element_msps,8.7535
 sovite_txbf16_140,bench_mbist_cycles,10260
 sovite_txbf16_140,bench_trigger_latency_cycles,15
-sovite_txbf16_140,cell_area_um2,977435
+sovite_txbf16_140,cell_area_um2,997006
 sovite_txbf16_140,core_area_um2,3.01481e+06
 sovite_txbf16_140,die_area_um2,6.15762e+06
 sovite_txbf16_140,excepted_endpoints,112
 sovite_txbf16_140,exceptions,11
-sovite_txbf16_140,hold_slack_ns,0.101844
+sovite_txbf16_140,hold_slack_ns,0.07741
 sovite_txbf16_140,max_delays_ns,6.5
 sovite_txbf16_140,period_ns,7.14
-sovite_txbf16_140,power_mw,73.4382
-sovite_txbf16_140,setup_slack_ns,0.57079
-sovite_txbf16_140,synth_cells,45529
-sovite_txbf16_140,timed_endpoints,58562
-sovite_txbf16_140,wire_length_um,3.27637e+06
+sovite_txbf16_140,power_mw,73.137
+sovite_txbf16_140,setup_slack_ns,0.61545
+sovite_txbf16_140,synth_cells,45527
+sovite_txbf16_140,timed_endpoints,58565
+sovite_txbf16_140,wire_length_um,3.20993e+06
