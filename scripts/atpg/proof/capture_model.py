@@ -121,6 +121,10 @@ def capture_model(text, gates, registers):
             replacement = f' sg13g2_buf_1 {match.group(2)} (.A({pins["CLK"]} ), .X({pins["GCLK"]} ));\n'
             found.add(name)
         elif SCAN_FLOP.match(cell):
+            # A flop whose output drives nothing, such as a spare flop on its tie
+            # nets, holds no state that a capture can see, so it stays as it is.
+            if not pins.get('Q') and name not in registers:
+                continue
             if not all(pins.get(pin) for pin in ('D', 'Q', 'RESET_B', 'SCD', 'SCE')):
                 raise GateError(f'register {name} with a pin unconnected')
             shifted = f'proof_scan_{flop}'

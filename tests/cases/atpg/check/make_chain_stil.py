@@ -18,7 +18,9 @@ SEQUENCES = ('0011', '0110')
 def read_chains(path):
     chains = {}
     for line in open(path):
-        chain, kind, timing, cell = line.split()
+        if line.startswith('#'):
+            continue
+        chain, kind, timing, cell = line.split()[:4]
         if kind == 'scan_flop':
             chains.setdefault(int(chain), []).append((cell, timing))
     return [chains[index] for index in sorted(chains)]
