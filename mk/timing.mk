@@ -75,6 +75,15 @@ port-slack-selftest:
 	  TIMING_OUT=$(TIMING_SELFTEST) openroad -no_splash -no_init -threads 1 -exit scripts/port_slack.tcl \
 	  > $(TIMING_SELFTEST)/no_spef.log 2>&1; test $$? -eq 1
 	grep "FAIL func_slow_board spef .* cannot be read" $(TIMING_SELFTEST)/no_spef.log
+	# every second net of the SPEF left out
+	awk '/^\*D_NET/ { block++; skip = block % 2 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(TIMING_SPEF_slow) > $(TIMING_SELFTEST)/half.spef
+	TIMING_MODE=func TIMING_CORNER=slow TIMING_LOAD=board TIMING_NETLIST=$(TIMING_NETLIST) \
+	  TIMING_SPEF=$(TIMING_SELFTEST)/half.spef PAD_CAP_PF=$(PAD_CAP_PF) PAD_CELL_CAP_PF=$(PAD_CELL_CAP_PF) \
+	  TIMING_OUT=$(TIMING_SELFTEST) openroad -no_splash -no_init -threads 1 -exit scripts/port_slack.tcl \
+	  > $(TIMING_SELFTEST)/half_spef.log 2>&1; test $$? -eq 1
+	grep "FAIL func_slow_board [0-9]* drivers without parasitics, more than the 37 ports" $(TIMING_SELFTEST)/half_spef.log
+	rm -f $(TIMING_SELFTEST)/half.spef
 	cp -r tests/cases/port_slack/signoff/. $(TIMING_SELFTEST)/paths/
 	python3 scripts/worst_paths.py --signoff $(TIMING_SELFTEST)/paths --run selftest \
 	  --out $(TIMING_SELFTEST)/paths > $(TIMING_SELFTEST)/paths.log 2>&1; test $$? -eq 1

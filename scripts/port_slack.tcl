@@ -141,9 +141,40 @@ foreach {ports extra} [list [all_inputs] $extra_in [all_outputs] $extra_out] {
 
 # parasitics
 # Port nets carry no wire, as in sign-off. Every other driven net must be annotated.
-with_output_to_variable text report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $text match unannotated]} {
-  fail "cannot read report_parasitic_annotation: $text"
+# An output that drives no load, such as a spare cell's open output or the unused
+# cell of a revision pair, has no wire to annotate and is not counted.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text match listed]} {
+  fail "cannot read report_parasitic_annotation: [string range $text 0 200]"
+}
+set unannotated 0
+set in_list 0
+foreach line [split $text "\n"] {
+  if {[string match "Found * unannotated drivers*" $line]} {
+    set in_list 1
+    continue
+  }
+  if {!$in_list || ![string match " *" $line]} {
+    set in_list 0
+    continue
+  }
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    if {[get_ports -quiet $name] eq ""} {
+      fail "report_parasitic_annotation names $name, which is neither a pin nor a port"
+    }
+    incr unannotated
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+      || [get_ports -quiet [get_full_name $net]] ne ""} {
+    incr unannotated
+  }
 }
 set port_count [llength [concat [all_inputs] [all_outputs]]]
 if {$unannotated > $port_count} {
