@@ -14,7 +14,9 @@ review of the power recovery plan of release 1.2 (register clock gating), made
 before its RTL changed. Rows S1 to S5 come from a review of the plan for the
 140 MHz grade of release 1.3, first written for 6.38 ns, which S5 moved to
 7.14 ns. Rows T1 to T5 come from a review of the manufacturing test plan of release
-1.4, made before its generator and checks were written.
+1.4, made before its generator and checks were written. Rows E1 to E4 come from a
+review of the metal-fix readiness plan of release 1.5, made before its RTL and
+flow changed.
 
 The plan was reviewed at 16 elements. The chip is built with 12, so where a failing
 case depends on the count, the table works it at 12, with an element period of
@@ -469,3 +471,53 @@ scripts is named as such.
        the sample.
      - 100 detected faults per chip and every functional credit injected that way,
        each miscomparing with its named pattern (run record atpg-1.4)
+   * - E1
+     - REVISION was planned at 0x11, which holds DELAY_SET_CYCLES and reads
+       4 x NUM_ELEM + 52 after a pass (0x0064 or 0x0074). A host would decode base
+       revision 6 or 7 with metal revision 4 on a release 1.4 chip, and the locked
+       testbench's delay-set figure, read at 0x11, would fail.
+     - serious
+     - REVISION at 0x16, which has read 0 in every release.
+     - the locked testbench unchanged and passing on the RTL and every final
+       netlist, and the REVISION testbench, which reads 0x10 to 0x1F in five
+       states on the RTL and on each chip's final netlist (run record release-1.5,
+       commit 5aee05e); thirty mutants of the read logic, each caught
+   * - E2
+     - The revision cells would not survive synthesis and placement. Synthesis
+       keeps an instantiated cell only when an output depends on it, so the unused
+       cell of each pair is removed, and the tie fanout repair gives the bit net an
+       anonymous tie of its own and deletes the old one. The bit stays live, so a
+       liveness check alone passes, but no tie-high is left to switch to.
+     - serious
+     - Both cells and both nets of every pair are dont_touch in synthesis and in
+       the flow, and the pairs are placed fixed in the spare stage before global
+       placement.
+     - the revision bit check in CI on the synthesis and placed netlists of every
+       chip, which fails on a netlist without the marks (tests/cases/spares), the
+       same check on each final netlist among the own checks, and the rehearsed ECO
+       (run record eco-rehearsal)
+   * - E3
+     - The spare flops would fail the scan and flow checks. The scan stitch
+       selects flops by cell type and would chain them, the floorplan check and the
+       scan shift simulation require every scan flop on a chain, the placement
+       report check fails on held clock pins, and a dont_touch flop stops the tree
+       builder.
+     - serious
+     - Every reader takes the spare list. The checks require exactly the listed
+       flops off every chain with clock, scan enable and data tied low and reset
+       high, the flops are fixed without dont_touch and their tie nets dont_touch,
+       and every layout stage compares the spares with the list.
+     - the CI floorplan, scan shift and placement report checks on the placed
+       layouts with the clusters, each failing on a list with one spare flop
+       missing, the 200 um rule failing on a list with one cluster removed, and
+       the stage comparison failing on a moved, resized, used and lost cell
+   * - E4
+     - REVISION could not tell the two 16-element mask sets apart. ``sovite_txbf16``
+       and ``sovite_txbf16_140`` share ID 0x5A10 and their RTL, so a first metal fix
+       of either would read REVISION 0x11 alike.
+     - serious
+     - REVISION ``[15:8]`` holds a layout code per chip (1, 2, 3), set by the chip's
+       design description as NUM_ELEM is.
+     - the REVISION testbench with each chip's own code on its final netlist
+       (run record release-1.5), and the rehearsed ECO reading 0x0211 (run record
+       eco-rehearsal)

@@ -2135,6 +2135,49 @@ CHIP_fast.spef                  71,977,309  99854911        79,514,736  7bd63210
 The SDC files and the pin map are the same files for both chips.
 
 
+ECO guide
+=========
+
+From release 1.5 every chip can take a logic fix by a change of the metal and via
+masks alone. Each hand-off folder holds the chip's ECO guide, ``CHIP_eco_guide.txt``,
+written from the spare list (``spares/spares.txt``) by ``make handoff``. It gives
+every revision cell and spare cell with its instance name, cell, site (placement
+origin in um, orientation) and tie nets, and every cluster's origin.
+
+===========================  ===============  ===============  ===================
+Figure                       sovite_txbf      sovite_txbf16    sovite_txbf16_140
+===========================  ===============  ===============  ===================
+Spare clusters               47               48               48
+Spare cells                  1,175            1,200            1,200
+of them spare scan flops     94               96               96
+Tie nets (8 loads at most)   282              288              288
+Revision pairs, first cell   (1094.88,        (1120.32,        (1120.32,
+                             2048.76) N       2101.68) N       2101.68) N
+REVISION as released         0x0110           0x0210           0x0310
+===========================  ===============  ===============  ===================
+
+The four revision pairs stand in one row of the north band, tie-high then tie-low
+for bits 0 to 3, each cell 2.88 um after the one before. Bit B's net is
+``u_core.u_cfg.u_revB.tie_low`` on the tie-low cell ``u_core.u_cfg.u_revB.u_lo``,
+and the tie-high cell ``u_core.u_cfg.u_revB.u_hi`` drives the unloaded net
+``u_core.u_cfg.u_revB.tie_high``. A fix raises the metal revision by moving the loads
+of the bit nets that change from one net to the other, which the cells' adjacency
+keeps to Metal1 and Metal2.
+
+A metal-only fix may change Metal1 to Metal5 and Via1 to Via4. It keeps the base
+layers (Activ, GatPoly, the implants, Cont and every cell and fill cell placed on
+them), TopVia1, TopMetal1, TopVia2 and TopMetal2, the pins and the outline. It is
+built as a scripted stage on the released database with ``make eco ECO=NAME
+CHIP=CHIP``: ``eco/NAME/changes.tcl`` makes the connection changes, and
+``eco/NAME/rtl.patch`` holds the RTL and test changes, which make applies to a copy
+of the sources and synthesises as the netlist that the fix must equal. Its sign-off
+configuration includes the chip's locked limits and adds a ``[frozen]`` table whose
+start is the released ``6_final.def`` (``signoff/sovite_txbf16_rev1.toml`` is the
+rehearsed example). A gate that the fix replaces keeps its place and has its inputs
+moved to the freed tie net. Antenna violations of new wires are repaired by a layer
+change or a spare ``sg13g2_antennanp`` of a nearby cluster, never by a new cell.
+
+
 Not run
 =======
 
