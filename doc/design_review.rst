@@ -507,10 +507,12 @@ scripts is named as such.
        flops off every chain with clock, scan enable and data tied low and reset
        high, the flops are fixed without dont_touch and their tie nets dont_touch,
        and every layout stage compares the spares with the list.
-     - the CI floorplan, scan shift and placement report checks on the placed
-       layouts with the clusters, each failing on a list with one spare flop
-       missing, the 200 um rule failing on a list with one cluster removed, and
-       the stage comparison failing on a moved, resized, used and lost cell
+     - the floorplan, placement report and revision checks in CI on every chip's
+       placed layout with its clusters, and the scan shift simulation on each final
+       netlist; their bad cases in CI, where a list with one spare flop missing
+       fails the floorplan check, the scan shift simulation and the report check,
+       a list with one cluster removed fails the 200 um rule, and the stage
+       comparison fails on a moved, resized, used and lost cell
    * - E4
      - REVISION could not tell the two 16-element mask sets apart. ``sovite_txbf16``
        and ``sovite_txbf16_140`` share ID 0x5A10 and their RTL, so a first metal fix
