@@ -50,3 +50,20 @@ sovite_txbf16_140,setup_slack_ns,0.61545
 sovite_txbf16_140,synth_cells,45527
 sovite_txbf16_140,timed_endpoints,58565
 sovite_txbf16_140,wire_length_um,3.20993e+06
+sovite_txbf16_rev1,bench_delay_set_cycles,116
+sovite_txbf16_rev1,bench_element_msps,7.3443
+sovite_txbf16_rev1,bench_mbist_cycles,10260
+sovite_txbf16_rev1,bench_trigger_latency_cycles,15
+sovite_txbf16_rev1,cell_area_um2,998686
+sovite_txbf16_rev1,core_area_um2,3.01481e+06
+sovite_txbf16_rev1,die_area_um2,6.15762e+06
+sovite_txbf16_rev1,excepted_endpoints,112
+sovite_txbf16_rev1,exceptions,11
+sovite_txbf16_rev1,hold_slack_ns,0.09571
+sovite_txbf16_rev1,max_delays_ns,8
+sovite_txbf16_rev1,period_ns,8.51
+sovite_txbf16_rev1,power_mw,62.8195
+sovite_txbf16_rev1,setup_slack_ns,1.50786
+sovite_txbf16_rev1,synth_cells,45664
+sovite_txbf16_rev1,timed_endpoints,58564
+sovite_txbf16_rev1,wire_length_um,3.25582e+06
