@@ -11,7 +11,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_DESIGN  := $(ECO_DIR)/design.json
 ECO_PATCHED := $(ECO_SRC)/patched.txt
 
-.PHONY: eco-build eco-sources eco-synth eco-layout eco-gds
+.PHONY: eco-build eco-sources eco-synth eco-layout eco-gds eco-revision
 
 # patched copy of the RTL and testbenches, with a design description that names it
 $(ECO_PATCHED): $(ECO_SOURCE)/rtl.patch $(RTL_FILES) $(wildcard tests/bench/*) $(DESIGN_JSON)
@@ -52,6 +52,14 @@ eco-layout: $(ECO_DIR)/pnr/6_final.odb
 # stream-out, seal ring and fill as for the chip
 eco-gds: $(ECO_DIR)/pnr/6_final.odb
 	$(MAKE) --no-print-directory gds GDS_DEF=$(ECO_DIR)/pnr/6_final.def GDS_DIR=$(ECO_DIR)/gds ECO=
+
+# REVISION on the ECO's netlist, with the metal revision of the patched RTL
+ECO_METAL = $(shell sed -n "s/.*METAL_REVISION = 4'h\([0-9a-f]\);.*/\1/p" $(ECO_SRC)/rtl/txbf_pkg.sv)
+
+eco-revision: eco-layout
+	@test -n "$(ECO_METAL)" || { echo "FAIL  no METAL_REVISION in $(ECO_SRC)/rtl/txbf_pkg.sv"; exit 1; }
+	$(MAKE) --no-print-directory revision-bench REVISION_NETLIST=$(ECO_DIR)/pnr/6_final.v \
+	  REVISION_METAL=$(ECO_METAL) REVISION_DIR=$(ECO_DIR)/revision ECO=
 
 eco-build: eco-synth eco-layout eco-gds
 endif

@@ -8,4 +8,8 @@ nearest spare NAND2. ``rtl.patch`` gives the same change to the RTL and to the
 REVISION testbench, and is applied to a copy of the sources in the build folder.
 
 Build it with ``make eco ECO=rev1 CHIP=sovite_txbf16`` once the chip's layout is
-built, and sign it off with ``signoff run signoff/sovite_txbf16_rev1.toml``.
+built, read REVISION on its netlist with ``make eco-revision ECO=rev1
+CHIP=sovite_txbf16``, and sign it off with ``signoff run
+signoff/sovite_txbf16_rev1.toml``. The sign-off runs the REVISION testbench for
+coverage and mutants only, so ``eco-revision`` is the run that reads 0x0211 on the
+ECO's netlist.
