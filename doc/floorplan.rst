@@ -260,7 +260,13 @@ Chip                   Clusters  Spare cells  Cell area (um2)  Utilization
 =====================  ========  ===========  ===============  ===========
 
 The two 16-element chips share their outline and rows, so their sites are the same,
-but each has its own section in the list. The placed 12-element chip reaches 55.0%
+but each has its own section in the list. ``make spares-map`` draws a chip's rows,
+its clusters with their 200 um reach and its revision pairs (``doc/spares-sovite_txbf.png``
+and ``doc/spares-sovite_txbf16.png``, written from the floorplan DEF and the list).
+
+.. image:: spares-sovite_txbf16.png
+   :alt: Rows of sovite_txbf16 in grey, spare clusters in red with their 200 um reach, revision pairs in blue
+ The placed 12-element chip reaches 55.0%
 utilization with the clusters, inside the 52% to 58% band.
 
 Revision pairs

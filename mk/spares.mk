@@ -100,3 +100,10 @@ spares-stage-selftest: $(PNR_DIR)/2_4_spares.odb
 
 spares-stage-case:
 	-$(call run_pnr_in,tests/cases/spares_stage/bad_stage.tcl,$(SPARES_DIR)/stage,$(SPARES_STAGE_LOG))
+
+# map of the clusters and their reach for the documents
+SPARES_MAP := doc/spares-$(CHIP).png
+
+spares-map: $(PNR_DIR)/2_1_floorplan.def scripts/spares/map.py $(SPARES_LIST)
+	klayout -zz -r scripts/spares/map.py -rd def_file=$(PNR_DIR)/2_1_floorplan.def -rd spares=$(SPARES_LIST) \
+	  -rd chip=$(CHIP) -rd output=$(SPARES_MAP)
