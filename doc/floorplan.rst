@@ -266,8 +266,9 @@ and ``doc/spares-sovite_txbf16.png``, written from the floorplan DEF and the lis
 
 .. image:: spares-sovite_txbf16.png
    :alt: Rows of sovite_txbf16 in grey, spare clusters in red with their 200 um reach, revision pairs in blue
- The placed 12-element chip reaches 55.0%
-utilization with the clusters, inside the 52% to 58% band.
+
+The placed 12-element chip reaches 55.0% utilization with the clusters, inside the
+52% to 58% band.
 
 Revision pairs
 --------------
