@@ -55,3 +55,9 @@ at140,atpg,16-element gated netlist at 7.14 ns (release 1.3 build),,,,,,,,47,mak
 release-1.4,signoff,16-element gated netlist at 7.14 ns,0.57,0.00,0.102,0,0,3.015,0.977,131,sovite_txbf16_140 from a clean clone of a9ac905: make signoff with --release PASS and 31 own checks pass (make atpg: 99.03% test coverage); layout bit-identical to gs1; hand-off with STIL written
 release-1.4,signoff,16-element gated netlist,1.29,0.00,0.114,0,0,3.015,0.972,131,sovite_txbf16 from a clean clone of a9ac905: make signoff with --release PASS and 31 own checks pass (make atpg: 99.03% test coverage); layout bit-identical to ds2; hand-off with STIL written
 release-1.4,signoff,gated netlist,1.36,0.00,0.102,0,0,2.814,0.875,117,sovite_txbf from a clean clone of a9ac905: make signoff with --release PASS and 31 own checks pass (make atpg: 98.95% test coverage); layout bit-identical to s5; hand-off with STIL written
+l1,final,spare netlist (47 clusters),1.11,0.00,0.101,0,0,2.814,0.884,2,sovite_txbf with the spare stage: flow figures; clock tree misses 0.2 ns (register tree -0.014 ns margin)
+l1,final,16-element spare netlist (48 clusters),1.45,0.00,0.100,0,0,3.015,0.999,2,sovite_txbf16 with the spare stage: flow figures; clock tree misses 0.2 ns (mod_gate -0.019 ns; register tree to mod_gate -0.076 ns)
+l1,final,16-element spare netlist at 7.14 ns (48 clusters),0.54,0.00,0.103,0,0,3.015,0.997,2,sovite_txbf16_140 with the spare stage: flow figures; clock tree within 0.2 ns (+0.062 ns branch; +0.068 ns pair)
+l2,final,spare netlist (47 clusters),1.11,0.00,0.101,0,0,2.814,0.884,2,sovite_txbf with late-leaf sizing: 3 buffers sized up; clock tree +0.050 ns branch and +0.027 ns pair margin; release 1.5 layout
+l2,final,16-element spare netlist (48 clusters),1.45,0.00,0.102,0,0,3.015,0.999,2,sovite_txbf16 with late-leaf sizing: 6 buffers sized up; clock tree +0.044 ns branch and +0.071 ns pair margin; release 1.5 layout
+rev1,eco,16-element ECO netlist (metal revision 1),1.51,0.00,0.096,0,0,3.015,0.999,40,sovite_txbf16 metal-only ECO on the l2 layout: SIGNOFF PASS (30 passed) with the frozen check; 0 cells added/removed/resized/moved; 6 nets rerouted; REVISION 0x0211

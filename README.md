@@ -23,19 +23,29 @@ a second speed grade:
 | `sovite_txbf16` | 16 | 117.5 MHz | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.7 mW, 25.2 mW of it in the core |
 | `sovite_txbf16_140` | 16 | 140 MHz | 8.75 MS/s | 16 | 2,263 x 2,721 um | 73.4 mW, 29.7 mW of it in the core |
 
-This is release 1.4. It gives each of the three chips its production test: a chain
-test and stuck-at scan patterns from the project's own generator, a functional
-pattern for the SRAMs' functional pins and the test-mode mux inputs, and their fault
-report, all in STIL in each chip's hand-off. Each chip reaches at least 98.9% test
-coverage. The RTL, the netlists and the layouts did not change, so every chip
-rebuilds bit-identical to its release 1.3 run.
+This is release 1.5. It makes every chip fixable by a change of the metal and via
+masks alone. Each chip now holds spare cell clusters (47 on `sovite_txbf`, 48 on
+each 16-element chip, 25 cells each) that bring every row point within 200 um of
+one, and a read-only REVISION register at address 0x16 whose layout code tells the
+three mask sets apart (0x0110, 0x0210 and 0x0310) and whose four metal revision bits
+come from tie-high and tie-low cell pairs that a metal change can switch. Every chip
+was laid out again on its frozen outline, signed off and given its production test
+again. A metal-only ECO of `sovite_txbf16` (metal revision 1, REVISION 0x0211) was
+rehearsed through its own sign-off and is not released (`make eco ECO=rev1
+CHIP=sovite_txbf16`, `signoff run signoff/sovite_txbf16_rev1.toml`).
+
+Release 1.4 gave each of the three chips its production test: a chain test and
+stuck-at scan patterns from the project's own generator, a functional pattern for
+the SRAMs' functional pins and the test-mode mux inputs, and their fault report, all
+in STIL in each chip's hand-off.
 
 Release 1.3 added `sovite_txbf16_140`, the 16-element chip at 140 MHz
 (7.14 ns) in the same package, pin map and outline, with the same function cycle
 for cycle. The 512x32 macros set the grade: their slow-corner access of 6.45 ns,
 with 5% OCV and 0.25 ns of uncertainty, needs 7.02 ns, so 9.79 MS/s at 16 elements
-(6.38 ns) is out of reach with them. The RTL did not change, so the two 117.5 MHz
-chips of release 1.2 rebuild bit-identical from this release. Release 1.2 gated the
+(6.38 ns) is out of reach with them. Its RTL was that of release 1.2, so the two
+117.5 MHz chips rebuilt bit-identical to their release 1.2 layouts until release
+1.5 changed the RTL and the layouts. Release 1.2 gated the
 clocks of the registers that hold their value (72 register clock gates at 12
 elements, 80 at 16), which cut the core power by about 60%.
 
@@ -94,16 +104,22 @@ Power on the workload, before and after gating (run record power-1.2), and of th
 
 ## Status
 
-All three chips are signed off in release 1.4. The release runs
-(`runs/release-1.4.rst`) rebuilt each chip from a clean clone of the release commit
-a9ac905 and ended SIGNOFF PASS with `--release` in func, shift and mbist at the
-slow, typical and fast corners, with all 31 own checks passing, the production test
-and its bad cases included, and wrote each chip's hand-off with its STIL files and
-fault report.
-`signoff/pending` is empty. The 117.5 MHz chips' layouts are bit-identical to
-those of runs s5 and ds2, and the grade's to that of its closing run gs1.
-Hand-off results for the three chips are in `doc/handoff.rst`, and the production
-test's runs and attempts in `runs/atpg-1.4.rst`.
+All three chips are signed off in release 1.5. The release runs
+(`runs/release-1.5.rst`) rebuilt each chip from a clean clone of the release commit
+5aee05e and @VERDICTS@, and wrote each chip's hand-off with its STIL files, fault
+report and ECO guide. `signoff/pending` is empty. The layouts are new in this
+release (run record spares-1.5): each chip holds its spare clusters and revision
+pairs at the sites of `spares/spares.txt`, every stage compares them with the list,
+and the 117.5 MHz chips now take the ECO's late-leaf sizing, which their clock trees
+needed with the clusters in place. Hand-off results for the three chips are in
+`doc/handoff.rst`, the production test's runs in `runs/atpg-1.4.rst` and
+`runs/release-1.5.rst`, and the rehearsed metal-only ECO in `runs/eco-rehearsal.rst`.
+
+The rehearsed ECO is not released. It builds on `sovite_txbf16`'s release layout with
+`make eco ECO=rev1 CHIP=sovite_txbf16` and `make eco-revision ECO=rev1
+CHIP=sovite_txbf16`, and `signoff run signoff/sovite_txbf16_rev1.toml` judges it
+(SIGNOFF PASS with its frozen check: 0 cells added, removed, resized or moved, 6
+nets routed again; REVISION 0x0211; run rev1 on commit 5aee05e's layout).
 
 Earlier releases stay buildable from their release commits, each with its own
 stage scripts:
@@ -114,11 +130,11 @@ stage scripts:
 | 1.1 | f546f66 | `make signoff CHIP=sovite_txbf16 SIGNOFF_FLAGS=--release` | `sovite_txbf16`, run ds1's layout |
 | 1.2 | 56459e9 | `make signoff CHIP=sovite_txbf16 SIGNOFF_FLAGS=--release`, or without `CHIP` | the gated chips, runs ds2's and s5's layouts |
 | 1.3 | fbe3f8a | `make signoff CHIP=sovite_txbf16_140 SIGNOFF_FLAGS=--release`, or either other chip | the grade (run gs1's layout) and both gated chips |
+| 1.4 | a9ac905 | `make signoff CHIP=... SIGNOFF_FLAGS=--release` for any of the three chips, then `make handoff` | the layouts of release 1.3 with the production test (runs at12, at16 and at140) |
 
-Main builds the layouts of release 1.2 for the 117.5 MHz chips and the grade's of
-release 1.3. Release 1.4 moved the choice of the ECO's late-leaf sizing step from
-the chip's name to `late_leaf_sizing` in each chip's configuration, and every final
-DEF stayed bit-identical.
+Main builds the layouts of release 1.5. Release 1.4 moved the choice of the ECO's
+late-leaf sizing step from the chip's name to `late_leaf_sizing` in each chip's
+configuration, and every final DEF stayed bit-identical then.
 
 The grade met 7.14 ns on its first layout at its own period, with +0.614 ns of
 setup at the slow corner, against +0.239 ns for the released 16-element layout
@@ -139,25 +155,32 @@ corner:
 What was not run, or is open:
 - The kit's extra DRC rules are not part of sign-off at this size
   (`[decks] extra_rules = false`). They ran on their own on the GDS of every
-  release, release 1.2's and the grade's included (`runs/extra-rules.rst`).
+  release up to 1.3 (`runs/extra-rules.rst`); on release 1.5 @EXTRA@.
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
 - The production test covers stuck-at faults only: no transition faults, IDDQ or
   at-speed capture. 331 SRAM pin faults a chip (`A_BM`, `A_MEN`, `A_WEN` and
   `A_REN` stuck at 1) cannot change an access of these wrappers and stay
-  undetected, and about 480 searches a chip end at the generator's backtrack limit
-  (`runs/atpg-1.4.rst`).
-- Every simulation of the test patterns has zero delay. Whether `elem_clk` is
-  settled at the functional pattern's strobe on a tester with pad delays was not
-  checked.
+  undetected. The faults whose search ends at 100 backtracks are searched once more
+  at 10,000, and those that abort again stay undetected (`runs/release-1.5.rst`).
+- Every simulation of the test patterns has zero delay. The functional pattern's
+  strobes come from each output group's valid window on the final layout's timing,
+  with 0.5 ns of margin, at a tester load taken equal to the board load; the grade's
+  pattern runs at a tester period of 7.5 ns, since at 7.14 ns `elem_clk` and
+  `rb_data` leave no window with that margin (Sovite-TXBF integration notes).
+- Spare cells are not tested in production, and the rehearsed ECO's patterns were
+  not generated again. While every metal revision bit is 0 the REVISION testbench
+  cannot see their order or their folding to constants; those two mutants are caught
+  only on a metal-1 copy, and the netlist check of the bit nets covers the rest.
+- Sign-off runs the REVISION testbench for its coverage and mutant checks on the
+  RTL only; the own check `revision-final-bench` runs it on each final netlist.
 - The Liberty views time func mode only, and the SPEF corners scale the nominal
   extraction's capacitance (1.12 slow, 0.88 fast).
 - The testbench is locked. Mutant 93 (a clamp flag that a set clamping element 0
   alone would show) is a weak test that the bench could not take
   (`runs/mutants.rst`).
-- The margins above are on the paths that the clock-tree script finds. Between
-  some pairs of branches the bound over every pair of flops passes 0.2 ns on the
-  117.5 MHz chips (run record clock-balance).
+- The clock tree margins are on the paths that the clock-tree script finds
+  (run record clock-balance).
 - The grade's sign-off assumes a board that delivers the trigger within its 3.57 ns
   window; the released chips' board does not (Sovite-TXBF integration notes).
 
@@ -170,8 +193,11 @@ ec32981 for a review finding (the odd elements' start phase), for release 1.1 th
 element count became a define, and for release 1.2 the register clock gates went
 in (commits 7faf89c to 9adfbe6), with the function unchanged: the locked bench
 passes every run at both counts on the RTL and on both netlists of each chip.
-Releases 1.3 and 1.4 did not change it. Each chip's outline is frozen in
-`flow/floorplan.tcl`.
+Releases 1.3 and 1.4 did not change it. Release 1.5 added REVISION at 0x16 and
+its revision cell pairs (commit 1732d8a), with the layout code from each chip's
+design description; every other register and the function are unchanged, and the
+locked bench passes every run on the RTL and both netlists of each chip. Each
+chip's outline is frozen in `flow/floorplan.tcl`.
 
 ## Building and testing
 
@@ -196,7 +222,19 @@ constraints, the floorplan check and the pin map check. It then repeats the
 function groups, synthesis, the flow through placement and its checks for the
 16-element chip and for its 140 MHz grade, each at its own period. For the
 12-element chip it also runs the test generator's bad cases and the generator on
-the placed netlist, whose first 24 patterns are simulated at the pins.
+the placed netlist, whose first 24 patterns are simulated at the pins. Since
+release 1.5 every chip also runs the REVISION testbench on the RTL and the check
+that holds each revision bit net to its pair on the synthesis and placed netlists,
+the 12-element chip the bad cases of the spare list, the stage comparison and the
+spare flops in the scan shift simulation and report check, and the last step
+compares the committed spare list with what `make spares-list` derives from the
+three floorplans.
+
+The spare list `spares/spares.txt` is written by `scripts/spares/make_list.py` from
+each chip's floorplan DEF (`make spares-list`, then copy it over the committed
+file). `make eco ECO=NAME CHIP=...` builds a metal-only fix on the chip's routed
+database from `eco/NAME/` (see `eco/rev1/README.rst`), and `make eco-revision
+ECO=NAME CHIP=...` reads REVISION on its netlist.
 
 `make atpg CHIP=...` generates the chain test, the scan patterns and the functional
 pattern on the chip's final netlist, writes them in STIL with the fault report, and
@@ -210,8 +248,8 @@ the bad input that must fail it (`SIGNOFF_FLAGS=--release` for a release). `make
 handoff CHIP=...` writes the chip's GDS, LEF, Liberty at the slow, typical and
 fast corners, final netlist, SPEF at each corner, the SDC of each mode and the
 pin map into its own `handoff` folder, checks the views' pins against the
-netlist's ports, adds the test patterns in STIL and the fault report, and lists
-every file with its size and SHA-256. The kit's extra
+netlist's ports, adds the test patterns in STIL, the fault report and the ECO
+guide, and lists every file with its size and SHA-256. The kit's extra
 DRC rules run on their own: `signoff run signoff/CHIP_extra_rules.toml --only
 drc --out DIR`.
 
@@ -240,7 +278,9 @@ stage is rebuilt when the content of its inputs changes.
 - `doc/handoff.rst`: timing, power, IR, MBIST, scan, production test, clock tree
   and physical results of the three chips for chip integration, package and test.
 - `doc/floorplan.rst`, `doc/pinmap.rst`, `doc/integration.rst`: floorplan
-  derivation of both outlines, package pin map and notes for the board and the
-  test program.
+  derivation of both outlines and of the spare clusters, package pin map and notes
+  for the board and the test program.
+- `spares/spares.txt`: the spare clusters and revision pairs of every chip, and
+  `eco/`: the rehearsed metal-only fix.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
