@@ -90,3 +90,21 @@ TopMetal2), which the command takes as black boxes. The three runs shared the
 machine with the release's other runs, so their times are upper bounds. The gated
 layouts of release 1.2 and the grade's tree ECO added nothing that the extra rules
 flag.
+
+Release 1.5
+===========
+
+The spare clusters and the new layouts of release 1.5 were checked with the extra
+rules on the 12-element chip's GDS of its release run (commit 5aee05e, DEF
+84a857f4...), with the same command and its own output folder::
+
+   signoff run signoff/sovite_txbf_extra_rules.toml --only drc -j 2 \
+     -D layout=/var/cache/rel15/sovite_txbf/build/pnr -D gds=/var/cache/rel15/sovite_txbf/build/gds \
+     --out /var/cache/me/extra12
+
+It passed: 863 rules, 0 markers outside the pad cells, the same 838 markers inside
+them not counted, in 7,353 s (2 h 3 min) beside the three release runs. The extra
+rules were not run on the release 1.5 GDS of ``sovite_txbf16`` and
+``sovite_txbf16_140``. Their clusters are the same cells in the same two-row
+arrangement as on the 12-element chip, on the outline that the extra rules passed
+in release 1.3, but that is an argument, not a run.
