@@ -9,19 +9,23 @@ chips from the same RTL. They differ in the element count, which the
 package, pad ring and package pin map, and the top module is ``sovite_txbf`` in
 both. Release 1.3 adds a 140 MHz speed grade of the 16-element chip, on the same
 die, package and pin map, with its own constraints and layout. Release 1.4 adds the
-production test of all three chips on the same layouts. These are the results of
-the release 1.2 layouts of the two chips and of the release 1.3 layout of the grade,
-for chip integration and for the package and test teams.
+production test of all three chips on the same layouts. Release 1.5 adds spare
+cell clusters and the REVISION register with its revision cell pairs, and lays out
+all three chips again on their frozen outlines. Section Release 1.5 figures gives
+the results of the release 1.5 layouts, and section ECO guide how to fix them in
+metal. The other sections keep the results of the release 1.2 layouts of the two
+chips and of the release 1.3 layout of the grade, for chip integration and for the
+package and test teams.
 
 =====================  =======  ========  ==============  ===================  ===============
 Chip                   Release  Elements  Die (um)        Core (um)            Closing run
 =====================  =======  ========  ==============  ===================  ===============
-``sovite_txbf``        1.2      12        2,212 x 2,653   1,471.20 x 1,912.68  s5, commit
-                                                                               8006a30
-``sovite_txbf16``      1.2      16        2,263 x 2,721   1,522.08 x 1,980.72  ds2, commit
-                                                                               8006a30
-``sovite_txbf16_140``  1.3      16        2,263 x 2,721   1,522.08 x 1,980.72  gs1, commit
-                                                                               f4f4d79
+``sovite_txbf``        1.5      12        2,212 x 2,653   1,471.20 x 1,912.68  release-1.5,
+                                                                               commit 5aee05e
+``sovite_txbf16``      1.5      16        2,263 x 2,721   1,522.08 x 1,980.72  release-1.5,
+                                                                               commit 5aee05e
+``sovite_txbf16_140``  1.5      16        2,263 x 2,721   1,522.08 x 1,980.72  release-1.5,
+                                                                               commit 5aee05e
 =====================  =======  ========  ==============  ===================  ===============
 
 Release 1.2 lowers the core power of both chips by register clock gating in the
@@ -44,6 +48,267 @@ names another run. In the tables the column headed s5 gives the 12-element chip 
 the column headed ds2 the derivative. The 140 MHz grade has a section of its own
 (section The 140 MHz grade), and every other section describes the two 117.5 MHz
 chips only.
+
+
+Release 1.5 figures
+===================
+
+Release 1.5 lays every chip out again on its frozen outline, now with the spare
+clusters and revision pairs of section ECO guide placed before global placement.
+The release runs (run record release-1.5) built each chip from a clean clone of
+commit 5aee05e. All three ended SIGNOFF PASS with ``--release``, in func, shift and
+mbist at the slow, typical and fast corners, and the project's own checks then passed
+38 of 38 on the same builds. This section sets their figures beside those of the
+release 1.4 layouts, which are the layouts of runs s5, ds2 and gs1.
+
+The detailed sections that follow keep the figures of runs s5, ds2 and gs1, the
+layouts of releases 1.2 to 1.4, and their methods hold for release 1.5 too.
+Release 1.5's figures are in this section and in run record release-1.5. In the
+tables, the columns headed 12, 16 and 140 give release 1.5 of ``sovite_txbf``,
+``sovite_txbf16`` and ``sovite_txbf16_140``, and those headed s5, ds2 and gs1 the
+release 1.4 layout of the same chip. A dash marks a figure that the documents of
+release 1.4 do not give.
+
+Timing of release 1.5
+---------------------
+
+Slack in ns from the sign-off command, setup then hold. Every mode closes at every
+corner on all three chips, and no endpoint has negative slack.
+
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+Mode    Corner  12               s5               16               ds2              140              gs1
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+func    slow    +1.177 / +0.417  +1.356 / +0.409  +1.510 / +0.387  +1.543 / +0.348  +0.615 / +0.334  +0.614 / +0.280
+func    typ     +2.263 / +0.243  +2.412 / +0.225  +2.481 / +0.231  +2.469 / +0.214  +1.620 / +0.211  +1.734 / +0.170
+func    fast    +2.868 / +0.142  +2.976 / +0.107  +3.007 / +0.098  +3.009 / +0.119  +2.212 / +0.126  +2.312 / +0.102
+shift   slow    +2.067 / +0.350  +1.883 / +0.361  +2.013 / +0.342  +1.292 / +0.348  +1.847 / +0.332  +0.571 / +0.280
+shift   typ     +4.947 / +0.196  +4.837 / +0.205  +4.919 / +0.205  +4.510 / +0.206  +4.804 / +0.183  +4.110 / +0.170
+shift   fast    +6.421 / +0.100  +6.352 / +0.102  +6.401 / +0.096  +6.182 / +0.114  +6.325 / +0.077  +5.978 / +0.102
+mbist   slow    +1.177 / +0.417  +1.356 / +0.409  +1.510 / +0.387  +1.543 / +0.348  +0.615 / +0.334  +0.614 / +0.280
+mbist   typ     +2.263 / +0.243  +2.412 / +0.225  +2.481 / +0.231  +2.469 / +0.214  +1.620 / +0.211  +1.734 / +0.170
+mbist   fast    +2.868 / +0.142  +2.976 / +0.107  +3.007 / +0.098  +3.009 / +0.119  +2.212 / +0.126  +2.312 / +0.102
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+
+In func and mbist the worst setup at the slow corner is a register path on every
+chip: ``u_pkt_rx.mem_wr_sel[0]`` to ``u_elem_table.din_q[5]`` (29 stages) at 12
+elements, ``u_play.step_q[0]`` to ``u_play.phase_q[15][25]`` (45 stages) at 16, and
+``u_engine.u_cordic.iteration_q[0]`` to ``u_engine.u_cordic.z_q[16]`` (35 stages) in
+the grade. In shift the worst setup is still the strobe of ``elem_clk``, which gained
+0.18 to 1.28 ns. The least hold of all is +0.077 ns, in the grade in shift at the
+fast corner, on the two-stage path from ``gen_bank[4].u_bank.bist_addr_q[5]`` to
+``gen_bank[4].u_bank.addr_q[7]``. It is 25 ps less than in gs1.
+
+The worst enable of all clock gates (74 at 12 elements, 82 at 16) in each mode and
+corner, setup then hold in ns, from the gating slack script on the sign-off timing
+tables:
+
+======  ======  ================  ================  ================  ================  ================  ================
+Mode    Corner  12                s5                16                ds2               140               gs1
+======  ======  ================  ================  ================  ================  ================  ================
+func    slow    +1.479 / +0.935   +1.522 / +0.983   +2.030 / +0.949   +2.170 / +0.977   +0.736 / +0.946   +0.780 / +0.898
+func    typ     +4.148 / +0.560   +4.229 / +0.569   +4.532 / +0.561   +4.548 / +0.573   +3.119 / +0.560   +3.144 / +0.574
+func    fast    +5.649 / +0.344   +5.716 / +0.349   +5.932 / +0.343   +5.881 / +0.346   +4.491 / +0.344   +4.492 / +0.347
+shift   slow    +17.900 / +0.935  +20.371 / +0.983  +20.588 / +0.949  +21.185 / +0.977  +18.577 / +0.946  +17.874 / +0.898
+shift   typ     +22.613 / +0.560  +24.102 / +0.569  +24.272 / +0.561  +24.729 / +0.573  +23.062 / +0.560  +22.768 / +0.574
+shift   fast    +25.232 / +0.344  +26.216 / +0.349  +26.321 / +0.343  +26.627 / +0.346  +25.564 / +0.344  +25.480 / +0.347
+mbist   slow    +1.479 / +0.935   +1.522 / +0.983   +2.030 / +0.949   +2.170 / +0.977   +0.736 / +0.946   +0.780 / +0.898
+mbist   typ     +4.148 / +0.560   +4.229 / +0.569   +4.532 / +0.561   +4.548 / +0.573   +3.119 / +0.560   +3.144 / +0.574
+mbist   fast    +5.649 / +0.344   +5.716 / +0.349   +5.932 / +0.343   +5.881 / +0.346   +4.491 / +0.344   +4.492 / +0.347
+======  ======  ================  ================  ================  ================  ================  ================
+
+The tightest setup is the access gate enable of the element table at 12 and 140,
+and of ``gen_bank[3]`` at 16. The tightest hold is an integrator gate's enable
+(``gen_elem[5]``, ``gen_elem[7]`` and ``gen_elem[2]``) at the fast corner.
+
+The trigger is timed against ``core_clk`` with the board's window, in func and
+mbist alike. Slack in ns from the sign-off command's endpoint tables:
+
+============================  ======  ======  ======  ======  ======  ======
+Figure                        12      s5      16      ds2     140     gs1
+============================  ======  ======  ======  ======  ======  ======
+window (ns)                   4.25    4.25    4.25    4.25    3.57    3.57
+setup, slow                   +1.226  +1.438  +1.591  +1.543  +0.618  +0.741
+setup, typical                +2.263  -       +2.481  -       +1.620  +1.734
+setup, fast                   +2.868  +2.976  +3.007  +3.009  +2.212  +2.312
+hold, slow                    +0.976  -       +0.716  -       +0.905  +0.750
+hold, typical                 +0.583  -       +0.430  -       +0.545  +0.406
+hold, fast                    +0.387  -       +0.291  -       +0.359  +0.240
+hold, worse of slow and fast  +0.387  +0.314  +0.291  +0.271  +0.359  +0.240
+============================  ======  ======  ======  ======  ======  ======
+
+SRAM reads, by the method of section SRAM reads against one macro cycle, in func
+and mbist alike. The macro cycle is 8.26 ns at 117.5 MHz and 6.89 ns in the grade.
+
+=====================  ===============  =====  ===============  =====  ===============  ===============
+Figure                 12               s5     16               ds2    140              gs1
+=====================  ===============  =====  ===============  =====  ===============  ===============
+least margin (ns)      +1.509           -      +1.516           -      +0.144           +0.139
+its macro              ``gen_bank[2]``  -      ``gen_bank[5]``  -      ``gen_bank[1]``  ``gen_bank[1]``
+least read slack (ns)  +2.049           -      +2.067           -      +0.719           +0.829
+its macro              ``gen_bank[2]``  -      ``gen_bank[2]``  -      ``gen_bank[3]``  ``gen_bank[1]``
+=====================  ===============  =====  ===============  =====  ===============  ===============
+
+Clock tree of release 1.5
+-------------------------
+
+From the clock tree script on each final layout, by the method of section Clock
+tree. Skew and lead in ns, with the margin to the 0.2 ns target in parentheses.
+
+=====================  =============  =============  =============  =============  =============  =============
+Figure                 12             s5             16             ds2            140            gs1
+=====================  =============  =============  =============  =============  =============  =============
+worst branch, slow     0.160 (0.040)  0.191 (0.009)  0.137 (0.063)  0.171 (0.029)  0.151 (0.049)  0.152 (0.048)
+that branch            register tree  register tree  register tree  register tree  ``play.ring``  register tree
+worst pair, slow       0.183 (0.017)  0.197 (0.003)  0.132 (0.068)  0.195 (0.005)  0.123 (0.077)  0.164 (0.036)
+least SRAM lead, slow  1.011          1.070          1.000          1.019          0.973          1.110
+least SRAM lead, fast  0.386          0.450          0.388          0.432          0.382          0.450
+=====================  =============  =============  =============  =============  =============  =============
+
+Every branch and every judged pair of branches is within the target on all three
+chips. The worst pair is ``link_clk_mux`` to the register tree in shift at 12
+elements (s5: the register tree to ``rb_gate`` in func), the register tree to
+``mod_gate`` in func at 16 (ds2: ``link_clk_mux`` to the register tree in shift), and
+``engine.commit`` to ``window.window`` in func in the grade (gs1: ``engine.pass`` to
+``bank4.bist`` in shift). The least lead of a macro at the fast corner fell to
+0.382 to 0.388 ns, from 0.432 to 0.450 ns, and stays above the 0.35 ns that the
+specification asks for.
+
+Physical figures of release 1.5
+-------------------------------
+
+=====================  =======  =======  =======  =======  =======  =======
+Figure                 12       s5       16       ds2      140      gs1
+=====================  =======  =======  =======  =======  =======  =======
+utilization            56.6%    56.3%    56.6%    55.7%    56.6%    55.9%
+cells after synthesis  40,150   40,233   45,493   45,463   45,527   45,529
+of them logic          37,015   37,257   41,666   41,863   42,222   42,229
+cells placed           50,502   50,395   56,982   54,817   56,865   55,646
+spare cells            1,175    none     1,200    none     1,200    none
+spare clusters         47       none     48       none     48       none
+revision cells         8        none     8        none     8        none
+signal wire (mm)       2,933    2,927    3,256    3,150    3,210    3,276
+vias                   398,348  397,513  449,706  439,550  450,615  445,580
+=====================  =======  =======  =======  =======  =======  =======
+
+Utilization is cell and macro area over the core area after routing. The placed
+count is every standard cell besides fillers, with the spare and revision cells.
+Sign-off found each GDS DRC clean on the kit's main deck, with the 838 markers
+inside the pad cells apart, and LVS clean. The router left no violation, short or
+open, and no net is over an antenna rule. Of the release 1.5 GDS, only that of
+``sovite_txbf`` was checked with the kit's extra DRC rules, which found no marker
+outside the pad cells (run record extra-rules).
+
+Power and IR of release 1.5
+---------------------------
+
+Power on the workload at the typical corner in mW, from the sign-off command's power
+check, with the core power's saving against the first released layout of each
+117.5 MHz chip (53.61 mW in run s4 and 61.63 mW in run ds1).
+
+=============  =====  =====  =====  =====  =========  =========
+Figure (mW)    12     s5     16     ds2    140        gs1
+=============  =====  =====  =====  =====  =========  =========
+power          49.69  49.76  62.82  62.74  73.14      73.44
+pads           29.03  29.03  37.55  37.56  43.77      43.77
+core           20.66  20.72  25.27  25.18  29.37      29.66
+clock network  5.49   5.48   6.58   6.52   7.78       8.07
+sequential     12.18  12.17  15.19  15.18  17.55      17.59
+core saving    61.5%  61.3%  59.0%  59.1%  no target  no target
+=============  =====  =====  =====  =====  =========  =========
+
+Static IR drop by mode and rail, the func rows from the sign-off command and the
+shift and mbist rows from ``make ir-modes`` on the same layout:
+
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+Mode    Rail    12               s5               16               ds2              140              gs1
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+func    VDD     1.65 mV (0.14%)  1.70 mV (0.14%)  1.71 mV (0.14%)  1.73 mV (0.14%)  2.07 mV (0.17%)  2.14 mV (0.18%)
+func    VSS     1.28 mV (0.11%)  1.28 mV (0.11%)  1.65 mV (0.14%)  1.93 mV (0.16%)  2.00 mV (0.17%)  1.76 mV (0.15%)
+shift   VDD     3.35 mV (0.28%)  3.36 mV (0.28%)  3.54 mV (0.30%)  3.53 mV (0.29%)  3.57 mV (0.30%)  3.55 mV (0.30%)
+shift   VSS     3.24 mV (0.27%)  3.23 mV (0.27%)  3.57 mV (0.30%)  3.54 mV (0.30%)  3.57 mV (0.30%)  3.54 mV (0.30%)
+mbist   VDD     3.57 mV (0.30%)  3.96 mV (0.33%)  3.34 mV (0.28%)  3.23 mV (0.27%)  3.74 mV (0.31%)  3.96 mV (0.33%)
+mbist   VSS     2.66 mV (0.22%)  2.82 mV (0.24%)  3.06 mV (0.26%)  2.80 mV (0.23%)  3.31 mV (0.28%)  3.27 mV (0.27%)
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+
+Electromigration, the worst row of each mode as a share of its technology LEF
+limit, from ``make ir-em``. No row of any chip is over its limit, and the worst is a
+Metal1 rail in every case.
+
+=====  =====  =====  =====  =====  =====  =====
+Mode   12     s5     16     ds2    140    gs1
+=====  =====  =====  =====  =====  =====  =====
+func   13.7%  20.0%  13.3%  14.5%  16.8%  19.7%
+shift  35.0%  24.9%  33.7%  29.1%  27.9%  32.8%
+mbist  28.1%  26.1%  34.2%  27.5%  30.8%  36.5%
+=====  =====  =====  =====  =====  =====  =====
+
+Scan and production test of release 1.5
+---------------------------------------
+
+========================  ========  ========  ============  ============  ============  ============
+Figure                    12        s5        16            ds2           140           gs1
+========================  ========  ========  ============  ============  ============  ============
+chains                    8         8         8             8             8             8
+flops on the chains       7,655     7,655     8,683         8,683         8,683         8,683
+longest, shortest         957, 956  957, 956  1,086, 1,085  1,086, 1,085  1,086, 1,085  1,086, 1,085
+spread (limit 2%)         0.10%     0.10%     0.09%         0.09%         0.09%         0.09%
+spare flops, on no chain  94        none      96            none          96            none
+bits checked a chain      1,946     1,946     2,204         2,204         2,204         2,204
+========================  ========  ========  ============  ============  ============  ============
+
+The shift simulation passed every chain of each final netlist from three random
+start states. The spare flops sit on no chain, with their clock, scan enable and
+data tied low and their reset tied high, as the floorplan check requires.
+
+The production test comes from each chip's fault report, by the protocol of
+section Production test. The spare cells add their faults to every count, and all
+of them are tied or unused (TI or UU), so the fault coverage is about two points
+below that of release 1.4 while the test coverage rose a little. The eight revision
+cells add 16 faults, 4 of them detected. The pattern simulation at the pins, the
+sample of injected faults and the proof of 20 sampled redundant faults passed on
+all three chips.
+
+===========================  =======  =======  =======  =======  =======  =======
+Figure                       12       s5       16       ds2      140      gs1
+===========================  =======  =======  =======  =======  =======  =======
+test coverage, collapsed     99.02%   98.95%   99.10%   99.03%   99.09%   99.03%
+fault coverage, collapsed    93.37%   95.35%   93.44%   95.22%   93.43%   95.22%
+faults, collapsed            232,943  229,804  262,205  256,532  262,442  257,926
+of them the spare cells'     4,794    none     4,896    none     4,896    none
+scan patterns                1,557    1,495    1,648    1,584    1,670    1,646
+scan test time (ms)          59.8     57.4     71.8     69.0     72.8     71.7
+chain test (cycles)          1,930    1,930    2,188    2,188    2,188    2,188
+functional pattern (cycles)  29,750   29,750   33,215   33,215   33,221   33,227
+tester period (ns)           8.51     8.51     8.51     8.51     7.5      7.14
+===========================  =======  =======  =======  =======  =======  =======
+
+Each output group of the functional pattern is strobed inside its own window, in ns
+from the start of the launching cycle, from the strobe table of ``make atpg``, which
+the STIL header repeats. The 1.4 columns are the strobe table of section Production
+test, which gives no figures for ``sovite_txbf16``. Every strobe falls in the cycle
+after the launching one. The least period is the shortest tester period at which
+every group keeps its 0.5 ns margins. On its release 1.5 layout the grade would allow 6.93 ns, below its
+own 7.14 ns, but its functional pattern still runs at 7.5 ns.
+
+===================  ============  ================  ===========  ================  ===========
+Chip, tester period  Group         Window, 1.5       Strobe, 1.5  Window, 1.4       Strobe, 1.4
+===================  ============  ================  ===========  ================  ===========
+12, 8.51             elem_out      6.908 to 10.810   0.35         7.389 to 10.725   0.55
+12, 8.51             elem_clk      11.710 to 15.293  4.99         11.820 to 15.251  5.03
+12, 8.51             rb_clk        7.556 to 10.967   0.75         7.724 to 10.938   0.82
+12, 8.51             rb_data       8.806 to 11.124   1.46         9.236 to 11.156   1.69
+12, 8.51             least period  7.20                           7.59
+16, 8.51             elem_out      7.496 to 10.809   0.64         -                 -
+16, 8.51             elem_clk      11.763 to 15.305  5.02         -                 -
+16, 8.51             rb_clk        7.596 to 10.930   0.75         -                 -
+16, 8.51             rb_data       8.893 to 11.154   1.51         -                 -
+16, 8.51             least period  7.25                           -
+140, 7.5             elem_out      6.934 to 9.806    0.87         7.442 to 9.846    1.14
+140, 7.5             elem_clk      11.424 to 13.846  5.14         12.634 to 13.943  5.79
+140, 7.5             rb_clk        7.812 to 10.076   1.44         7.859 to 9.954    1.41
+140, 7.5             rb_data       8.536 to 10.114   1.83         8.855 to 10.067   1.96
+140, 7.5             least period  6.93                           7.29
+===================  ============  ================  ===========  ================  ===========
 
 
 Timing per mode and corner

@@ -19,9 +19,9 @@ a second speed grade:
 
 | Chip | Elements | Core clock | Rate per element | Chips for 256 elements | Die | Power on the workload |
 |---|---|---|---|---|---|---|
-| `sovite_txbf` | 12 | 117.5 MHz | 9.79 MS/s | 22 | 2,212 x 2,653 um | 49.8 mW, 20.7 mW of it in the core |
-| `sovite_txbf16` | 16 | 117.5 MHz | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.7 mW, 25.2 mW of it in the core |
-| `sovite_txbf16_140` | 16 | 140 MHz | 8.75 MS/s | 16 | 2,263 x 2,721 um | 73.4 mW, 29.7 mW of it in the core |
+| `sovite_txbf` | 12 | 117.5 MHz | 9.79 MS/s | 22 | 2,212 x 2,653 um | 49.7 mW, 20.7 mW of it in the core |
+| `sovite_txbf16` | 16 | 117.5 MHz | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.8 mW, 25.3 mW of it in the core |
+| `sovite_txbf16_140` | 16 | 140 MHz | 8.75 MS/s | 16 | 2,263 x 2,721 um | 73.1 mW, 29.4 mW of it in the core |
 
 This is release 1.5. It makes every chip fixable by a change of the metal and via
 masks alone. Each chip now holds spare cell clusters (47 on `sovite_txbf`, 48 on
@@ -56,43 +56,45 @@ The 117.5 MHz chips' layouts are in `doc/layout.png` and `doc/layout-sovite_txbf
 ## Targets and results
 
 The three chips are held to the same targets, the grade at its own clock and
-trigger window. Figures of the 117.5 MHz chips come from the closing sign-off runs
-of release 1.2, s5 for `sovite_txbf` and ds2 for `sovite_txbf16` (run record
-release-1.2), each a whole sign-off from a clean clone of commit 8006a30 that
-ended SIGNOFF PASS and recorded its figures into `runs/signoff.csv`. Release 1.3
-rebuilds both bit-identical. Figures of `sovite_txbf16_140` come from its closing
-run gs1 (run record speed-1.3), a whole sign-off from a clean clone of commit
-f4f4d79 that ended SIGNOFF PASS and recorded its figures, and from the release run
-of release 1.3 (run record release-1.3) for the project's own checks. Each figure
-comes from the project's own checks on the same layouts where the row names no
-other source.
+trigger window. The figures come from the release runs of release 1.5 (run record
+release-1.5), one for each chip, each a whole sign-off from a clean clone of commit
+5aee05e on the chip's new layout with its spare clusters and revision pairs. Every
+run ended SIGNOFF PASS with `--release`, and the project's own checks then passed
+on the same build, 38 of 38. Each figure comes from those own checks where the row
+names no other source. `doc/handoff.rst` (section Release 1.5 figures) sets these
+figures beside those of the release 1.4 layouts, runs s5, ds2 and gs1.
 
-| Target (specification) | `sovite_txbf16_140` (run gs1) | `sovite_txbf16` (run ds2) | `sovite_txbf` (run s5) |
+| Target (specification) | `sovite_txbf16_140` (release 1.5) | `sovite_txbf16` (release 1.5) | `sovite_txbf` (release 1.5) |
 |---|---|---|---|
-| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | 140 MHz: setup +0.614 ns (func and mbist), +1.734 ns at typical | setup +1.543 ns (func and mbist), +2.469 ns at typical | setup +1.356 ns (func and mbist), +2.412 ns at typical |
-| Hold at the fast corner, uncertainty 50 ps | +0.102 ns (func, mbist and shift) | +0.119 ns (func and mbist), +0.114 ns (shift) | +0.107 ns (func and mbist), +0.102 ns (shift) |
-| Clock gate enables, setup and hold in every mode and corner | setup +0.780 ns, hold +0.347 ns (worst) | setup +2.170 ns, hold +0.346 ns (worst) | setup +1.522 ns, hold +0.349 ns (worst) |
-| Scan shift at 25 MHz | setup +0.571 ns (the forwarded `elem_clk` pad), hold +0.102 ns | setup +1.292 ns, hold +0.114 ns | setup +1.883 ns, hold +0.102 ns |
-| Link 50 MHz, input delay 9 ns | setup +1.068 ns, hold +0.645 ns | setup +2.249 ns, hold +0.607 ns | setup +4.018 ns, hold +0.570 ns |
-| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | against 70 MHz: setup +2.853 ns, hold +0.889 ns; with the bond pad +2.882 ns and +0.788 ns | setup +4.806 ns, hold +2.083 ns; with the 0.143 pF bond pad +4.834 ns and +1.982 ns | setup +4.215 ns, hold +2.541 ns; with the bond pad +4.295 ns and +2.439 ns |
-| Readback, 27 ns into 10 pF against core_clk / 8 | setup +13.810 ns, hold +13.195 ns; with the bond pad +13.808 ns and +13.191 ns | setup +22.363 ns, hold +15.568 ns; with the bond pad +22.361 ns and +15.563 ns | setup +21.584 ns, hold +16.339 ns; with the bond pad +21.582 ns and +16.336 ns |
-| Latency, synchronized trigger to element 0's first bit, at most 17 cycles, equal on every ping | 15 cycles on every ping, 32 trigger phases; trigger window 3.57 ns: setup +0.741 ns, hold +0.240 ns | 15 cycles on every ping, 32 trigger phases | 15 cycles on every ping, 32 trigger phases |
+| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | 140 MHz: setup +0.615 ns (func and mbist), +1.620 ns at typical | setup +1.510 ns (func and mbist), +2.481 ns at typical | setup +1.177 ns (func and mbist), +2.263 ns at typical |
+| Hold at the fast corner, uncertainty 50 ps | +0.126 ns (func and mbist), +0.077 ns (shift) | +0.098 ns (func and mbist), +0.096 ns (shift) | +0.142 ns (func and mbist), +0.100 ns (shift) |
+| Clock gate enables, setup and hold in every mode and corner | setup +0.736 ns, hold +0.344 ns (worst) | setup +2.030 ns, hold +0.343 ns (worst) | setup +1.479 ns, hold +0.344 ns (worst) |
+| Scan shift at 25 MHz | setup +1.847 ns (the forwarded `elem_clk` pad), hold +0.077 ns | setup +2.013 ns (`elem_clk`), hold +0.096 ns | setup +2.067 ns (`elem_clk`), hold +0.100 ns |
+| Link 50 MHz, input delay 9 ns | setup +2.542 ns, hold +0.636 ns | setup +2.511 ns, hold +0.473 ns | setup +2.593 ns, hold +0.589 ns |
+| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | against 70 MHz: setup +2.742 ns, hold +1.866 ns; with the bond pad +2.770 ns and +1.764 ns | setup +4.097 ns, hold +2.713 ns; with the 0.143 pF bond pad +4.177 ns and +2.612 ns | setup +4.646 ns, hold +2.773 ns; with the bond pad +4.726 ns and +2.671 ns |
+| Readback, 27 ns into 10 pF against core_clk / 8 | setup +14.199 ns, hold +13.290 ns; with the bond pad +14.197 ns and +13.286 ns | setup +21.824 ns, hold +16.298 ns; with the bond pad +21.822 ns and +16.294 ns | setup +21.860 ns, hold +16.169 ns; with the bond pad +21.858 ns and +16.165 ns |
+| Latency, synchronized trigger to element 0's first bit, at most 17 cycles, equal on every ping | 15 cycles on every ping, 32 trigger phases; trigger window 3.57 ns: setup +0.618 ns, hold +0.359 ns | 15 cycles on every ping, 32 trigger phases | 15 cycles on every ping, 32 trigger phases |
 | Per-element rate at least 7.34 MS/s | 8.75 MS/s (140 MHz / 16), goal 8.75 MS/s | 7.34 MS/s (117.5 MHz / 16) | 9.79 MS/s (117.5 MHz / 12) |
 | Next sector's delay set within 128 cycles | 116 cycles | 116 cycles | 100 cycles |
 | MBIST of all nine macros within 12,000 cycles | 10,260 cycles at 140 MHz, one stuck bit in each macro fails only that macro | 10,260 cycles, one stuck bit in each macro fails only that macro | 10,260 cycles, the same |
-| Full scan in 8 chains balanced within 2% | 1,085 to 1,086 flops (0.09%), shifted at the pins on the final netlist | 1,085 to 1,086 flops (0.09%), shifted at the pins on the final netlist | 956 to 957 flops (0.10%), the same |
-| Static IR drop within 3% per rail | worst 0.33% (VDD, mbist); func 0.18% VDD, 0.15% VSS; shift 0.30% VDD, 0.30% VSS | worst 0.29% (VSS, shift); func 0.14% VDD, 0.16% VSS; mbist 0.27% VDD, 0.23% VSS | worst 0.33% (VDD, mbist); func 0.14% VDD, 0.11% VSS; shift 0.28% VDD, 0.27% VSS |
-| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 37% (mbist) | no row over its limit in any mode; worst a Metal1 rail at 29% (shift) | no row over its limit; worst a Metal1 rail at 26% (mbist) |
+| Full scan in 8 chains balanced within 2% | 1,085 to 1,086 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 1,085 to 1,086 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 956 to 957 flops (0.10%), 94 spare flops off every chain, the same |
+| Static IR drop within 3% per rail | worst 0.31% (VDD, mbist); func 0.17% VDD, 0.17% VSS; shift 0.30% VDD, 0.30% VSS | worst 0.30% (VSS, shift); func 0.14% VDD, 0.14% VSS; mbist 0.28% VDD, 0.26% VSS | worst 0.30% (VDD, mbist); func 0.14% VDD, 0.11% VSS; shift 0.28% VDD, 0.27% VSS |
+| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 30.8% (mbist) | no row over its limit in any mode; worst a Metal1 rail at 34.2% (mbist) | no row over its limit in any mode; worst a Metal1 rail at 35.0% (shift) |
 | Nothing added on the functional SRAM pins, read data registered at once | no cell between any access register and its pin | the same | the same |
 | TopMetal2 spacing (TM2.bR) | no pair of wide lines closer than 5 um over 50 um | the same | the same |
-| DRC and LVS clean | DRC clean (main deck, and the extra rules, run record extra-rules), LVS clean | DRC clean (main deck, and the extra rules on release 1.2's GDS), LVS clean | the same |
-| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.152 ns (48 ps margin), worst pair 0.164 ns (36 ps margin), SRAM lead at least 0.450 ns (fast) | worst branch 0.171 ns, worst pair of branches 0.195 ns (shift), SRAM lead at least 0.432 ns (fast) | worst branch 0.191 ns, worst pair 0.197 ns, SRAM lead at least 0.450 ns (fast) |
-| About 32,000 cells (46,000 planned at 16 elements) | 45,529 cells (42,229 logic), ceiling 92,000 | 45,463 cells (41,863 logic) | 40,233 cells (37,257 logic), NUM_ELEM 12 the nearest to 32,000 |
-| Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 55.9% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 55.7% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.3% after routing; die 5,868,436 um2 |
-| Production test: stuck-at test coverage at least 95% (release 1.4) | 99.03% (fault coverage 95.22%), 1,646 scan patterns, 71.7 ms; run at140 and the release 1.4 run | 99.03% (fault coverage 95.22%), 1,584 scan patterns, 69.0 ms; run at16 and the release 1.4 run | 98.95% (fault coverage 95.35%), 1,495 scan patterns, 57.4 ms; run at12 and the release 1.4 run |
-| Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.66 mW, 18% over `sovite_txbf16` at a 19% faster clock | 25.18 mW against 61.63 mW (run ds1), 59% less | 20.72 mW against 53.61 mW (run s4), 61% less |
+| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.5 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.5 (last clean on release 1.2's GDS) | DRC clean on the main deck and the extra rules (run record extra-rules), LVS clean |
+| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.151 ns (49 ps margin), worst pair 0.123 ns (77 ps margin), SRAM lead at least 0.382 ns (fast) | worst branch 0.137 ns (63 ps margin), worst pair 0.132 ns (68 ps margin), SRAM lead at least 0.388 ns (fast) | worst branch 0.160 ns (40 ps margin), worst pair 0.183 ns (17 ps margin), SRAM lead at least 0.386 ns (fast) |
+| About 32,000 cells (46,000 planned at 16 elements) | 45,527 cells (42,222 logic), ceiling 92,000; 1,200 spare cells besides | 45,493 cells (41,666 logic); 1,200 spare cells besides | 40,150 cells (37,015 logic), NUM_ELEM 12 the nearest to 32,000; 1,175 spare cells besides |
+| Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 56.6% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 56.6% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.6% after routing; die 5,868,436 um2 |
+| Production test: stuck-at test coverage at least 95% (release 1.4) | 99.09% (fault coverage 93.43%), 1,670 scan patterns, 72.8 ms | 99.10% (fault coverage 93.44%), 1,648 scan patterns, 71.8 ms | 99.02% (fault coverage 93.37%), 1,557 scan patterns, 59.8 ms |
+| Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.37 mW, 16% over `sovite_txbf16` at a 19% faster clock | 25.27 mW against 61.63 mW (run ds1), 59.0% less | 20.66 mW against 53.61 mW (run s4), 61.5% less |
 
-Power on the workload, before and after gating (run record power-1.2), and of the grade:
+Fault coverage counts the spare cells' faults, which are all tied or unused (4,794
+on `sovite_txbf` and 4,896 on each 16-element chip), so it is about two points below that of release 1.4
+while the test coverage is not.
+
+Power on the workload, before and after gating (run record power-1.2), of the
+grade, and of the release 1.5 layouts:
 
 | Run | Power | Pads | Core | Clock network | Sequential |
 |---|---|---|---|---|---|
@@ -101,12 +103,16 @@ Power on the workload, before and after gating (run record power-1.2), and of th
 | ds1 (`sovite_txbf16`, release 1.1) | 99.18 mW | 37.55 mW | 61.63 mW | 17.06 mW | 41.00 mW |
 | ds2 (`sovite_txbf16`, release 1.2) | 62.74 mW | 37.56 mW | 25.18 mW | 6.52 mW | 15.18 mW |
 | gs1 (`sovite_txbf16_140`, release 1.3) | 73.44 mW | 43.77 mW | 29.66 mW | 8.07 mW | 17.59 mW |
+| release-1.5 (`sovite_txbf`) | 49.69 mW | 29.03 mW | 20.66 mW | 5.49 mW | 12.18 mW |
+| release-1.5 (`sovite_txbf16`) | 62.82 mW | 37.55 mW | 25.27 mW | 6.58 mW | 15.19 mW |
+| release-1.5 (`sovite_txbf16_140`) | 73.14 mW | 43.77 mW | 29.37 mW | 7.78 mW | 17.55 mW |
 
 ## Status
 
 All three chips are signed off in release 1.5. The release runs
 (`runs/release-1.5.rst`) rebuilt each chip from a clean clone of the release commit
-5aee05e and @VERDICTS@, and wrote each chip's hand-off with its STIL files, fault
+5aee05e and ended SIGNOFF PASS with `--release` in func, shift and mbist at the
+slow, typical and fast corners (29 passed), with all 38 own checks passing, and wrote each chip's hand-off with its STIL files, fault
 report and ECO guide. `signoff/pending` is empty. The layouts are new in this
 release (run record spares-1.5): each chip holds its spare clusters and revision
 pairs at the sites of `spares/spares.txt`, every stage compares them with the list,
@@ -144,18 +150,19 @@ restructured CORDIC step and accumulator, proved equal to the released RTL, lost
 slack in layout and were not taken, so the RTL is that of release 1.2.
 
 Clock tree margins to the 0.2 ns skew target, on sign-off's extraction at the slow
-corner:
+corner, in the release 1.5 runs:
 
 | Chip | Worst branch | Worst pair of branches | What limits it |
 |---|---|---|---|
-| `sovite_txbf` (s5) | 0.191 ns (9 ps) | 0.197 ns (3 ps), register tree to `rb_gate` | the readback gate's branch captures 0.197 ns before the register tree launches (func) |
-| `sovite_txbf16` (ds2) | 0.171 ns (29 ps) | 0.195 ns (5 ps), `link_clk_mux` to register tree in shift | the link branch behind the test clock mux launches 0.195 ns after the register tree captures (shift) |
-| `sovite_txbf16_140` (gs1) | 0.152 ns (48 ps), register tree | 0.164 ns (36 ps), `engine.pass` to `bank4.bist` in shift | the register tree's leaves, which the ECO steps bring to within 0.07 ns of the median only where a whole leaf is early or late |
+| `sovite_txbf` | 0.160 ns (40 ps), register tree (func) | 0.183 ns (17 ps), `link_clk_mux` to register tree (shift) | the link branch behind the test clock mux against the register tree's capture in shift |
+| `sovite_txbf16` | 0.137 ns (63 ps), register tree (func) | 0.132 ns (68 ps), register tree to `mod_gate` (func) | the register tree's leaves; the modulator branch, which missed the target before the late-leaf sizing (run record spares-1.5) |
+| `sovite_txbf16_140` | 0.151 ns (49 ps), `play.ring` (func) | 0.123 ns (77 ps), `engine.commit` to `window.window` (func) | the playback ring's branch within itself |
 
 What was not run, or is open:
 - The kit's extra DRC rules are not part of sign-off at this size
   (`[decks] extra_rules = false`). They ran on their own on the GDS of every
-  release up to 1.3 (`runs/extra-rules.rst`); on release 1.5 @EXTRA@.
+  release up to 1.3 (`runs/extra-rules.rst`); on release 1.5 they passed on the 12-element chip's GDS and were not run on the
+  16-element chips' (`runs/extra-rules.rst`).
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
 - The production test covers stuck-at faults only: no transition faults, IDDQ or
@@ -184,8 +191,9 @@ What was not run, or is open:
 - The grade's sign-off assumes a board that delivers the trigger within its 3.57 ns
   window; the released chips' board does not (Sovite-TXBF integration notes).
 
-Mutants are caught at 87% and 90% over all modules and 85% in control logic at 12
-and 16 elements, at both 16-element clocks. Each survivor, and why the locked bench
+Mutants are caught at 87% over all modules (26 of 30) and 85% in control logic
+(17 of 20) on each chip in the release 1.5 runs, with the REVISION testbench beside
+the locked one. Each survivor of the earlier releases, and why the locked bench
 cannot see it, is listed in `runs/mutants.rst`.
 
 The RTL was frozen at commit b50a2c4 for release 1.0. It changed at commit
