@@ -63,3 +63,31 @@ Chip                   Least branch margin                         Least pair ma
 
 Setup and hold did not move by more than 1 ps. Run l2 is the release 1.5 layout of
 every chip.
+
+Before and after
+----------------
+
+Sign-off figures of the release 1.4 layouts (runs s5, ds2, gs1) against the release
+runs of run l2's layouts (run record release-1.5, commit 5aee05e). The hand-off
+results (section Release 1.5 figures) give every mode, corner and port group.
+
+===============================  ================  ================  ================
+Figure                           sovite_txbf       sovite_txbf16     sovite_txbf16_140
+===============================  ================  ================  ================
+Worst setup, all modes (ns)      +1.356 / +1.177   +1.292 / +1.510   +0.571 / +0.615
+Worst hold, all modes (ns)       +0.102 / +0.100   +0.114 / +0.096   +0.102 / +0.077
+Worst clock tree branch (ns)     0.191 / 0.160     0.171 / 0.137     0.152 / 0.151
+Worst pair of branches (ns)      0.197 / 0.183     0.195 / 0.132     0.164 / 0.123
+Utilization after routing        56.3% / 56.6%     55.7% / 56.6%     55.9% / 56.6%
+Power on the workload (mW)       49.76 / 49.69     62.74 / 62.82     73.44 / 73.14
+Core power (mW)                  20.72 / 20.66     25.18 / 25.27     29.66 / 29.37
+Core power below release 1.0     61.3% / 61.5%     59.1% / 59.0%     no target
+===============================  ================  ================  ================
+
+The clusters cost 0.3 to 0.9 points of utilization and 0.2 ns of setup on the
+12-element chip, whose worst path lost room beside a cluster, while the 16-element
+chips gained setup, since their layouts moved by more than the clusters. The least
+hold of the grade fell by 25 ps to +0.077 ns in shift at the fast corner, with the
+flow's 0.05 ns hold margin spent. The release 1.2 power target (core power at least
+20% below the release 1.0 layout's) still holds on both 117.5 MHz chips. IR drop
+stayed within 0.33% on every rail and mode, and electromigration within its limits.
