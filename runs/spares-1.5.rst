@@ -84,10 +84,9 @@ Core power (mW)                  20.72 / 20.66     25.18 / 25.27     29.66 / 29.
 Core power below release 1.0     61.3% / 61.5%     59.1% / 59.0%     no target
 ===============================  ================  ================  ================
 
-The clusters cost 0.3 to 0.9 points of utilization and 0.2 ns of setup on the
-12-element chip, whose worst path lost room beside a cluster, while the 16-element
-chips gained setup, since their layouts moved by more than the clusters. The least
-hold of the grade fell by 25 ps to +0.077 ns in shift at the fast corner, with the
-flow's 0.05 ns hold margin spent. The release 1.2 power target (core power at least
+The clusters cost 0.3 to 0.9 points of utilization. Setup fell by 0.18 ns on the
+12-element chip and rose on the 16-element chips, and the least hold of the grade
+fell by 25 ps to +0.077 ns in shift at the fast corner. The paths behind these
+moves were not traced one by one; every figure stays inside its limit. The release 1.2 power target (core power at least
 20% below the release 1.0 layout's) still holds on both 117.5 MHz chips. IR drop
 stayed within 0.33% on every rail and mode, and electromigration within its limits.
