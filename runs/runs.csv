@@ -61,3 +61,6 @@ l1,final,16-element spare netlist at 7.14 ns (48 clusters),0.54,0.00,0.103,0,0,3
 l2,final,spare netlist (47 clusters),1.11,0.00,0.101,0,0,2.814,0.884,2,sovite_txbf with late-leaf sizing: 3 buffers sized up; clock tree +0.050 ns branch and +0.027 ns pair margin; release 1.5 layout
 l2,final,16-element spare netlist (48 clusters),1.45,0.00,0.102,0,0,3.015,0.999,2,sovite_txbf16 with late-leaf sizing: 6 buffers sized up; clock tree +0.044 ns branch and +0.071 ns pair margin; release 1.5 layout
 rev1,eco,16-element ECO netlist (metal revision 1),1.51,0.00,0.096,0,0,3.015,0.999,40,sovite_txbf16 metal-only ECO on the l2 layout: SIGNOFF PASS (30 passed) with the frozen check; 0 cells added/removed/resized/moved; 6 nets rerouted; REVISION 0x0211
+release-1.5,signoff,spare netlist (47 clusters),1.18,0.00,0.100,0,0,2.814,0.884,121,sovite_txbf from a clean clone of 5aee05e: make signoff with --release PASS and 38 own checks pass (make atpg: 99.02% test coverage); REVISION 0x0110; layout bit-identical to l2; hand-off with ECO guide written
+release-1.5,signoff,16-element spare netlist (48 clusters),1.51,0.00,0.096,0,0,3.015,0.999,141,sovite_txbf16 from a clean clone of 5aee05e: make signoff with --release PASS and 38 own checks pass (make atpg: 99.10% test coverage); REVISION 0x0210; layout bit-identical to l2; hand-off with ECO guide written
+release-1.5,signoff,16-element spare netlist at 7.14 ns (48 clusters),0.62,0.00,0.077,0,0,3.015,0.997,141,sovite_txbf16_140 from a clean clone of 5aee05e: make signoff with --release PASS and 38 own checks pass (make atpg: 99.09% test coverage); REVISION 0x0310; layout bit-identical to l2; hand-off with ECO guide written
