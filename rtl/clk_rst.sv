@@ -16,6 +16,7 @@ module clk_rst (
   input  logic phase_restart,
 
   output logic core_rst_n,
+  output logic write_clear,
   output logic link_rst_n,
   output logic link_clk,
 
@@ -43,6 +44,20 @@ module clk_rst (
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // write path clear
+  // A memory write in flight must finish through a reset, so the registers that carry
+  // it are cleared synchronously once the core domain has been in reset for eight
+  // cycles, and run again one cycle after its release. Eight cycles cover the four
+  // words, the wrapper's access register and the macro's write edge with two to
+  // spare, and the shortest reset lasts over twenty.
+  logic [7:0] write_hold_q;
+
+  always_ff @(posedge core_clk) begin
+    write_hold_q <= {write_hold_q[6:0], core_rst_n};
+  end
+
+  assign write_clear = ~write_hold_q[0] & ~write_hold_q[7];
 
   reset_sync u_link_reset_sync (
     .clk       (link_clk),

@@ -6,10 +6,13 @@
 // a buffer indexed by position, and one cycle after the last byte the packet is
 // either dispatched as a set of output pulses or counted as a CRC error. A WAVE
 // packet is written out as four one-word pulses from its own copy of select and
-// address, so the next packet can arrive meanwhile. The unit never stalls.
+// address, so the next packet can arrive meanwhile. Those word registers are
+// cleared only by write_clear, so a reset after the check cycle lets the four
+// writes finish. The unit never stalls.
 module pkt_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        write_clear,
   input  logic        scan_en,
 
   input  logic        rx_valid,
@@ -27,6 +30,8 @@ module pkt_rx (
   output logic [15:0] sector_wr_step,
   output logic [15:0] sector_wr_length,
 
+  output logic        mem_wr_start,
+  output logic [3:0]  mem_wr_start_sel,
   output logic        mem_wr_en,
   output logic [3:0]  mem_wr_sel,
   output logic [8:0]  mem_wr_addr,
@@ -281,8 +286,12 @@ module pkt_rx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The check cycle starts the burst and takes the write permission at the same edge.
+  assign mem_wr_start     = wave_go;
+  assign mem_wr_start_sel = check_select_q;
+
+  always_ff @(posedge clk) begin
+    if (write_clear) begin
       wave_busy_q <= 1'b0;
       mem_wr_en   <= 1'b0;
     end else begin
@@ -312,8 +321,8 @@ module pkt_rx (
     .gated_clk   (wave_clk)
   );
 
-  always_ff @(posedge wave_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge wave_clk) begin
+    if (write_clear) begin
       wave_word_q   <= '0;
       wave_table_q  <= 1'b0;
       wave_select_q <= '0;

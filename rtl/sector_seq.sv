@@ -11,6 +11,7 @@ module sector_seq
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   write_clear,
   input  logic                   scan_en,
 
   input  logic                   trig,
@@ -24,6 +25,8 @@ module sector_seq
   input  logic             [4:0] sector_rd_addr,
   output logic            [15:0] sector_rd_data,
 
+  input  logic                   mem_wr_start,
+  input  logic             [3:0] mem_wr_start_sel,
   input  logic                   mem_wr_en,
   input  logic             [3:0] mem_wr_sel,
   output logic [NUM_SECTORS-1:0] bank_wr_en,
@@ -131,10 +134,7 @@ module sector_seq
   logic                   bank_write;
   logic                   table_write;
   logic                   memory_write_ok;
-  logic                   memory_burst_q;
   logic                   memory_burst_ok_q;
-  logic                   memory_first;
-  logic                   memory_permit;
 
   for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_lock
     assign sector_locked[s] = (state_q != PING_IDLE) && (4'(s) < ping_count_q);
@@ -144,27 +144,25 @@ module sector_seq
   assign bank_write = mem_wr_en && mem_wr_sel < 4'(NUM_SECTORS);
   assign table_write = mem_wr_en && mem_wr_sel == 4'(NUM_SECTORS);
 
-  // A WAVE packet arrives as four write pulses in a row. The first one decides
-  // for all four, so a packet is never split by a lock that changes under it.
-  assign memory_write_ok = !mbist_active && (table_write ? state_q == PING_IDLE : !sector_locked[mem_wr_sel[2:0]]);
-  assign memory_first = mem_wr_en && !memory_burst_q;
-  assign memory_permit = memory_first ? memory_write_ok : memory_burst_ok_q;
+  // A WAVE packet's four word pulses follow its check cycle, which decides for all
+  // four, so a lock that changes under the packet never splits it. The decision is
+  // kept through a reset, like the words, until write_clear.
+  assign memory_write_ok = !mbist_active && (mem_wr_start_sel == 4'(NUM_SECTORS) ? state_q == PING_IDLE
+                                                                                 : !sector_locked[mem_wr_start_sel[2:0]]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      memory_burst_q <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (write_clear) begin
       memory_burst_ok_q <= 1'b0;
-    end else begin
-      memory_burst_q <= mem_wr_en;
-      memory_burst_ok_q <= memory_permit;
+    end else if (mem_wr_start) begin
+      memory_burst_ok_q <= memory_write_ok;
     end
   end
 
   for (genvar s = 0; s < NUM_SECTORS; s++) begin : gen_bank_write
-    assign bank_wr_en[s] = bank_write && memory_permit && mem_wr_sel[2:0] == 3'(s);
+    assign bank_wr_en[s] = bank_write && memory_burst_ok_q && mem_wr_sel[2:0] == 3'(s);
   end
 
-  assign table_wr_en = table_write && memory_permit;
+  assign table_wr_en = table_write && memory_burst_ok_q;
 
   // sector table
   logic [15:0] entry_fire [NUM_SECTORS];
@@ -483,7 +481,7 @@ module sector_seq
       // events
       mbist_start <= mbist_accept;
       ev_mbist_refused <= mbist_start_req && !abort_req && !mbist_accept;
-      ev_write_refused <= (sector_wr_en && !sector_write_ok) || (memory_first && !memory_write_ok);
+      ev_write_refused <= (sector_wr_en && !sector_write_ok) || (mem_wr_start && !memory_write_ok);
       ev_trigger_ignored <= trig_event && !trigger_accept;
       ev_arm_refused <= arm_req && !abort_req && !arm_begin;
 

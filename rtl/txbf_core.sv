@@ -26,6 +26,7 @@ module txbf_core
 
   // clocks and resets
   logic core_rst_n;
+  logic write_clear;
   logic link_rst_n;
   logic link_domain_clk;
   logic mod_clk;
@@ -41,6 +42,7 @@ module txbf_core
     .scan_en       (scan_en),
     .phase_restart (phase_restart),
     .core_rst_n    (core_rst_n),
+    .write_clear   (write_clear),
     .link_rst_n    (link_rst_n),
     .link_clk      (link_domain_clk),
     .mod_clk       (mod_clk),
@@ -79,6 +81,8 @@ module txbf_core
   logic [15:0] sector_wr_angle;
   logic [15:0] sector_wr_step;
   logic [15:0] sector_wr_length;
+  logic        mem_wr_start;
+  logic  [3:0] mem_wr_start_sel;
   logic        mem_wr_en;
   logic  [3:0] mem_wr_sel;
   logic  [8:0] mem_wr_addr;
@@ -98,6 +102,7 @@ module txbf_core
   pkt_rx u_pkt_rx (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .write_clear      (write_clear),
     .scan_en          (scan_en),
     .rx_valid         (rx_valid),
     .rx_start         (rx_start),
@@ -111,6 +116,8 @@ module txbf_core
     .sector_wr_angle  (sector_wr_angle),
     .sector_wr_step   (sector_wr_step),
     .sector_wr_length (sector_wr_length),
+    .mem_wr_start     (mem_wr_start),
+    .mem_wr_start_sel (mem_wr_start_sel),
     .mem_wr_en        (mem_wr_en),
     .mem_wr_sel       (mem_wr_sel),
     .mem_wr_addr      (mem_wr_addr),
@@ -225,6 +232,7 @@ module txbf_core
   sector_seq u_seq (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .write_clear        (write_clear),
     .scan_en            (scan_en),
     .trig               (trig),
     .sector_wr_en       (sector_wr_en),
@@ -235,6 +243,8 @@ module txbf_core
     .sector_wr_length   (sector_wr_length),
     .sector_rd_addr     (sector_rd_addr),
     .sector_rd_data     (sector_rd_data),
+    .mem_wr_start       (mem_wr_start),
+    .mem_wr_start_sel   (mem_wr_start_sel),
     .mem_wr_en          (mem_wr_en),
     .mem_wr_sel         (mem_wr_sel),
     .bank_wr_en         (bank_wr_en),
@@ -327,6 +337,7 @@ module txbf_core
   elem_table u_elem_table (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .write_clear    (write_clear),
     .scan_en        (scan_en),
     .wr_en          (table_wr_en),
     .wr_addr        (mem_wr_addr[TABLE_AW-1:0]),
@@ -352,6 +363,7 @@ module txbf_core
     wave_bank u_bank (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
+      .write_clear    (write_clear),
       .scan_en        (scan_en),
       .wr_en          (bank_wr_en[s]),
       .wr_addr        (mem_wr_addr),

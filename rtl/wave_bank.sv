@@ -12,6 +12,7 @@ module wave_bank
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                write_clear,
   input  logic                scan_en,
 
   input  logic                wr_en,
@@ -85,8 +86,9 @@ module wave_bank
 
   // access gate
   // With wr_en and rd_en low the access registers load zero or keep their value,
-  // so an edge is needed only for an access and the one after it. bm_q always
-  // equals wen_q because both take wr_en, which is low during reset.
+  // so an edge is needed only for an access and the one after it. The three enables
+  // are cleared by write_clear, not by the reset, so a WAVE packet's words still
+  // reach the macro after a reset. bm_q equals wen_q, as wr_en is low by then.
   logic access_enable;
   logic access_clk;
 
@@ -99,8 +101,8 @@ module wave_bank
     .gated_clk   (access_clk)
   );
 
-  always_ff @(posedge access_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge access_clk) begin
+    if (write_clear) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;

@@ -11,6 +11,7 @@ module clk_rst_tb;
   logic restart_run = 1'b0;
   int   restart_wait = 5;
   logic core_rst_n;
+  logic write_clear;
   logic link_rst_n;
   logic link_clk;
   logic mod_clk;

@@ -25,6 +25,9 @@ module link_pkt_tb;
   logic [15:0] sector_wr_angle;
   logic [15:0] sector_wr_step;
   logic [15:0] sector_wr_length;
+  logic        write_clear;
+  logic        mem_wr_start;
+  logic [3:0]  mem_wr_start_sel;
   logic        mem_wr_en;
   logic [3:0]  mem_wr_sel;
   logic [8:0]  mem_wr_addr;
@@ -67,6 +70,8 @@ module link_pkt_tb;
     .rx_byte       (rx_byte),
     .fifo_overflow (fifo_overflow)
   );
+
+  assign write_clear = !core_rst_n;
 
   pkt_rx u_pkt_rx (
     .clk   (core_clk),

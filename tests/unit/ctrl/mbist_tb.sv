@@ -38,6 +38,7 @@ module mbist_tb;
     wave_bank u_bank (
       .clk            (clk),
       .rst_n          (rst_n),
+      .write_clear    (!rst_n),
       .wr_en          (bank_wr_en[bank]),
       .wr_addr        (bank_wr_addr[bank]),
       .wr_data        (bank_wr_data[bank]),
@@ -64,6 +65,7 @@ module mbist_tb;
   elem_table u_table (
     .clk            (clk),
     .rst_n          (rst_n),
+    .write_clear    (!rst_n),
     .wr_en          (table_wr_en),
     .wr_addr        (table_wr_addr),
     .wr_data        (table_wr_data),

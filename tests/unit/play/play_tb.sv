@@ -43,6 +43,7 @@ module play_tb;
 
   // clocks and resets
   logic core_rst_n;
+  logic write_clear;
   logic link_rst_n;
   logic link_clk;
   logic mod_clk;
@@ -60,6 +61,7 @@ module play_tb;
     .scan_en       (1'b0),
     .phase_restart (phase_restart),
     .core_rst_n    (core_rst_n),
+    .write_clear   (write_clear),
     .link_rst_n    (link_rst_n),
     .link_clk      (link_clk),
     .mod_clk       (mod_clk),
@@ -80,6 +82,7 @@ module play_tb;
     wave_bank u_bank (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
+      .write_clear    (write_clear),
       .wr_en          (bank_wr_en[s]),
       .wr_addr        (bank_wr_addr),
       .wr_data        (bank_wr_data),

@@ -52,6 +52,7 @@ module sdm_tb;
     .scan_en       (1'b0),
     .phase_restart (phase_restart),
     .core_rst_n    (core_rst_n),
+    .write_clear   (),
     .link_rst_n    (link_rst_n),
     .link_clk      (link_clk),
     .mod_clk       (mod_clk),

@@ -6,6 +6,7 @@ module seq_tb;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
+  logic                   write_clear;
   logic                   trig = 1'b0;
   logic                   sector_wr_en = 1'b0;
   logic             [2:0] sector_wr_idx = '0;
@@ -15,6 +16,8 @@ module seq_tb;
   logic            [15:0] sector_wr_length = '0;
   logic             [4:0] sector_rd_addr = '0;
   logic            [15:0] sector_rd_data;
+  logic                   mem_wr_start = 1'b0;
+  logic             [3:0] mem_wr_start_sel = '0;
   logic                   mem_wr_en = 1'b0;
   logic             [3:0] mem_wr_sel = '0;
   logic [NUM_SECTORS-1:0] bank_wr_en;
@@ -57,6 +60,8 @@ module seq_tb;
   logic                   ev_mbist_refused;
 
   always #5 clk = !clk;
+
+  assign write_clear = !rst_n;
 
   sector_seq dut (.*);
 
@@ -189,10 +194,16 @@ module seq_tb;
     sector_wr_en <= 1'b0;
   endtask
 
-  // one WAVE packet as pkt_rx gives it: four write pulses in a row, then a gap;
-  // returns whether the wrapper enables were raised, checking that all four agree
+  // one WAVE packet as pkt_rx gives it: the check cycle, a gap, four write pulses in a
+  // row, then a gap; returns whether the wrapper enables were raised, checking that all
+  // four agree
   task automatic write_memory(int select, output logic accepted);
     logic word_accepted;
+    mem_wr_start <= 1'b1;
+    mem_wr_start_sel <= 4'(select);
+    @(negedge clk);
+    mem_wr_start <= 1'b0;
+    @(negedge clk);
     mem_wr_sel <= 4'(select);
     for (int word = 0; word < 4; word++) begin
       mem_wr_en <= 1'b1;
