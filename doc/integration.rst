@@ -159,8 +159,9 @@ core domain released                on the second ``core_clk`` edge after ``rst_
                                     ``core_clk`` must run
 link domain released                on the second ``link_clk`` edge after ``rst_n`` rises; the
                                     link stays in reset while ``link_clk`` is stopped
-first packet                        after at least three idle ``link_clk`` cycles with
-                                    ``link_valid`` low after the reset
+first packet                        after at least three idle ``link_clk`` cycles, counted
+                                    as Sovite-TXBF port interface, section Framing rules,
+                                    gives them
 ==================================  ===========================================================
 
 While the chip is in reset ``elem_out`` is 0, ``rb_data`` is idle (0x0), and

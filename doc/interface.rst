@@ -118,7 +118,9 @@ Framing rules
 A packet takes effect in the core domain after its last byte, and only if its
 CRC checks. It takes effect within 16 core cycles after the rising
 ``link_clk`` edge that samples its last byte. Packets take effect in the
-order they were sent.
+order they were sent. bad_header is raised within 16 core cycles after the
+header's ``link_clk`` edge, and overlong within 16 core cycles after the edge
+of the first byte past the packet.
 
 ============================================= =====================================
 Run                                           Outcome
@@ -133,7 +135,7 @@ longer than that length                       the packet is handled as above fro
 unknown type, or select out of range          no effect, bad_header, the whole run
                                               is discarded
 already running at the first link_clk edge    discarded without any event
-after reset
+after rst_n rises
 ============================================= =====================================
 
 Types 0x0 and 0x6 to 0xF are unknown. A select other than 0 is out of range
@@ -143,9 +145,10 @@ event is counted once per run.
 
 Packets must be separated by at least one idle ``link_clk`` cycle, since a
 packet can only start a run. After a reset the first packet must follow at
-least three idle ``link_clk`` cycles. The link stays far below the core's
-rate, so the link FIFO cannot overflow. If it ever did, bytes would be lost
-and fifo_overflow raised.
+least three idle ``link_clk`` cycles, counted from the rise of ``rst_n``, or
+from the release of the core domain where ``core_clk`` starts later. The link
+stays far below the core's rate, so the link FIFO cannot overflow. If it ever
+did, bytes would be lost and fifo_overflow raised.
 
 Registers
 =========
@@ -180,6 +183,8 @@ CTRL   Name        Action of a 1
 [3]    CLEAR       clear FLAGS and the four COUNT registers
 ====== =========== ==========================================================
 
+Bits [15:4] are ignored.
+
 A CTRL write that sets several bits is handled as follows. CLEAR acts first,
 so events of the same write are recorded after it. ABORT excludes ARM and
 MBIST_START, which are then ignored without an event. ARM together with
@@ -210,7 +215,8 @@ Address         Name             Content
                                  at 16 elements)
 0x11            DELAY_SET_CYCLES core cycles of the last completed delay pass
 0x12            MBIST_CYCLES     core cycles of the last MBIST run, from the
-                                 start strobe to done
+                                 start strobe to done; while MBIST runs, the
+                                 cycles counted so far
 0x13            DELAY_OFFSET     as written
 0x14            MAX_DELAY        as written
 0x15            PING_CFG         ``[3:0]`` as written
@@ -378,7 +384,9 @@ low for at least one core cycle between triggers.
 A trigger fires the ping if it is armed and ready. It is ignored and raises
 trigger_ignored if no ping is armed, if the ping is armed and not yet ready,
 if the ping is playing, or if MBIST is running. While the core domain is in
-reset ``trig`` has no effect and raises nothing.
+reset ``trig`` has no effect and raises nothing. Reset clears both trigger
+registers, so ``trig`` held high as the core domain leaves reset is a trigger
+(ignored and counted, since no ping is armed).
 
 At the trigger, ready clears and playing sets. Sector s fires
 FIRE[s] * NUM_ELEM core cycles after the trigger. All fires therefore fall in
@@ -694,10 +702,9 @@ One domain can stay in reset while the other runs:
   waits until it has seen, through a synchronizer, that the core domain is
   out of reset.
 
-A run already in progress at the first ``link_clk`` edge after reset is
-discarded, and the first packet after a reset must follow at least three
-idle ``link_clk`` cycles. A reset in the middle of a ping ends it at once,
-as ABORT does, and a packet cut by a reset has no effect.
+The first packet after a reset follows the rule under Framing rules. A reset
+in the middle of a ping ends it at once, as ABORT does, and a packet cut by a
+reset has no effect.
 
 Points to note
 ==============

@@ -57,7 +57,15 @@ Draw            Mutant                                                Why it sur
 2: 12           clk_rst: half-rate phase without reset                the phase before the first fire is free; the
                                                                       fire restarts it
 2: 19           link reset synchronizer, first stage without reset    the second stage holds the link in reset
-2: 92           needs link bytes on consecutive core cycles           the link and core clock rates never give them
+2: 92           needs link bytes on consecutive core cycles           the testbench's simulation has no delays, so it
+                                                                      never gives them. On silicon bytes come every
+                                                                      20 ns, and the 8.0 ns crossing bound (6.5 ns on
+                                                                      the grade) lets two Gray pointer bits whose
+                                                                      paths differ by more than about 3 ns (5.7 ns)
+                                                                      land on consecutive core edges, so two bytes
+                                                                      can reach the receiver on consecutive cycles.
+                                                                      It takes a byte every cycle, so the ports are
+                                                                      not affected
 2: 104          mbist: bit 2 of ``wait_q``'s next value inverted in   equivalent. Every load of 6 becomes 2 and the
                 every state                                           count runs 2, 5, 0, 3, 6, 1, so ENTER, DRAIN and
                                                                       LEAVE still last six cycles each. MBIST_CYCLES
@@ -129,8 +137,10 @@ Draw            Mutant                                                Why it sur
                                                                       fire restarts it
 2: 19           link reset synchronizer, first stage without reset    the second stage holds the link in reset
 2: 92           pkt_rx: ``check_type_q`` taken in cycles without a    the value is the same in every cycle between the
-                byte                                                  last two bytes, and the link never gives two
-                                                                      bytes on consecutive core cycles
+                byte                                                  last two bytes, and the testbench's simulation,
+                                                                      which has no delays, never gives two bytes on
+                                                                      consecutive core cycles. On silicon the
+                                                                      crossing can give them (12-element row)
 2: 103          mbist: bit 2 of ``wait_q``'s next value inverted      equivalent, as 2: 104 at 12 elements.
                                                                       MBIST_CYCLES stays 10,260 with the mutant on
 2: 105          elem_table: no memory-enable hold in the cycle that   no access of either kind can fall in that cycle.
