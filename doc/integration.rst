@@ -148,8 +148,11 @@ shortened, so the gate drivers must accept that single long period.
 Reset
 =====
 
-``rst_n`` is active low and may be asserted at any time. It clears every flop
-asynchronously and is released through one synchronizer for each clock domain.
+``rst_n`` is active low and may be asserted at any time. It clears the control
+flops asynchronously and is released through one synchronizer for each clock
+domain. The registers that write a WAVE packet's words to its memory are cleared
+synchronously instead, nine core cycles into the reset, so that a packet whose CRC
+has already checked is written whole.
 
 ==================================  ===========================================================
 Step                                Requirement
@@ -170,8 +173,8 @@ memory reads as unloaded after reset, so the host reloads the banks and the elem
 table before the first ARM. The SRAM contents themselves survive a reset.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and ``rst_n``
-drives every flop's reset directly, so the tester times it like a data input (see
-Test mode and scan).
+drives every asynchronous reset directly, so the tester times it like a data input
+(see Test mode and scan).
 
 
 Board loads and timing

@@ -704,7 +704,10 @@ One domain can stay in reset while the other runs:
 
 The first packet after a reset follows the rule under Framing rules. A reset
 in the middle of a ping ends it at once, as ABORT does, and a packet cut by a
-reset has no effect.
+reset has no effect. A reset inside the 16 cycles in which a WAVE packet
+takes effect leaves its four words all old or all new. A packet whose CRC has
+checked before the reset is written whole, or refused whole, and any other
+is dropped.
 
 Points to note
 ==============
