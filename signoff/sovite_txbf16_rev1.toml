@@ -1,5 +1,6 @@
 # Sovite-TXBF 16-element derivative, metal revision 1: the rehearsed metal-only ECO
-# of eco/rev1 (make eco ECO=rev1 CHIP=sovite_txbf16), judged against the same limits
+# of eco/rev1 (make eco ECO=rev1 CHIP=sovite_txbf16), judged against the same limits.
+# It runs on the release 1.5 layout, at commit a440ad7, and not on later layouts.
 include = ["signoff/sovite_txbf16.limits.toml", "signoff/txbf_common.toml"]
 name = "sovite_txbf16_rev1"
 design = "build/sovite_txbf16/eco/rev1/design.json"
