@@ -47,8 +47,8 @@ global_route -start_incremental
 # and the modulator clock's branch 0.15 ns after it, against the 0.2 ns target
 # between registers that exchange data. Each step below is judged on this
 # extraction against the median arrival before any change. Registers behind the
-# SRAM lead delay cells keep their intended offset, and the falling-edge divider
-# of elem_clk is left out.
+# SRAM lead delay cells keep their intended offset. The falling-edge divider of
+# elem_clk and the link domain in shift mode have steps of their own.
 proc clock_registers {} {
   set registers {}
   set outer {}
@@ -246,6 +246,65 @@ dict for {driver values} $leaves {
 }
 lassign [clock_registers] registers outer
 puts [format "eco: %d buffers ahead of early leaves, registers %s" $leaf_count [arrival_range $registers]]
+
+# falling-edge divider
+# The elem_clk divider is clocked through an inverter on the falling edge, so it
+# is not among the registers above, while the clock tree tables count it with the
+# register tree. On the 16-element chip of release 1.6 it came 0.09 ns before the
+# next register there, and the tree missed the 0.2 ns target by 15 ps. Its clock
+# pin's fall, which the rising edge gives through the same buffers and inverter,
+# stands for its latency, since the falling edge's time differs between modes.
+# While it arrives more than 0.07 ns before the median, a buffer goes in front of
+# the clock pin, at most twice.
+set divider_pin [get_pins -of_objects [get_cells -hierarchical *u_clk_rst.elem_clk_q*] -filter "name == CLK"]
+if {[llength $divider_pin] != 1} {
+  error "eco: the elem_clk divider's clock pin was not found"
+}
+set divider_count 0
+for {set round 1} {$round <= 2} {incr round} {
+  if {[get_property $divider_pin arrival_max_fall] >= $center - 0.07} {
+    break
+  }
+  incr divider_count
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_pin \
+    -buffer_name clock_divider_balance$divider_count -net_name clock_divider_balance_net$divider_count
+}
+puts [format "eco: %d buffers ahead of the elem_clk divider, its clock %.3f ns" $divider_count \
+  [get_property $divider_pin arrival_max_fall]]
+
+# link domain in shift
+# In shift mode the link domain's tree hangs from a core clock leaf through the
+# test clock mux, and its registers exchange data with the register tree. On the
+# 16-element chip of release 1.6 they came 0.13 ns before that tree's median, and
+# the pair missed the 0.2 ns target by 18 ps. The link registers' latest arrival
+# over the modes is their shift arrival, since link_clk's own tree is shorter.
+# While its median lies more than 0.07 ns before the core median, a buffer goes
+# in front of the mux's core clock input, which only shift mode uses, at most twice.
+proc link_registers {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {"link_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+set mux_pin [get_pins -of_objects [get_cells -hierarchical *u_link_clk_mux*] -filter "name == A1"]
+if {[llength $mux_pin] != 1 || [llength [link_registers]] == 0} {
+  error "eco: the link clock mux or the link registers were not found"
+}
+set link_count 0
+for {set round 1} {$round <= 2} {incr round} {
+  if {[median [link_registers]] >= $center - 0.07} {
+    break
+  }
+  incr link_count
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $mux_pin \
+    -buffer_name clock_link_balance$link_count -net_name clock_link_balance_net$link_count
+}
+puts [format "eco: %d buffers ahead of the link clock mux, link registers %s at median %.3f ns" $link_count \
+  [arrival_range [lmap arrival [link_registers] {list $arrival}]] [median [link_registers]]]
 
 # repair
 # The earlier stages repair on estimated wires. Here hold is repaired again on
