@@ -20,7 +20,7 @@ sovite_txbf16,bench_delay_set_cycles,116
 sovite_txbf16,bench_element_msps,7.3443
 sovite_txbf16,bench_mbist_cycles,10260
 sovite_txbf16,bench_trigger_latency_cycles,15
-sovite_txbf16,cell_area_um2,999232
+sovite_txbf16,cell_area_um2,999245
 sovite_txbf16,core_area_um2,3.01481e+06
 sovite_txbf16,die_area_um2,6.15762e+06
 sovite_txbf16,excepted_endpoints,112
@@ -28,11 +28,11 @@ sovite_txbf16,exceptions,11
 sovite_txbf16,hold_slack_ns,0.094566
 sovite_txbf16,max_delays_ns,8
 sovite_txbf16,period_ns,8.51
-sovite_txbf16,power_mw,62.7708
+sovite_txbf16,power_mw,62.7765
 sovite_txbf16,setup_slack_ns,1.32982
 sovite_txbf16,synth_cells,45614
 sovite_txbf16,timed_endpoints,58455
-sovite_txbf16,wire_length_um,3.2949e+06
+sovite_txbf16,wire_length_um,3.29492e+06
 sovite_txbf16_140,bench_delay_set_cycles,116
 sovite_txbf16_140,bench_element_msps,8.7535
 sovite_txbf16_140,bench_mbist_cycles,10260
