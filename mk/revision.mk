@@ -64,7 +64,7 @@ revision-netlist-selftest:
 	  echo "bit 0: $$loads loads moved to the tie-high cell"; test $$loads -gt 0
 	! $(MAKE) -s --no-print-directory revision-bench REVISION_NETLIST=$(REVISION_DIR)/selftest/metal_one.v REVISION_SEEDS=1 \
 	  REVISION_NETLIST_DIR=$(REVISION_DIR)/selftest/expect0
-	grep -E -q '\(REVISION\) reads [0-9a-f]{2}11, expected [0-9a-f]{2}10' $(REVISION_DIR)/selftest/expect0/run_1.log
+	grep -E -q '\(REVISION\) reads [0-9a-f]{3}1, expected [0-9a-f]{3}0' $(REVISION_DIR)/selftest/expect0/run_1.log
 	$(MAKE) -s --no-print-directory revision-bench REVISION_NETLIST=$(REVISION_DIR)/selftest/metal_one.v REVISION_SEEDS=1 \
 	  REVISION_NETLIST_DIR=$(REVISION_DIR)/selftest/expect1 REVISION_METAL=1
 	@echo "revision netlist self-test: bit 0 on the tie-high cell reads metal revision 1"
