@@ -11,21 +11,23 @@ both. Release 1.3 adds a 140 MHz speed grade of the 16-element chip, on the same
 die, package and pin map, with its own constraints and layout. Release 1.4 adds the
 production test of all three chips on the same layouts. Release 1.5 adds spare
 cell clusters and the REVISION register with its revision cell pairs, and lays out
-all three chips again on their frozen outlines. Section Release 1.5 figures gives
-the results of the release 1.5 layouts, and section ECO guide how to fix them in
-metal. The other sections keep the results of the release 1.2 layouts of the two
+all three chips again on their frozen outlines. Release 1.6 mends the memory write
+path, so that a reset never splits a WAVE packet, and lays the three chips out once
+more. Section Release 1.6 figures gives the results of the release 1.6 layouts,
+section Release 1.5 figures those of release 1.5, and section ECO guide how to fix
+them in metal. The other sections keep the results of the release 1.2 layouts of the two
 chips and of the release 1.3 layout of the grade, for chip integration and for the
 package and test teams.
 
 =====================  =======  ========  ==============  ===================  ===============
 Chip                   Release  Elements  Die (um)        Core (um)            Closing run
 =====================  =======  ========  ==============  ===================  ===============
-``sovite_txbf``        1.5      12        2,212 x 2,653   1,471.20 x 1,912.68  release-1.5,
-                                                                               commit 5aee05e
-``sovite_txbf16``      1.5      16        2,263 x 2,721   1,522.08 x 1,980.72  release-1.5,
-                                                                               commit 5aee05e
-``sovite_txbf16_140``  1.5      16        2,263 x 2,721   1,522.08 x 1,980.72  release-1.5,
-                                                                               commit 5aee05e
+``sovite_txbf``        1.6      12        2,212 x 2,653   1,471.20 x 1,912.68  m2,
+                                                                               commit fa7f8ff
+``sovite_txbf16``      1.6      16        2,263 x 2,721   1,522.08 x 1,980.72  m2,
+                                                                               commit fa7f8ff
+``sovite_txbf16_140``  1.6      16        2,263 x 2,721   1,522.08 x 1,980.72  m2,
+                                                                               commit fa7f8ff
 =====================  =======  ========  ==============  ===================  ===============
 
 Release 1.2 lowers the core power of both chips by register clock gating in the
@@ -48,6 +50,124 @@ names another run. In the tables the column headed s5 gives the 12-element chip 
 the column headed ds2 the derivative. The 140 MHz grade has a section of its own
 (section The 140 MHz grade), and every other section describes the two 117.5 MHz
 chips only.
+
+
+Release 1.6 figures
+===================
+
+Release 1.6 changes the RTL of the memory write path and the base-layer revision,
+and adds two clock balance steps to the ECO stage (the falling-edge divider of
+``elem_clk`` and the link domain's tree in shift mode). Runs m2 (run record
+release-1.6) built each chip from a clean clone of commit fa7f8ff. All three ended
+SIGNOFF PASS with ``--record``, and again with ``--release`` on the same builds, in
+func, shift and mbist at the slow, typical and fast corners, and the project's own
+checks passed on the same builds. In the tables the columns headed 12, 16 and 140
+give release 1.6 of ``sovite_txbf``, ``sovite_txbf16`` and ``sovite_txbf16_140``,
+and those headed 1.5 the release 1.5 layout of the same chip (section Release 1.5
+figures). The methods are those of the sections that follow.
+
+Timing of release 1.6
+---------------------
+
+Slack in ns from the sign-off command, setup then hold. Every mode closes at every
+corner on all three chips. The mbist rows equal the func rows.
+
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+Mode    Corner  12               1.5              16               1.5              140              1.5
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+func    slow    +1.469 / +0.395  +1.177 / +0.417  +1.330 / +0.388  +1.510 / +0.387  +0.558 / +0.412  +0.615 / +0.334
+func    typ     +2.461 / +0.241  +2.263 / +0.243  +2.331 / +0.221  +2.481 / +0.231  +1.601 / +0.239  +1.620 / +0.211
+func    fast    +2.994 / +0.141  +2.868 / +0.142  +2.911 / +0.113  +3.007 / +0.098  +2.203 / +0.122  +2.212 / +0.126
+shift   slow    +1.818 / +0.357  +2.067 / +0.350  +1.956 / +0.343  +2.013 / +0.342  +1.892 / +0.349  +1.847 / +0.332
+shift   typ     +4.815 / +0.210  +4.947 / +0.196  +4.891 / +0.189  +4.919 / +0.205  +4.818 / +0.201  +4.804 / +0.183
+shift   fast    +6.347 / +0.106  +6.421 / +0.100  +6.387 / +0.095  +6.401 / +0.096  +6.318 / +0.107  +6.325 / +0.077
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+
+The worst setup in func at the slow corner is ``u_play.weight_q[4][3]`` to
+``u_interp.shade_low_q9[15]`` at 12 elements. In shift the worst setup is the strobe
+of ``elem_clk`` on every chip. The least hold of all is +0.095 ns, on
+``sovite_txbf16`` in shift at the fast corner, into a BIST address register's scan
+input.
+
+The worst clock gate enable (74 gates at 12 elements, 82 at 16) over every mode and
+corner, setup then hold in ns: +1.779 / +0.341 at 12, +1.330 / +0.365 at 16 and
++0.854 / +0.340 in the grade (release 1.5: +1.479 / +0.344, +2.030 / +0.343 and
++0.736 / +0.344). The trigger, against its window of 4.25 ns (3.57 ns in the grade),
+keeps +1.557 / +0.287 ns at 12, +1.341 / +0.393 ns at 16 and +0.594 / +0.398 ns in
+the grade, setup at the slow corner and hold at the fast. The least SRAM read margin
+against the macro cycle is +1.507 ns at 12 and 16 and +0.144 ns in the grade
+(``gen_bank[1]``, as in release 1.5).
+
+Clock tree of release 1.6
+-------------------------
+
+From the clock tree script on each final layout, by the method of section Clock
+tree. Skew and lead in ns, with the margin to the 0.2 ns target in parentheses.
+
+=====================  =============  =============  =============  =============  =============  =============
+Figure                 12             1.5            16             1.5            140            1.5
+=====================  =============  =============  =============  =============  =============  =============
+worst branch, slow     0.134 (0.066)  0.160 (0.040)  0.147 (0.053)  0.137 (0.063)  0.122 (0.078)  0.151 (0.049)
+that branch            register tree  register tree  ``play.ring``  register tree  interp.        ``play.ring``
+                                                                                   pipeline
+worst pair, slow       0.155 (0.045)  0.183 (0.017)  0.195 (0.005)  0.132 (0.068)  0.154 (0.046)  0.123 (0.077)
+least SRAM lead, slow  1.008          1.011          0.906          1.000          1.019          0.973
+least SRAM lead, fast  0.398          0.386          0.332          0.388          0.394          0.382
+=====================  =============  =============  =============  =============  =============  =============
+
+The worst pair is ``sdm.input3.input`` to ``mod_gate`` at 12 elements, the register
+tree to ``rb_gate`` at 16 and ``seq.check`` to the register tree in the grade, all in
+func. The least lead at the fast corner is the element table's on all three chips
+(0.398, 0.332 and 0.401 ns, under the 0.45 ns that section Clocks of the macros of
+the specification plans for it). Sign-off's hold at every macro pin at the fast
+corner in func is at least +0.155 ns (``gen_bank[2]`` at 12 elements), +0.216 ns
+at 16 and +0.214 ns in the grade.
+
+Physical, power and IR of release 1.6
+-------------------------------------
+
+=========================  ========  ========  ========  ========  ========  ========
+Figure                     12        1.5       16        1.5       140       1.5
+=========================  ========  ========  ========  ========  ========  ========
+utilization                56.6%     56.6%     56.6%     56.6%     56.8%     56.6%
+cells after synthesis      40,357    40,150    45,614    45,493    45,595    45,527
+of them logic              37,120    37,015    41,680    41,666    42,087    42,222
+cells placed               50,518    50,502    57,303    56,982    57,870    56,865
+power on the workload, mW  49.84     49.69     62.78     62.82     73.11     73.14
+core power, mW             20.80     20.66     25.24     25.27     29.35     29.37
+core saving                61.2%     61.5%     59.0%     59.0%     none      none
+IR func VDD                0.13%     0.14%     0.14%     0.14%     0.16%     0.17%
+IR worst of all modes      0.28%     0.30%     0.30%     0.30%     0.33%     0.31%
+EM worst row               23.3%     35.0%     35.1%     34.2%     29.9%     30.8%
+=========================  ========  ========  ========  ========  ========  ========
+
+Sign-off found each GDS DRC clean on the kit's main deck, with the 838 markers
+inside the pad cells apart, and LVS clean. The kit's extra DRC rules were not run
+on the release 1.6 GDS (run record release-1.6).
+
+Scan and production test of release 1.6
+---------------------------------------
+
+===========================  ========  ========  ============  ============  ============  ============
+Figure                       12        1.5       16            1.5           140           1.5
+===========================  ========  ========  ============  ============  ============  ============
+longest, shortest chain      958, 957  957, 956  1,087, 1,086  1,086, 1,085  1,087, 1,086  1,086, 1,085
+test coverage, collapsed     99.00%    99.02%    99.08%        99.10%        99.09%        99.09%
+fault coverage, collapsed    93.33%    93.37%    93.43%        93.44%        93.45%        93.43%
+faults, collapsed            232,898   232,943   263,541       262,205       264,672       262,442
+scan patterns                1,471     1,557     1,654         1,648         1,764         1,670
+scan test time (ms)          56.6      59.8      72.2          71.8          77.0          72.8
+chain test (cycles)          1,932     1,930     2,190         2,188         2,190         2,188
+functional pattern (cycles)  29,750    29,750    33,215        33,215        33,221        33,221
+least tester period (ns)     7.30      7.20      6.90          7.25          7.18          6.93
+===========================  ========  ========  ============  ============  ============  ============
+
+The shift simulation passed every chain of each final netlist from three random
+start states, and the pattern simulation at the pins, the injected sample and the
+proof of 20 sampled redundant faults passed on all three chips. The grade's
+functional pattern runs at a tester period of 7.5 ns, since its windows keep their
+0.5 ns margins only down to 7.18 ns on this layout. Each STIL header gives its
+chip's strobe table.
 
 
 Release 1.5 figures

@@ -269,3 +269,33 @@ over all modules, 93, 95 and 99 in control logic), since the RTL, the bench and 
 element count are the same, and the period moves no mutant. Each is explained in the
 table of release 1.2 above. Coverage is 99.1% of lines and 97.2% of branches, as at 16
 elements in release 1.2.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the memory write path (the word sequencer of ``pkt_rx``, the
+write permission of ``sector_seq`` and the access enables of the wrappers leave the
+reset for ``write_clear``) and the base-layer revision. The mutant and coverage
+checks ran inside each chip's whole sign-off from a clean clone of commit fa7f8ff
+(run record release-1.6)::
+
+   make signoff CHIP=... SIGNOFF_FLAGS=--record
+
+=====================  ===============  ===============  =====
+Chip                   All modules      Control logic    Run
+=====================  ===============  ===============  =====
+``sovite_txbf``        26 of 30 (87%)   17 of 20 (85%)   m2
+``sovite_txbf16``      26 of 30 (87%)   17 of 20 (85%)   m2
+``sovite_txbf16_140``  26 of 30 (87%)   17 of 20 (85%)   m2
+Bar                    26 of 30         14 of 20
+=====================  ===============  ===============  =====
+
+The survivors are those of release 1.2 under the same numbers, 8, 15 (14 at 16
+elements), 20 and 25 over all modules and 93, 95 and 99 in control logic, each with
+the reason in the table of release 1.2. One caught mutant of the draw lies in the
+changed logic: 34, the refusal event of a WAVE packet's check cycle inverted, which
+the link run catches. At 16 elements mutant 25
+(``next_fire_q`` without reset) now survives as it does at 12, where the prover
+had shown it equivalent before; every ARM still loads the register before a fire
+reads it. Coverage is 99.0% of lines and 97.2% of branches at 12 elements, 99.0%
+and 97.0% on ``sovite_txbf16`` and 99.1% and 97.2% on the grade.

@@ -64,3 +64,12 @@ rev1,eco,16-element ECO netlist (metal revision 1),1.51,0.00,0.096,0,0,3.015,0.9
 release-1.5,signoff,spare netlist (47 clusters),1.18,0.00,0.100,0,0,2.814,0.884,121,sovite_txbf from a clean clone of 5aee05e: make signoff with --release PASS and 38 own checks pass (make atpg: 99.02% test coverage); REVISION 0x0110; layout bit-identical to l2; hand-off with ECO guide written
 release-1.5,signoff,16-element spare netlist (48 clusters),1.51,0.00,0.096,0,0,3.015,0.999,141,sovite_txbf16 from a clean clone of 5aee05e: make signoff with --release PASS and 38 own checks pass (make atpg: 99.10% test coverage); REVISION 0x0210; layout bit-identical to l2; hand-off with ECO guide written
 release-1.5,signoff,16-element spare netlist at 7.14 ns (48 clusters),0.62,0.00,0.077,0,0,3.015,0.997,141,sovite_txbf16_140 from a clean clone of 5aee05e: make signoff with --release PASS and 38 own checks pass (make atpg: 99.09% test coverage); REVISION 0x0310; layout bit-identical to l2; hand-off with ECO guide written
+m1,signoff,write-path netlist (base revision 2),1.47,0.00,0.106,0,0,2.814,0.885,52,sovite_txbf from a clean clone of c44f9e1: make signoff --record SIGNOFF PASS (28 passed); stopped in its own checks once sovite_txbf16's clock tree missed
+m1,signoff,16-element write-path netlist,1.33,0.00,0.095,0,0,3.015,0.999,52,sovite_txbf16 from a clean clone of c44f9e1: make signoff --record SIGNOFF PASS (28 passed); own check clock-tree FAIL: register tree 0.215 ns (elem_clk divider early) and link_clk_mux to register tree 0.218 ns in shift
+m1,signoff,16-element write-path netlist at 7.14 ns,0.56,0.00,0.107,0,0,3.015,1.005,52,sovite_txbf16_140 from a clean clone of c44f9e1: make signoff --record SIGNOFF PASS (28 passed); stopped in its own checks
+m2,signoff,write-path netlist (base revision 2),1.47,0.00,0.106,0,0,2.814,0.885,130,sovite_txbf from a clean clone of fa7f8ff: make signoff --record SIGNOFF PASS (28 passed); own checks 37 of 38 and revision-netlist-selftest passed when run again at 59b7cbf; clock tree branch 0.134 pair 0.155 ns; 99.00% test coverage; REVISION 0x0120
+m2,signoff,16-element write-path netlist,1.33,0.00,0.095,0,0,3.015,0.999,163,sovite_txbf16 from a clean clone of fa7f8ff: sign-off stopped by the out-of-memory killer and run again on the same build; make signoff --record SIGNOFF PASS (28 passed) and 38 own checks pass; clock tree branch 0.147 pair 0.195 ns; 99.08% test coverage; REVISION 0x0220
+m2,signoff,16-element write-path netlist at 7.14 ns,0.56,0.00,0.107,0,0,3.015,1.005,146,sovite_txbf16_140 from a clean clone of fa7f8ff: make signoff --record SIGNOFF PASS (28 passed) and 38 own checks pass; clock tree branch 0.122 pair 0.154 ns; 99.09% test coverage; REVISION 0x0320
+release-1.6,signoff,write-path netlist (base revision 2),1.47,0.00,0.106,0,0,2.814,0.885,42,sovite_txbf: signoff run --release on the m2 build at 639042d SIGNOFF PASS (29 passed); hand-off written
+release-1.6,signoff,16-element write-path netlist,1.33,0.00,0.095,0,0,3.015,0.999,55,sovite_txbf16: signoff run --release on the m2 build at 801cfce SIGNOFF PASS (29 passed); hand-off written
+release-1.6,signoff,16-element write-path netlist at 7.14 ns,0.56,0.00,0.107,0,0,3.015,1.005,50,sovite_txbf16_140: signoff run --release on the m2 build at 801cfce SIGNOFF PASS (29 passed); hand-off written

@@ -19,20 +19,26 @@ a second speed grade:
 
 | Chip | Elements | Core clock | Rate per element | Chips for 256 elements | Die | Power on the workload |
 |---|---|---|---|---|---|---|
-| `sovite_txbf` | 12 | 117.5 MHz | 9.79 MS/s | 22 | 2,212 x 2,653 um | 49.7 mW, 20.7 mW of it in the core |
-| `sovite_txbf16` | 16 | 117.5 MHz | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.8 mW, 25.3 mW of it in the core |
+| `sovite_txbf` | 12 | 117.5 MHz | 9.79 MS/s | 22 | 2,212 x 2,653 um | 49.8 mW, 20.8 mW of it in the core |
+| `sovite_txbf16` | 16 | 117.5 MHz | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.8 mW, 25.2 mW of it in the core |
 | `sovite_txbf16_140` | 16 | 140 MHz | 8.75 MS/s | 16 | 2,263 x 2,721 um | 73.1 mW, 29.4 mW of it in the core |
 
-This is release 1.5. It makes every chip fixable by a change of the metal and via
-masks alone. Each chip now holds spare cell clusters (47 on `sovite_txbf`, 48 on
-each 16-element chip, 25 cells each) that bring every row point within 200 um of
-one, and a read-only REVISION register at address 0x16 whose layout code tells the
-three mask sets apart (0x0110, 0x0210 and 0x0310) and whose four metal revision bits
-come from tie-high and tie-low cell pairs that a metal change can switch. Every chip
-was laid out again on its frozen outline, signed off and given its production test
-again. A metal-only ECO of `sovite_txbf16` (metal revision 1, REVISION 0x0211) was
-rehearsed through its own sign-off and is not released (`make eco ECO=rev1
-CHIP=sovite_txbf16`, `signoff run signoff/sovite_txbf16_rev1.toml`).
+This is release 1.6. A reset in the cycles after a WAVE packet's last byte leaves
+the packet whole or absent. Once its CRC has checked, its four words are written,
+or refused, together, even if the core domain goes into reset before the last one
+(Sovite-TXBF port interface, section Resets). The registers that carry the words
+are cleared eight cycles into a reset, and the write permission is taken in the
+packet's check cycle. REVISION reads base-layer revision 2 (0x0120, 0x0220 and
+0x0320). Every chip was laid out again on its frozen outline and signed off again.
+
+Release 1.5 made every chip fixable by a change of the metal and via masks alone.
+Each chip holds spare cell clusters (47 on `sovite_txbf`, 48 on each 16-element
+chip, 25 cells each) that bring every row point within 200 um of one, and a
+read-only REVISION register at address 0x16 whose layout code tells the three mask
+sets apart and whose four metal revision bits come from tie-high and tie-low cell
+pairs that a metal change can switch. A metal-only ECO of `sovite_txbf16` (metal
+revision 1, REVISION 0x0211) was rehearsed through its own sign-off on the release
+1.5 layout, and runs at commit a440ad7 (`eco/rev1/README.rst`).
 
 Release 1.4 gave each of the three chips its production test: a chain test and
 stuck-at scan patterns from the project's own generator, a functional pattern for
@@ -56,45 +62,47 @@ The 117.5 MHz chips' layouts are in `doc/layout.png` and `doc/layout-sovite_txbf
 ## Targets and results
 
 The three chips are held to the same targets, the grade at its own clock and
-trigger window. The figures come from the release runs of release 1.5 (run record
-release-1.5), one for each chip, each a whole sign-off from a clean clone of commit
-5aee05e on the chip's new layout with its spare clusters and revision pairs. Every
-run ended SIGNOFF PASS with `--release`, and the project's own checks then passed
-on the same build, 38 of 38. Each figure comes from those own checks where the row
-names no other source. `doc/handoff.rst` (section Release 1.5 figures) sets these
-figures beside those of the release 1.4 layouts, runs s5, ds2 and gs1.
+trigger window. The figures come from runs m2 of release 1.6 (run record
+release-1.6), one for each chip, each a whole sign-off with `--record` from a clean
+clone of commit fa7f8ff, followed by the project's own checks on the same build, 38
+of 38 on each chip (one of them run again at commit 59b7cbf on `sovite_txbf`, see
+Status). The `--release` runs on the same builds also ended SIGNOFF PASS. Each
+figure comes from those own checks where the row names no other source. The port
+rows give the worst of func and mbist at the three corners from the port slack
+tables, at the board load and then with the bond pad. `doc/handoff.rst` (section
+Release 1.6 figures) sets these figures beside those of release 1.5.
 
-| Target (specification) | `sovite_txbf16_140` (release 1.5) | `sovite_txbf16` (release 1.5) | `sovite_txbf` (release 1.5) |
+| Target (specification) | `sovite_txbf16_140` (release 1.6) | `sovite_txbf16` (release 1.6) | `sovite_txbf` (release 1.6) |
 |---|---|---|---|
-| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | 140 MHz: setup +0.615 ns (func and mbist), +1.620 ns at typical | setup +1.510 ns (func and mbist), +2.481 ns at typical | setup +1.177 ns (func and mbist), +2.263 ns at typical |
-| Hold at the fast corner, uncertainty 50 ps | +0.126 ns (func and mbist), +0.077 ns (shift) | +0.098 ns (func and mbist), +0.096 ns (shift) | +0.142 ns (func and mbist), +0.100 ns (shift) |
-| Clock gate enables, setup and hold in every mode and corner | setup +0.736 ns, hold +0.344 ns (worst) | setup +2.030 ns, hold +0.343 ns (worst) | setup +1.479 ns, hold +0.344 ns (worst) |
-| Scan shift at 25 MHz | setup +1.847 ns (the forwarded `elem_clk` pad), hold +0.077 ns | setup +2.013 ns (`elem_clk`), hold +0.096 ns | setup +2.067 ns (`elem_clk`), hold +0.100 ns |
-| Link 50 MHz, input delay 9 ns | setup +2.542 ns, hold +0.636 ns | setup +2.511 ns, hold +0.473 ns | setup +2.593 ns, hold +0.589 ns |
-| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | against 70 MHz: setup +2.742 ns, hold +1.866 ns; with the bond pad +2.770 ns and +1.764 ns | setup +4.097 ns, hold +2.713 ns; with the 0.143 pF bond pad +4.177 ns and +2.612 ns | setup +4.646 ns, hold +2.773 ns; with the bond pad +4.726 ns and +2.671 ns |
-| Readback, 27 ns into 10 pF against core_clk / 8 | setup +14.199 ns, hold +13.290 ns; with the bond pad +14.197 ns and +13.286 ns | setup +21.824 ns, hold +16.298 ns; with the bond pad +21.822 ns and +16.294 ns | setup +21.860 ns, hold +16.169 ns; with the bond pad +21.858 ns and +16.165 ns |
-| Latency, synchronized trigger to element 0's first bit, at most 17 cycles, equal on every ping | 15 cycles on every ping, 32 trigger phases; trigger window 3.57 ns: setup +0.618 ns, hold +0.359 ns | 15 cycles on every ping, 32 trigger phases | 15 cycles on every ping, 32 trigger phases |
+| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | 140 MHz: setup +0.558 ns (func and mbist), +1.601 ns at typical | setup +1.330 ns (func and mbist), +2.331 ns at typical | setup +1.469 ns (func and mbist), +2.461 ns at typical |
+| Hold at the fast corner, uncertainty 50 ps | +0.122 ns (func and mbist), +0.107 ns (shift) | +0.113 ns (func and mbist), +0.095 ns (shift) | +0.141 ns (func and mbist), +0.106 ns (shift) |
+| Clock gate enables, setup and hold in every mode and corner | setup +0.854 ns, hold +0.340 ns (worst) | setup +1.330 ns, hold +0.365 ns (worst) | setup +1.779 ns, hold +0.341 ns (worst) |
+| Scan shift at 25 MHz | setup +1.892 ns (the forwarded `elem_clk` pad), hold +0.107 ns | setup +1.956 ns (`elem_clk`), hold +0.095 ns | setup +1.818 ns (`elem_clk`), hold +0.106 ns |
+| Link 50 MHz, input delay 9 ns | setup +3.329 ns, hold +0.623 ns | setup +3.876 ns, hold +0.608 ns | setup +2.383 ns, hold +0.629 ns |
+| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | against 70 MHz: setup +2.417 ns, hold +1.946 ns; with the bond pad +2.497 ns and +1.844 ns | setup +4.185 ns, hold +2.691 ns; with the 0.143 pF bond pad +4.265 ns and +2.590 ns | setup +4.430 ns, hold +2.484 ns; with the bond pad +4.509 ns and +2.383 ns |
+| Readback, 27 ns into 10 pF against core_clk / 8 | setup +14.178 ns, hold +13.017 ns; with the bond pad +14.176 ns and +13.013 ns | setup +22.626 ns, hold +15.400 ns; with the bond pad +22.624 ns and +15.396 ns | setup +22.091 ns, hold +15.850 ns; with the bond pad +22.089 ns and +15.846 ns |
+| Latency, synchronized trigger to element 0's first bit, at most 17 cycles, equal on every ping | 15 cycles on every ping, 32 trigger phases; trigger window 3.57 ns: setup +0.594 ns, hold +0.398 ns | 15 cycles on every ping, 32 trigger phases | 15 cycles on every ping, 32 trigger phases |
 | Per-element rate at least 7.34 MS/s | 8.75 MS/s (140 MHz / 16), goal 8.75 MS/s | 7.34 MS/s (117.5 MHz / 16) | 9.79 MS/s (117.5 MHz / 12) |
 | Next sector's delay set within 128 cycles | 116 cycles | 116 cycles | 100 cycles |
 | MBIST of all nine macros within 12,000 cycles | 10,260 cycles at 140 MHz, one stuck bit in each macro fails only that macro | 10,260 cycles, one stuck bit in each macro fails only that macro | 10,260 cycles, the same |
-| Full scan in 8 chains balanced within 2% | 1,085 to 1,086 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 1,085 to 1,086 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 956 to 957 flops (0.10%), 94 spare flops off every chain, the same |
-| Static IR drop within 3% per rail | worst 0.31% (VDD, mbist); func 0.17% VDD, 0.17% VSS; shift 0.30% VDD, 0.30% VSS | worst 0.30% (VSS, shift); func 0.14% VDD, 0.14% VSS; mbist 0.28% VDD, 0.26% VSS | worst 0.30% (VDD, mbist); func 0.14% VDD, 0.11% VSS; shift 0.28% VDD, 0.27% VSS |
-| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 30.8% (mbist) | no row over its limit in any mode; worst a Metal1 rail at 34.2% (mbist) | no row over its limit in any mode; worst a Metal1 rail at 35.0% (shift) |
+| Full scan in 8 chains balanced within 2% | 1,086 to 1,087 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 1,086 to 1,087 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 957 to 958 flops (0.10%), 94 spare flops off every chain, the same |
+| Static IR drop within 3% per rail | worst 0.33% (VDD, mbist); func 0.16% VDD, 0.15% VSS; shift 0.30% VDD, 0.30% VSS | worst 0.30% (VSS, shift); func 0.14% VDD, 0.13% VSS; mbist 0.26% VDD, 0.25% VSS | worst 0.28% (VDD, mbist); func 0.13% VDD, 0.12% VSS; shift 0.28% VDD, 0.27% VSS |
+| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 29.9% (shift) | no row over its limit in any mode; worst a Metal1 rail at 35.1% (shift) | no row over its limit in any mode; worst a Metal1 rail at 23.3% (shift) |
 | Nothing added on the functional SRAM pins, read data registered at once | no cell between any access register and its pin | the same | the same |
 | TopMetal2 spacing (TM2.bR) | no pair of wide lines closer than 5 um over 50 um | the same | the same |
-| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.5 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.5 (last clean on release 1.2's GDS) | DRC clean on the main deck and the extra rules (run record extra-rules), LVS clean |
-| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.151 ns (49 ps margin), worst pair 0.123 ns (77 ps margin), SRAM lead at least 0.382 ns (fast) | worst branch 0.137 ns (63 ps margin), worst pair 0.132 ns (68 ps margin), SRAM lead at least 0.388 ns (fast) | worst branch 0.160 ns (40 ps margin), worst pair 0.183 ns (17 ps margin), SRAM lead at least 0.386 ns (fast) |
-| About 32,000 cells (46,000 planned at 16 elements) | 45,527 cells (42,222 logic), ceiling 92,000; 1,200 spare cells besides | 45,493 cells (41,666 logic); 1,200 spare cells besides | 40,150 cells (37,015 logic), NUM_ELEM 12 the nearest to 32,000; 1,175 spare cells besides |
-| Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 56.6% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 56.6% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.6% after routing; die 5,868,436 um2 |
-| Production test: stuck-at test coverage at least 95% (release 1.4) | 99.09% (fault coverage 93.43%), 1,670 scan patterns, 72.8 ms | 99.10% (fault coverage 93.44%), 1,648 scan patterns, 71.8 ms | 99.02% (fault coverage 93.37%), 1,557 scan patterns, 59.8 ms |
-| Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.37 mW, 16% over `sovite_txbf16` at a 19% faster clock | 25.27 mW against 61.63 mW (run ds1), 59.0% less | 20.66 mW against 53.61 mW (run s4), 61.5% less |
+| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.2's GDS) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.5's GDS, run record extra-rules) |
+| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.122 ns (78 ps margin), worst pair 0.154 ns (46 ps margin), SRAM lead at least 0.394 ns (fast) | worst branch 0.147 ns (53 ps margin), worst pair 0.195 ns (5 ps margin), SRAM lead at least 0.332 ns (fast) | worst branch 0.134 ns (66 ps margin), worst pair 0.155 ns (45 ps margin), SRAM lead at least 0.398 ns (fast) |
+| About 32,000 cells (46,000 planned at 16 elements) | 45,595 cells (42,087 logic), ceiling 92,000; 1,200 spare cells besides | 45,614 cells (41,680 logic); 1,200 spare cells besides | 40,357 cells (37,120 logic), NUM_ELEM 12 the nearest to 32,000; 1,175 spare cells besides |
+| Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 56.8% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 56.6% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.6% after routing; die 5,868,436 um2 |
+| Production test: stuck-at test coverage at least 95% (release 1.4) | 99.09% (fault coverage 93.45%), 1,764 scan patterns, 77.0 ms | 99.08% (fault coverage 93.43%), 1,654 scan patterns, 72.2 ms | 99.00% (fault coverage 93.33%), 1,471 scan patterns, 56.6 ms |
+| Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.35 mW, 16% over `sovite_txbf16` at a 19% faster clock | 25.24 mW against 61.63 mW (run ds1), 59.0% less | 20.80 mW against 53.61 mW (run s4), 61.2% less |
 
 Fault coverage counts the spare cells' faults, which are all tied or unused (4,794
-on `sovite_txbf` and 4,896 on each 16-element chip), so it is about two points below that of release 1.4
-while the test coverage is not.
+on `sovite_txbf` and 4,896 on each 16-element chip), so it is about two points
+below that of release 1.4 while the test coverage is not.
 
 Power on the workload, before and after gating (run record power-1.2), of the
-grade, and of the release 1.5 layouts:
+grade, and of the release 1.5 and 1.6 layouts:
 
 | Run | Power | Pads | Core | Clock network | Sequential |
 |---|---|---|---|---|---|
@@ -106,26 +114,32 @@ grade, and of the release 1.5 layouts:
 | release-1.5 (`sovite_txbf`) | 49.69 mW | 29.03 mW | 20.66 mW | 5.49 mW | 12.18 mW |
 | release-1.5 (`sovite_txbf16`) | 62.82 mW | 37.55 mW | 25.27 mW | 6.58 mW | 15.19 mW |
 | release-1.5 (`sovite_txbf16_140`) | 73.14 mW | 43.77 mW | 29.37 mW | 7.78 mW | 17.55 mW |
+| m2 (`sovite_txbf`, release 1.6) | 49.84 mW | 29.03 mW | 20.80 mW | 5.61 mW | 12.26 mW |
+| m2 (`sovite_txbf16`, release 1.6) | 62.78 mW | 37.54 mW | 25.24 mW | 6.61 mW | 15.22 mW |
+| m2 (`sovite_txbf16_140`, release 1.6) | 73.11 mW | 43.77 mW | 29.35 mW | 7.68 mW | 17.59 mW |
 
 ## Status
 
-All three chips are signed off in release 1.5. The release runs
-(`runs/release-1.5.rst`) rebuilt each chip from a clean clone of the release commit
-5aee05e and ended SIGNOFF PASS with `--release` in func, shift and mbist at the
-slow, typical and fast corners (29 passed), with all 38 own checks passing, and wrote each chip's hand-off with its STIL files, fault
-report and ECO guide. `signoff/pending` is empty. The layouts are new in this
-release (run record spares-1.5): each chip holds its spare clusters and revision
-pairs at the sites of `spares/spares.txt`, every stage compares them with the list,
-and the 117.5 MHz chips now take the ECO's late-leaf sizing, which their clock trees
-needed with the clusters in place. Hand-off results for the three chips are in
-`doc/handoff.rst`, the production test's runs in `runs/atpg-1.4.rst` and
-`runs/release-1.5.rst`, and the rehearsed metal-only ECO in `runs/eco-rehearsal.rst`.
+All three chips are signed off in release 1.6. Runs m2 (`runs/release-1.6.rst`)
+rebuilt each chip from a clean clone of commit fa7f8ff and ended SIGNOFF PASS with
+`--record` in func, shift and mbist at the slow, typical and fast corners (28
+passed, the record check not applicable as the run writes it). The own checks then
+passed 38 of 38 on `sovite_txbf16` and `sovite_txbf16_140`, and 37 of 38 on
+`sovite_txbf`, whose REVISION netlist self-test still expected base-layer revision
+1 in its failure line; mended at commit 59b7cbf, it passed when run again on the
+same build. With the recorded figures committed (commit 801cfce), each chip's
+sign-off ran again on the same build with `--release` and ended SIGNOFF PASS (29
+passed, the record check included), and each chip's hand-off was written.
+`signoff/pending` is empty. Each final DEF is bit-identical to the working tree's
+build of the same commit. Hand-off results are in `doc/handoff.rst`, the production
+test's runs in `runs/atpg-1.4.rst`, `runs/release-1.5.rst` and
+`runs/release-1.6.rst`.
 
-The rehearsed ECO is not released. It builds on `sovite_txbf16`'s release layout with
-`make eco ECO=rev1 CHIP=sovite_txbf16` and `make eco-revision ECO=rev1
-CHIP=sovite_txbf16`, and `signoff run signoff/sovite_txbf16_rev1.toml` judges it
-(SIGNOFF PASS with its frozen check: 0 cells added, removed, resized or moved, 6
-nets routed again; REVISION 0x0211; run rev1 on commit 5aee05e's layout).
+The layouts are new in this release. The RTL's write path changed, and the ECO
+stage balances two more clock sinks: the falling-edge divider of `elem_clk`, and the
+link domain's tree in shift mode, which hangs from a core clock leaf behind the test
+clock mux. Without those steps the first layout of `sovite_txbf16` (run m1) missed
+the 0.2 ns skew target by 15 and 18 ps.
 
 Earlier releases stay buildable from their release commits, each with its own
 stage scripts:
@@ -137,10 +151,14 @@ stage scripts:
 | 1.2 | 56459e9 | `make signoff CHIP=sovite_txbf16 SIGNOFF_FLAGS=--release`, or without `CHIP` | the gated chips, runs ds2's and s5's layouts |
 | 1.3 | fbe3f8a | `make signoff CHIP=sovite_txbf16_140 SIGNOFF_FLAGS=--release`, or either other chip | the grade (run gs1's layout) and both gated chips |
 | 1.4 | a9ac905 | `make signoff CHIP=... SIGNOFF_FLAGS=--release` for any of the three chips, then `make handoff` | the layouts of release 1.3 with the production test (runs at12, at16 and at140) |
+| 1.5 | 5aee05e | `make signoff CHIP=... SIGNOFF_FLAGS=--release`, then `make handoff`; at a440ad7 also `make eco ECO=rev1 CHIP=sovite_txbf16` and `signoff run signoff/sovite_txbf16_rev1.toml` | the layouts with spare clusters and REVISION 0x0110, 0x0210 and 0x0310 (run l2), and the rehearsed metal-only ECO (run rev1) |
 
-Main builds the layouts of release 1.5. Release 1.4 moved the choice of the ECO's
+Main builds the layouts of release 1.6. Release 1.4 moved the choice of the ECO's
 late-leaf sizing step from the chip's name to `late_leaf_sizing` in each chip's
-configuration, and every final DEF stayed bit-identical then.
+configuration, and every final DEF stayed bit-identical then. The rehearsed ECO
+of release 1.5 holds that layout's cell names and RTL in its script and patch, so
+it stays in `eco/rev1/` and runs only at commit a440ad7; neither CI nor `make
+signoff` runs it.
 
 The grade met 7.14 ns on its first layout at its own period, with +0.614 ns of
 setup at the slow corner, against +0.239 ns for the released 16-element layout
@@ -150,33 +168,42 @@ restructured CORDIC step and accumulator, proved equal to the released RTL, lost
 slack in layout and were not taken, so the RTL is that of release 1.2.
 
 Clock tree margins to the 0.2 ns skew target, on sign-off's extraction at the slow
-corner, in the release 1.5 runs:
+corner, in runs m2 of release 1.6:
 
 | Chip | Worst branch | Worst pair of branches | What limits it |
 |---|---|---|---|
-| `sovite_txbf` | 0.160 ns (40 ps), register tree (func) | 0.183 ns (17 ps), `link_clk_mux` to register tree (shift) | the link branch behind the test clock mux against the register tree's capture in shift |
-| `sovite_txbf16` | 0.137 ns (63 ps), register tree (func) | 0.132 ns (68 ps), register tree to `mod_gate` (func) | the register tree's leaves; the modulator branch, which missed the target before the late-leaf sizing (run record spares-1.5) |
-| `sovite_txbf16_140` | 0.151 ns (49 ps), `play.ring` (func) | 0.123 ns (77 ps), `engine.commit` to `window.window` (func) | the playback ring's branch within itself |
+| `sovite_txbf` | 0.134 ns (66 ps), register tree (func) | 0.155 ns (45 ps), `sdm.input3.input` to `mod_gate` (func) | a modulator input branch against the modulator clock's gate |
+| `sovite_txbf16` | 0.147 ns (53 ps), `play.ring` (func) | 0.195 ns (5 ps), register tree to `rb_gate` (func) | the readback gate's early branch against the register tree, as in earlier releases |
+| `sovite_txbf16_140` | 0.122 ns (78 ps), `interp.pipeline` (func) | 0.154 ns (46 ps), `seq.check` to register tree (func) | the arm check's branch against the register tree |
 
 What was not run, or is open:
 - The kit's extra DRC rules are not part of sign-off at this size
   (`[decks] extra_rules = false`). They ran on their own on the GDS of every
-  release up to 1.3 (`runs/extra-rules.rst`); on release 1.5 they passed on the 12-element chip's GDS and were not run on the
-  16-element chips' (`runs/extra-rules.rst`).
+  release up to 1.3 (`runs/extra-rules.rst`), and on release 1.5 on the 12-element
+  chip's GDS. They were not run on release 1.6: a run on `sovite_txbf`'s GDS was
+  stopped after 70 minutes to free memory for the sign-off runs, after one of those
+  had been stopped by the kernel's out-of-memory killer (`runs/release-1.6.rst`).
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
 - The production test covers stuck-at faults only: no transition faults, IDDQ or
   at-speed capture. 331 SRAM pin faults a chip (`A_BM`, `A_MEN`, `A_WEN` and
   `A_REN` stuck at 1) cannot change an access of these wrappers and stay
   undetected. The faults whose search ends at 100 backtracks are searched once more
-  at 10,000, and those that abort again stay undetected (`runs/release-1.5.rst`).
+  at 10,000, and those that abort again stay undetected (348, 420 and 469 faults on
+  the three chips, `runs/release-1.6.rst`).
 - Every simulation of the test patterns has zero delay. The functional pattern's
   strobes come from each output group's valid window on the final layout's timing,
   with 0.5 ns of margin, at a tester load taken equal to the board load; the grade's
-  pattern runs at a tester period of 7.5 ns, since at 7.14 ns `elem_clk` and
-  `rb_data` leave no window with that margin (Sovite-TXBF integration notes).
-- Spare cells are not tested in production, and the rehearsed ECO's patterns were
-  not generated again. While every metal revision bit is 0 the REVISION testbench
+  pattern runs at a tester period of 7.5 ns, since on its release 1.6 layout every
+  group keeps that margin only down to 7.18 ns (Sovite-TXBF integration notes).
+- The element table's clock leads its registers by 0.332 to 0.401 ns at the fast
+  corner on the three chips, less than the 0.45 ns that the specification plans for
+  it (section Clocks of the macros). Sign-off's hold at every macro pin is at least
+  +0.155 ns at the fast corner in func (`sovite_txbf`'s `gen_bank[2]`), and at least
+  +0.228 ns at the element table's pins on `sovite_txbf16`.
+- Spare cells are not tested in production. The rehearsed ECO belongs to the
+  release 1.5 layout and was not carried to release 1.6, and its patterns were
+  never generated. While every metal revision bit is 0 the REVISION testbench
   cannot see their order or their folding to constants; those two mutants are caught
   only on a metal-1 copy, and the netlist check of the bit nets covers the rest.
 - Sign-off runs the REVISION testbench for its coverage and mutant checks on the
@@ -192,7 +219,7 @@ What was not run, or is open:
   window; the released chips' board does not (Sovite-TXBF integration notes).
 
 Mutants are caught at 87% over all modules (26 of 30) and 85% in control logic
-(17 of 20) on each chip in the release 1.5 runs, with the REVISION testbench beside
+(17 of 20) on each chip in runs m2 of release 1.6, with the REVISION testbench beside
 the locked one. Each survivor of the earlier releases, and why the locked bench
 cannot see it, is listed in `runs/mutants.rst`.
 
@@ -204,8 +231,11 @@ passes every run at both counts on the RTL and on both netlists of each chip.
 Releases 1.3 and 1.4 did not change it. Release 1.5 added REVISION at 0x16 and
 its revision cell pairs (commit 1732d8a), with the layout code from each chip's
 design description; every other register and the function are unchanged, and the
-locked bench passes every run on the RTL and both netlists of each chip. Each
-chip's outline is frozen in `flow/floorplan.tcl`.
+locked bench passes every run on the RTL and both netlists of each chip. Release
+1.6 moved the memory write path off the asynchronous reset (commit 2153923) and
+raised the base-layer revision (commit c44f9e1); the locked bench, with its new
+test of packets cut by a reset, passes every run on the RTL and both netlists of
+each chip. Each chip's outline is frozen in `flow/floorplan.tcl`.
 
 ## Building and testing
 
