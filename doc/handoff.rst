@@ -2538,7 +2538,7 @@ of them spare scan flops     94               96               96
 Tie nets (8 loads at most)   282              288              288
 Revision pairs, first cell   (1094.88,        (1120.32,        (1120.32,
                              2048.76) N       2101.68) N       2101.68) N
-REVISION as released         0x0110           0x0210           0x0310
+REVISION as released (1.6)   0x0120           0x0220           0x0320
 ===========================  ===============  ===============  ===================
 
 The four revision pairs stand in one row of the north band, tie-high then tie-low
@@ -2558,7 +2558,7 @@ CHIP=CHIP``: ``eco/NAME/changes.tcl`` makes the connection changes, and
 of the sources and synthesises as the netlist that the fix must equal. Its sign-off
 configuration includes the chip's locked limits and adds a ``[frozen]`` table whose
 start is the released ``6_final.def`` (``signoff/sovite_txbf16_rev1.toml`` is the
-rehearsed example). A gate that the fix replaces keeps its place and has its inputs
+example rehearsed on the release 1.5 layout, which runs at commit a440ad7). A gate that the fix replaces keeps its place and has its inputs
 moved to the freed tie net. Antenna violations of new wires are repaired by a layer
 change or a spare ``sg13g2_antennanp`` of a nearby cluster, never by a new cell.
 
@@ -2576,4 +2576,6 @@ These are not part of the hand-off of either chip:
   capacitance only.
 - The kit's extra DRC rules on the GDS of runs s5 and ds2. Their last runs were on
   the release 1.0 and 1.1 GDS (section DRC with the kit's extra rules).
+- The kit's extra DRC rules on the release 1.6 GDS of the three chips (run record
+  release-1.6).
 - Clock tree figures at the typical corner, and with on-chip variation.
