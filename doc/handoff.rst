@@ -142,8 +142,9 @@ EM worst row               23.3%     35.0%     35.1%     34.2%     29.9%     30.
 =========================  ========  ========  ========  ========  ========  ========
 
 Sign-off found each GDS DRC clean on the kit's main deck, with the 838 markers
-inside the pad cells apart, and LVS clean. The kit's extra DRC rules were not run
-on the release 1.6 GDS (run record release-1.6).
+inside the pad cells apart, and LVS clean. Of the release 1.6 GDS, only that of
+``sovite_txbf`` was checked with the kit's extra DRC rules, which found no marker
+outside the pad cells (run record extra-rules).
 
 Scan and production test of release 1.6
 ---------------------------------------
@@ -2576,6 +2577,6 @@ These are not part of the hand-off of either chip:
   capacitance only.
 - The kit's extra DRC rules on the GDS of runs s5 and ds2. Their last runs were on
   the release 1.0 and 1.1 GDS (section DRC with the kit's extra rules).
-- The kit's extra DRC rules on the release 1.6 GDS of the three chips (run record
-  release-1.6).
+- The kit's extra DRC rules on the release 1.6 GDS of the two 16-element chips
+  (run record extra-rules).
 - Clock tree figures at the typical corner, and with on-chip variation.

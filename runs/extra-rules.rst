@@ -108,3 +108,16 @@ rules were not run on the release 1.5 GDS of ``sovite_txbf16`` and
 ``sovite_txbf16_140``. Their clusters are the same cells in the same two-row
 arrangement as on the 12-element chip, on the outline that the extra rules passed
 in release 1.3, but that is an argument, not a run.
+
+Release 1.6
+===========
+
+The extra rules ran on the 12-element chip's release 1.6 GDS (run m2, commit
+fa7f8ff), in its clean clone, with eight threads::
+
+   signoff run signoff/sovite_txbf_extra_rules.toml --only drc -j 8 --out /var/cache/extra12
+
+It passed: 3 of 3 items, 0 markers outside the pad cells, the same 838 markers
+inside them not counted, in 2,338 s. An earlier start beside the three sign-offs
+was stopped after 70 minutes to free memory. The extra rules were not run on the
+release 1.6 GDS of ``sovite_txbf16`` and ``sovite_txbf16_140``.

@@ -76,7 +76,8 @@ with ``--record`` and every own check passed, with two events on the way:
   after its power check, while the three sign-offs and a run of the kit's extra DRC
   rules on ``sovite_txbf``'s GDS shared the machine's 47 GB. That sign-off and its
   own checks were run again on the same build, and the extra rules run was stopped
-  after 70 minutes to leave room, so the extra rules were not run on release 1.6.
+  after 70 minutes to leave room. It ran again once the sign-offs had ended and
+  passed on ``sovite_txbf``'s GDS (run record extra-rules).
 - ``revision-netlist-selftest`` failed on ``sovite_txbf``: its expected failure line
   still named base-layer revision 1 (``reads ..11, expected ..10``) while the
   metal-one netlist read 0121 against 0120. Commit 59b7cbf matches any base
@@ -123,5 +124,6 @@ final netlist.
 Not run
 -------
 
-The kit's extra DRC rules (see above). The rehearsed metal-only ECO of release
-1.5, which holds that layout's cell names, was not run on the new layouts.
+The kit's extra DRC rules on the 16-element chips' GDS. The rehearsed metal-only
+ECO of release 1.5, which holds that layout's cell names, was not run on the new
+layouts.

@@ -73,3 +73,4 @@ m2,signoff,16-element write-path netlist at 7.14 ns,0.56,0.00,0.107,0,0,3.015,1.
 release-1.6,signoff,write-path netlist (base revision 2),1.47,0.00,0.106,0,0,2.814,0.885,42,sovite_txbf: signoff run --release on the m2 build at 639042d SIGNOFF PASS (29 passed); hand-off written
 release-1.6,signoff,16-element write-path netlist,1.33,0.00,0.095,0,0,3.015,0.999,55,sovite_txbf16: signoff run --release on the m2 build at 801cfce SIGNOFF PASS (29 passed); hand-off written
 release-1.6,signoff,16-element write-path netlist at 7.14 ns,0.56,0.00,0.107,0,0,3.015,1.005,50,sovite_txbf16_140: signoff run --release on the m2 build at 801cfce SIGNOFF PASS (29 passed); hand-off written
+extra-rules,drc,write-path netlist (base revision 2),,,,,0,2.814,0.885,39.0,sovite_txbf (release 1.6 GDS of run m2): the kit's extra DRC rules with the main deck; 3 of 3 items pass and no marker outside the pad cells

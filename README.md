@@ -90,7 +90,7 @@ Release 1.6 figures) sets these figures beside those of release 1.5.
 | Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 29.9% (shift) | no row over its limit in any mode; worst a Metal1 rail at 35.1% (shift) | no row over its limit in any mode; worst a Metal1 rail at 23.3% (shift) |
 | Nothing added on the functional SRAM pins, read data registered at once | no cell between any access register and its pin | the same | the same |
 | TopMetal2 spacing (TM2.bR) | no pair of wide lines closer than 5 um over 50 um | the same | the same |
-| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.2's GDS) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.5's GDS, run record extra-rules) |
+| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.2's GDS) | DRC clean on the main deck and the extra rules (run record extra-rules), LVS clean |
 | Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.122 ns (78 ps margin), worst pair 0.154 ns (46 ps margin), SRAM lead at least 0.394 ns (fast) | worst branch 0.147 ns (53 ps margin), worst pair 0.195 ns (5 ps margin), SRAM lead at least 0.332 ns (fast) | worst branch 0.134 ns (66 ps margin), worst pair 0.155 ns (45 ps margin), SRAM lead at least 0.398 ns (fast) |
 | About 32,000 cells (46,000 planned at 16 elements) | 45,595 cells (42,087 logic), ceiling 92,000; 1,200 spare cells besides | 45,614 cells (41,680 logic); 1,200 spare cells besides | 40,357 cells (37,120 logic), NUM_ELEM 12 the nearest to 32,000; 1,175 spare cells besides |
 | Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 56.8% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 56.6% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.6% after routing; die 5,868,436 um2 |
@@ -180,9 +180,8 @@ What was not run, or is open:
 - The kit's extra DRC rules are not part of sign-off at this size
   (`[decks] extra_rules = false`). They ran on their own on the GDS of every
   release up to 1.3 (`runs/extra-rules.rst`), and on release 1.5 on the 12-element
-  chip's GDS. They were not run on release 1.6: a run on `sovite_txbf`'s GDS was
-  stopped after 70 minutes to free memory for the sign-off runs, after one of those
-  had been stopped by the kernel's out-of-memory killer (`runs/release-1.6.rst`).
+  chip's GDS. On release 1.6 they passed on `sovite_txbf`'s GDS (2,338 s) and were
+  not run on the 16-element chips' (`runs/extra-rules.rst`).
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
 - The production test covers stuck-at faults only: no transition faults, IDDQ or
