@@ -6,7 +6,9 @@
 // after it a pulse cycle and suppresses a pulse that would fall in the restart cycle
 // itself, so a period can be lengthened by one core cycle but never shortened. The
 // readback clock rb_clk is core_clk / 8 and the readback output clock rb_gclk pulses
-// two core cycles after each rb_clk rising edge.
+// two core cycles after each rb_clk rising edge. The packet path's reset packet_rst_n
+// is the core reset taken through one more core_clk register, so that it changes only
+// just after a core_clk edge.
 module clk_rst (
   input  logic core_clk,
   input  logic link_clk_pad,
@@ -16,6 +18,7 @@ module clk_rst (
   input  logic phase_restart,
 
   output logic core_rst_n,
+  output logic packet_rst_n,
   output logic write_clear,
   output logic link_rst_n,
   output logic link_clk,
@@ -45,16 +48,40 @@ module clk_rst (
     .rst_n_out (core_rst_n)
   );
 
+  // packet path reset
+  // The registers that decide a WAVE packet's burst (framing, check and dispatch in
+  // pkt_rx) feed registers that the reset does not clear: the burst, word and address
+  // registers. Were they cleared the instant rst_n falls, an edge just after it could
+  // find some of the burst registers starting the burst and others keeping the last
+  // packet's memory and address. They are therefore reset from this register, which
+  // asserts and releases one cycle after core_rst_n, just after a core_clk edge, and
+  // the burst registers see their inputs settled at every edge. core_rst_n reaches it
+  // from one register alone, so no other register samples the asynchronous edge
+  // together with it. In test mode the pad drives it, as every reset.
+  logic packet_rst_q;
+
+  always_ff @(posedge core_clk) begin
+    packet_rst_q <= core_rst_n;
+  end
+
+  clk_mux u_packet_reset_bypass (
+    .clk_0   (packet_rst_q),
+    .clk_1   (rst_n),
+    .select  (test_mode),
+    .clk_out (packet_rst_n)
+  );
+
   // write path clear
   // A memory write in flight must finish through a reset, so the registers that carry
-  // it are cleared synchronously once the core domain has been in reset for eight
-  // cycles, and run again one cycle after its release. Eight cycles cover the four
-  // words, the wrapper's access register and the macro's write edge with two to
-  // spare, and the shortest reset lasts over twenty.
+  // it are cleared synchronously once the packet path has been in reset for eight
+  // cycles, and run again one cycle after its release. The last burst can start on
+  // the edge that asserts packet_rst_n; eight cycles cover its four words, the
+  // wrapper's access register and the macro's write edge with two to spare, and the
+  // shortest reset lasts over twenty.
   logic [7:0] write_hold_q;
 
   always_ff @(posedge core_clk) begin
-    write_hold_q <= {write_hold_q[6:0], core_rst_n};
+    write_hold_q <= {write_hold_q[6:0], packet_rst_q};
   end
 
   assign write_clear = ~write_hold_q[0] & ~write_hold_q[7];

@@ -8,7 +8,9 @@
 // packet is written out as four one-word pulses from its own copy of select and
 // address, so the next packet can arrive meanwhile. Those word registers are
 // cleared only by write_clear, so a reset after the check cycle lets the four
-// writes finish. The unit never stalls.
+// writes finish. rst_n is the packet path's reset, which asserts and releases just
+// after a clock edge, so the registers that start the words never see the check
+// registers change between edges. The unit never stalls.
 module pkt_rx (
   input  logic        clk,
   input  logic        rst_n,

@@ -26,6 +26,7 @@ module txbf_core
 
   // clocks and resets
   logic core_rst_n;
+  logic packet_rst_n;
   logic write_clear;
   logic link_rst_n;
   logic link_domain_clk;
@@ -42,6 +43,7 @@ module txbf_core
     .scan_en       (scan_en),
     .phase_restart (phase_restart),
     .core_rst_n    (core_rst_n),
+    .packet_rst_n  (packet_rst_n),
     .write_clear   (write_clear),
     .link_rst_n    (link_rst_n),
     .link_clk      (link_domain_clk),
@@ -101,7 +103,7 @@ module txbf_core
 
   pkt_rx u_pkt_rx (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (packet_rst_n),
     .write_clear      (write_clear),
     .scan_en          (scan_en),
     .rx_valid         (rx_valid),

@@ -107,7 +107,7 @@ reason = "FIFO overflow toggle, turned into a core pulse after its synchronizer"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously, released through one synchronizer for each clock"
+reason = "asserted asynchronously, released through one synchronizer for each clock; the packet path takes the core reset through one more core_clk register"
 
 [[crossing]]
 scheme = "other"
