@@ -57,3 +57,28 @@ sim-poppy: $(SIM_DIR)/runs.txt
 	  $(call sim_verdict,$(SIM_DIR)/$$name.log); \
 	done < $(SIM_DIR)/poppy/runs.txt; \
 	exit $$status
+
+# Reset sweep (mk/reset_sweep.mk): the simulator command lines that scripts/reset_sweep.py
+# runs, with the bench, the netlist or RTL and their models; the script adds the period
+# and the offsets. One thread a run, so that sweeps run side by side and repeat exactly.
+SWEEP_BENCH := tests/bench/sweep_sram_model.sv tests/bench/reset_sweep_tb.sv
+SWEEP_SIM    = poppy sim --top reset_sweep_tb --timescale 1ns/1ps --threads 1 --build-threads 2 --seed 1
+
+# $(call sweep_sim_rtl,CACHE): the RTL at zero delay, with the bench's check of the burst edge
+sweep_sim_rtl = $(SWEEP_SIM) --cache $(1) +define+SWEEP_RTL $(addprefix +define+,$(RTL_DEFINES)) \
+  $(SIM_RTL) tb/models/kit_cells.sv tests/bench/tie_cells.sv $(SWEEP_BENCH)
+
+# $(call sweep_sim_generic,NETLIST,GATE_NS,REGISTER_NS,CACHE): a generic-gate netlist with unit delays
+sweep_sim_generic = $(SWEEP_SIM) --cache $(4) +define+UNIT_GATE_NS=$(2) +define+UNIT_REG_NS=$(3) \
+  $(1) tests/bench/unit_delay_cells.sv $(SWEEP_BENCH)
+
+# $(call sweep_sim_final,NETLIST,SDF,CACHE): the final netlist with the kit's cell models and its
+# delays. The kit's models keep 10 ps of precision unless overridden. The delay file holds one
+# corner, written as equal minimum and maximum with no typical value, so the maximum is taken.
+# Timing checks are off: the reset falls at any instant by design, and a register that then
+# samples its changing input takes the old or the new value, not an unknown one.
+SWEEP_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+sweep_sim_final = $(SWEEP_SIM) --timescale-override 1ns/1ps --cache $(3) $(1) $(SWEEP_KIT_MODELS) \
+  tests/bench/bondpad_model.sv $(SWEEP_BENCH) -sdf max:reset_sweep_tb.dut=$(2) +notimingchecks
