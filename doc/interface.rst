@@ -232,23 +232,23 @@ not yet triggered. MBIST_RESULT ``[8:0]`` shows the fail bits found so far
 while MBIST runs, and ``[15]`` equals STATUS ``[4]``.
 
 REVISION tells the host which mask set it talks to. The layout code names the
-chip, the base-layer revision is 2, and the metal revision is 0 until a fix in
+chip, the base-layer revision is 3, and the metal revision is 0 until a fix in
 the metal layers alone raises it. At metal revision 0 the chips read:
 
 ===================== =========== ======== ========== ==========
 Chip                  Layout code NUM_ELEM ID         REVISION
 ===================== =========== ======== ========== ==========
-``sovite_txbf``       1           12       0x5A0C     0x0120
-``sovite_txbf16``     2           16       0x5A10     0x0220
-``sovite_txbf16_140`` 3           16       0x5A10     0x0320
+``sovite_txbf``       1           12       0x5A0C     0x0130
+``sovite_txbf16``     2           16       0x5A10     0x0230
+``sovite_txbf16_140`` 3           16       0x5A10     0x0330
 ===================== =========== ======== ========== ==========
 
 Address 0x16 read 0 on releases 1.0 to 1.4, so a host that reads 0 there
 talks to one of those. Release 1.5 gave base-layer revision 1 (0x0110, 0x0210
-and 0x0310). The two 16-element chips share ID 0x5A10 and differ
+and 0x0310), and release 1.6 revision 2 (0x0120, 0x0220 and 0x0320). The two 16-element chips share ID 0x5A10 and differ
 only in their layout, so the layout code is the one field that tells a metal
 fix of one from a fix of the other. A read of REVISION on ``sovite_txbf``
-gives the nibbles ``A 1 1 6 0 1 2 0``.
+gives the nibbles ``A 1 1 6 0 1 3 0``.
 
 Events
 ------

@@ -14,7 +14,7 @@ CORDIC_TOLERANCE = 12
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 # REVISION of each chip at metal revision 0, by its design description
-REVISIONS = {"design.json": 0x0120, "sovite_txbf16.json": 0x0220, "sovite_txbf16_140.json": 0x0320}
+REVISIONS = {"design.json": 0x0130, "sovite_txbf16.json": 0x0230, "sovite_txbf16_140.json": 0x0330}
 
 
 def check_package(path):

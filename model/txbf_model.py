@@ -65,7 +65,7 @@ def element_count(text):
 
 NUM_ELEM = element_count(package_elements())
 LAYOUT_CODE = package_layout_code()
-BASE_REVISION = 2
+BASE_REVISION = 3
 METAL_REVISION = 0
 NUM_SECTORS = 8
 BANK_WORDS = 512

@@ -22,7 +22,7 @@ package txbf_pkg;
   // mask set, read at REVISION: the layout code, the base-layer revision, and the
   // metal revision that the four revision cell pairs give (cfg_regs)
   localparam logic [7:0] LAYOUT_CODE   = 8'(`TXBF_LAYOUT_CODE);
-  localparam logic [3:0] BASE_REVISION = 4'h2;
+  localparam logic [3:0] BASE_REVISION = 4'h3;
   localparam logic [3:0] METAL_REVISION = 4'h0;
 
   // sample, phase and weight formats

@@ -11,7 +11,7 @@
 module revision_tb;
 
   localparam logic [7:0]  LAYOUT_CODE    = 8'(`EXPECT_LAYOUT_CODE);
-  localparam logic [3:0]  BASE_REVISION  = 4'h2;
+  localparam logic [3:0]  BASE_REVISION  = 4'h3;
   localparam logic [3:0]  METAL_REVISION = 4'(`EXPECT_METAL_REVISION);
   localparam logic [15:0] REVISION_VALUE = {LAYOUT_CODE, BASE_REVISION, METAL_REVISION};
 
