@@ -14,7 +14,7 @@ CI_CORES        ?= 8
 
 CI_STEPS := signoff-function model-test flow-reports-selftest scan-spares-selftest spares-selftest selftests atpg-selftests \
             revision-bench synth revision-synth place spares-stage flow-reports equivalence early floorplan pinmap \
-            revision-placed atpg-placed
+            revision-placed atpg-placed reset-sweep reset-sweep-selftest
 
 # the steps that the 16-element chip and its 140 MHz grade repeat
 CHIP_STEPS := signoff-function revision-bench synth revision-synth place flow-reports equivalence early floorplan pinmap \
@@ -56,6 +56,14 @@ ci-signoff-function:
 
 ci-model-test:
 	$(MAKE) model-test
+
+# rst_n falling at every instant across the start of a WAVE burst, on the RTL and on
+# generic gates with unit delays, and the sweep's bad cases
+ci-reset-sweep:
+	$(MAKE) reset-sweep-generic
+
+ci-reset-sweep-selftest:
+	$(MAKE) reset-sweep-selftest
 
 # The report check must catch each kind of problem in its bad case, and accept a
 # spare flop's held clock only while the list holds that flop.

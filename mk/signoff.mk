@@ -14,7 +14,7 @@ OWN_CHECKS     := check-floorplan check-floorplan-fails check-pinmap check-pinma
                   gating-slack gating-slack-selftest sram-read sram-read-selftest \
                   ir-modes ir-em ir-modes-selftest model-test atpg atpg-selftest \
                   spares-final revision-final revision-final-bench revision-netlist-selftest \
-                  spares-selftest spares-stage-selftest scan-stitch-selftest
+                  spares-selftest spares-stage-selftest scan-stitch-selftest reset-sweep-final
 
 .PHONY: signoff signoff-run own-checks spares-final revision-final revision-final-bench
 
