@@ -11,7 +11,7 @@ BANK_CELL = 'RM_IHPSG13_1P_512x32_c2_bm_bist'
 TABLE_CELL = 'RM_IHPSG13_1P_256x48_c2_bm_bist'
 BANK_COUNT = 8
 TEST_MODE_PAD = 'u_pad_test_mode'
-MUX_COUNT = 11
+MUX_COUNT = 12
 
 INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);', re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
