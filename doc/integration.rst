@@ -150,9 +150,11 @@ Reset
 
 ``rst_n`` is active low and may be asserted at any time. It clears the control
 flops asynchronously and is released through one synchronizer for each clock
-domain. The registers that write a WAVE packet's words to its memory are cleared
-synchronously instead, nine core cycles into the reset, so that a packet whose CRC
-has already checked is written whole.
+domain. The packet receiver takes it one core cycle later, at a ``core_clk`` edge,
+and the registers that write a WAVE packet's words to its memory are cleared
+synchronously, ten core cycles into the reset, so that a packet whose CRC has
+already checked is written whole and no other memory word changes, whatever the
+instant at which ``rst_n`` falls.
 
 ==================================  ===========================================================
 Step                                Requirement

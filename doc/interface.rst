@@ -704,10 +704,13 @@ One domain can stay in reset while the other runs:
 
 The first packet after a reset follows the rule under Framing rules. A reset
 in the middle of a ping ends it at once, as ABORT does, and a packet cut by a
-reset has no effect. A reset inside the 16 cycles in which a WAVE packet
-takes effect leaves its four words all old or all new. A packet whose CRC has
-checked before the reset is written whole, or refused whole, and any other
-is dropped.
+reset has no effect. The packet receiver takes a reset at the first
+``core_clk`` edge that finds the core reset asserted, a few nanoseconds after
+``rst_n`` falls at the pad. A reset inside the 16 cycles in which a WAVE packet
+takes effect leaves its four words all old or all new, and no other memory
+word changes, whatever the instant at which ``rst_n`` falls. A packet whose
+CRC has checked before that edge is written whole, or refused whole, and any
+other is dropped.
 
 Points to note
 ==============
