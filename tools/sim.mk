@@ -64,9 +64,10 @@ sim-poppy: $(SIM_DIR)/runs.txt
 SWEEP_BENCH := tests/bench/sweep_sram_model.sv tests/bench/reset_sweep_tb.sv
 SWEEP_SIM    = poppy sim --top reset_sweep_tb --timescale 1ns/1ps --threads 1 --build-threads 2 --seed 1
 
-# $(call sweep_sim_rtl,CACHE): the RTL at zero delay, with the bench's check of the burst edge
+# $(call sweep_sim_rtl,CACHE[,PREFIX]): the RTL at zero delay, with the bench's check of the burst
+# edge; PREFIX names a folder that holds a patched copy of rtl/
 sweep_sim_rtl = $(SWEEP_SIM) --cache $(1) +define+SWEEP_RTL $(addprefix +define+,$(RTL_DEFINES)) \
-  $(SIM_RTL) tb/models/kit_cells.sv tests/bench/tie_cells.sv $(SWEEP_BENCH)
+  $(addprefix $(2),$(SIM_RTL)) tb/models/kit_cells.sv tests/bench/tie_cells.sv $(SWEEP_BENCH)
 
 # $(call sweep_sim_generic,NETLIST,GATE_NS,REGISTER_NS,CACHE): a generic-gate netlist with unit delays
 sweep_sim_generic = $(SWEEP_SIM) --cache $(4) +define+UNIT_GATE_NS=$(2) +define+UNIT_REG_NS=$(3) \
