@@ -6,15 +6,22 @@
 # all, and nothing else may be written. scripts/reset_sweep.py runs the sweep and
 # judges it.
 #
-#   reset-sweep-generic   the RTL at zero delay, then the RTL mapped to generic gates
-#                         (scripts/generic_netlist.tcl) with four sets of unit delays,
-#                         every 2 ps from 2.1 core periods before the edge to 0.3 after
+# Each sweep runs from before the check cycle, where the reset decides, through the
+# burst's four words and the cycles in which write_clear acts:
+#
+#   reset-sweep-generic   the RTL at zero delay every 100 ps from 2.1 core periods
+#                         before the edge to 8.5 after, then the RTL mapped to generic
+#                         gates (scripts/generic_netlist.tcl) with four sets of unit
+#                         delays, every 2 ps up to 0.3 periods after the edge and every
+#                         20 ps from there to 8.5 periods
 #   reset-sweep-final     the final netlist with its typical-corner delays from the
 #                         sign-off parasitics, every 10 ps from two periods and 5 ns
-#                         before the edge to 1 ns after, then every 1 ps within 30 ps
-#                         of each change of outcome
+#                         before the edge to 1 ns after and every 100 ps from there to
+#                         8.5 periods and 5 ns, then every 1 ps within 30 ps of each
+#                         change of outcome
 #   reset-sweep-selftest  the check on bad inputs: pkt_rx reset straight from the
-#                         asynchronous core reset (as release 1.6 had it) must give
+#                         asynchronous core reset (as release 1.6 had it) and
+#                         write_clear raised one cycle into the reset must each give
 #                         wrong writes, and a sweep that misses the decision must fail
 
 SWEEP_DIR      := $(BUILD)/reset-sweep
@@ -43,12 +50,13 @@ $(SWEEP_DIR)/generic/netlist.v: $(SIM_RTL) $(GENERIC_TCL) $(GENERIC_MODELS)
 reset-sweep-rtl:
 	python3 scripts/reset_sweep.py --label rtl --out $(SWEEP_DIR)/rtl --period $(SWEEP_PERIOD) \
 	  --sim "$(call sweep_sim_rtl,$(SWEEP_DIR)/rtl/cache)" \
-	  --first-ps $(call SWEEP_PS,-2.1*$(SWEEP_PERIOD)) --last-ps $(call SWEEP_PS,0.3*$(SWEEP_PERIOD)) --step-ps 100
+	  --range=$(call SWEEP_PS,-2.1*$(SWEEP_PERIOD)):$(call SWEEP_PS,8.5*$(SWEEP_PERIOD)):100
 
 $(addprefix reset-sweep-generic-,$(SWEEP_MODELS)): reset-sweep-generic-%: $(SWEEP_DIR)/generic/netlist.v
 	python3 scripts/reset_sweep.py --label generic-$* --out $(SWEEP_DIR)/generic/$* --period $(SWEEP_PERIOD) \
 	  --sim "$(call sweep_sim_generic,$<,$(call sweep_ns,$(firstword $(subst _, ,$*))),$(call sweep_ns,$(lastword $(subst _, ,$*))),$(SWEEP_DIR)/generic/$*/cache)" \
-	  --first-ps $(call SWEEP_PS,-2.1*$(SWEEP_PERIOD)) --last-ps $(call SWEEP_PS,0.3*$(SWEEP_PERIOD)) --step-ps 2
+	  --range=$(call SWEEP_PS,-2.1*$(SWEEP_PERIOD)):$(call SWEEP_PS,0.3*$(SWEEP_PERIOD)):2 \
+	  --range=$(call SWEEP_PS,0.3*$(SWEEP_PERIOD)):$(call SWEEP_PS,8.5*$(SWEEP_PERIOD)):20
 
 reset-sweep-generic: $(SWEEP_DIR)/generic/netlist.v
 	$(MAKE) --no-print-directory -j5 reset-sweep-rtl $(addprefix reset-sweep-generic-,$(SWEEP_MODELS)) \
@@ -63,7 +71,8 @@ reset-sweep-final:
 	  || { grep FAIL $(SWEEP_DIR)/final/sdf.log; exit 1; }
 	python3 scripts/reset_sweep.py --label final-typ --out $(SWEEP_DIR)/final --period $(SWEEP_PERIOD) \
 	  --sim "$(call sweep_sim_final,$(SWEEP_NETLIST),$(SWEEP_DIR)/final/typ.sdf,$(SWEEP_DIR)/final/cache)" \
-	  --first-ps $(call SWEEP_PS,-2*$(SWEEP_PERIOD)-5) --last-ps 1000 --step-ps 10 --fine-ps 1 --fine-reach-ps 30
+	  --range=$(call SWEEP_PS,-2*$(SWEEP_PERIOD)-5):1000:10 --range=1000:$(call SWEEP_PS,8.5*$(SWEEP_PERIOD)+5):100 \
+	  --fine-ps 1 --fine-reach-ps 30
 
 # bad inputs
 SWEEP_CASE := $(SWEEP_DIR)/selftest
@@ -78,18 +87,27 @@ reset-sweep-selftest: $(SWEEP_DIR)/generic/netlist.v
 	# case 1: pkt_rx reset straight from the core reset writes bank words into the last packet's words
 	python3 scripts/reset_sweep.py --label selftest-async --out $(SWEEP_CASE)/async --period $(SWEEP_PERIOD) \
 	  --sim "$(call sweep_sim_generic,$(SWEEP_CASE)/async.v,0.010,0.100,$(SWEEP_CASE)/async/cache)" \
-	  --first-ps -400 --last-ps -100 --step-ps 2 > $(SWEEP_CASE)/async.txt; test $$? -eq 1
+	  --range=-400:-100:2 > $(SWEEP_CASE)/async.txt; test $$? -eq 1
 	grep "^RESET SWEEP FAIL selftest-async: [0-9]* of 151 trials wrong, the first at -[0-9]* ps: macro 0 word 3[6-9] " \
 	  $(SWEEP_CASE)/async.txt
 	# case 2: a sweep that ends before the decision
 	python3 scripts/reset_sweep.py --label selftest-early --out $(SWEEP_CASE)/early --period $(SWEEP_PERIOD) \
 	  --sim "$(call sweep_sim_generic,$<,0.010,0.100,$(SWEEP_CASE)/early/cache)" \
-	  --first-ps $(call SWEEP_PS,-2.1*$(SWEEP_PERIOD)) --last-ps $(call SWEEP_PS,-1.5*$(SWEEP_PERIOD)) --step-ps 500 \
+	  --range=$(call SWEEP_PS,-2.1*$(SWEEP_PERIOD)):$(call SWEEP_PS,-1.5*$(SWEEP_PERIOD)):500 \
 	  > $(SWEEP_CASE)/early.txt; test $$? -eq 1
 	grep "^RESET SWEEP FAIL selftest-early: all [0-9]* trials gave NONE, so the sweep misses the reset's decision" \
 	  $(SWEEP_CASE)/early.txt
 	# case 3: a simulator command that cannot run
 	python3 scripts/reset_sweep.py --label selftest-broken --out $(SWEEP_CASE)/broken --period $(SWEEP_PERIOD) \
-	  --sim "false" --first-ps 0 --last-ps 10 --step-ps 10 > $(SWEEP_CASE)/broken.txt; test $$? -eq 1
+	  --sim "false" --range=0:10:10 > $(SWEEP_CASE)/broken.txt; test $$? -eq 1
 	grep "^RESET SWEEP FAIL selftest-broken: coarse run exited 1" $(SWEEP_CASE)/broken.txt
-	@echo "reset sweep self-test: 3 bad cases failed as they should"
+	# case 4: write_clear raised one cycle into the reset cuts a burst that has started
+	rm -rf $(SWEEP_CASE)/early_clear_src; mkdir -p $(SWEEP_CASE)/early_clear_src
+	cp -r rtl $(SWEEP_CASE)/early_clear_src/
+	patch -s -d $(SWEEP_CASE)/early_clear_src -p1 < tests/cases/reset_sweep/write_clear_early.patch
+	python3 scripts/reset_sweep.py --label selftest-early-clear --out $(SWEEP_CASE)/early_clear --period $(SWEEP_PERIOD) \
+	  --sim "$(call sweep_sim_rtl,$(SWEEP_CASE)/early_clear/cache,$(SWEEP_CASE)/early_clear_src/)" \
+	  --range=0:$(call SWEEP_PS,8.5*$(SWEEP_PERIOD)):500 > $(SWEEP_CASE)/early_clear.txt; test $$? -eq 1
+	grep "^RESET SWEEP FAIL selftest-early-clear: [0-9]* of [0-9]* trials wrong, the first at [0-9]* ps: bank words 4 to 7 written" \
+	  $(SWEEP_CASE)/early_clear.txt
+	@echo "reset sweep self-test: 4 bad cases failed as they should"

@@ -75,9 +75,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--label", required=True)
     parser.add_argument("--period", type=float, required=True, help="core period in ns")
-    parser.add_argument("--first-ps", type=int, required=True)
-    parser.add_argument("--last-ps", type=int, required=True)
-    parser.add_argument("--step-ps", type=int, required=True)
+    parser.add_argument("--range", action="append", required=True, metavar="FIRST:LAST:STEP",
+                        help="offsets in ps, the last included where the steps reach it")
     parser.add_argument("--fine-ps", type=int, default=0)
     parser.add_argument("--fine-reach-ps", type=int, default=30)
     parser.add_argument("--timeout", type=int, default=7200)
@@ -88,12 +87,19 @@ def main():
         os.remove(summary_file)
 
     try:
-        if args.step_ps <= 0 or args.last_ps < args.first_ps:
-            raise SweepError("the offsets must run upwards in positive steps")
-        coarse = list(range(args.first_ps, args.last_ps + 1, args.step_ps))
+        coarse = set()
+        for text in args.range:
+            try:
+                first, last, step = (int(word) for word in text.split(":"))
+            except ValueError:
+                raise SweepError(f"cannot read the range '{text}'")
+            if step <= 0 or last < first:
+                raise SweepError(f"the range '{text}' must run upwards in positive steps")
+            coarse.update(range(first, last + 1, step))
+        coarse = sorted(coarse)
         results, burst_edge = run(args, "coarse", coarse)
         trials = {offset: (outcome, detail) for offset, outcome, detail in results}
-        if 0 < args.fine_ps < args.step_ps:
+        if args.fine_ps > 0:
             fine = set()
             for (before, outcome_a, _), (after, outcome_b, _) in zip(results, results[1:]):
                 if outcome_a != outcome_b or outcome_a == "WRONG":
