@@ -58,6 +58,24 @@ sim-poppy: $(SIM_DIR)/runs.txt
 	done < $(SIM_DIR)/poppy/runs.txt; \
 	exit $$status
 
+# One four-state run of the bench (SIM_ONE_ARGS, e.g. +test=link) on the RTL, or on a
+# patched copy of it in SIM_ONE_PREFIX; its verdict is that of sim-poppy, in SIM_ONE_LOG.
+SIM_ONE_ARGS   ?= +test=link
+SIM_ONE_PREFIX ?=
+SIM_ONE_LOG    ?= $(SIM_DIR)/poppy-one/run.log
+
+.PHONY: sim-poppy-one
+
+sim-poppy-one:
+	mkdir -p $(dir $(SIM_ONE_LOG))
+	@name="$(SIM_ONE_ARGS)"; status=0; \
+	poppy sim --top txbf_tb --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --cache $(dir $(SIM_ONE_LOG))cache $(addprefix +define+,$(RTL_DEFINES)) $(addprefix +incdir+,$(SIM_INC)) \
+	  $(addprefix $(SIM_ONE_PREFIX),$(SIM_RTL)) $(SIM_CELLS) $(SIM_BENCH) $(SIM_ONE_ARGS) $(SIM_PERIOD) \
+	  > $(SIM_ONE_LOG) 2>&1; code=$$?; \
+	$(call sim_verdict,$(SIM_ONE_LOG)); \
+	exit $$status
+
 # Reset sweep (mk/reset_sweep.mk): the simulator command lines that scripts/reset_sweep.py
 # runs, with the bench, the netlist or RTL and their models; the script adds the period
 # and the offsets. One thread a run, so that sweeps run side by side and repeat exactly.
