@@ -14,7 +14,7 @@ CI_CORES        ?= 8
 
 CI_STEPS := signoff-function model-test flow-reports-selftest scan-spares-selftest spares-selftest selftests atpg-selftests \
             revision-bench synth revision-synth place spares-stage flow-reports equivalence early floorplan pinmap \
-            revision-placed atpg-placed reset-sweep reset-sweep-selftest
+            revision-placed atpg-placed reset-sweep reset-sweep-selftest four-state-bench four-state-bench-selftest
 
 # the steps that the 16-element chip and its 140 MHz grade repeat
 CHIP_STEPS := signoff-function revision-bench synth revision-synth place flow-reports equivalence early floorplan pinmap \
@@ -64,6 +64,22 @@ ci-reset-sweep:
 
 ci-reset-sweep-selftest:
 	$(MAKE) reset-sweep-selftest
+
+# The bench's link run in the four-state simulator, where a register that neither a
+# reset nor a synchronous clear reaches stays unknown and spreads to the outputs.
+# Its bad case holds write_clear low, which the two-state runs of sign-off's mutant
+# check let pass (release 1.7, mutant 101).
+ci-four-state-bench:
+	$(MAKE) sim-poppy-one SIM_ONE_ARGS=+test=link SIM_ONE_LOG=$(CI_DIR)/four-state-bench/run.log
+
+ci-four-state-bench-selftest:
+	rm -rf $(CI_DIR)/four-state-bench-bad; mkdir -p $(CI_DIR)/four-state-bench-bad/src
+	cp -r rtl $(CI_DIR)/four-state-bench-bad/src/
+	patch -s -d $(CI_DIR)/four-state-bench-bad/src -p1 < tests/cases/four_state_bench/write_clear_held_low.patch
+	! $(MAKE) sim-poppy-one SIM_ONE_ARGS=+test=link SIM_ONE_PREFIX=$(CI_DIR)/four-state-bench-bad/src/ \
+	  SIM_ONE_LOG=$(CI_DIR)/four-state-bench-bad/run.log
+	grep -q "unknown output" $(CI_DIR)/four-state-bench-bad/run.log
+	@echo "four-state bench self-test: write_clear held low leaves unknown outputs"
 
 # The report check must catch each kind of problem in its bad case, and accept a
 # spare flop's held clock only while the list holds that flop.
