@@ -435,10 +435,10 @@ scripts is named as such.
      - serious
      - A fault untestable only because a test pin is held is constrained and
        stays in the denominator. The functional pattern covers the eight
-       scan-out muxes, the link clock mux and both reset bypasses.
-     - the class table of each chip and the 22 mux input faults of the
-       functional pattern, each credited from its own fault run (run record
-       atpg-1.4)
+       scan-out muxes, the link clock mux and the reset bypasses.
+     - the class table of each chip and the mux input faults of the
+       functional pattern, each credited from its own fault run: 22 in run
+       record atpg-1.4, 24 in run record release-1.7
    * - T3
      - The falling-edge ``elem_clk`` divider sees the next cycle's ``scan_en`` in
        a two-cycle capture, because inputs change 5 ns after the rising edge, so

@@ -13,8 +13,8 @@ production test of all three chips on the same layouts. Release 1.5 adds spare
 cell clusters and the REVISION register with its revision cell pairs, and lays out
 all three chips again on their frozen outlines. Release 1.6 mends the memory write
 path, so that a reset never splits a WAVE packet, and lays the three chips out once
-more. Section Release 1.6 figures gives the results of the release 1.6 layouts,
-section Release 1.5 figures those of release 1.5, and section ECO guide how to fix
+more. Section Release 1.7 figures gives the results of the release 1.7 layouts,
+sections Release 1.6 figures and Release 1.5 figures those of the two releases before, and section ECO guide how to fix
 them in metal. The other sections keep the results of the release 1.2 layouts of the two
 chips and of the release 1.3 layout of the grade, for chip integration and for the
 package and test teams.
@@ -22,12 +22,12 @@ package and test teams.
 =====================  =======  ========  ==============  ===================  ===============
 Chip                   Release  Elements  Die (um)        Core (um)            Closing run
 =====================  =======  ========  ==============  ===================  ===============
-``sovite_txbf``        1.6      12        2,212 x 2,653   1,471.20 x 1,912.68  m2,
-                                                                               commit fa7f8ff
-``sovite_txbf16``      1.6      16        2,263 x 2,721   1,522.08 x 1,980.72  m2,
-                                                                               commit fa7f8ff
-``sovite_txbf16_140``  1.6      16        2,263 x 2,721   1,522.08 x 1,980.72  m2,
-                                                                               commit fa7f8ff
+``sovite_txbf``        1.7      12        2,212 x 2,653   1,471.20 x 1,912.68  n1,
+                                                                               commit 521eb27
+``sovite_txbf16``      1.7      16        2,263 x 2,721   1,522.08 x 1,980.72  n1,
+                                                                               commit 521eb27
+``sovite_txbf16_140``  1.7      16        2,263 x 2,721   1,522.08 x 1,980.72  n1,
+                                                                               commit 521eb27
 =====================  =======  ========  ==============  ===================  ===============
 
 Release 1.2 lowers the core power of both chips by register clock gating in the
@@ -50,6 +50,131 @@ names another run. In the tables the column headed s5 gives the 12-element chip 
 the column headed ds2 the derivative. The 140 MHz grade has a section of its own
 (section The 140 MHz grade), and every other section describes the two 117.5 MHz
 chips only.
+
+
+Release 1.7 figures
+===================
+
+Release 1.7 retimes the packet path's reset (``packet_rst_n``, one ``core_clk``
+register after the core reset) and raises the base-layer revision to 3. The
+outline, pads, constraints and flow are those of release 1.6. Runs n1 (run record
+release-1.7) built each chip from a clean clone of commit 521eb27. All three ended
+SIGNOFF PASS with ``--record``, and again with ``--release`` on the same builds, in
+func, shift and mbist at the slow, typical and fast corners, and the project's own
+checks passed on the same builds (run record release-1.7 names the checks run
+again). In the tables the columns headed 12, 16 and 140 give release 1.7 of
+``sovite_txbf``, ``sovite_txbf16`` and ``sovite_txbf16_140``, and those headed 1.6
+the release 1.6 layout of the same chip (section Release 1.6 figures). The methods
+are those of the sections that follow.
+
+Timing of release 1.7
+---------------------
+
+Slack in ns from the sign-off command, setup then hold. Every mode closes at every
+corner on all three chips. The mbist rows equal the func rows.
+
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+Mode    Corner  12               1.6              16               1.6              140              1.6
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+func    slow    +1.315 / +0.371  +1.469 / +0.395  +1.324 / +0.314  +1.330 / +0.388  +0.587 / +0.333  +0.558 / +0.412
+func    typ     +2.308 / +0.225  +2.461 / +0.241  +2.322 / +0.188  +2.331 / +0.221  +1.625 / +0.209  +1.601 / +0.239
+func    fast    +2.894 / +0.113  +2.994 / +0.141  +2.906 / +0.111  +2.911 / +0.113  +2.210 / +0.103  +2.203 / +0.122
+shift   slow    +1.022 / +0.363  +1.818 / +0.357  +1.224 / +0.314  +1.956 / +0.343  +0.451 / +0.333  +1.892 / +0.349
+shift   typ     +4.347 / +0.201  +4.815 / +0.210  +4.463 / +0.188  +4.891 / +0.189  +4.030 / +0.190  +4.818 / +0.201
+shift   fast    +6.089 / +0.099  +6.347 / +0.106  +6.140 / +0.083  +6.387 / +0.095  +5.922 / +0.097  +6.318 / +0.107
+======  ======  ===============  ===============  ===============  ===============  ===============  ===============
+
+The worst setup in func at the slow corner is the trigger input at 117.5 MHz, and in
+the grade the core reset into the enable of the delay engine's pass clock gate. In
+shift the worst setup is the strobe of ``elem_clk`` on every chip. It fell by 0.7 to
+1.4 ns from release 1.6 because the ``elem_clk`` divider now drives its pad net
+through a longer wire (210 fF on the grade, 56 fF on release 1.6), which slows the
+pad's input edge; it keeps +0.451 ns in the grade. The least hold of all is
++0.083 ns, on ``sovite_txbf16`` in shift at the fast corner, into a bank's access
+address register from its BIST address register.
+
+The worst clock gate enable (74 gates at 12 elements, 82 at 16) over every mode and
+corner, setup then hold in ns: +2.089 / +0.358 at 12, +1.797 / +0.328 at 16 and
++0.587 / +0.324 in the grade (release 1.6: +1.779 / +0.341, +1.330 / +0.365 and
++0.854 / +0.340). The trigger, against its window of 4.25 ns (3.57 ns in the grade),
+keeps +1.315 / +0.383 ns at 12, +1.324 / +0.355 ns at 16 and +0.630 / +0.385 ns in
+the grade, setup at the slow corner and hold at the fast. The least SRAM read margin
+against the macro cycle is +1.506 ns at 12, +1.513 ns at 16 and +0.142 ns in the
+grade (``gen_bank[2]`` on each).
+
+Clock tree of release 1.7
+-------------------------
+
+From the clock tree script on each final layout, by the method of section Clock
+tree. Skew and lead in ns, with the margin to the 0.2 ns target in parentheses.
+
+=====================  =============  =============  =============  =============  =============  =============
+Figure                 12             1.6            16             1.6            140            1.6
+=====================  =============  =============  =============  =============  =============  =============
+worst branch, slow     0.147 (0.053)  0.134 (0.066)  0.147 (0.053)  0.147 (0.053)  0.141 (0.059)  0.122 (0.078)
+that branch            register tree  register tree  engine.commit  ``play.ring``  ``play.ring``  interp.
+                                                                                                  pipeline
+worst pair, slow       0.149 (0.051)  0.155 (0.045)  0.178 (0.022)  0.195 (0.005)  0.146 (0.054)  0.154 (0.046)
+least SRAM lead, slow  0.957          1.008          1.083          0.906          1.008          1.019
+least SRAM lead, fast  0.367          0.398          0.397          0.332          0.393          0.394
+=====================  =============  =============  =============  =============  =============  =============
+
+The worst pair is ``link_clk_mux`` to the register tree in shift at 12 elements, the
+register tree to ``engine.commit`` at 16 and ``play.ring`` to ``interp.pipeline`` in
+the grade, the last two in func. The element table's lead at the fast corner is
+0.367 ns at 12, 0.454 ns at 16 and 0.419 ns in the grade, so at 12 elements and in
+the grade it stays under the 0.45 ns that section Clocks of the macros of the
+specification plans for it. Sign-off's hold at every macro pin at the fast corner in
+func is at least +0.133 ns (``gen_bank[7]`` at 12 elements), +0.111 ns at 16 (the
+element table) and +0.128 ns in the grade (``gen_bank[3]``).
+
+Physical, power and IR of release 1.7
+-------------------------------------
+
+=========================  ========  ========  ========  ========  ========  ========
+Figure                     12        1.6       16        1.6       140       1.6
+=========================  ========  ========  ========  ========  ========  ========
+utilization                56.7%     56.6%     56.4%     56.6%     56.5%     56.8%
+cells after synthesis      40,334    40,357    45,506    45,614    45,646    45,595
+of them logic              37,069    37,120    41,656    41,680    42,098    42,087
+cells placed               50,669    50,518    56,363    57,303    56,450    57,870
+power on the workload, mW  49.78     49.84     62.95     62.78     73.27     73.11
+core power, mW             20.72     20.80     25.38     25.24     29.48     29.35
+core saving                61.3%     61.2%     58.8%     59.0%     none      none
+IR func VDD                0.13%     0.13%     0.14%     0.14%     0.18%     0.16%
+IR worst of all modes      0.30%     0.28%     0.30%     0.30%     0.33%     0.33%
+EM worst row               30.8%     23.3%     29.9%     35.1%     28.4%     29.9%
+=========================  ========  ========  ========  ========  ========  ========
+
+Sign-off found each GDS DRC clean on the kit's main deck, with the 838 markers
+inside the pad cells apart, and LVS clean. The release 1.7 GDS were not checked
+with the kit's extra DRC rules; ``sovite_txbf``'s release 1.6 GDS was the last to
+pass them (run record extra-rules).
+
+Scan and production test of release 1.7
+---------------------------------------
+
+===========================  ========  ========  ============  ============  ============  ============
+Figure                       12        1.6       16            1.6           140           1.6
+===========================  ========  ========  ============  ============  ============  ============
+longest, shortest chain      958, 957  958, 957  1,087, 1,086  1,087, 1,086  1,087, 1,086  1,087, 1,086
+test coverage, collapsed     99.01%    99.00%    99.13%        99.08%        99.08%        99.09%
+fault coverage, collapsed    93.33%    93.33%    93.41%        93.43%        93.43%        93.45%
+faults, collapsed            232,933   232,898   261,921       263,541       262,649       264,672
+scan patterns                1,495     1,471     1,648         1,654         1,650         1,764
+scan test time (ms)          57.5      56.6      71.9          72.2          72.0          77.0
+chain test (cycles)          1,932     1,932     2,190         2,190         2,190         2,190
+functional pattern (cycles)  29,750    29,750    33,215        33,215        33,221        33,221
+least tester period (ns)     6.97      7.30      7.26          6.90          7.28          7.18
+===========================  ========  ========  ============  ============  ============  ============
+
+The shift simulation passed every chain of each final netlist from three random
+start states, and the pattern simulation at the pins, the injected sample and the
+proof of 20 sampled redundant faults passed on all three chips. The functional
+pattern now covers 24 test-mode mux input faults on each chip, the packet path's
+reset bypass adding two, and credits all 24. The grade's functional pattern runs at
+a tester period of 7.5 ns, since its windows keep their 0.5 ns margins only down to
+7.28 ns on this layout. Each STIL header gives its chip's strobe table.
 
 
 Release 1.6 figures
@@ -1724,7 +1849,7 @@ UD     1,965          2,022            2,042
 =====  =============  ===============  ===================
 
 The functional pattern credits 1,464 of 1,744 bank pin faults, 261 of 312 table pin
-faults and all 22 faults on the test-mode mux inputs of each chip. It first resets
+faults and every fault on the test-mode mux inputs of each chip (22 up to release 1.6, 24 since release 1.7, whose packet path reset has a bypass of its own). It first resets
 the chip with ``test_mode`` at 1, so that a reset bypass stuck at its functional
 input still leaves a known state, then runs MBIST, which leaves every macro word
 known, loads every macro through the link with the link clock at a third of the
@@ -2539,7 +2664,7 @@ of them spare scan flops     94               96               96
 Tie nets (8 loads at most)   282              288              288
 Revision pairs, first cell   (1094.88,        (1120.32,        (1120.32,
                              2048.76) N       2101.68) N       2101.68) N
-REVISION as released (1.6)   0x0120           0x0220           0x0320
+REVISION as released (1.7)   0x0130           0x0230           0x0330
 ===========================  ===============  ===============  ===================
 
 The four revision pairs stand in one row of the north band, tie-high then tie-low

@@ -299,3 +299,54 @@ the link run catches. At 16 elements mutant 25
 had shown it equivalent before; every ARM still loads the register before a fire
 reads it. Coverage is 99.0% of lines and 97.2% of branches at 12 elements, 99.0%
 and 97.0% on ``sovite_txbf16`` and 99.1% and 97.2% on the grade.
+
+Release 1.7
+-----------
+
+Release 1.7 resets ``pkt_rx`` from ``packet_rst_n``, the core reset taken through one
+more ``core_clk`` register, and feeds ``write_hold_q`` from that register. The mutant
+and coverage checks ran inside each chip's whole sign-off from a clean clone of
+commit 521eb27 (run record release-1.7)::
+
+   make signoff CHIP=... SIGNOFF_FLAGS=--record
+
+=====================  ===============  ===============  =====
+Chip                   All modules      Control logic    Run
+=====================  ===============  ===============  =====
+``sovite_txbf``        27 of 30 (90%)   16 of 20 (80%)   n1
+``sovite_txbf16``      26 of 30 (87%)   16 of 20 (80%)   n1
+``sovite_txbf16_140``  26 of 30 (87%)   16 of 20 (80%)   n1
+Bar                    26 of 30         14 of 20
+=====================  ===============  ===============  =====
+
+Over all modules the survivors are those of release 1.2 under the same numbers: 8,
+15 (14 at 16 elements) and 20, and 25 at 16 elements, each with the reason in the
+table of release 1.2; at 12 elements the prover shows mutant 25 (``next_fire_q``
+without reset) equivalent this time. In control logic 93, 95 and 99 survive as
+before, and the draw now holds one mutant in the changed logic that survives:
+
+=====  ==========================================  ===================================================
+No.    Mutant                                      Why the locked bench's two-state runs cannot see it
+=====  ==========================================  ===================================================
+101    ``~write_hold_q[7]`` stuck at 0 in          ``write_clear`` then never rises. A burst cut by a
+       ``write_clear``, so ``write_clear`` is      reset runs out whole as before, and the only other
+       held low                                    work of ``write_clear`` is to clear the write path's
+                                                   registers after power-up. In the two-state runs
+                                                   they start from random values, and at most one
+                                                   random burst of four words falls into a memory
+                                                   before the bench loads it.
+=====  ==========================================  ===================================================
+
+The four-state simulator sees it: with ``write_clear`` held low the burst registers
+stay unknown, and in the locked bench's link run ``rb_data`` is unknown from
+9.2 us on (50 errors, ``make sim-poppy-one SIM_ONE_ARGS=+test=link`` on the
+patched RTL). CI now runs that run on the RTL and the same run with
+``tests/cases/four_state_bench/write_clear_held_low.patch`` applied, which must fail
+(``make ci-four-state-bench`` and ``make ci-four-state-bench-selftest``). Sign-off's
+mutant check runs two-state simulations only, so its count keeps 101 as a survivor.
+
+The reset sweep (``make reset-sweep-generic``) is a further test of the changed
+logic; its bad cases, ``pkt_rx`` reset straight from the core reset and
+``write_clear`` raised one cycle into the reset, each fail it. Coverage is 99.1% of
+lines on all three chips, and 97.4% of branches at 12 elements and 97.2% on each
+16-element chip.

@@ -74,3 +74,9 @@ release-1.6,signoff,write-path netlist (base revision 2),1.47,0.00,0.106,0,0,2.8
 release-1.6,signoff,16-element write-path netlist,1.33,0.00,0.095,0,0,3.015,0.999,55,sovite_txbf16: signoff run --release on the m2 build at 801cfce SIGNOFF PASS (29 passed); hand-off written
 release-1.6,signoff,16-element write-path netlist at 7.14 ns,0.56,0.00,0.107,0,0,3.015,1.005,50,sovite_txbf16_140: signoff run --release on the m2 build at 801cfce SIGNOFF PASS (29 passed); hand-off written
 extra-rules,drc,write-path netlist (base revision 2),,,,,0,2.814,0.885,39.0,sovite_txbf (release 1.6 GDS of run m2): the kit's extra DRC rules with the main deck; 3 of 3 items pass and no marker outside the pad cells
+n1,signoff,packet path reset netlist (base revision 3),1.02,0.00,0.099,0,0,2.814,0.887,134,sovite_txbf from a clean clone of 521eb27: make signoff --record SIGNOFF PASS (28 passed); own checks 38 of 39 (the chain test case drawn on the 1.6 netlist) and atpg-selftest passed when run again at 5ec0449; clock tree branch 0.147 pair 0.149 ns; 99.01% test coverage; REVISION 0x0130
+n1,signoff,16-element packet path reset netlist,1.22,0.00,0.083,0,0,3.015,0.993,153,sovite_txbf16 from a clean clone of 521eb27: make signoff --record SIGNOFF PASS (28 passed) and 39 own checks pass; clock tree branch 0.147 pair 0.178 ns; 99.13% test coverage; REVISION 0x0230
+n1,signoff,16-element packet path reset netlist at 7.14 ns,0.45,0.00,0.097,0,0,3.015,0.996,154,sovite_txbf16_140 from a clean clone of 521eb27: make signoff --record SIGNOFF PASS (28 passed) and 39 own checks pass; clock tree branch 0.141 pair 0.146 ns; 99.08% test coverage; REVISION 0x0330
+release-1.7,signoff,packet path reset netlist (base revision 3),1.02,0.00,0.099,0,0,2.814,0.887,46,sovite_txbf: signoff run --release on the n1 build at 11280fd SIGNOFF PASS (29 passed); hand-off written
+release-1.7,signoff,16-element packet path reset netlist,1.22,0.00,0.083,0,0,3.015,0.993,52,sovite_txbf16: signoff run --release on the n1 build at 11280fd SIGNOFF PASS (29 passed); hand-off written
+release-1.7,signoff,16-element packet path reset netlist at 7.14 ns,0.45,0.00,0.097,0,0,3.015,0.996,54,sovite_txbf16_140: signoff run --release on the n1 build at 11280fd SIGNOFF PASS (29 passed); hand-off written

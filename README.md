@@ -23,13 +23,19 @@ a second speed grade:
 | `sovite_txbf16` | 16 | 117.5 MHz | 7.34 MS/s | 16 | 2,263 x 2,721 um | 62.8 mW, 25.2 mW of it in the core |
 | `sovite_txbf16_140` | 16 | 140 MHz | 8.75 MS/s | 16 | 2,263 x 2,721 um | 73.1 mW, 29.4 mW of it in the core |
 
-This is release 1.6. A reset in the cycles after a WAVE packet's last byte leaves
-the packet whole or absent. Once its CRC has checked, its four words are written,
-or refused, together, even if the core domain goes into reset before the last one
-(Sovite-TXBF port interface, section Resets). The registers that carry the words
-are cleared eight cycles into a reset, and the write permission is taken in the
-packet's check cycle. REVISION reads base-layer revision 2 (0x0120, 0x0220 and
-0x0320). Every chip was laid out again on its frozen outline and signed off again.
+This is release 1.7. A reset asserted at any instant around a WAVE packet's
+check cycle leaves every memory with the packet whole or absent, and writes no
+other word (Sovite-TXBF port interface, section Resets). The packet receiver now
+takes the core reset through one more `core_clk` register, so the registers that
+start the packet's burst, which the reset does not clear, never see their inputs
+change between clock edges. A reset sweep in steps of a few picoseconds on
+netlists with gate delays checks it (`make reset-sweep-generic`, `make
+reset-sweep-final`). REVISION reads base-layer revision 3 (0x0130, 0x0230 and
+0x0330). Every chip was laid out again on its frozen outline and signed off again.
+
+Release 1.6 made a packet whose CRC has checked be written, or refused, whole
+even if the core domain goes into reset before its last word: the registers that
+carry the words are cleared eight cycles into a reset.
 
 Release 1.5 made every chip fixable by a change of the metal and via masks alone.
 Each chip holds spare cell clusters (47 on `sovite_txbf`, 48 on each 16-element
@@ -62,47 +68,47 @@ The 117.5 MHz chips' layouts are in `doc/layout.png` and `doc/layout-sovite_txbf
 ## Targets and results
 
 The three chips are held to the same targets, the grade at its own clock and
-trigger window. The figures come from runs m2 of release 1.6 (run record
-release-1.6), one for each chip, each a whole sign-off with `--record` from a clean
-clone of commit fa7f8ff, followed by the project's own checks on the same build, 38
-of 38 on each chip (one of them run again at commit 59b7cbf on `sovite_txbf`, see
-Status). The `--release` runs on the same builds also ended SIGNOFF PASS. Each
-figure comes from those own checks where the row names no other source. The port
-rows give the worst of func and mbist at the three corners from the port slack
-tables, at the board load and then with the bond pad. `doc/handoff.rst` (section
-Release 1.6 figures) sets these figures beside those of release 1.5.
+trigger window. The figures come from runs n1 of release 1.7 (run record
+release-1.7), one for each chip, each a whole sign-off with `--record` from a clean
+clone of commit 521eb27, followed by the project's own checks on the same build
+(see Status for the checks run again). The `--release` runs on the same builds also
+ended SIGNOFF PASS. Each figure comes from those own checks where the row names no
+other source. The port rows give the worst of func and mbist at the three corners
+from the port slack tables, at the board load and then with the bond pad.
+`doc/handoff.rst` (section Release 1.7 figures) sets these figures beside those of
+release 1.6.
 
-| Target (specification) | `sovite_txbf16_140` (release 1.6) | `sovite_txbf16` (release 1.6) | `sovite_txbf` (release 1.6) |
+| Target (specification) | `sovite_txbf16_140` (release 1.7) | `sovite_txbf16` (release 1.7) | `sovite_txbf` (release 1.7) |
 |---|---|---|---|
-| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | 140 MHz: setup +0.558 ns (func and mbist), +1.601 ns at typical | setup +1.330 ns (func and mbist), +2.331 ns at typical | setup +1.469 ns (func and mbist), +2.461 ns at typical |
-| Hold at the fast corner, uncertainty 50 ps | +0.122 ns (func and mbist), +0.107 ns (shift) | +0.113 ns (func and mbist), +0.095 ns (shift) | +0.141 ns (func and mbist), +0.106 ns (shift) |
-| Clock gate enables, setup and hold in every mode and corner | setup +0.854 ns, hold +0.340 ns (worst) | setup +1.330 ns, hold +0.365 ns (worst) | setup +1.779 ns, hold +0.341 ns (worst) |
-| Scan shift at 25 MHz | setup +1.892 ns (the forwarded `elem_clk` pad), hold +0.107 ns | setup +1.956 ns (`elem_clk`), hold +0.095 ns | setup +1.818 ns (`elem_clk`), hold +0.106 ns |
-| Link 50 MHz, input delay 9 ns | setup +3.329 ns, hold +0.623 ns | setup +3.876 ns, hold +0.608 ns | setup +2.383 ns, hold +0.629 ns |
-| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | against 70 MHz: setup +2.417 ns, hold +1.946 ns; with the bond pad +2.497 ns and +1.844 ns | setup +4.185 ns, hold +2.691 ns; with the 0.143 pF bond pad +4.265 ns and +2.590 ns | setup +4.430 ns, hold +2.484 ns; with the bond pad +4.509 ns and +2.383 ns |
-| Readback, 27 ns into 10 pF against core_clk / 8 | setup +14.178 ns, hold +13.017 ns; with the bond pad +14.176 ns and +13.013 ns | setup +22.626 ns, hold +15.400 ns; with the bond pad +22.624 ns and +15.396 ns | setup +22.091 ns, hold +15.850 ns; with the bond pad +22.089 ns and +15.846 ns |
-| Latency, synchronized trigger to element 0's first bit, at most 17 cycles, equal on every ping | 15 cycles on every ping, 32 trigger phases; trigger window 3.57 ns: setup +0.594 ns, hold +0.398 ns | 15 cycles on every ping, 32 trigger phases | 15 cycles on every ping, 32 trigger phases |
+| Core clock 117.5 MHz at the slow corner with 5% OCV, setup uncertainty 0.25 ns | 140 MHz: setup +0.587 ns (func and mbist), +1.625 ns at typical | setup +1.324 ns (func and mbist), +2.322 ns at typical | setup +1.315 ns (func and mbist), +2.308 ns at typical |
+| Hold at the fast corner, uncertainty 50 ps | +0.103 ns (func and mbist), +0.097 ns (shift) | +0.111 ns (func and mbist), +0.083 ns (shift) | +0.113 ns (func and mbist), +0.099 ns (shift) |
+| Clock gate enables, setup and hold in every mode and corner | setup +0.587 ns, hold +0.324 ns (worst) | setup +1.797 ns, hold +0.328 ns (worst) | setup +2.089 ns, hold +0.358 ns (worst) |
+| Scan shift at 25 MHz | setup +0.451 ns (the forwarded `elem_clk` pad), hold +0.097 ns | setup +1.224 ns (`elem_clk`), hold +0.083 ns | setup +1.022 ns (`elem_clk`), hold +0.099 ns |
+| Link 50 MHz, input delay 9 ns | setup +1.198 ns, hold +0.603 ns | setup +4.085 ns, hold +0.667 ns | setup +2.317 ns, hold +0.600 ns |
+| Element outputs, 7.7 ns into 8 pF against the 58.75 MHz forwarded clock | against 70 MHz: setup +3.053 ns, hold +0.652 ns; with the bond pad +3.081 ns and +0.551 ns | setup +4.764 ns, hold +2.006 ns; with the 0.143 pF bond pad +4.793 ns and +1.904 ns | setup +4.989 ns, hold +1.714 ns; with the bond pad +5.018 ns and +1.613 ns |
+| Readback, 27 ns into 10 pF against core_clk / 8 | setup +13.909 ns, hold +13.145 ns; with the bond pad +13.907 ns and +13.141 ns | setup +22.086 ns, hold +15.945 ns; with the bond pad +22.084 ns and +15.941 ns | setup +22.219 ns, hold +16.202 ns; with the bond pad +22.218 ns and +16.198 ns |
+| Latency, synchronized trigger to element 0's first bit, at most 17 cycles, equal on every ping | 15 cycles on every ping, 32 trigger phases; trigger window 3.57 ns: setup +0.630 ns, hold +0.385 ns | 15 cycles on every ping, 32 trigger phases | 15 cycles on every ping, 32 trigger phases |
 | Per-element rate at least 7.34 MS/s | 8.75 MS/s (140 MHz / 16), goal 8.75 MS/s | 7.34 MS/s (117.5 MHz / 16) | 9.79 MS/s (117.5 MHz / 12) |
 | Next sector's delay set within 128 cycles | 116 cycles | 116 cycles | 100 cycles |
 | MBIST of all nine macros within 12,000 cycles | 10,260 cycles at 140 MHz, one stuck bit in each macro fails only that macro | 10,260 cycles, one stuck bit in each macro fails only that macro | 10,260 cycles, the same |
 | Full scan in 8 chains balanced within 2% | 1,086 to 1,087 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 1,086 to 1,087 flops (0.09%), 96 spare flops off every chain, shifted at the pins on the final netlist | 957 to 958 flops (0.10%), 94 spare flops off every chain, the same |
-| Static IR drop within 3% per rail | worst 0.33% (VDD, mbist); func 0.16% VDD, 0.15% VSS; shift 0.30% VDD, 0.30% VSS | worst 0.30% (VSS, shift); func 0.14% VDD, 0.13% VSS; mbist 0.26% VDD, 0.25% VSS | worst 0.28% (VDD, mbist); func 0.13% VDD, 0.12% VSS; shift 0.28% VDD, 0.27% VSS |
-| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 29.9% (shift) | no row over its limit in any mode; worst a Metal1 rail at 35.1% (shift) | no row over its limit in any mode; worst a Metal1 rail at 23.3% (shift) |
+| Static IR drop within 3% per rail | worst 0.33% (VDD, mbist); func 0.18% VDD, 0.16% VSS; shift 0.30% VDD, 0.30% VSS | worst 0.30% (VDD and VSS, shift); func 0.14% VDD, 0.17% VSS; mbist 0.29% VDD, 0.29% VSS | worst 0.30% (VDD, mbist); func 0.13% VDD, 0.10% VSS; shift 0.28% VDD, 0.27% VSS |
+| Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 28.4% (mbist) | no row over its limit in any mode; worst a Metal1 rail at 29.9% (shift) | no row over its limit in any mode; worst a Metal1 rail at 30.8% (shift) |
 | Nothing added on the functional SRAM pins, read data registered at once | no cell between any access register and its pin | the same | the same |
 | TopMetal2 spacing (TM2.bR) | no pair of wide lines closer than 5 um over 50 um | the same | the same |
-| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.6 (last clean on release 1.2's GDS) | DRC clean on the main deck and the extra rules (run record extra-rules), LVS clean |
-| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.122 ns (78 ps margin), worst pair 0.154 ns (46 ps margin), SRAM lead at least 0.394 ns (fast) | worst branch 0.147 ns (53 ps margin), worst pair 0.195 ns (5 ps margin), SRAM lead at least 0.332 ns (fast) | worst branch 0.134 ns (66 ps margin), worst pair 0.155 ns (45 ps margin), SRAM lead at least 0.398 ns (fast) |
-| About 32,000 cells (46,000 planned at 16 elements) | 45,595 cells (42,087 logic), ceiling 92,000; 1,200 spare cells besides | 45,614 cells (41,680 logic); 1,200 spare cells besides | 40,357 cells (37,120 logic), NUM_ELEM 12 the nearest to 32,000; 1,175 spare cells besides |
-| Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 56.8% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 56.6% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.6% after routing; die 5,868,436 um2 |
-| Production test: stuck-at test coverage at least 95% (release 1.4) | 99.09% (fault coverage 93.45%), 1,764 scan patterns, 77.0 ms | 99.08% (fault coverage 93.43%), 1,654 scan patterns, 72.2 ms | 99.00% (fault coverage 93.33%), 1,471 scan patterns, 56.6 ms |
-| Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.35 mW, 16% over `sovite_txbf16` at a 19% faster clock | 25.24 mW against 61.63 mW (run ds1), 59.0% less | 20.80 mW against 53.61 mW (run s4), 61.2% less |
+| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.2's GDS) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.6's GDS, run record extra-rules) |
+| Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.141 ns (59 ps margin), worst pair 0.146 ns (54 ps margin), SRAM lead at least 0.393 ns (fast) | worst branch 0.147 ns (53 ps margin), worst pair 0.178 ns (22 ps margin), SRAM lead at least 0.397 ns (fast) | worst branch 0.147 ns (53 ps margin), worst pair 0.149 ns (51 ps margin), SRAM lead at least 0.367 ns (fast) |
+| About 32,000 cells (46,000 planned at 16 elements) | 45,646 cells (42,098 logic), ceiling 92,000; 1,200 spare cells besides | 45,506 cells (41,656 logic); 1,200 spare cells besides | 40,334 cells (37,069 logic), NUM_ELEM 12 the nearest to 32,000; 1,175 spare cells besides |
+| Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 56.5% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 56.4% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.7% after routing; die 5,868,436 um2 |
+| Production test: stuck-at test coverage at least 95% (release 1.4) | 99.08% (fault coverage 93.43%), 1,650 scan patterns, 72.0 ms | 99.13% (fault coverage 93.41%), 1,648 scan patterns, 71.9 ms | 99.01% (fault coverage 93.33%), 1,495 scan patterns, 57.5 ms |
+| Core power at least 20% below the released layout's (release 1.2) | not a target of the grade: 29.48 mW, 16% over `sovite_txbf16` at a 19% faster clock | 25.38 mW against 61.63 mW (run ds1), 58.8% less | 20.72 mW against 53.61 mW (run s4), 61.3% less |
 
 Fault coverage counts the spare cells' faults, which are all tied or unused (4,794
 on `sovite_txbf` and 4,896 on each 16-element chip), so it is about two points
 below that of release 1.4 while the test coverage is not.
 
 Power on the workload, before and after gating (run record power-1.2), of the
-grade, and of the release 1.5 and 1.6 layouts:
+grade, and of the release 1.5, 1.6 and 1.7 layouts:
 
 | Run | Power | Pads | Core | Clock network | Sequential |
 |---|---|---|---|---|---|
@@ -117,29 +123,33 @@ grade, and of the release 1.5 and 1.6 layouts:
 | m2 (`sovite_txbf`, release 1.6) | 49.84 mW | 29.03 mW | 20.80 mW | 5.61 mW | 12.26 mW |
 | m2 (`sovite_txbf16`, release 1.6) | 62.78 mW | 37.54 mW | 25.24 mW | 6.61 mW | 15.22 mW |
 | m2 (`sovite_txbf16_140`, release 1.6) | 73.11 mW | 43.77 mW | 29.35 mW | 7.68 mW | 17.59 mW |
+| n1 (`sovite_txbf`, release 1.7) | 49.78 mW | 29.05 mW | 20.72 mW | 5.52 mW | 12.22 mW |
+| n1 (`sovite_txbf16`, release 1.7) | 62.95 mW | 37.56 mW | 25.38 mW | 6.64 mW | 15.22 mW |
+| n1 (`sovite_txbf16_140`, release 1.7) | 73.27 mW | 43.79 mW | 29.48 mW | 7.82 mW | 17.64 mW |
 
 ## Status
 
-All three chips are signed off in release 1.6. Runs m2 (`runs/release-1.6.rst`)
-rebuilt each chip from a clean clone of commit fa7f8ff and ended SIGNOFF PASS with
+All three chips are signed off in release 1.7. Runs n1 (`runs/release-1.7.rst`)
+rebuilt each chip from a clean clone of commit 521eb27 and ended SIGNOFF PASS with
 `--record` in func, shift and mbist at the slow, typical and fast corners (28
 passed, the record check not applicable as the run writes it). The own checks then
-passed 38 of 38 on `sovite_txbf16` and `sovite_txbf16_140`, and 37 of 38 on
-`sovite_txbf`, whose REVISION netlist self-test still expected base-layer revision
-1 in its failure line; mended at commit 59b7cbf, it passed when run again on the
-same build. With the recorded figures committed (commit 801cfce), each chip's
-sign-off ran again on the same build with `--release` and ended SIGNOFF PASS (29
-passed, the record check included), and each chip's hand-off was written.
-`signoff/pending` is empty. Each final DEF is bit-identical to the working tree's
-build of the same commit. Hand-off results are in `doc/handoff.rst`, the production
-test's runs in `runs/atpg-1.4.rst`, `runs/release-1.5.rst` and
-`runs/release-1.6.rst`.
+passed 39 of 39 on `sovite_txbf16` and `sovite_txbf16_140`, and 38 of 39 on
+`sovite_txbf`, whose hand-written chain test case had been drawn on the release 1.6
+netlist; drawn again at commit af4e751, the test generator's self-test passed when
+run again on the same build, and the final netlist reset sweeps ran again there over
+the longer window of commit 7d38e97 (run record release-1.7). With the
+recorded figures committed (commit 11280fd), each chip's sign-off ran again on the
+same build with `--release` and ended SIGNOFF PASS (29 passed, the record check
+included), and each chip's hand-off was written. `signoff/pending` is empty.
+Hand-off results are in `doc/handoff.rst`, the production test's runs in
+`runs/atpg-1.4.rst` and the release run records up to `runs/release-1.7.rst`.
 
-The layouts are new in this release. The RTL's write path changed, and the ECO
-stage balances two more clock sinks: the falling-edge divider of `elem_clk`, and the
-link domain's tree in shift mode, which hangs from a core clock leaf behind the test
-clock mux. Without those steps the first layout of `sovite_txbf16` (run m1) missed
-the 0.2 ns skew target by 15 and 18 ps.
+The layouts are new in this release, from the same stage scripts as release 1.6;
+only the RTL of the packet path's reset and REVISION changed. The reset sweep found
+the fault that this release mends on the release 1.6 RTL mapped to generic gates,
+with four sets of unit delays, but not on the release 1.6 final netlist of
+`sovite_txbf` at the typical corner, whose gated word clock arrives after the burst
+register's clock (run record release-1.7).
 
 Earlier releases stay buildable from their release commits, each with its own
 stage scripts:
@@ -152,8 +162,9 @@ stage scripts:
 | 1.3 | fbe3f8a | `make signoff CHIP=sovite_txbf16_140 SIGNOFF_FLAGS=--release`, or either other chip | the grade (run gs1's layout) and both gated chips |
 | 1.4 | a9ac905 | `make signoff CHIP=... SIGNOFF_FLAGS=--release` for any of the three chips, then `make handoff` | the layouts of release 1.3 with the production test (runs at12, at16 and at140) |
 | 1.5 | 5aee05e | `make signoff CHIP=... SIGNOFF_FLAGS=--release`, then `make handoff`; at a440ad7 also `make eco ECO=rev1 CHIP=sovite_txbf16` and `signoff run signoff/sovite_txbf16_rev1.toml` | the layouts with spare clusters and REVISION 0x0110, 0x0210 and 0x0310 (run l2), and the rehearsed metal-only ECO (run rev1) |
+| 1.6 | c14f33f | `make signoff CHIP=... SIGNOFF_FLAGS=--release`, then `make handoff` | the layouts with the write path cleared by `write_clear` and REVISION 0x0120, 0x0220 and 0x0320 (runs m2) |
 
-Main builds the layouts of release 1.6. Release 1.4 moved the choice of the ECO's
+Main builds the layouts of release 1.7. Release 1.4 moved the choice of the ECO's
 late-leaf sizing step from the chip's name to `late_leaf_sizing` in each chip's
 configuration, and every final DEF stayed bit-identical then. The rehearsed ECO
 of release 1.5 holds that layout's cell names and RTL in its script and patch, so
@@ -168,40 +179,40 @@ restructured CORDIC step and accumulator, proved equal to the released RTL, lost
 slack in layout and were not taken, so the RTL is that of release 1.2.
 
 Clock tree margins to the 0.2 ns skew target, on sign-off's extraction at the slow
-corner, in runs m2 of release 1.6:
+corner, in runs n1 of release 1.7:
 
 | Chip | Worst branch | Worst pair of branches | What limits it |
 |---|---|---|---|
-| `sovite_txbf` | 0.134 ns (66 ps), register tree (func) | 0.155 ns (45 ps), `sdm.input3.input` to `mod_gate` (func) | a modulator input branch against the modulator clock's gate |
-| `sovite_txbf16` | 0.147 ns (53 ps), `play.ring` (func) | 0.195 ns (5 ps), register tree to `rb_gate` (func) | the readback gate's early branch against the register tree, as in earlier releases |
-| `sovite_txbf16_140` | 0.122 ns (78 ps), `interp.pipeline` (func) | 0.154 ns (46 ps), `seq.check` to register tree (func) | the arm check's branch against the register tree |
+| `sovite_txbf` | 0.147 ns (53 ps), register tree (func) | 0.149 ns (51 ps), `link_clk_mux` to register tree (shift) | the link domain's tree in shift, behind the test clock mux, against the register tree |
+| `sovite_txbf16` | 0.147 ns (53 ps), `engine.commit` (func) | 0.178 ns (22 ps), register tree to `engine.commit` (func) | the delay engine's commit branch against the register tree |
+| `sovite_txbf16_140` | 0.141 ns (59 ps), `play.ring` (func) | 0.146 ns (54 ps), `play.ring` to `interp.pipeline` (func) | the playback ring against the interpolator pipeline |
 
 What was not run, or is open:
 - The kit's extra DRC rules are not part of sign-off at this size
   (`[decks] extra_rules = false`). They ran on their own on the GDS of every
   release up to 1.3 (`runs/extra-rules.rst`), and on release 1.5 on the 12-element
-  chip's GDS. On release 1.6 they passed on `sovite_txbf`'s GDS (2,338 s) and were
-  not run on the 16-element chips' (`runs/extra-rules.rst`).
+  chip's GDS, and on release 1.6 on `sovite_txbf`'s GDS (2,338 s). They were not
+  run on the release 1.7 GDS of any chip (`runs/extra-rules.rst`).
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
 - The production test covers stuck-at faults only: no transition faults, IDDQ or
   at-speed capture. 331 SRAM pin faults a chip (`A_BM`, `A_MEN`, `A_WEN` and
   `A_REN` stuck at 1) cannot change an access of these wrappers and stay
   undetected. The faults whose search ends at 100 backtracks are searched once more
-  at 10,000, and those that abort again stay undetected (348, 420 and 469 faults on
-  the three chips, `runs/release-1.6.rst`).
+  at 10,000, and those that abort again stay undetected (351, 398 and 468 faults on
+  the three chips, `runs/release-1.7.rst`).
 - Every simulation of the test patterns has zero delay. The functional pattern's
   strobes come from each output group's valid window on the final layout's timing,
   with 0.5 ns of margin, at a tester load taken equal to the board load; the grade's
-  pattern runs at a tester period of 7.5 ns, since on its release 1.6 layout every
-  group keeps that margin only down to 7.18 ns (Sovite-TXBF integration notes).
-- The element table's clock leads its registers by 0.332 to 0.401 ns at the fast
-  corner on the three chips, less than the 0.45 ns that the specification plans for
-  it (section Clocks of the macros). Sign-off's hold at every macro pin is at least
-  +0.155 ns at the fast corner in func (`sovite_txbf`'s `gen_bank[2]`), and at least
-  +0.228 ns at the element table's pins on `sovite_txbf16`.
+  pattern runs at a tester period of 7.5 ns, since on its release 1.7 layout every
+  group keeps that margin only down to 7.28 ns (Sovite-TXBF integration notes).
+- The element table's clock leads its registers by 0.367 ns on `sovite_txbf` and
+  0.419 ns on the grade at the fast corner, less than the 0.45 ns that the
+  specification plans for it (section Clocks of the macros); on `sovite_txbf16` it
+  is 0.454 ns. Sign-off's hold at every macro pin is at least +0.111 ns at the fast
+  corner in func (the element table's `A_BM[0]` on `sovite_txbf16`).
 - Spare cells are not tested in production. The rehearsed ECO belongs to the
-  release 1.5 layout and was not carried to release 1.6, and its patterns were
+  release 1.5 layout and was not carried to releases 1.6 and 1.7, and its patterns were
   never generated. While every metal revision bit is 0 the REVISION testbench
   cannot see their order or their folding to constants; those two mutants are caught
   only on a metal-1 copy, and the netlist check of the bit nets covers the rest.
@@ -211,16 +222,24 @@ What was not run, or is open:
   extraction's capacitance (1.12 slow, 0.88 fast).
 - The testbench is locked. Mutant 93 (a clamp flag that a set clamping element 0
   alone would show) is a weak test that the bench could not take
-  (`runs/mutants.rst`).
+  (`runs/mutants.rst`). Mutant 101 of release 1.7 (`write_clear` held low)
+  survives the two-state runs of sign-off's mutant check; the locked bench's link
+  run in the four-state simulator finds it, and CI now runs that run and its bad
+  case (`make ci-four-state-bench`), which sign-off's count does not include.
+- The reset sweep runs one pair of packets (the element table, then bank 0), on the
+  final netlists at the typical corner only, and in CI on the 12-element RTL only;
+  the 16-element RTL and the grade's period were swept once by hand (run record
+  release-1.7). Its simulations model no metastability: a register whose input
+  changes at its clock edge takes the old or the new value.
 - The clock tree margins are on the paths that the clock-tree script finds
   (run record clock-balance).
 - The grade's sign-off assumes a board that delivers the trigger within its 3.57 ns
   window; the released chips' board does not (Sovite-TXBF integration notes).
 
-Mutants are caught at 87% over all modules (26 of 30) and 85% in control logic
-(17 of 20) on each chip in runs m2 of release 1.6, with the REVISION testbench beside
-the locked one. Each survivor of the earlier releases, and why the locked bench
-cannot see it, is listed in `runs/mutants.rst`.
+Mutants are caught at 90% over all modules (27 of 30) on `sovite_txbf` and 87% (26
+of 30) on each 16-element chip, and at 80% in control logic (16 of 20) on each chip,
+in runs n1 of release 1.7, with the REVISION testbench beside the locked one. Each
+survivor, and why the locked bench cannot see it, is listed in `runs/mutants.rst`.
 
 The RTL was frozen at commit b50a2c4 for release 1.0. It changed at commit
 ec32981 for a review finding (the odd elements' start phase), for release 1.1 the
@@ -234,7 +253,10 @@ locked bench passes every run on the RTL and both netlists of each chip. Release
 1.6 moved the memory write path off the asynchronous reset (commit 2153923) and
 raised the base-layer revision (commit c44f9e1); the locked bench, with its new
 test of packets cut by a reset, passes every run on the RTL and both netlists of
-each chip. Each chip's outline is frozen in `flow/floorplan.tcl`.
+each chip. Release 1.7 retimed the packet path's reset (commit 18e22ea) and raised
+the base-layer revision again (commit c164cb4); the locked bench passes every run on
+the RTL and both netlists of each chip. Each chip's outline is frozen in
+`flow/floorplan.tcl`.
 
 ## Building and testing
 
@@ -265,7 +287,9 @@ that holds each revision bit net to its pair on the synthesis and placed netlist
 the 12-element chip the bad cases of the spare list, the stage comparison and the
 spare flops in the scan shift simulation and report check, and the last step
 compares the committed spare list with what `make spares-list` derives from the
-three floorplans.
+three floorplans. Since release 1.7 the 12-element chip also runs the reset sweep on its
+RTL and on generic gates with four sets of unit delays, the sweep's bad cases, and
+the bench's link run in the four-state simulator with its bad case.
 
 The spare list `spares/spares.txt` is written by `scripts/spares/make_list.py` from
 each chip's floorplan DEF (`make spares-list`, then copy it over the committed
@@ -278,6 +302,13 @@ pattern on the chip's final netlist, writes them in STIL with the fault report, 
 checks them: every scan pattern simulated at the pins, 100 detected faults injected
 at their pins, and 20 redundant faults proven by the equivalence checker.
 `make atpg-selftest` runs the bad cases of the generator and of each check.
+
+`make reset-sweep-generic CHIP=...` lets `rst_n` fall at every instant across the
+start of a WAVE packet's burst and its words, on the RTL and on the RTL mapped to
+generic gates with unit delays, and `make reset-sweep-final CHIP=...` does the same
+on the final netlist with its typical-corner delays (an own check of `make signoff`);
+every memory must hold the packet whole or not at all. `make reset-sweep-selftest`
+runs their bad cases.
 
 `make signoff CHIP=...` rebuilds one chip from a clean checkout to the sealed and
 filled GDS, runs the whole sign-off and then the project's own checks, each with
