@@ -147,9 +147,9 @@ EM worst row               30.8%     23.3%     29.9%     35.1%     28.4%     29.
 =========================  ========  ========  ========  ========  ========  ========
 
 Sign-off found each GDS DRC clean on the kit's main deck, with the 838 markers
-inside the pad cells apart, and LVS clean. The release 1.7 GDS were not checked
-with the kit's extra DRC rules; ``sovite_txbf``'s release 1.6 GDS was the last to
-pass them (run record extra-rules).
+inside the pad cells apart, and LVS clean. Of the release 1.7 GDS, only that of
+``sovite_txbf`` was checked with the kit's extra DRC rules, which found no marker
+outside the pad cells (run record extra-rules).
 
 Scan and production test of release 1.7
 ---------------------------------------

@@ -121,3 +121,17 @@ It passed: 3 of 3 items, 0 markers outside the pad cells, the same 838 markers
 inside them not counted, in 2,338 s. An earlier start beside the three sign-offs
 was stopped after 70 minutes to free memory. The extra rules were not run on the
 release 1.6 GDS of ``sovite_txbf16`` and ``sovite_txbf16_140``.
+
+Release 1.7
+===========
+
+The extra rules ran on the 12-element chip's release 1.7 GDS (run n1, commit
+521eb27), in its clean clone, with eight threads, after the three release sign-offs
+had ended::
+
+   signoff run signoff/sovite_txbf_extra_rules.toml --only drc -j 8 --out /var/cache/extra17_12
+
+It passed: 3 of 3 items, 0 markers outside the pad cells, the same 838 markers
+inside them not counted, in 3,776 s beside the final-netlist reset sweeps and a CI
+run. The extra rules were not run on the release 1.7 GDS of ``sovite_txbf16`` and
+``sovite_txbf16_140``.

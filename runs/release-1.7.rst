@@ -175,3 +175,6 @@ window of commit 7d38e97, which reaches on to 8.5 periods and 5 ns after edge C 
 through the burst's four words and the cycles in which ``write_clear`` acts, and
 passed: 3,129 trials on ``sovite_txbf`` and ``sovite_txbf16`` and 2,738 on the grade,
 every one with no write or the bank packet whole, deciding where the own checks had.
+
+The kit's extra DRC rules passed on ``sovite_txbf``'s release 1.7 GDS in 3,776 s
+(run record extra-rules) and were not run on the 16-element chips' GDS.

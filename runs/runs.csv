@@ -80,3 +80,4 @@ n1,signoff,16-element packet path reset netlist at 7.14 ns,0.45,0.00,0.097,0,0,3
 release-1.7,signoff,packet path reset netlist (base revision 3),1.02,0.00,0.099,0,0,2.814,0.887,46,sovite_txbf: signoff run --release on the n1 build at 11280fd SIGNOFF PASS (29 passed); hand-off written
 release-1.7,signoff,16-element packet path reset netlist,1.22,0.00,0.083,0,0,3.015,0.993,52,sovite_txbf16: signoff run --release on the n1 build at 11280fd SIGNOFF PASS (29 passed); hand-off written
 release-1.7,signoff,16-element packet path reset netlist at 7.14 ns,0.45,0.00,0.097,0,0,3.015,0.996,54,sovite_txbf16_140: signoff run --release on the n1 build at 11280fd SIGNOFF PASS (29 passed); hand-off written
+extra-rules,drc,packet path reset netlist (base revision 3),,,,,0,2.814,0.887,62.9,sovite_txbf (release 1.7 GDS of run n1): the kit's extra DRC rules with the main deck; 3 of 3 items pass and no marker outside the pad cells

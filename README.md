@@ -96,7 +96,7 @@ release 1.6.
 | Electromigration within the technology LEF limits | no row over its limit in any mode; worst a Metal1 rail at 28.4% (mbist) | no row over its limit in any mode; worst a Metal1 rail at 29.9% (shift) | no row over its limit in any mode; worst a Metal1 rail at 30.8% (shift) |
 | Nothing added on the functional SRAM pins, read data registered at once | no cell between any access register and its pin | the same | the same |
 | TopMetal2 spacing (TM2.bR) | no pair of wide lines closer than 5 um over 50 um | the same | the same |
-| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.2's GDS) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.6's GDS, run record extra-rules) |
+| DRC and LVS clean | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.3's GDS, run record extra-rules) | DRC clean on the main deck, LVS clean; the extra rules not run on release 1.7 (last clean on release 1.2's GDS) | DRC clean on the main deck and the extra rules (run record extra-rules), LVS clean |
 | Clock skew 0.2 ns within each tree and between registers that exchange data | worst branch 0.141 ns (59 ps margin), worst pair 0.146 ns (54 ps margin), SRAM lead at least 0.393 ns (fast) | worst branch 0.147 ns (53 ps margin), worst pair 0.178 ns (22 ps margin), SRAM lead at least 0.397 ns (fast) | worst branch 0.147 ns (53 ps margin), worst pair 0.149 ns (51 ps margin), SRAM lead at least 0.367 ns (fast) |
 | About 32,000 cells (46,000 planned at 16 elements) | 45,646 cells (42,098 logic), ceiling 92,000; 1,200 spare cells besides | 45,506 cells (41,656 logic); 1,200 spare cells besides | 40,334 cells (37,069 logic), NUM_ELEM 12 the nearest to 32,000; 1,175 spare cells besides |
 | Core 1.3 times as high as wide, 53% starting utilization | the outline of `sovite_txbf16`, 56.5% after routing; die 6,157,623 um2 | 1,522.08 x 1,980.72 um, 56.4% after routing; die 6,157,623 um2 | 1,471.20 x 1,912.68 um, 56.7% after routing; die 5,868,436 um2 |
@@ -191,8 +191,9 @@ What was not run, or is open:
 - The kit's extra DRC rules are not part of sign-off at this size
   (`[decks] extra_rules = false`). They ran on their own on the GDS of every
   release up to 1.3 (`runs/extra-rules.rst`), and on release 1.5 on the 12-element
-  chip's GDS, and on release 1.6 on `sovite_txbf`'s GDS (2,338 s). They were not
-  run on the release 1.7 GDS of any chip (`runs/extra-rules.rst`).
+  chip's GDS, and on releases 1.6 and 1.7 on `sovite_txbf`'s GDS (release 1.7:
+  3,776 s, no marker outside the pad cells). They were not run on the 16-element
+  chips' release 1.6 and 1.7 GDS (`runs/extra-rules.rst`).
 - IR drop and power are taken at the typical corner only, and no dynamic IR drop
   was analysed. Shift-mode power leaves out the pads.
 - The production test covers stuck-at faults only: no transition faults, IDDQ or
