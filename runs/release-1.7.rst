@@ -178,3 +178,14 @@ every one with no write or the bank packet whole, deciding where the own checks 
 
 The kit's extra DRC rules passed on ``sovite_txbf``'s release 1.7 GDS in 3,776 s
 (run record extra-rules) and were not run on the 16-element chips' GDS.
+
+Specification REVISION table
+----------------------------
+
+The specification's section Metal-fix readiness still gave base revision 1 in its
+REVISION table, and the release 1.5 base layers as the current ones, although the
+chips have read base revision 2 since release 1.6 and 3 since commit c164cb4. The
+port interface, section REVISION, and the ``revision-final-bench`` reads of runs n1
+gave 0x0130, 0x0230 and 0x0330. The specification now gives base revision 3 for the
+release 1.7 base layers, with metal revision 0. This corrects the document only: no
+RTL, test or layout changed, and no run was made for it.
